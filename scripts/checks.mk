@@ -44,13 +44,13 @@ own-check-clocks:
 	set -o pipefail; ODB=$(CHECK_DB) PRE_CTS=$(PRE_CTS) SPEF_DIR=$(CHECK_SPEF) REPORT=$(CHECK_OUT)/clock_report.txt \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(CHECK_OUT)/clock_report.log
 
-# Both read the sign-off IR solve, and both verdicts are kept.
+# Both read the sign-off IR solve, and both verdicts are kept. Their reports give every path relative to BUILD.
 own-check-power:
 	@mkdir -p $(CHECK_OUT)
 	set -o pipefail; status=0; \
-	$(PYTHON) scripts/ir_drop.py --signoff $(CHECK_SIGNOFF) --images $(CHECK_OUT) \
+	$(PYTHON) scripts/ir_drop.py --build $(BUILD) --signoff $(CHECK_SIGNOFF) --images $(CHECK_OUT) \
 	  --report $(CHECK_OUT)/ir_drop.txt 2>&1 | tee $(CHECK_OUT)/ir_drop.log || status=1; \
-	$(PYTHON) scripts/em_check.py --odb $(CHECK_DB) --signoff $(CHECK_SIGNOFF) \
+	$(PYTHON) scripts/em_check.py --build $(BUILD) --odb $(CHECK_DB) --signoff $(CHECK_SIGNOFF) \
 	  --work $(CHECK_OUT)/work/em --report $(CHECK_OUT)/em_check.txt 2>&1 | tee $(CHECK_OUT)/em_check.log || status=1; \
 	exit $$status
 
@@ -99,9 +99,9 @@ own-checks-selftest:
 	  $(CHECK_OPENROAD) scripts/utilization.tcl || failed="$$failed utilization"; \
 	SELFTEST=1 ODB=$(CHECK_DB) REPORT=$(CHECK_OUT)/selftest/clock_report.txt \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl || failed="$$failed clocks"; \
-	$(PYTHON) scripts/ir_drop.py --selftest --signoff $(CHECK_SIGNOFF) --work $(CHECK_OUT)/work/ir_drop_selftest \
-	  --report $(CHECK_OUT)/selftest/ir_drop.txt || failed="$$failed ir_drop"; \
-	$(PYTHON) scripts/em_check.py --selftest --odb $(CHECK_DB) --signoff $(CHECK_SIGNOFF) \
+	$(PYTHON) scripts/ir_drop.py --selftest --build $(BUILD) --signoff $(CHECK_SIGNOFF) \
+	  --work $(CHECK_OUT)/work/ir_drop_selftest --report $(CHECK_OUT)/selftest/ir_drop.txt || failed="$$failed ir_drop"; \
+	$(PYTHON) scripts/em_check.py --selftest --build $(BUILD) --odb $(CHECK_DB) --signoff $(CHECK_SIGNOFF) \
 	  --work $(CHECK_OUT)/work/em_selftest --report $(CHECK_OUT)/selftest/em_check.txt || failed="$$failed em"; \
 	SELFTEST=1 ODB=$(CHECK_DB) REPORT=$(CHECK_OUT)/selftest/clock_routes.txt \
 	  $(CHECK_OPENROAD) scripts/clock_routes.tcl || failed="$$failed routes"; \
