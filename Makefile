@@ -171,9 +171,9 @@ $(HASHES)/cts.sha: $(BUILD)/placed.odb FORCE
 $(HASHES)/scan_hold.sha: $(BUILD)/cts.odb FORCE
 	$(call hash_inputs,,$< $(BACK_END_COMMON) flow/scripts/scan_hold.tcl)
 $(HASHES)/route.sha: $(BUILD)/scan_hold.odb FORCE
-	$(call hash_inputs,,$< $(BACK_END_COMMON) flow/scripts/route.tcl)
+	$(call hash_inputs,,$< $(BACK_END_COMMON) flow/scripts/route.tcl flow/scripts/clock_stubs.tcl)
 $(HASHES)/eco.sha: $(BUILD)/routed.odb FORCE
-	$(call hash_inputs,ECO_APPLY=$(ECO_APPLY),$< $(BACK_END_COMMON) flow/scripts/eco_names.tcl flow/scripts/eco.tcl scripts/spef_opens.py)
+	$(call hash_inputs,ECO_APPLY=$(ECO_APPLY),$< $(BACK_END_COMMON) flow/scripts/eco_names.tcl flow/scripts/eco.tcl flow/scripts/clock_stubs.tcl scripts/spef_opens.py)
 $(HASHES)/final.sha: $(BUILD)/eco.odb FORCE
 	$(call hash_inputs,,$< $(BACK_END_COMMON) flow/scripts/finish.tcl)
 $(HASHES)/gds.sha: $(BUILD)/final/6_final.odb FORCE

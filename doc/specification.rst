@@ -369,7 +369,7 @@ Clocks and modes
    * - fe_clk
      - core_clk, forwarded to the east pad
      - as core_clk
-     - tapped at the clock root
+     - tapped at the core_clk pad
    * - ring_clk
      - west pad
      - 50 ns
@@ -417,42 +417,82 @@ Both front-end buses are timed against fe_clk at its own pin (the port budgets a
 the slow corner an output pad rises in 4.1 ns (IOPadOut30mA) to 4.3 ns (IOPadOut16mA) into 10 pF, and an input pad
 falls in 0.7 to 1.2 ns. These delays set the clock tree.
 
-The capture path is the tightest. A word launched at an fe_clk edge crosses the fe_clk route and pad, 7.43 ns of
-board and the input pad before it reaches its register. With the fe_clk tap 0.3 ns from its pad and 5% OCV, the
-capture registers must be clocked at least 2.3 ns after the tap.
-
-The sample and status outputs are bounded from both sides. Hold at the fast corner (the fe_clk pad's rise of 1.81 ns
-against a data pad's fall of 1.49 ns) needs the output registers at least 0.48 ns after the tap there, which is about
-1.0 ns at the slow corner. Setup limits them to 2.6 ns after the tap. The clock budget that follows is:
+The budget is stated on sign-off's extraction of the final database, at the slow corner and from the core_clk pin
+unless a row says otherwise. The measured column is run 011, the last tree built by the tool's binary tree
+builder and balanced up to its latest branch.
 
 .. list-table::
    :header-rows: 1
 
-   * - Segment
+   * - Point
+     - Run 011
      - Budget
-   * - core_clk pad to clock root (the fe_clk tap)
+   * - Trunk buffer input, behind the core_clk pad
+     - 0.433 ns
+     -
+   * - Clock root
+     - 0.755 ns
      - at most 0.8 ns
-   * - Root to fe_clk pad, sg13g2_buf_16 on a double-width route, IOPadOut30mA
-     - at most 0.3 ns
-   * - Capture input registers, a deliberately late leaf
-     - 2.3 to 2.6 ns after the tap (2.9 to 3.3 ns from the pad)
+   * - fe_clk tap, on the trunk net in channel B
+     - 0.750 ns
+     -
+   * - fe_clk pad input
+     - 1.040 ns
+     - at most 1.1 ns
+   * - fe_clk port, into 10 pF
+     - 5.368 ns
+     -
+   * - Capture registers
+     - 3.471 to 3.497 ns, setup margin 0.063 ns; hold margin 0.791 ns at fast
+     - setup at slow and hold at fast met, latest at most 3.5 ns
    * - Sample and status output registers
-     - 1.0 to 2.6 ns after the tap, never pulled early
-   * - Any leaf from the core_clk pad
-     - at most 3.5 ns
+     - 2.228 to 3.899 ns, setup margin 0.510 ns; hold margin 0.175 ns at fast
+     - setup at slow and hold at fast met
+   * - Ordinary registers
+     - up to 3.899 ns (the alarm register), skew 1.671 ns
+     - aim 3.1 ns, skew target 0.12 ns between branch means
+   * - Any clock pin of core_clk
+     - 3.899 ns
+     - at most 3.5 ns, aim 3.35 ns
+
+The capture path is the tightest. A word launched at an fe_clk edge crosses the fe_clk route and pad, 7.43 ns of
+board and the input pad before it reaches its register, which then needs 0.37 ns of setup and the 0.35 ns
+uncertainty. On run 011 a capture register met setup at slow when clocked at least 2.37 ns after the fe_clk pad
+input (capture_word[10] had 0.063 ns to spare at 2.43 ns). The capture leaf is therefore set from the time at which
+fe_clk reaches its pad, at least 2.38 ns after it, and its latest pin must stay within the 3.5 ns insertion limit.
+With the pad reached at 1.04 ns that left the capture leaf 3.42 to 3.5 ns, above the 3.35 ns aim of the rest of the
+tree.
+
+The fe_clk route was the cost. From the core_clk pad in the middle of the north side to the fe_clk pad in the
+middle of the east side it ran about 2.5 mm of double-width wire. A path of its own from a tap beside the trunk
+buffer, with two buf_16 repeaters, reached the pad later than the shared trunk in the tree stage's estimate (1.113
+against 1.004 ns), since over that length a stage costs more than it saves. The pad order therefore changed:
+fe_clk and its two I/O supply pads stand at the north end of the east side, above sample_data[15], and a buf_16
+tap beside the trunk buffer drives about 1.6 mm of double-width wire to it. In the tree stage's estimate fe_clk
+then reaches its pad at 0.792 ns, 0.21 ns earlier, and the capture leaf may come in by as much. The sample bus and
+its strobe keep their order below it, and no other pad moves.
+
+The sample and status outputs are bounded from both sides. Hold at the fast corner (the fe_clk pad's rise of 1.81 ns
+against a data pad's fall of 1.49 ns) needs the output registers about 0.34 ns after the fe_clk pad input there,
+and setup at slow bounds them from above. Run 011 passed both with the registers 1.19 ns and more after the pad
+input at slow and 0.51 ns and more at fast, so the tree aims at 1.33 ns at slow and keeps at least 0.41 ns at fast.
+
+The ordinary tree is built by hand (flow/scripts/cts.tcl):
+
+- Each clock gate stands at the centre of its sinks. A gate whose sinks spread over more than 0.5 mm gets a copy
+  beside each group of them, on the same enable and test enable, so that the alarm register has a gate of its own
+  beside its north pad.
+- Every clock net gets a tree of fanout eight, the kit's limit, of sg13g2_buf_16 placed at the centres of groups of
+  sinks, where the tool's binary tree used seven levels below the LMS gate.
+- A branch whose mean lies more than half the skew target ahead of the latest gets a chain of sg13g2_buf_4 in front
+  of its gate or head. The SRAMs stay 0.75 ns ahead of the logic, and the test clock muxes' shift paths get chains
+  when early but do not set the latest branch.
+- The capture and output heads get chains until they reach their aims after the fe_clk pad input.
 
 The trial placement (run 002) measured 4.49 ns from the tap to the fe_clk pin at the slow corner and 1.99 ns at the
-fast corner. With the boundary-scan mux, the scan-out mux and a pad driver between each output register and its pad,
-and every front-end register moved beside its pad, the budget narrows as follows:
-
-- The capture registers need their leaf at least 2.66 ns after the tap. With the root at 0.8 ns this is 3.46 ns of
-  insertion, so the root must come in below 0.8 ns to leave margin under the 3.5 ns limit.
-- The output registers must lie between 1.00 and 2.21 ns after the tap. Their late bound is set by setup on the
-  sample outputs, and the status outputs have 2 ns more.
-
-Delay cells may stand in front of the output pads to meet hold. The ring inputs need about 1 ns of hold delay at the
-fast corner. If the capture path still fails with this budget, the fallback is to clock the capture registers from
-fe_clk returned through a bidirectional pad. That changes the architecture and needs a new review.
+fast corner. Delay cells may stand in front of the output pads to meet hold. The ring inputs need about 1 ns of hold
+delay at the fast corner. If the capture path still fails with this budget, the fallback is to clock the capture
+registers from fe_clk returned through a bidirectional pad. That changes the architecture and needs a new review.
 
 The core_clk trunk from its pad to the root and the fe_clk route to its pad use double width and double spacing for
 electromigration life.
@@ -639,8 +679,9 @@ few status and trigger nets of the north strip. Run 006 judged this arrangement 
 71 nets longer than twice their half perimeter, against 310 with the capture macros stacked over a shared channel.
 
 Macros keep a 20 um halo, and the mouths of channels A and C get soft placement blockages. The clock trunk runs from
-the north pad past capture_ram0 to the root at the centre of channel B, and fe_clk leaves the root along channel B
-to the east pad. Signals route on Metal2 to Metal5.
+the north pad past capture_ram0 to the root at the centre of channel B. fe_clk is tapped beside the trunk buffer at
+the north pad and runs along the core's north edge to its pad at the north end of the east side. Signals route on
+Metal2 to Metal5.
 
 The pad ring fits easily. The longest side (south, 23 pads at a pitch of 90 um) needs 2.07 mm, and the east side
 needs 1.80 mm against a core height of 2.36 mm.

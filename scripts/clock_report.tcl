@@ -1,9 +1,5 @@
 set insertion_limit 3.5
-set root_limit 0.8
-set tap_to_pad_limit 0.3
-set capture_window {2.3 2.6}
-set output_window {1.0 2.6}
-set fast_output_minimum 0.48
+set pad_limit 1.1
 set tree_fanout_limit 32
 set corners {
   slow {slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
@@ -100,28 +96,18 @@ if {![info exists ::env(CLOCK_CORNER)]} {
     }
   }
   set slow [dict get $results slow]
-  if {[dict get $slow tap] > $root_limit} {
-    lappend problems [format "fe_clk tap %.3f ns after the core_clk pin, budget %.1f ns" [dict get $slow tap] $root_limit]
+  set fast [dict get $results fast]
+  if {[dict get $slow pad] > $pad_limit} {
+    lappend problems [format "fe_clk reaches its pad %.3f ns after the core_clk pin, budget %.1f ns" [dict get $slow pad] $pad_limit]
   }
-  if {[dict get $slow tap_to_pad] > $tap_to_pad_limit} {
-    lappend problems [format "fe_clk tap to pad %.3f ns, budget %.1f ns" [dict get $slow tap_to_pad] $tap_to_pad_limit]
-  }
-  foreach {group window} [list capture $capture_window output $output_window] {
-    lassign [dict get $slow $group] count low high
-    lassign $window bottom top
+  foreach {group side corner} {capture setup slow capture hold fast output setup slow output hold fast} {
+    lassign [dict get $results $corner $group] count low high margin
     if {$count == 0} {
-      lappend problems "no $group register found"
-    } elseif {$low < $bottom - 1e-6 || $high > $top + 1e-6} {
-      lappend problems [format "slow %s registers %.3f to %.3f ns after the tap, window %.1f to %.1f ns" \
-        $group $low $high $bottom $top]
+      lappend problems "no $group register found at $corner"
+    } elseif {$margin < 0} {
+      lappend problems [format "%s registers miss %s at %s by %.3f ns" $group $side $corner [expr {-$margin}]]
     }
   }
-  lassign [dict get $results fast output] count low high
-  if {$count > 0 && $low < $fast_output_minimum - 1e-6} {
-    lappend problems [format "fast output registers from %.3f ns after the tap, at least %.2f ns needed for hold" \
-      $low $fast_output_minimum]
-  }
-
   set figures {}
   foreach corner [dict keys $corners] {
     foreach clock $clocks {
@@ -304,17 +290,28 @@ set tap_to_pad [expr {$pad_arrival - $tap}]
 set fe_clk_port [get_property [get_pins pad_fe_clk/pad] arrival_max_rise]
 
 # PORT REGISTERS
+# Each port register's clock arrival from the core_clk pin, with the slack of its worst path to or from the
+# fe_clk ports: setup at slow and hold at fast. Its clock may come earlier by its setup slack, or later by its
+# hold slack, which bounds the leaf.
+set side [expr {$corner eq "slow" ? "max" : "min"}]
 set capture {}
-foreach pin [sta::get_fanout -from [get_ports {capture_data[*] capture_strobe}] -endpoints_only -flat] {
-  set cell [get_full_name [get_cells -of_objects $pin]]
-  if {[get_property $pin lib_pin_name] eq "D" && [dict exists $clock_pin_of $cell]} {
-    lappend capture [expr {[dict get $arrivals [dict get $clock_pin_of $cell]] - $tap}]
+set capture_margin 1e9
+foreach path [find_timing_paths -from [get_ports {capture_data[*] capture_strobe}] -path_delay $side \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  set cell [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+  if {[dict exists $clock_pin_of $cell]} {
+    lappend capture [dict get $arrivals [dict get $clock_pin_of $cell]]
+    set capture_margin [expr {min($capture_margin, [get_property $path slack])}]
   }
 }
 set output {}
-foreach pin [sta::get_fanin -to [get_ports {sample_data[*] sample_strobe pulse_active alarm rf_unblank}] -startpoints_only -flat] {
-  if {[get_property $pin direction] eq "input" && [dict exists $arrivals [get_full_name $pin]]} {
-    lappend output [expr {[dict get $arrivals [get_full_name $pin]] - $tap}]
+set output_margin 1e9
+foreach path [find_timing_paths -from [get_clocks core_clk] -to [get_ports {sample_data[*] sample_strobe pulse_active \
+    alarm rf_unblank}] -path_delay $side -group_path_count 1000 -endpoint_path_count 1] {
+  set cell [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+  if {[dict exists $clock_pin_of $cell]} {
+    lappend output [dict get $arrivals [dict get $clock_pin_of $cell]]
+    set output_margin [expr {min($output_margin, [get_property $path slack])}]
   }
 }
 
@@ -325,14 +322,15 @@ proc spread {values} {
   return [list [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-proc spread_text {values} {
+proc spread_text {values margin} {
   lassign [spread $values] count low high
-  return [format "%.3f to %.3f ns after the tap (%d registers)" $low $high $count]
+  return [format "clocked %.3f to %.3f ns after the core_clk pin (%d registers), %s margin %.3f ns" $low $high $count \
+    [expr {$::corner eq "slow" ? "setup" : "hold"}] $margin]
 }
 
-say [format "%-4s fe_clk   tap %s at %.3f ns, %.3f ns from the tap to the pad input, %.3f ns at the fe_clk port" \
-  $corner [$tap_iterm getName] $tap $tap_to_pad $fe_clk_port]
-say "[format %-4s $corner] capture registers [spread_text $capture]"
-say "[format %-4s $corner] output registers [spread_text $output]"
-puts [list CLOCK_RESULT {*}$result tap $tap tap_to_pad $tap_to_pad \
-  capture [spread $capture] output [spread $output] parasitics $parasitics]
+say [format "%-4s fe_clk   tap %s at %.3f ns, pad input at %.3f ns (%.3f ns from the tap), %.3f ns at the fe_clk port" \
+  $corner [$tap_iterm getName] $tap $pad_arrival $tap_to_pad $fe_clk_port]
+say "[format %-4s $corner] capture registers [spread_text $capture $capture_margin]"
+say "[format %-4s $corner] output registers [spread_text $output $output_margin]"
+puts [list CLOCK_RESULT {*}$result tap $tap pad $pad_arrival \
+  capture [list {*}[spread $capture] $capture_margin] output [list {*}[spread $output] $output_margin] parasitics $parasitics]

@@ -65,9 +65,9 @@ proc signal_inputs {inst} {
   }]
 }
 
-# FE_CLK ROUTE
-# Walking back from the fe_clk pad through nets with a single load ends on the root, the first net that
-# fe_clk shares with the register tree.
+# TRUNK AND FE_CLK ROUTE
+# From the core_clk pad the trunk runs through buffers up to the root, whose net is the first to fan out to more
+# than two loads, and the fe_clk route is the part of it that ends on the fe_clk pad.
 set fe_clk_nets {}
 set net [[pad_iterm pad_fe_clk c2p] getNet]
 while {[llength [$net getITerms]] == 2 && [$net getFirstOutput] ne "NULL"} {
@@ -78,42 +78,34 @@ while {[llength [$net getITerms]] == 2 && [$net getFirstOutput] ne "NULL"} {
   lappend fe_clk_nets $net
   set net [[lindex $inputs 0] getNet]
 }
-set root $net
 
-# CORE_CLK TRUNK
-# The trunk is the path of buffers and inverters from the core_clk pad to the root, found breadth first.
-set start [[pad_iterm pad_core_clk p2c] getNet]
-set previous [dict create [$start getName] ""]
-set frontier [list $start]
-while {[llength $frontier] && ![dict exists $previous [$root getName]]} {
-  set next {}
-  foreach net $frontier {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
-        continue
-      }
+set trunk_nets {}
+set frontier [list [[pad_iterm pad_core_clk p2c] getNet]]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] > 2 || $net in $trunk_nets} {
+    continue
+  }
+  if {$net ni $fe_clk_nets} {
+    lappend trunk_nets $net
+  }
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
-        set load [$output getNet]
-        if {[$output isOutputSignal] && $load ne "NULL" && ![dict exists $previous [$load getName]]} {
-          dict set previous [$load getName] [$net getName]
-          lappend next $load
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
         }
       }
     }
   }
-  set frontier $next
 }
-if {![dict exists $previous [$root getName]]} {
-  fail "no path of buffers from pad_core_clk to the root net [$root getName]"
+if {![llength $trunk_nets] || ![llength $fe_clk_nets]} {
+  fail "no trunk found from pad_core_clk ([llength $trunk_nets] nets) or no route to pad_fe_clk ([llength $fe_clk_nets] nets)"
 }
-set trunk_nets {}
-for {set name [$root getName]} {$name ne ""} {set name [dict get $previous $name]} {
-  set trunk_nets [linsert $trunk_nets 0 [$block findNet $name]]
-}
+set root [lindex $trunk_nets end]
 
 set routes {}
 foreach net $trunk_nets {

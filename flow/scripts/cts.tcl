@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set buffer_16 [[ord::get_db] findMaster sg13g2_buf_16]
+set buffer_8 [[ord::get_db] findMaster sg13g2_buf_8]
 set clock_pad [$block findInst pad_core_clk]
 set forward_pad [$block findInst pad_fe_clk]
 set pad_net [[$clock_pad findITerm p2c] getNet]
@@ -103,9 +104,7 @@ dict for {head iterms} $sinks {
 }
 
 # TRUNK
-# One buf_16 at the pad's core-side pin drives the double-width trunk down the middle column to the root,
-# where the tree's root buffer and the fe_clk tap share its net. A repeater more would cost the tap about
-# 0.15 ns of its 0.8 ns budget.
+# One buf_16 at the pad's core-side pin drives the double-width trunk down the middle column to the root.
 set pad_pin [[$clock_pad findITerm p2c] getBBox]
 set start_x [expr {([$pad_pin xMin] + [$pad_pin xMax]) / 2}]
 set start_y [expr {min([$pad_pin yMin], [$core yMax] - 4 * $dbu)}]
@@ -114,19 +113,17 @@ set root_net [add_buffer $buffer_16 clock_root $root_x $root_y $trunk_net]
 set trunk_nets [list $pad_net $trunk_net]
 
 # FORWARDED CLOCK
-# The tap stands 40% of the way from the root to the fe_clk pad on the trunk's net and drives the rest of the
-# double-width route along channel B alone. At the root it left 0.33 ns to the pad, over the 0.3 ns budget.
+# fe_clk has a double-width route of its own from a buf_16 tap beside the trunk buffer, east along the core's
+# north edge and down to its pad at the north end of the east side. Tapped from the trunk in channel B with its
+# pad in the middle of the east side, it reached the pad at 1.040 ns (run 011), which held every capture register
+# at 3.41 ns or later.
 set forward_pin [$forward_pad findITerm c2p]
 $forward_pin disconnect
-set pad_box [$forward_pad getBBox]
-set tap_x [expr {round($root_x + 0.4 * ([$core xMax] - $root_x))}]
-set tap_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
-set forward_net [add_buffer $buffer_16 clock_fe_tap $tap_x $tap_y $trunk_net]
+set forward_net [add_buffer $buffer_16 clock_fe_tap [expr {$start_x + round(12 * $dbu)}] $start_y $pad_net]
 $forward_pin connect $forward_net
 set forward_nets [list $forward_net]
 
 # HEADS
-set tree_nets {}
 set offsets {registers {-20 0} gates {-20 -8} macros {0 -8} capture {0 8} output {-20 8}}
 foreach head $clock_heads {
   lassign [dict get $offsets $head] dx dy
@@ -136,35 +133,237 @@ foreach head $clock_heads {
     $iterm disconnect
     $iterm connect $net
   }
-  if {$head ne "output"} {
-    lappend tree_nets clock_$head
-  }
 }
 
 # OUTPUT LEAVES
-# The output registers stand beside their pads on two sides of the core, too far apart for the tree
-# builder's clusters: one of its leaves drove pulse_active over about 1.4 mm of wire (178 ps of slew at the
-# typical corner, run 008). They are grouped by hand instead, at most eight within 300 um, each group on a
-# buf_8 at its centre, and the head drives the leaves.
+# The output registers stand beside their pads on two sides of the core. They are grouped by hand, at most
+# eight within 300 um, each group on a buf_8 at its centre.
 set output_net [$block findNet clock_output]
 set output_groups [group_sinks [dict get $sinks output] [expr {300 * $dbu}] 8]
 set leaf_count 0
 foreach group $output_groups {
   set x [expr {round([mean [lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]])}]
   set y [expr {round([mean [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]])}]
-  set leaf [add_buffer [[ord::get_db] findMaster sg13g2_buf_8] clock_output_leaf_[incr leaf_count] $x $y $output_net]
+  set leaf [add_buffer $buffer_8 clock_output_leaf_[incr leaf_count] $x $y $output_net]
   foreach iterm $group {
     $iterm disconnect
     $iterm connect $leaf
   }
 }
-puts "output registers: [llength $output_groups] leaves by hand, [split_clock_fanout $output_net 8] buffers to split the head's fanout"
+puts "output registers: [llength $output_groups] leaves by hand"
 
-# Every net below a clock gate or a test clock mux gets a tree of its own.
-foreach iterm [dict get $sinks gates] {
-  lappend tree_nets [[[gate_output [$iterm getInst]] getNet] getName]
+# GROUPS OF SINKS
+proc pin_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-puts "[llength $tree_nets] clock nets get a tree"
+
+proc spread {iterms} {
+  set xs [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc centre {iterms} {
+  set x [expr {round([mean [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]])}]
+  set y [expr {round([mean [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]])}]
+  return [list $x $y]
+}
+
+# Sinks sorted along the longer side of their box
+proc along_longer_side {iterms} {
+  lassign [spread $iterms] x0 y0 x1 y1
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+  set keyed [lmap iterm $iterms {list [lindex [pin_xy $iterm] $axis] $iterm}]
+  return [list $axis [lsort -integer -index 0 $keyed]]
+}
+
+# Groups of at most size sinks, by cuts across the longer side that keep the groups' counts even
+proc groups_by_count {iterms size} {
+  set count [llength $iterms]
+  if {$count <= $size} {
+    return [list $iterms]
+  }
+  set needed [expr {($count + $size - 1) / $size}]
+  set cut [expr {round($count * double($needed / 2) / $needed)}]
+  set sorted [lmap pair [lindex [along_longer_side $iterms] 1] {lindex $pair 1}]
+  return [concat [groups_by_count [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [groups_by_count [lrange $sorted $cut end] $size]]
+}
+
+# Groups no wider than limit: a cut at the widest gap along the longer side where it exceeds a fifth of the
+# limit, else at the median
+proc groups_by_spread {iterms limit} {
+  lassign [spread $iterms] x0 y0 x1 y1
+  if {[llength $iterms] < 2 || max($x1 - $x0, $y1 - $y0) <= $limit} {
+    return [list $iterms]
+  }
+  set sorted [lindex [along_longer_side $iterms] 1]
+  set cut [expr {[llength $sorted] / 2}]
+  set widest 0
+  for {set k 1} {$k < [llength $sorted]} {incr k} {
+    set gap [expr {[lindex $sorted $k 0] - [lindex $sorted [expr {$k - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set at $k
+    }
+  }
+  if {$widest > $limit / 5} {
+    set cut $at
+  }
+  set sorted [lmap pair $sorted {lindex $pair 1}]
+  return [concat [groups_by_spread [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [groups_by_spread [lrange $sorted $cut end] $limit]]
+}
+
+# CLOCK GATE COPIES
+# A clock gate whose sinks spread over more than 0.5 mm gets a copy beside each group of them, on the same
+# enable and test enable. In run 011 the status gate clocked registers in the middle of the core and the alarm
+# register beside its north pad, 1.83 mm away, which no buffer on that wire brought under the slew limit.
+set gate_spread_limit [expr {500 * $dbu}]
+set gate_copies 0
+set gate_lines {}
+foreach iterm [dict get $sinks gates] {
+  set gate [$iterm getInst]
+  if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+  set groups [groups_by_spread $loads $gate_spread_limit]
+  lassign [spread $loads] x0 y0 x1 y1
+  lappend gate_lines [format "%-52s %5d sinks in %4.0f x %4.0f um, %d copies" [$gate getName] [llength $loads] \
+    [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}] [expr {[llength $groups] - 1}]]
+  lassign [centre [lindex $groups 0]] x y
+  $gate setLocation $x $y
+  for {set k 1} {$k < [llength $groups]} {incr k} {
+    set copy [place_new_cell [$gate getMaster] [$gate getName]_copy_$k {*}[centre [lindex $groups $k]]]
+    foreach pin [$gate getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block [$copy getName]_gclk]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach load [lindex $groups $k] {
+      $load disconnect
+      $load connect $copy_net
+    }
+    incr gate_copies
+  }
+}
+puts "clock gates: $gate_copies copies"
+puts [join $gate_lines \n]
+
+# TREES
+# Every clock net gets a tree of fanout eight, the kit's limit, built bottom up: the sinks are cut into groups
+# of at most eight across the longer side of their box, and further while a leaf group spans more than 150 um
+# or a group of buffers more than 500 um. Each group gets a buf_16 at its centre, and the buffers are grouped
+# again until the net drives eight loads or fewer. The tree builder's binary tree put seven levels of buf_16
+# below the LMS gate (run 011), where eight-way groups need three. A clock gate or test clock mux drives one
+# buf_16 beside it, since a gate of drive strength 1 took 0.8 ns into eight buffers in a trial.
+proc tree_groups {iterms level} {
+  set limit [expr {($level ? 500 : 150) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set groups {}
+  foreach group [groups_by_count $iterms 8] {
+    lappend groups {*}[groups_by_spread $group $limit]
+  }
+  if {[llength $groups] > [llength $iterms] / 2} {
+    return [groups_by_count $iterms 8]
+  }
+  return $groups
+}
+
+proc build_tree {net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set base [regsub -all {[^A-Za-z0-9]+} [$net getName] _]
+  set driver [[$net getFirstOutput] getInst]
+  set added 0
+  if {[regexp {^sg13g2_(slgcp|mux2)} [[$driver getMaster] getName]]} {
+    lassign [$driver getLocation] x y
+    set inst [place_new_cell $master clock_tree_${base}_driver $x $y]
+    set below [odb::dbNet_create $block clock_tree_${base}_driver]
+    $below setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $below
+      }
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $below
+    set net $below
+    incr added
+  }
+  set level 0
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= 8} {
+      break
+    }
+    set index 0
+    foreach group [tree_groups $loads $level] {
+      set name clock_tree_${base}_${level}_[incr index]
+      set inst [place_new_cell $master $name {*}[centre $group]]
+      set group_net [odb::dbNet_create $block $name]
+      $group_net setSigType CLOCK
+      foreach load $group {
+        $load disconnect
+        $load connect $group_net
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $group_net
+      incr added
+    }
+    incr level
+  }
+  return $added
+}
+
+# REGISTER GROUPS
+# The ungated registers lie all over the core. They are cut into groups no wider than 0.5 mm like the gates'
+# sinks, and each group gets a buf_16 at its centre on the registers' head, so that it is balanced as a branch
+# of its own. As one tree they spread over 0.45 ns in a trial, behind repeaters of different lengths.
+set register_groups [groups_by_spread [lmap iterm [[$block findNet clock_registers] getITerms] {
+  expr {[$iterm isInputSignal] ? $iterm : [continue]}
+}] $gate_spread_limit]
+set index 0
+foreach group $register_groups {
+  set name clock_registers_group_[incr index]
+  set inst [place_new_cell $buffer_16 $name {*}[centre $group]]
+  set group_net [odb::dbNet_create $block $name]
+  $group_net setSigType CLOCK
+  foreach load $group {
+    $load disconnect
+    $load connect $group_net
+  }
+  [$inst findITerm A] connect [$block findNet clock_registers]
+  [$inst findITerm X] connect $group_net
+}
+puts "ungated registers: [llength $register_groups] groups"
+
+set test_mux_insts {}
+foreach iterm [[$block findNet clock_gates] getITerms] {
+  if {[string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
+    lappend test_mux_insts [$iterm getInst]
+  }
+}
+set tree_nets [lmap head {registers gates macros capture} {$block findNet clock_$head}]
+for {set k 1} {$k <= [llength $register_groups]} {incr k} {
+  lappend tree_nets [$block findNet clock_registers_group_$k]
+}
+foreach iterm [[$block findNet clock_gates] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend tree_nets [[gate_output [$iterm getInst]] getNet]
+  }
+}
+set added 0
+foreach net $tree_nets {
+  incr added [build_tree $net]
+}
+puts "clock trees: [llength $tree_nets] nets, $added buffers"
 
 # NON-DEFAULT RULE
 create_ndr -name clock_double -width *2 -spacing *2
@@ -172,73 +371,82 @@ foreach net [concat $trunk_nets $forward_nets] {
   assign_ndr -ndr clock_double -net [$net getName]
 }
 
-# TREE
-# The kit's fanout limit of 8 binds clock nets too, so leaves are clustered in eights at most. The net names
-# go to the tree builder as one plain string, because a Tcl list would brace the escaped ones.
-detailed_placement
-estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 200 -apply_ndr none -repair_clock_nets
+# LONG CLOCK WIRES
+# Sparse sinks (the SRAMs, the test clock muxes' trees, the port registers along the die's edges) leave loads up
+# to 2 mm from their buffer, with input slews of 0.6 to 0.7 ns at typical in a trial. Each load more than 600 um
+# from its driver gets a buf_16 halfway, which is repeated until every wire is shorter.
+proc repeat_far_loads {net limit} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [pin_xy $driver] driver_x driver_y
+  set added 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [pin_xy $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} {
+      continue
+    }
+    set name clock_repeater_[incr ::repeater_count]
+    set inst [place_new_cell [[ord::get_db] findMaster sg13g2_buf_16] $name [expr {($x + $driver_x) / 2}] \
+      [expr {($y + $driver_y) / 2}]]
+    set below [odb::dbNet_create $block $name]
+    $below setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $below
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $below
+    incr added [expr {1 + [repeat_far_loads $below $limit]}]
+  }
+  return $added
+}
+set repeater_count 0
+set repeated 0
+foreach net [clock_driver_nets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    incr repeated [repeat_far_loads $net [expr {600 * $dbu}]]
+  }
+}
+puts "long clock wires: $repeated repeaters"
 
-set_propagated_clock [all_clocks]
-
-# The tree builder's roots may drive more than eight buffers: those nets are split (backend.tcl).
 set split 0
 foreach net [clock_driver_nets] {
   incr split [split_clock_fanout $net 8]
 }
 puts "clock fanout: $split buffers added to keep every clock net at eight loads or fewer"
-
-# FAR SINKS
-# A gated net with few sinks gets no clusters, and in run 010 the tree builder hung the alarm register on a
-# leaf 1.9 mm away (359 ps of clock slew at typical, 150 allowed). A register more than 1 mm from the buffer
-# that clocks it gets a buffer halfway, which halves the wire that each drives. The nearest others lie 0.5 mm
-# away and passed. In trials on run 010's placement, a buffer beside the register gave 3.71 ns of insertion at
-# slow and a chain of four 4.00 ns, against 3.47 ns without.
-set far 0
-foreach net [clock_driver_nets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock] ||
-        [string match sg13g2_*lgcp* [$master getName]]} {
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance > 1000 * $dbu} {
-      set leaf [add_buffer [[ord::get_db] findMaster sg13g2_buf_8] clock_far_[incr far] \
-        [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}] $net]
-      $iterm disconnect
-      $iterm connect $leaf
-      puts "clock: [[$iterm getInst] getName] stands [expr {$distance / $dbu}] um from [[$driver getInst] getName], and clock_far_$far halfway drives it"
-    }
-  }
-}
+set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 report_branches
 
 # BALANCE
-# Every branch is brought to the latest one at the slow corner by buffer chains, which track the tree's
-# buffers across corners better than delay cells do. The registers' and the SRAMs' heads get their chain at
-# the root, each gate and test clock mux in front of its clock pin. A mux's branch is judged by its shift
-# path, from A1, with the subtree delay that its own clock sees from A0. The SRAMs stay 0.75 ns ahead of
-# the logic, the middle of the 0.5 to 1.0 ns that their read path needs.
+# Branches are compared at the slow corner, and one that ends more than the skew target ahead of the latest
+# gets a chain of buf_4 in front of it, which tracks the tree's buffers across corners better than delay cells
+# do. The registers' and the SRAMs' heads get their chain at the root, each gate, copy and test clock mux in
+# front of its clock pin. A mux's branch is judged by its shift path, with the subtree delay that its own clock
+# sees. The SRAMs stay 0.75 ns ahead of the logic, the middle of the 0.5 to 1.0 ns that their read path needs.
 set chain_buffer sg13g2_buf_4
-set chain_delay 0.12
+set chain_delay 0.13
+set skew_target 0.12
 set sram_lead 0.75
+
+proc test_muxes {} {
+  return $::test_mux_insts
+}
 
 proc branch_targets {} {
   set block [ord::get_db_block]
   set branches [clock_branches]
   set targets {}
-  dict set targets [[$block findInst clock_registers_head] findITerm A] [mean_latency [dict get $branches registers]]
+  foreach inst [$block getInsts] {
+    if {[string match clock_registers_group_* [$inst getName]]} {
+      dict set targets [$inst findITerm A] [mean_latency [sinks_below [[$inst findITerm X] getNet]]]
+    }
+  }
   dict set targets [[$block findInst clock_macros_head] findITerm A] \
     [expr {[mean_latency [dict get $branches macros]] + $::sram_lead}]
   foreach iterm [dict get $branches gates] {
@@ -256,13 +464,17 @@ proc branch_targets {} {
   return $targets
 }
 
+# The test clock muxes' shift paths run through the gates' tree and the muxes, so they take no part in
+# setting the latest branch, which would otherwise delay every functional register for shift mode alone. Their
+# hold in shift is repaired with the scan paths.
 for {set pass 0} {$pass < 3} {incr pass} {
   set targets [branch_targets]
-  set latest [tcl::mathfunc::max {*}[dict values $targets]]
+  set functional [dict filter $targets script {iterm latency} {expr {[$iterm getInst] ni [test_muxes]}}]
+  set latest [tcl::mathfunc::max {*}[dict values $functional]]
   set added 0
   dict for {iterm latency} $targets {
-    set count [expr {int(floor(($latest - $latency) / $chain_delay * 0.9))}]
-    if {$count > 0} {
+    set count [expr {int(floor(($latest - $skew_target / 2 - $latency) / $chain_delay + 0.5))}]
+    if {$latest - $latency > $skew_target / 2 && $count > 0} {
       set name clock_delay_[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
       insert_chain $iterm $count ${name}_$pass
       incr added $count
@@ -277,24 +489,21 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # PORT LEAVES
-# The capture registers sit on a late leaf 2.3 to 2.6 ns after the fe_clk tap at the slow corner, for the
-# round trip through the board. Their setup still missed by 0.47 ns at 2.33 ns, so they go to the top of the
-# window, which the 3.5 ns insertion limit also bounds. The output registers stay 1.0 to 2.6 ns after the
-# tap, for hold at the pads, and early in that window for setup at the sample pins. Aimed at 1.5 ns, the
-# extracted layout of run 009 had them from 1.073 ns at slow and 0.459 ns at fast (0.48 needed), with 0.361 ns
-# of setup and 0.304 ns of hold to spare at the sample pins. One more chain buffer (0.12 ns) lifts them by
-# about 0.05 ns at fast, so they aim at 1.6 ns.
-set capture_delay 2.6
-set output_delay 1.6
-set tap_pin [[$block findInst clock_fe_tap] findITerm A]
+# Both port windows are set from the time at which fe_clk reaches its pad (pad_fe_clk/c2p). A capture register
+# meets setup at slow on sign-off's extraction when clocked at least 2.38 ns after that (run 011: +0.063 ns on
+# capture_word[10] at 2.45 ns), and aims 0.04 ns later. The output registers aim 1.33 ns after it at slow and
+# stay at least 0.41 ns after it at fast, for hold at the sample pins (run 011 passed both from 1.19 ns at slow
+# and 0.51 ns at fast).
+set capture_after_pad 2.25
+set output_after_pad 1.33
 for {set pass 0} {$pass < 3} {incr pass} {
-  set tap [pin_latency $tap_pin max]
+  set pad [pin_latency $forward_pin max]
   set branches [clock_branches]
   set added 0
-  foreach {head target} [list capture [expr {$tap + $capture_delay}] output [expr {$tap + $output_delay}]] {
+  foreach {head target} [list capture [expr {$pad + $capture_after_pad}] output [expr {$pad + $output_after_pad}]] {
     set latency [mean_latency [dict get $branches $head]]
-    set count [expr {int(floor(($target - $latency) / $chain_delay * 0.9))}]
-    puts [format "%s leaf %.3f ns after the tap, target %.3f" $head [expr {$latency - $tap}] [expr {$target - $tap}]]
+    set count [expr {int(floor(($target - $latency) / $chain_delay))}]
+    puts [format "%s leaf %.3f ns after the fe_clk pad, target %.3f" $head [expr {$latency - $pad}] [expr {$target - $pad}]]
     if {$count > 0} {
       insert_chain [[$block findInst clock_${head}_head] findITerm A] $count clock_delay_${head}_$pass
       incr added $count
@@ -307,21 +516,40 @@ for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
 }
 
+# CAPTURE TRIM
+# A chain buffer moves the capture leaf by 0.13 ns, and its window on sign-off's extraction is about 0.09 ns wide
+# (run 011). The capture head is sized down from buf_16 to the size that brings the leaf nearest its target.
+set capture_head [$block findInst clock_capture_head]
+set capture_target [expr {[pin_latency $forward_pin max] + $capture_after_pad}]
+set best ""
+foreach size {16 8 4 2} {
+  $capture_head swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+  estimate_parasitics -placement
+  set error [expr {abs([mean_latency [dict get [clock_branches] capture]] - $capture_target)}]
+  if {$best eq "" || $error < [lindex $best 1]} {
+    set best [list $size $error]
+  }
+}
+$capture_head swapMaster [[ord::get_db] findMaster sg13g2_buf_[lindex $best 0]]
+detailed_placement
+estimate_parasitics -placement
+puts [format "capture head sg13g2_buf_%d, leaf %.3f ns after the fe_clk pad, target %.3f" [lindex $best 0] \
+  [expr {[mean_latency [dict get [clock_branches] capture]] - [pin_latency $forward_pin max]}] $capture_after_pad]
+
 # OUTPUT LEAF BALANCE
-# The hand-built leaves lie up to 0.56 ns apart, so that the earliest missed 0.48 ns after the tap at fast
-# while the head met its aim (flow trial on commit 6bf2908). Each leaf whose earliest register lies under
-# 0.55 ns after the tap at fast gets a chain of its own, at about 0.05 ns a buffer there.
-set fast_floor 0.55
+# The hand-built leaves lie up to 0.56 ns apart, so each leaf whose earliest register is under the floor at
+# fast gets a chain of its own, at about 0.05 ns a buffer there.
+set fast_floor 0.41
 set fast_chain_delay 0.05
 for {set pass 0} {$pass < 3} {incr pass} {
-  set tap_fast [pin_latency $tap_pin min]
+  set pad_fast [pin_latency $forward_pin min]
   set added 0
   for {set k 1} {$k <= $leaf_count} {incr k} {
     set leaf [$block findInst clock_output_leaf_$k]
     set loads [lmap iterm [[[$leaf findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set early [tcl::mathfunc::min {*}[lmap iterm $loads {expr {[pin_latency $iterm min] - $tap_fast}}]]
+    set early [tcl::mathfunc::min {*}[lmap iterm $loads {expr {[pin_latency $iterm min] - $pad_fast}}]]
     set count [expr {int(ceil(($fast_floor - $early) / $fast_chain_delay))}]
-    puts [format "output leaf %d from %.3f ns after the tap at fast, %d chain buffers" $k $early [expr {max($count, 0)}]]
+    puts [format "output leaf %d from %.3f ns after the fe_clk pad at fast, %d chain buffers" $k $early [expr {max($count, 0)}]]
     if {$count > 0} {
       insert_chain [$leaf findITerm A] $count clock_delay_output_leaf_${k}_$pass
       incr added $count
@@ -337,7 +565,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # TREE REPORT
 file mkdir $build/reports
 report_branches $build/reports/clock_branches.txt
-set tap [pin_latency $tap_pin max]
+set tap_pin [[$block findInst clock_fe_tap] findITerm A]
+set pad [pin_latency $forward_pin max]
 set branches [clock_branches]
 set report [open $build/reports/clock_tree.txt w]
 set pins {}
@@ -346,22 +575,47 @@ foreach name [dict keys $branches] {
     lappend pins {*}[dict get $branches $name]
   }
 }
-puts $report [format "insertion %.3f ns at slow over %d clock pins" [tcl::mathfunc::max {*}[lmap iterm $pins {pin_latency $iterm max}]] [llength $pins]]
-foreach name {clock_trunk clock_root} {
+set latest [lindex [lsort -real -index 0 [lmap iterm $pins {list [pin_latency $iterm max] $iterm}]] end]
+puts $report [format "insertion %.3f ns at slow over %d clock pins, latest %s" [lindex $latest 0] [llength $pins] \
+  "[[[lindex $latest 1] getInst] getName]/[[[lindex $latest 1] getMTerm] getName]"]
+foreach name {clock_trunk clock_root clock_fe_tap} {
   puts $report [format "%-12s input at %.3f ns" $name [pin_latency [[$block findInst $name] findITerm A] max]]
 }
-puts $report [format "fe_clk tap %.3f ns from the core_clk pin, %.3f ns on to the pad" $tap \
-  [expr {[pin_latency $forward_pin max] - $tap}]]
+puts $report [format "fe_clk pad input at %.3f ns at slow, %.3f ns at fast" $pad [pin_latency $forward_pin min]]
 foreach head {capture output registers macros} {
-  set late [lmap iterm [dict get $branches $head] {expr {[pin_latency $iterm max] - $tap}}]
-  set early [lmap iterm [dict get $branches $head] {expr {[pin_latency $iterm min] - [pin_latency $tap_pin min]}}]
-  puts $report [format "%-9s %4d pins %.3f to %.3f ns after the tap at slow, from %.3f ns at fast" $head [llength $late] \
-    [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
+  set late [lmap iterm [dict get $branches $head] {expr {[pin_latency $iterm max] - $pad}}]
+  set early [lmap iterm [dict get $branches $head] {expr {[pin_latency $iterm min] - [pin_latency $forward_pin min]}}]
+  puts $report [format "%-9s %4d pins %.3f to %.3f ns after the fe_clk pad at slow, from %.3f ns at fast" $head \
+    [llength $late] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
 }
+set ordinary {}
+dict for {name iterms} $branches {
+  if {$name ni {gates capture output macros} && [$block findInst $name] ni [test_muxes]} {
+    lappend ordinary {*}[lmap iterm $iterms {pin_latency $iterm max}]
+  }
+}
+puts $report [format "ordinary registers %.3f to %.3f ns at slow, skew %.3f ns" [tcl::mathfunc::min {*}$ordinary] \
+  [tcl::mathfunc::max {*}$ordinary] [expr {[tcl::mathfunc::max {*}$ordinary] - [tcl::mathfunc::min {*}$ordinary]}]]
+puts $report "clock gates and the box of their sinks before copies:"
+puts $report [join $gate_lines \n]
 close $report
 set report [open $build/reports/clock_tree.txt]
 puts [read $report]
 close $report
+
+# TRUNK HELD
+# No repair may split the trunk or the fe_clk route, whose new nets would lose the double rule. Supplies are
+# joined first, since global connection skips a cell that is held.
+connect_supplies
+foreach net [concat $trunk_nets $forward_nets] {
+  $net setDoNotTouch 1
+  set driver [[$net getFirstOutput] getInst]
+  if {![[$driver getMaster] isPad]} {
+    $driver setDoNotTouch 1
+    $driver setPlacementStatus FIRM
+  }
+}
+[$block findInst clock_root] setPlacementStatus FIRM
 
 # REPAIR
 # As at placement, test_mode is released while nets are repaired. Wires over 800 um get repeaters, which

@@ -1,9 +1,46 @@
+# CAPTURE SLACK AT SLOW
+# With both corners loaded, fe_clk's latency mixes them (backend.tcl), so the setup slack of the capture paths
+# is read in a session of the slow corner alone, which the clock step below starts on this script.
+if {[info exists ::env(ECO_CAPTURE_SESSION)]} {
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+  set build $::env(BUILD_DIR)
+  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+  foreach library [glob $build/lib/*_slow_1p08V_125C.lib] {
+    read_liberty $library
+  }
+  read_db $build/eco_input.odb
+  read_spef $build/eco_parasitics/parasitics/slow_1p08V_125C.spef
+  set folder $::env(PROJECT_ROOT)/flow/constraints
+  if {[info exists ::env(CONSTRAINTS)]} {
+    set folder $::env(CONSTRAINTS)
+  }
+  read_sdc $folder/func.sdc
+  set_propagated_clock [all_clocks]
+  set capture_ports [get_ports {capture_data[*] capture_strobe}]
+  foreach pin [sta::get_fanout -from $capture_ports -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {[get_property $pin lib_pin_name] ne "D" || [llength $clock_pin] != 1 ||
+        [lmap clock [get_property $clock_pin clocks] {get_full_name $clock}] ne "core_clk"} {
+      continue
+    }
+    set paths [find_timing_paths -from $capture_ports -to $pin -path_delay max -group_path_count 1]
+    if {[llength $paths]} {
+      puts "ECO_CAPTURE [get_full_name $cell] [sta::time_sta_ui [[lindex $paths 0] slack]]"
+    }
+  }
+  exit
+}
+
+set eco_script [file normalize [info script]]
 source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/backend.tcl
 read_stage eco_input
 read_mode func
 set_propagated_clock [all_clocks]
 source $::env(PROJECT_ROOT)/flow/scripts/rc.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/clock_stubs.tcl
 set block [ord::get_db_block]
 set round $::env(ECO_ROUND)
 set status_file $build/$::env(ECO_OUTPUT).status
@@ -61,6 +98,319 @@ proc over_limit_pins {} {
   return [lsort -unique $pins]
 }
 
+# CLOCK WINDOWS
+# Judged on sign-off's extraction, at slow except the output registers' floor after pad_fe_clk/c2p, which holds
+# at fast. No edit is made that would take another pin below the same chain or leaf out of its window. The tree
+# stage aims every pin at 3.35 ns or less, and the ECO keeps them under the 3.5 ns limit with 0.05 ns to spare,
+# since the capture registers' setup may need them later than the aim.
+set clock_insertion_aim 3.45
+set capture_setup_margin 0.05
+set output_hold_floor 0.40
+set chain_buffer sg13g2_buf_4
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A register behind an inverter is timed from the falling source edge.
+proc sink_latency {pin side} {
+  set arrival [get_property $pin arrival_${side}_rise]
+  if {$arrival > $::half_period} {
+    set arrival [get_property $pin arrival_${side}_fall]
+  }
+  return $arrival
+}
+
+# The chain buffers between a clock pin and the root, nearest first, each with its depth above the pin.
+proc chains_above {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match clock_delay_* [$inst getName]]} {
+      lappend found [list $inst $depth]
+    }
+    set input [clock_input $inst]
+    if {[$inst getName] eq "clock_root" || $input eq ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $found
+}
+
+# The unbroken run of chain buffers nearest to a pin.
+proc nearest_run {chains} {
+  set run {}
+  foreach entry $chains {
+    lassign $entry inst depth
+    if {[llength $run] && $depth != $last + 1} {
+      break
+    }
+    lappend run $inst
+    set last $depth
+  }
+  return $run
+}
+
+proc stage_delay {inst side} {
+  return [expr {[get_property [sta_pin [$inst findITerm X]] arrival_${side}_rise] -
+    [get_property [sta_pin [$inst findITerm A]] arrival_${side}_rise]}]
+}
+
+# Whether every pin in names stays within its window after a shift at slow and fast.
+proc shift_fits {names late_shift early_shift} {
+  foreach name $names {
+    set sink [dict get $::clock_sinks $name]
+    set late [expr {[dict get $sink late] + $late_shift}]
+    set early [expr {[dict get $sink early] + $early_shift}]
+    if {$late > $::clock_insertion_aim + 1e-3 && $late_shift > 0 ||
+        $late < [dict get $sink late_floor] - 1e-3 && $late_shift < 0 ||
+        $early < [dict get $sink early_floor] - 1e-3 && $early_shift < 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Capture slack from a session of the slow corner alone.
+set ::env(ECO_CAPTURE_SESSION) 1
+set failed [catch {exec openroad -no_init -no_splash -exit -threads 1 $eco_script 2>@1} output]
+unset ::env(ECO_CAPTURE_SESSION)
+set capture_slack {}
+foreach line [split $output \n] {
+  if {[regexp {^ECO_CAPTURE (\S+) (\S+)$} $line -> name slack]} {
+    dict set capture_slack $name $slack
+  }
+}
+if {$failed || ![dict size $capture_slack]} {
+  error "eco: the slow session gave no capture slack: [lindex [split [string trim $output] \n] end]"
+}
+
+set output_cells {}
+foreach pin [sta::get_fanin -to [get_ports {sample_data[*] sample_strobe pulse_active alarm rf_unblank}] \
+    -startpoints_only -flat] {
+  if {[get_property $pin direction] eq "input"} {
+    lappend output_cells [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+set pad_early [get_property [get_pins pad_fe_clk/c2p] arrival_min_rise]
+set half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+
+set clock_sinks {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[lmap clock [get_property $pin clocks] {get_full_name $clock}] ne "core_clk"} {
+    continue
+  }
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  set iterm [sta::sta_to_db_pin $pin]
+  set late [sink_latency $pin max]
+  set early [sink_latency $pin min]
+  set late_floor -1e9
+  set early_floor -1e9
+  if {[dict exists $capture_slack $cell]} {
+    set late_floor [expr {$late - [dict get $capture_slack $cell] + $capture_setup_margin}]
+  }
+  if {$cell in $output_cells} {
+    set early_floor [expr {$pad_early + $output_hold_floor}]
+  }
+  set chains [chains_above $iterm]
+  dict set clock_sinks $cell [dict create iterm $iterm late $late early $early late_floor $late_floor \
+    early_floor $early_floor chains $chains leaf [[[$iterm getNet] getFirstOutput] getInst]]
+}
+if {[dict size $capture_slack] != [llength [lmap cell [dict keys $capture_slack] {
+    expr {[dict exists $clock_sinks $cell] ? $cell : [continue]}}]]} {
+  error "eco: a capture register of the slow session has no core_clk pin here"
+}
+
+set delays {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clock_delay_* [$inst getName]]} {
+    lappend delays [list [stage_delay $inst max] [stage_delay $inst min]]
+  }
+}
+if {![llength $delays]} {
+  error "eco: no chain buffer in the database to measure"
+}
+set buffer_late [mean [lmap delay $delays {lindex $delay 0}]]
+set buffer_early [mean [lmap delay $delays {lindex $delay 1}]]
+
+# LEAVES BELOW THEIR WINDOW
+set low_leaves {}
+dict for {name sink} $clock_sinks {
+  set late_need [expr {[dict get $sink late_floor] - [dict get $sink late]}]
+  set early_need [expr {[dict get $sink early_floor] - [dict get $sink early]}]
+  if {$late_need > 1e-3 || $early_need > 1e-3} {
+    set leaf [dict get $sink leaf]
+    set count [expr {max(int(ceil($late_need / $buffer_late)), int(ceil($early_need / $buffer_early)), 1)}]
+    if {![dict exists $low_leaves $leaf] || [dict get $low_leaves $leaf] < $count} {
+      dict set low_leaves $leaf $count
+    }
+  }
+}
+set clock_edits {}
+set conflicts {}
+dict for {leaf count} $low_leaves {
+  set below [lmap {name sink} $clock_sinks {expr {[dict get $sink leaf] eq $leaf ? $name : [continue]}}]
+  while {$count > 0 && ![shift_fits $below [expr {$count * $buffer_late}] [expr {$count * $buffer_early}]]} {
+    incr count -1
+  }
+  if {$count > 0} {
+    lappend clock_edits [list add [clock_input $leaf] $count]
+  } else {
+    lappend conflicts "[$leaf getName] (later pins would pass the aim)"
+  }
+}
+
+# LEAVES ABOVE THEIR WINDOW
+set late_runs {}
+set bare 0
+dict for {name sink} $clock_sinks {
+  if {[dict get $sink late] <= $clock_insertion_aim + 1e-3} {
+    continue
+  }
+  set run [nearest_run [dict get $sink chains]]
+  if {![llength $run]} {
+    incr bare
+    if {$bare == 1} {
+      set bare_first $name
+    }
+    continue
+  }
+  dict set late_runs [lindex $run 0] $run
+}
+dict for {bottom run} $late_runs {
+  set below [lmap {name sink} $clock_sinks {
+    expr {[lsearch -index 0 [dict get $sink chains] $bottom] >= 0 ? $name : [continue]}}]
+  set excess [expr {[tcl::mathfunc::max {*}[lmap name $below {dict get $clock_sinks $name late}]] - $clock_insertion_aim}]
+  set removed {}
+  set late_gain 0.0
+  set early_gain 0.0
+  foreach inst $run {
+    if {$late_gain >= $excess} {
+      break
+    }
+    set trial_late [expr {$late_gain + [stage_delay $inst max]}]
+    set trial_early [expr {$early_gain + [stage_delay $inst min]}]
+    if {![shift_fits $below [expr {-$trial_late}] [expr {-$trial_early}]]} {
+      break
+    }
+    lappend removed $inst
+    set late_gain $trial_late
+    set early_gain $trial_early
+  }
+  if {[llength $removed]} {
+    lappend clock_edits [list remove $removed [format %.3f $late_gain]]
+    continue
+  }
+
+  # No buffer can go, so each is tried one size up in the session, on the extraction's wires.
+  set base_late [lmap name $below {dict get $clock_sinks $name late}]
+  set sized {}
+  foreach inst $run {
+    set master [[$inst getMaster] getName]
+    set cell [get_cells [$inst getName]]
+    replace_cell $cell [lindex [get_lib_cells */sg13g2_buf_8] 0]
+    set worst [tcl::mathfunc::max {*}[lmap name $below {sink_latency [sta_pin [dict get $clock_sinks $name iterm]] max}]]
+    set fits 1
+    foreach name $below {
+      set pin [sta_pin [dict get $clock_sinks $name iterm]]
+      if {[sink_latency $pin max] < [dict get $clock_sinks $name late_floor] - 1e-3 ||
+          [sink_latency $pin min] < [dict get $clock_sinks $name early_floor] - 1e-3} {
+        set fits 0
+      }
+    }
+    if {$fits && $worst < [tcl::mathfunc::max {*}$base_late] - 1e-3} {
+      lappend sized [list $inst $master]
+      set base_late [list $worst]
+    } else {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    }
+    if {$worst <= $clock_insertion_aim + 1e-3} {
+      break
+    }
+  }
+  foreach entry $sized {
+    lassign $entry inst master
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+  }
+  if {[llength $sized]} {
+    lappend clock_edits [list size [lmap entry $sized {lindex $entry 0}] [format %.3f [expr {$excess + $clock_insertion_aim - [lindex $base_late 0]}]]]
+  } else {
+    lappend conflicts "[$bottom getName] (no removal or sizing keeps the pins below it in their windows)"
+  }
+}
+
+if {![llength $clock_edits] && ![llength $conflicts] && !$bare} {
+  puts "eco: clock windows: all [dict size $clock_sinks] core_clk pins within their windows, no clock change"
+} else {
+  foreach edit $clock_edits {
+    switch [lindex $edit 0] {
+      add { puts "eco: clock: [lindex $edit 2] chain buffers to go in front of [[[lindex $edit 1] getInst] getName]" }
+      remove { puts "eco: clock: [join [lmap inst [lindex $edit 1] {$inst getName}] {, }] to go, [lindex $edit 2] ns earlier at slow" }
+      size { puts "eco: clock: [join [lmap inst [lindex $edit 1] {$inst getName}] {, }] to go up to sg13g2_buf_8, [lindex $edit 2] ns earlier at slow" }
+    }
+  }
+  foreach text $conflicts {
+    puts "eco: clock: left out of window: $text"
+  }
+  if {$bare} {
+    puts "eco: clock: left out of window: $bare pins above the aim with no chain buffer above them, first $bare_first"
+  }
+  puts [format "eco: clock windows: %d edits planned (chain buffer %.3f ns at slow, %.3f ns at fast)" \
+    [llength $clock_edits] $buffer_late $buffer_early]
+}
+
+proc apply_clock_edits {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach edit $::clock_edits {
+    switch [lindex $edit 0] {
+      add {
+        lassign $edit - iterm number
+        set name clock_delay_eco_${::round}_[incr count]
+        insert_chain $iterm $number $name
+        for {set k 0} {$k < $number} {incr k} {
+          [$block findNet ${name}_$k] rename ${name}_${k}_net
+        }
+      }
+      remove {
+        foreach inst [lindex $edit 1] {
+          set input [[$inst findITerm A] getNet]
+          set output [[$inst findITerm X] getNet]
+          set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+          [$inst findITerm A] disconnect
+          [$inst findITerm X] disconnect
+          foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+          }
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $output
+        }
+      }
+      size {
+        foreach inst [lindex $edit 1] {
+          replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */sg13g2_buf_8] 0]
+        }
+      }
+    }
+  }
+  if {[llength $::clock_edits]} {
+    puts "eco: clock windows: [llength $::clock_edits] edits made"
+  }
+}
+
 # An ECO mends the last misses. Wider failures go back to placement or the tree.
 set setup [worst_slack max slow]
 set hold [worst_slack min fast]
@@ -73,7 +423,7 @@ puts [format "eco: round %d on sign-off's parasitics: setup %.3f ns, hold %.3f n
 if {$setup < -1.5 || $failing > 1000} {
   hand_on done "not applied, the misses are too wide for an ECO"
 }
-if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $antennas == 0} {
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $antennas == 0 && ![llength $clock_edits]} {
   hand_on done "has nothing to repair"
 }
 
@@ -108,6 +458,7 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+apply_clock_edits
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
@@ -146,6 +497,9 @@ dict for {inst_name entry} $weak_drivers {
   if {[llength $larger]} {
     replace_cell $inst [lindex [get_lib_cells */${base}_[lindex $larger 0]] 0]
     puts "eco: $inst_name sized up from $cell to ${base}_[lindex $larger 0] for $name"
+  } elseif {[[$db_inst findITerm [get_property $driver lib_pin_name]] getNet] ne "NULL" &&
+      [[[$db_inst findITerm [get_property $driver lib_pin_name]] getNet] getSigType] eq "CLOCK"} {
+    puts "eco: $inst_name drives a clock net and has no larger size, left for $name"
   } else {
     set net [get_nets -of_objects $driver]
     set buffer eco_slew_buffer_${upsized}_$round
@@ -250,6 +604,9 @@ for {set diode_round 1} {$violations > 0 && $diode_round <= 2} {incr diode_round
   set violations [check_antennas -report_file $build/reports/eco_antenna.rpt]
   puts "eco: $violations antenna nets after diode round $diode_round"
 }
+
+# CLOCK STUBS
+widen_clock_stubs
 
 check_supplies
 set drc_report [open $build/reports/eco_drc.rpt]

@@ -154,14 +154,19 @@ proc side {entries} {
 set north [list {end *vdd_north0} {end *vss_north0} {port rst_n} {port trigger} {supply *iovdd_north} \
   {port core_clk} {supply *iovss_north} {port pulse_active} {port alarm} {port rf_unblank} \
   {end *vss_north1} {end *vdd_north1}]
+# fe_clk stands at the north end of the east pads, with its two I/O supply pads, where its route from the
+# core_clk pad is 0.9 mm shorter than from the middle of the side. In a tree-stage trial that brought fe_clk to
+# its pad 0.21 ns earlier (0.792 against 1.004 ns at slow), and every capture register may be clocked that much
+# earlier.
 set east {}
 foreach port [bus sample_data 0 7] {
   lappend east [list port $port]
 }
-lappend east {supply *iovss_east} {port fe_clk} {supply *iovdd_east} {port sample_strobe}
+lappend east {port sample_strobe}
 foreach port [bus sample_data 8 15] {
   lappend east [list port $port]
 }
+lappend east {supply *iovss_east} {port fe_clk} {supply *iovdd_east}
 set south [list {end *vdd_south0} {end *vss_south0}]
 foreach port [bus capture_data 0 7] {
   lappend south [list port $port]

@@ -10,51 +10,27 @@ set dbu [$block getDbUnitsPerMicron]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 
 # CLOCK TRUNK
-# Repair after the tree can split the trunk with a repeater, and the new net must keep the double rule.
-set tap [[$block findInst clock_fe_tap] findITerm A]
-set net [[[$block findInst pad_core_clk] findITerm p2c] getNet]
-for {set step 0} {$step < 8} {incr step} {
-  if {[$net getNonDefaultRule] eq "NULL"} {
-    assign_ndr -ndr clock_double -net [$net getName]
-    puts "trunk net [$net getName] given the double rule"
+# The tree stage holds the trunk, the fe_clk tap and its route with their double rule. Run 009's first route let
+# the repair at global route split the trunk: the new net had no double rule, and the detailed route left it and
+# the trunk open. The route stage stops if a net from the core_clk pad to the root or to the fe_clk pad has lost
+# its rule or its hold.
+set trunk {}
+set frontier [list [[[$block findInst pad_core_clk] findITerm p2c] getNet]]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  lappend trunk [$net getName]
+  if {[$net getNonDefaultRule] eq "NULL" || ![$net isDoNotTouch]} {
+    error "trunk net [$net getName] has lost its double rule or its hold"
   }
-  if {[$tap getNet] eq $net} {
-    break
-  }
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] != 1} {
-    error "trunk net [$net getName] has [llength $loads] loads before the fe_clk tap"
-  }
-  set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
-}
-
-# From here on, no repair touches the trunk, its repeaters, the fe_clk tap or the tap's route to its pad, and
-# legalization leaves those cells where they stand. Run 009's first route let the repair at global route split
-# the trunk once more: the new net had no double rule, and the detailed route left it and the trunk open.
-proc hold_trunk {} {
-  set block [ord::get_db_block]
-  set net [[[$block findInst pad_core_clk] findITerm p2c] getNet]
-  set tap [[$block findInst clock_fe_tap] findITerm A]
-  set held {}
-  for {set step 0} {$step < 8} {incr step} {
-    $net setDoNotTouch 1
-    lappend held [$net getName]
-    if {[$tap getNet] eq $net} {
-      break
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [$inst getName] in {clock_trunk clock_fe_tap}} {
+      lappend frontier [[$inst findITerm X] getNet]
     }
-    set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    set inst [$load getInst]
-    $inst setDoNotTouch 1
-    $inst setPlacementStatus FIRM
-    set net [[$inst findITerm X] getNet]
   }
-  set inst [$tap getInst]
-  $inst setDoNotTouch 1
-  $inst setPlacementStatus FIRM
-  [[$inst findITerm X] getNet] setDoNotTouch 1
-  puts "trunk held: [join $held {, }]"
 }
-hold_trunk
+puts "trunk held: [join $trunk {, }]"
 
 # MACRO ANTENNAS
 # The SRAM abstracts carry no antenna areas, so check_antennas cannot see a long wire that ends on a macro
@@ -163,6 +139,12 @@ for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
   set violations [check_antennas -report_file $build/reports/antenna.rpt]
   puts "antenna violations after diode round $round: $violations"
 }
+
+# CLOCK STUBS
+# The router reaches the trunk's pins at single width whatever the rule. Those stubs are redrawn at the rule's
+# width, which its own checker cannot judge, since it reads every wire of the rule at single width.
+source $::env(PROJECT_ROOT)/flow/scripts/clock_stubs.tcl
+widen_clock_stubs
 
 # CHECKS
 check_supplies
