@@ -490,11 +490,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 # PORT LEAVES
 # Both port windows are set from the time at which fe_clk reaches its pad (pad_fe_clk/c2p). A capture register
-# meets setup at slow on sign-off's extraction when clocked at least 2.38 ns after that (run 011: +0.063 ns on
-# capture_word[10] at 2.45 ns), and aims 0.04 ns later. The output registers aim 1.33 ns after it at slow and
+# meets setup at slow on sign-off's extraction when clocked at least 2.37 ns after that (run 011: +0.063 ns on
+# capture_word[10] at 2.43 ns). This stage's estimate reads the capture leaf about 0.2 ns shorter after the pad
+# than sign-off's extraction does: aimed at 2.25 ns here, it read 2.45 to 2.55 ns there with 0.044 ns of setup to
+# spare (trial on commit 9c8192f), so it aims at 2.28 ns. The output registers aim 1.33 ns after it at slow and
 # stay at least 0.41 ns after it at fast, for hold at the sample pins (run 011 passed both from 1.19 ns at slow
 # and 0.51 ns at fast).
-set capture_after_pad 2.25
+set capture_after_pad 2.28
 set output_after_pad 1.33
 for {set pass 0} {$pass < 3} {incr pass} {
   set pad [pin_latency $forward_pin max]
