@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 requirements and the plan. They worked concrete cases through it and reported only faults they could show. Findings
 R1 to R12 come from that review, S1 to S5 from a second review of the fixed plan, R13 from our own loop study
 of the LMS step, and L1 to L4 from a review of the change to one lane, read from the RTL and the documents. B1 was
-found at gate level, and C1 to C9 in the closure runs. Each fix is in the specification or the interface document. Bench runs are named by their plusarg (``+test=NAME``).
+found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock tree's rebuild for release 1.1, C12 to C15 from a review of its budget and plan that hunted failures at mode changes, at the fast corner and against the budget. Each fix is in the specification or the interface document. Bench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +241,61 @@ found at gate level, and C1 to C9 in the closure runs. Each fix is in the specif
        nothing to repair, so the diodes of one round are repaired in the next. A driver still over a limit is
        sized up, or buffered where no larger size exists.
      - Run 010, electrical.
+   * - C10
+     - The tool's binary tree was balanced up to its latest branch, a gated subtree 2.5 ns below the root, with
+       seven levels of buf_16 below the LMS gate. The status gate clocked registers in the middle of the core and
+       the alarm register beside its north pad, 1.83 mm away. On sign-off's extraction of run 011 insertion was
+       3.899 ns against 3.5 ns and the alarm register's clock slew 156.0 ps against 150 ps at typical.
+     - blocks sign-off
+     - The tree is built by hand (flow/scripts/cts.tcl): each clock gate at the centre of its sinks and copied
+       beside every group of them beyond 0.5 mm, trees of fanout eight, repeaters on clock wires over 600 um, the
+       ungated registers in 0.5 mm groups, and chains only where a branch lies more than half the 0.12 ns skew
+       target ahead of the latest.
+     - Run 012 trial E: insertion 3.306 ns, ordinary registers up to 2.94 ns, worst register clock slew 102 ps at
+       typical, all on sign-off's extraction. Run 013, clocks and the own clock report.
+   * - C11
+     - fe_clk left the middle of the north side for the middle of the east side, about 2.5 mm of wire, and reached
+       its pad 1.040 ns after the core_clk pin (run 011). Capture setup at slow needs the capture clock at least
+       2.37 ns after that, which left the capture leaf 3.41 to 3.5 ns. A path of its own with two repeaters was
+       slower than the shared trunk (1.113 against 1.004 ns, tree-stage estimates).
+     - blocks sign-off
+     - fe_clk and its two I/O supply pads moved to the north end of the east side, and a buf_16 tap beside the
+       trunk buffer drives its route. The pinout changed for this.
+     - Run 012 trial C (0.792 ns in the tree stage's estimate) and trial E (0.722 ns on sign-off's extraction,
+       capture setup +0.067 ns after the ECO). Run 013, slack and the own clock report.
+   * - C12
+     - The capture leaf's window on sign-off's extraction was about 0.09 ns wide (run 011), a chain buffer moves it
+       by 0.13 ns, the tree stage read the leaf about 0.2 ns short of sign-off, and no stage after the tree could
+       move it, since the fe_clk ports are left out of every repair.
+     - blocks sign-off
+     - The capture leaf is aimed from the fe_clk pad's time with the offset measured on sign-off's extraction, its
+       head is sized for a finer step, and the ECO's clock step adds a chain buffer in front of a capture leaf
+       whose setup margin on sign-off's extraction is under 0.05 ns. With fe_clk moved (C11) the window is 3.09
+       to 3.5 ns.
+     - Run 012 trial E: the ECO's first round added one buffer, and capture setup went from +0.044 to +0.067 ns.
+       Run 013, slack and the own clock report.
+   * - C13
+     - Shift-mode hold is repaired once, in the scan-hold stage on estimates. The route stage and the ECO repair
+       functional mode alone, and a clock edit of the ECO moves shift paths too. Run 011 kept only 0.039 ns of
+       shift hold at fast after 0.1 ns of margin.
+     - blocks sign-off if a clock edit lands on a shift path
+     - None in the flow in this release. In trial E of run 012 the ECO's clock step moved one capture leaf and
+       nothing else, and sign-off times shift hold at fast on the final database.
+     - Sign-off's shift hold at fast on the final database, run 013.
+   * - C14
+     - Sparse sinks (SRAMs, test clock muxes' trees, port registers along the die's edges) left clock wires up to
+       2.3 mm long on one buffer, with 0.6 to 0.7 ns of input slew at typical at the output leaves (tree-stage
+       estimate of a trial).
+     - degrades
+     - Every clock load more than 600 um from its driver gets a buf_16 halfway, repeated until each wire is shorter,
+       and the ungated registers are cut into 0.5 mm groups, each balanced as a branch.
+     - Run 012 trial E, clock_compare: ungated registers 2.713 to 2.941 ns on sign-off's extraction. Run 013,
+       clocks and electrical.
+   * - C15
+     - An SRAM clock pin over its slew limit on sign-off's extraction would have made the ECO put a buf_4 behind
+       the buf_16 that drives it, since no larger buffer exists. That weakens the edge and eats the SRAMs' lead.
+       Run 011 read 279 ps at typical on coefficient[0] against the macro's 0.476 ns at slow.
+     - degrades
+     - The ECO leaves a clock driver that has no larger size as it is, and says so in its log.
+     - Run 013, electrical on the SRAM clock pins.
+

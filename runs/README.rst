@@ -53,3 +53,8 @@ Runs
      - 07cbed9, own checks from e0520ba
      - release run for 1.0: ``make signoff`` on a clean clone with an empty build folder; a halfway buffer for the far alarm register
      - SIGNOFF FAIL on clocks alone (156.0 ps against 150 ps at typical); setup +0.011 ns, hold +0.039 ns, DRC 3 of 3, LVS 27 of 27, gatesim 24 of 24, mutants 26 of 30; own clock budget and clock routes fail
+   * - 012
+     - 9c8192f and trials before it
+     - clock tree built by hand, fe_clk moved to the north end of the east side; tree-stage trials and two routed trials judged on sign-off's extraction
+     - fe_clk at its pad 0.722 ns (was 1.040 ns), insertion 3.306 ns, capture setup +0.067 ns after the ECO, own clock report and clock routes pass on the routed trial
+
