@@ -79,13 +79,16 @@ proc widen_clock_stubs {} {
     }
 
     # NARROW PINS
-    # Pin shapes of the net that a wire at the rule's width would not fit across.
+    # Pin shapes of the net that a wire at the rule's width would not fit across, and every pin of a pad. A pad is
+    # obstruction around its pin, and a stub widened into the fe_clk pad's 3.7 um pin near its edge reached
+    # 0.065 um past it, a short in sign-off's routing check (run 013).
     set narrow {}
     foreach iterm [$net getITerms] {
+      set pad [[[$iterm getInst] getMaster] isPad]
       foreach geometry [$iterm getGeometries] {
         lassign $geometry layer box
         set layer_rule [$rule getLayerRule $layer]
-        if {$layer_rule ne "NULL" && min([$box dx], [$box dy]) < [$layer_rule getWidth]} {
+        if {$layer_rule ne "NULL" && ($pad || min([$box dx], [$box dy]) < [$layer_rule getWidth])} {
           lappend narrow [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
             "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         }

@@ -606,7 +606,9 @@ for {set diode_round 1} {$violations > 0 && $diode_round <= 2} {incr diode_round
 }
 
 # CLOCK STUBS
-widen_clock_stubs
+if {[catch {widen_clock_stubs} message]} {
+  puts "clock_stubs: stopped, the stubs stay as routed: $message"
+}
 
 check_supplies
 set drc_report [open $build/reports/eco_drc.rpt]

@@ -144,7 +144,9 @@ for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
 # The router reaches the trunk's pins at single width whatever the rule. Those stubs are redrawn at the rule's
 # width, which its own checker cannot judge, since it reads every wire of the rule at single width.
 source $::env(PROJECT_ROOT)/flow/scripts/clock_stubs.tcl
-widen_clock_stubs
+if {[catch {widen_clock_stubs} message]} {
+  puts "clock_stubs: stopped, the stubs stay as routed: $message"
+}
 
 # CHECKS
 check_supplies
