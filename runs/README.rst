@@ -57,4 +57,8 @@ Runs
      - 9c8192f and trials before it
      - clock tree built by hand, fe_clk moved to the north end of the east side; tree-stage trials and two routed trials judged on sign-off's extraction
      - fe_clk at its pad 0.722 ns (was 1.040 ns), insertion 3.306 ns, capture setup +0.067 ns after the ECO, own clock report and clock routes pass on the routed trial
+   * - 013
+     - db90367
+     - first whole ``make signoff`` of the new tree on a clean clone
+     - SIGNOFF FAIL on routing (one Metal2 short of a widened stub into the fe_clk pad) and slack (shift hold -0.004 ns at fast); clocks pass (105.4 ps), insertion 3.295 ns, capture setup +0.076 ns, setup +0.072 ns, DRC and LVS pass, own checks pass
 
