@@ -1,3 +1,32 @@
+# SHIFT HOLD AT FAST
+# The route stage and the ECO repair functional mode alone, and a path into the boundary scan lost its shift-mode
+# hold after the scan-hold stage (sample_data[7] to shift_stage[12]: -0.004 ns at fast in run 013, -0.014 ns in
+# run 014). Shift hold is read in a session of the fast corner alone, on sign-off's extraction, which the step
+# below starts on this script.
+if {[info exists ::env(ECO_SHIFT_SESSION)]} {
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+  set build $::env(BUILD_DIR)
+  read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+  foreach library [glob $build/lib/*_fast_1p32V_m55C.lib] {
+    read_liberty $library
+  }
+  read_db $build/eco_input.odb
+  read_spef $build/eco_parasitics/parasitics/fast_1p32V_m40C.spef
+  set folder $::env(PROJECT_ROOT)/flow/constraints
+  if {[info exists ::env(CONSTRAINTS)]} {
+    set folder $::env(CONSTRAINTS)
+  }
+  read_sdc $folder/shift.sdc
+  set_propagated_clock [all_clocks]
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_SHIFT_MARGIN)] {
+    puts "ECO_SHIFT_HOLD [get_full_name [get_property $path endpoint]] [get_property $path slack]"
+  }
+  puts "ECO_SHIFT_DONE"
+  exit
+}
+
 # CAPTURE SLACK AT SLOW
 # With both corners loaded, fe_clk's latency mixes them (backend.tcl), so the setup slack of the capture paths
 # is read in a session of the slow corner alone, which the clock step below starts on this script.
@@ -411,6 +440,46 @@ proc apply_clock_edits {} {
   }
 }
 
+# SHIFT HOLD PLAN
+# An endpoint under the margin in shift at fast gets a delay cell in front of its pin, if its functional setup
+# has a nanosecond to spare. Output ports are left to the pads' own rules.
+set shift_margin 0.03
+set ::env(ECO_SHIFT_SESSION) 1
+set ::env(ECO_SHIFT_MARGIN) $shift_margin
+set failed [catch {exec openroad -no_init -no_splash -exit -threads 1 $eco_script 2>@1} output]
+unset ::env(ECO_SHIFT_SESSION)
+if {$failed || [lsearch [split $output \n] ECO_SHIFT_DONE] < 0} {
+  error "eco: the fast shift session gave no result: [lindex [split [string trim $output] \n] end]"
+}
+set shift_fixes {}
+foreach line [split $output \n] {
+  if {![regexp {^ECO_SHIFT_HOLD (\S+) (\S+)$} $line -> name slack]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    puts "eco: shift hold [format %.3f $slack] ns at fast on port $name, left"
+    continue
+  }
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack < 1.0} {
+    puts "eco: shift hold [format %.3f $slack] ns at fast on $name, left: functional setup [format %.3f $setup_slack] ns"
+    continue
+  }
+  lappend shift_fixes $name
+  puts "eco: shift hold [format %.3f $slack] ns at fast on $name, a delay cell to go in front"
+}
+puts "eco: shift hold at fast: [llength $shift_fixes] endpoints under $shift_margin ns to mend"
+
+proc apply_shift_fixes {} {
+  set count 0
+  foreach name $::shift_fixes {
+    set name_base eco_shift_hold_${::round}_[incr count]
+    insert_buffer -load_pins [get_pins $name] -buffer_cell [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0] \
+      -buffer_name $name_base -net_name ${name_base}_net
+  }
+}
+
 # An ECO mends the last misses. Wider failures go back to placement or the tree.
 set setup [worst_slack max slow]
 set hold [worst_slack min fast]
@@ -423,7 +492,8 @@ puts [format "eco: round %d on sign-off's parasitics: setup %.3f ns, hold %.3f n
 if {$setup < -1.5 || $failing > 1000} {
   hand_on done "not applied, the misses are too wide for an ECO"
 }
-if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $antennas == 0 && ![llength $clock_edits]} {
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $antennas == 0 && ![llength $clock_edits] &&
+    ![llength $shift_fixes]} {
   hand_on done "has nothing to repair"
 }
 
@@ -459,6 +529,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 apply_clock_edits
+apply_shift_fixes
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
