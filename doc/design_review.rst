@@ -252,7 +252,8 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
        ungated registers in 0.5 mm groups, and chains only where a branch lies more than half the 0.12 ns skew
        target ahead of the latest.
      - Run 012 trial E: insertion 3.306 ns, ordinary registers up to 2.94 ns, worst register clock slew 102 ps at
-       typical, all on sign-off's extraction. Run 013, clocks and the own clock report.
+       typical, all on sign-off's extraction. Run 014: clocks 21 of 21 (94.8 ps), insertion 3.329 ns, ordinary
+       registers 2.630 to 2.914 ns, equiv and gatesim pass with the 28 copies.
    * - C11
      - fe_clk left the middle of the north side for the middle of the east side, about 2.5 mm of wire, and reached
        its pad 1.040 ns after the core_clk pin (run 011). Capture setup at slow needs the capture clock at least
@@ -262,7 +263,7 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
      - fe_clk and its two I/O supply pads moved to the north end of the east side, and a buf_16 tap beside the
        trunk buffer drives its route. The pinout changed for this.
      - Run 012 trial C (0.792 ns in the tree stage's estimate) and trial E (0.722 ns on sign-off's extraction,
-       capture setup +0.067 ns after the ECO). Run 013, slack and the own clock report.
+       capture setup +0.067 ns after the ECO). Run 014: 0.722 ns, capture setup +0.093 ns.
    * - C12
      - The capture leaf's window on sign-off's extraction was about 0.09 ns wide (run 011), a chain buffer moves it
        by 0.13 ns, the tree stage read the leaf about 0.2 ns short of sign-off, and no stage after the tree could
@@ -273,15 +274,18 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
        whose setup margin on sign-off's extraction is under 0.05 ns. With fe_clk moved (C11) the window is 3.09
        to 3.5 ns.
      - Run 012 trial E: the ECO's first round added one buffer, and capture setup went from +0.044 to +0.067 ns.
-       Run 013, slack and the own clock report.
+       Run 014, own clock report: capture 3.226 to 3.329 ns, setup +0.093 ns at slow, hold +0.755 ns at fast.
    * - C13
      - Shift-mode hold is repaired once, in the scan-hold stage on estimates. The route stage and the ECO repair
        functional mode alone, and a clock edit of the ECO moves shift paths too. Run 011 kept only 0.039 ns of
        shift hold at fast after 0.1 ns of margin.
-     - blocks sign-off if a clock edit lands on a shift path
-     - None in the flow in this release. In trial E of run 012 the ECO's clock step moved one capture leaf and
-       nothing else, and sign-off times shift hold at fast on the final database.
-     - Sign-off's shift hold at fast on the final database, run 013.
+     - blocks sign-off
+     - Runs 013 and 014 missed shift hold at fast by 0.004 and 0.014 ns (u_core.sample_data[7] into
+       u_boundary_scan.shift_stage[12]), and a larger margin in the scan-hold stage made it worse. The ECO now reads
+       shift hold at fast on sign-off's extraction and puts a delay cell in front of each endpoint under 0.03 ns
+       whose functional setup has 1 ns to spare (commit cf9e601).
+     - On run 014's routed database: seven endpoints mended in one round, sign-off slack 60 of 60, shift hold
+       +0.035 ns at fast. Not yet in a whole run.
    * - C14
      - Sparse sinks (SRAMs, test clock muxes' trees, port registers along the die's edges) left clock wires up to
        2.3 mm long on one buffer, with 0.6 to 0.7 ns of input slew at typical at the output leaves (tree-stage
@@ -289,13 +293,13 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
      - degrades
      - Every clock load more than 600 um from its driver gets a buf_16 halfway, repeated until each wire is shorter,
        and the ungated registers are cut into 0.5 mm groups, each balanced as a branch.
-     - Run 012 trial E, clock_compare: ungated registers 2.713 to 2.941 ns on sign-off's extraction. Run 013,
-       clocks and electrical.
+     - Run 012 trial E, clock_compare: ungated registers 2.713 to 2.941 ns on sign-off's extraction. Run 014,
+       clocks and electrical pass.
    * - C15
      - An SRAM clock pin over its slew limit on sign-off's extraction would have made the ECO put a buf_4 behind
        the buf_16 that drives it, since no larger buffer exists. That weakens the edge and eats the SRAMs' lead.
        Run 011 read 279 ps at typical on coefficient[0] against the macro's 0.476 ns at slow.
      - degrades
      - The ECO leaves a clock driver that has no larger size as it is, and says so in its log.
-     - Run 013, electrical on the SRAM clock pins.
+     - Run 014, electrical 28 of 28.
 

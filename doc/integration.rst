@@ -10,7 +10,8 @@ Pinout
 ------
 
 Each side is listed with its pad cells. The order and coordinates of every pad, its direction and its reset state
-are in the pinout table (doc/pinout.rst), which scripts/pinout.py writes from the final database's views (run 011).
+are in the pinout table (doc/pinout.rst), which scripts/pinout.py writes from the final database's views (run 014). fe_clk and its IOVSS and IOVDD pads stand at
+the north end of the east side since release 1.1, above sample_data[15].
 
 .. list-table:: North (12 pads)
    :header-rows: 1
@@ -80,9 +81,9 @@ its only feed. The east side has no core supply pads. Each side has one IOVDD an
 eight in all. Every supply pad must be bonded. The IR-drop and electromigration limits in the specification assume
 all twelve core pads, and the grid is not signed off for fewer.
 
-The peak core draw is the LMS pass, 65 mW without the pads (79.1 mW in all), against 30 mW in playback with
-capture (61.4 mW with the pads), from the sign-off power check of run 011 at the typical corner. That is about
-54 mA from VDD, 68 mA at the 1.25 margin of the specification, or about 11 mA a VDD pad. The pad cells
+The peak core draw is the LMS pass, 59 mW without the pads (72.8 mW in all), against 27 mW in playback with
+capture (58.5 mW with the pads), from the sign-off power check of run 014 at the typical corner. That is about
+49 mA from VDD, 61 mA at the 1.25 margin of the specification, or about 10 mA a VDD pad. The pad cells
 account for 14 mW in the pass and 31 mW in playback in the same check, most of it the outputs into their 10 pF
 loads.
 

@@ -61,4 +61,8 @@ Runs
      - db90367
      - first whole ``make signoff`` of the new tree on a clean clone
      - SIGNOFF FAIL on routing (one Metal2 short of a widened stub into the fe_clk pad) and slack (shift hold -0.004 ns at fast); clocks pass (105.4 ps), insertion 3.295 ns, capture setup +0.076 ns, setup +0.072 ns, DRC and LVS pass, own checks pass
+   * - 014
+     - 92887e3; shift-hold ECO of cf9e601 on its routed database
+     - release run for 1.1: ``make signoff`` on a clean clone with an empty build folder
+     - SIGNOFF FAIL on slack alone (shift hold -0.014 ns at fast, 2 endpoints); clocks pass (94.8 ps), insertion 3.329 ns, setup +0.093 ns, DRC 3 of 3, LVS 27 of 27, own checks pass; with the shift-hold ECO slack passes 60 of 60
 

@@ -8,70 +8,83 @@ lane.
 
 <img src="doc/images/routed.png" width="380" alt="Routed chip: SRAM columns at the sides, capture RAMs at both ends of the middle column">
 
-The picture is the routed chip of run 011 before fill (Metal2 blue, Metal3 red, Metal4 green, Metal5 orange,
-TopMetal1 and TopMetal2 grey), made by `flow/scripts/routed_picture.py` as `make routed-picture` runs it.
+The picture is the routed chip of run 014 before fill (Metal2 blue, Metal3 red, Metal4 green, Metal5 orange,
+TopMetal1 and TopMetal2 grey), made by `flow/scripts/routed_picture.py` from that run's GDS.
 
 ## Status
 
-Release 1.0 comes from run 011 (runs/011-release-run.rst): `make signoff` on a clean checkout of commit 07cbed9
-with an empty build folder, RTL frozen at commit 5d654b7 with one change after the freeze (commit 8b89583, the
-registered ring grant, see the specification). The chip is not signed off. The tool's verdict is
-`SIGNOFF FAIL velvetleaf (not signed off): 27 passed; failed: clocks; open: routing; not applicable: frozen, rebuilt, levels, faults, record`.
-The clock slew item had no row in tb/pending when the run started, so the verdict is FAIL rather than OPEN. Commits
-after 07cbed9 change only documents, tb/pending, runs/signoff.csv and the compiler setting of the BIST defect check,
-with which the own checks of that run were made.
+Release 1.1 comes from run 014 (runs/014-release-run.rst): `make signoff NUM_CORES=8 SIGNOFF_CORES=8` on a clean
+checkout of commit 92887e3 with an empty build folder. Against release 1.0 the clock tree is built by hand and
+fe_clk stands at the north end of the east side (the specification's I/O and clock budgets), with the RTL and the
+outline unchanged. The tool's verdict is
+`SIGNOFF FAIL velvetleaf (not signed off): 27 passed; failed: slack; open: routing; not applicable: frozen, rebuilt, levels, faults, record`.
+The failing item is hold in shift mode at the fast corner, -0.014 ns on two paths into the boundary scan
+(u_core.sample_data[7] to u_boundary_scan.shift_stage[12]). Commit cf9e601 adds a shift-hold step to the ECO stage.
+On a copy of run 014's routed database its rounds, the final stage and
+`signoff run --only parasitics,slack,electrical,clocks,routing,antenna,equiv` gave slack 60 of 60 (shift hold
++0.035 ns at fast) with routing open on top_layer alone; `--only drc,lvs` on its GDS was still running at this commit. No whole run was made after cf9e601, so the chip is
+not signed off, and the figures below are run 014's unless a row says otherwise.
 
-Closed: setup and hold in every mode at both corners, electrical, antenna, parasitics, DRC, LVS, gatesim, bench,
-coverage, mutants (26 of 30), equivalence, crossings, power and IR, and the own checks for scan shift, four-state
-reset, BIST defects, utilization, IR drop, EM and top layer.
-Open, each in tb/pending with its figure, cause and attempts:
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.0 | 7fdd176 | 011 (clean checkout of 07cbed9) | SIGNOFF FAIL on clocks alone (alarm register's clock slew 156.0 ps) |
+| 1.1 | the commit that adds runs/014-release-run.rst | 014 (clean checkout of 92887e3) | SIGNOFF FAIL on slack alone (shift hold -0.014 ns at fast); routing open on the 'tool:' row |
 
-- clocks: the alarm register's clock slew is 156.0 ps at typical against 150 ps. The register stands beside its pad,
-  1.83 mm from the status gate's leaf. A buffer halfway took it from 358.8 ps (run 010).
-- clock budget (own check, on sign-off's extraction): insertion 3.899 ns at slow on that register against the
-  requirements' 3.5 ns, and the capture registers 2.721 to 2.746 ns after the fe_clk tap against 2.3 to 2.6 ns.
-  The tree is built on the flow's estimates, which read the clock 0.15 to 0.28 ns shorter.
-- clock routes (own check): four Metal2 stubs of the trunk and the fe_clk route at single width, 1.1 to 2.0 um past
-  their pins.
-- routing top_layer: the item flags only the bond pads' own 70 um TopMetal2 squares, a fault of the check ('tool:'
-  row). No signal or clock wire runs above Metal5, which the own check scripts/top_layer.tcl shows and which stands
-  in for that item.
+Closed: setup and functional hold at both corners, clocks (slew, tree, port skew), the clock budget on sign-off's
+extraction, electrical, antenna, parasitics, DRC, LVS, gatesim, bench, coverage, mutants (26 of 30), equivalence
+with the 28 clock gate copies, crossings, power and IR, and every own check (scan shift, four-state reset, BIST
+defects, utilization, clock budget, IR drop, EM, clock route widths, top layer).
+Open:
+
+- slack, shift hold at fast: -0.014 ns in run 014; the shift-hold ECO of cf9e601 passes it on that run's database,
+  but not in a whole run.
+- routing top_layer ('tool:' row in tb/pending): the item counts ports, and a padded chip's ports are its bond pads,
+  whose own 70 um TopMetal2 squares it flags on all 50 signal pads. It cannot serve a chip whose routing stops at
+  Metal5. The own check scripts/top_layer.tcl stands in for it and passes: no signal or clock wire runs above Metal5.
+- clock estimates (own row in tb/pending): the tree stage's placement estimate reads the branches 0.10 to 0.27 ns
+  early against sign-off's extraction, against about 0.05 ns asked. The port leaves are aimed with offsets measured
+  on sign-off's extraction, and the ECO's clock step corrects a leaf outside its window (runs/012).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Cycles per drive vector | at most 64 at one lane | 64 | 011, bench workload | met |
-| Trigger latency, worst phase | at most 32 cycles | 20 | 011, bench workload and triggers | met |
-| Bench, twelve runs | all pass | 17 of 17 items | 011 | met |
-| Line and branch coverage | 90% | pass, 3 of 3 items | 011 | met |
-| Mutants caught, all modules | 26 of 30 | 26 of 30 | 011 | met |
-| Gate-level bench, synthesized and final netlist | all pass | pass, 24 of 24 items | 011 | met |
-| Cells at synthesis | about 30,000 planned | 34,087 (4,160 flops, 18 clock gates) | 011 | see the specification |
-| Die | frozen at RTL freeze | 3310 x 3130 um, 10,360,300 um2, core 2550 x 2362.5 um | 011 | met (goal 10,350,000 to 10,360,300 um2) |
-| Utilization of the final core | 53% within 0.5 points | 53.24% | 011 | met |
-| Setup slack, func and bist, slow | 0 or better | +0.011 ns | 011 | met |
-| Hold slack, every mode, fast | 0 or better | +0.039 ns (shift +0.039 ns) | 011 | met |
-| Slew, capacitance, fanout | none over | none (28 of 28 items) | 011 | met |
-| Antenna ratio | at most 200 | no net over | 011 | met |
-| Clock slew at the registers, typical | at most 150 ps | 156.0 ps on the alarm register, every other pin under | 011 | open |
-| Clock insertion, slow, on sign-off's extraction | at most 3.5 ns | 3.899 ns (alarm register) | 011 | open |
-| Clock budget after the fe_clk tap, slow | capture 2.3 to 2.6 ns, output registers 1.0 to 2.6 ns (0.48 ns at fast) | capture 2.721 to 2.746 ns, output 1.478 to 3.148 ns (0.657 ns at fast) | 011 | open |
-| Clock route widths, own check | double width | four single-width Metal2 stubs past their pins | 011 | open |
-| Global route | no overflow | 0 overflow | 011 | met |
-| Detailed route | no violation | 0 violations | 011 | met |
-| Power, playback with capture (peak case of the requirements) | | 61.4 mW | 011 | |
-| Power, LMS pass | | 79.1 mW | 011, `--only power,ir -D power_test=lms` | |
-| IR drop at 1.25 times the power, own check | at most 2% | 0.374% in playback, 0.846% in the LMS pass (VDD) | 011 | met |
-| EM at 1.25 times the currents, own check | under 0.42 of each DC limit | worst wire 34.0% in playback, 78.9% in the LMS pass | 011 | met |
-| Scan shift through all four chains, final netlist | pass | pass, chains of 1040, 1040, 1040 and 1039 flops | 011 | met |
-| BIST finds a stuck cell in each SRAM, own check | every RAM | every RAM | 011 | met |
-| DRC with seal ring and fill | no marker | pass, 3 of 3 items | 011 | met |
-| LVS | pass | 27 of 27 items | 011 | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 groups pass, clocks fails, routing open | 011 | open |
+| Cycles per drive vector | at most 64 at one lane | 64 | 014, bench workload | met |
+| Trigger latency, worst phase | at most 32 cycles | 20 | 014, bench workload and triggers | met |
+| Bench, twelve runs | all pass | 17 of 17 items | 014 | met |
+| Line and branch coverage | 90% | pass, 3 of 3 items | 014 | met |
+| Mutants caught, all modules | 26 of 30 | 26 of 30 | 014 | met |
+| Gate-level bench, synthesized and final netlist | all pass | pass, 24 of 24 items | 014 | met |
+| Cells at synthesis | about 30,000 planned | 34,085 (4,160 flops, 18 clock gates) | 014 | see the specification |
+| Die | frozen at RTL freeze | 3310 x 3130 um, 10,360,300 um2, core 2550 x 2362.5 um | 014 | met (goal 10,350,000 to 10,360,300 um2) |
+| Utilization of the final core | 53% within 0.5 points | 52.89% | 014 | met |
+| Setup slack, func and bist, slow | 0 or better | +0.093 ns (capture_data[13] to capture_word[13]) | 014 | met |
+| Hold slack, func and bist, fast | 0 or better | +0.052 ns | 014 | met |
+| Hold slack, shift, fast | 0 or better | -0.014 ns (2 endpoints); +0.035 ns after the shift-hold ECO | 014; ECO of cf9e601 on its routed database | open |
+| Slew, capacitance, fanout | none over | none (28 of 28 items) | 014 | met |
+| Antenna ratio | at most 200 | no net over | 014 | met |
+| Clock slew at the registers, typical | at most 150 ps | 94.8 ps | 014 | met |
+| Clock insertion, slow, on sign-off's extraction | at most 3.5 ns (aim 3.35 ns) | 3.329 ns, latest capture_word (capture leaf); ordinary registers 2.630 to 2.914 ns | 014 | met |
+| fe_clk at its pad, slow | at most 1.1 ns | 0.722 ns (run 011: 1.040 ns) | 014 | met |
+| Capture registers, slow and fast | setup and hold met, latest within the limit | setup +0.093 ns at slow, hold +0.755 ns at fast | 014 | met |
+| Output registers, slow and fast | setup and hold met | setup +0.323 ns at slow, hold +0.297 ns at fast | 014 | met |
+| Skew among ordinary registers, slow | target 0.12 ns between branch means | 0.284 ns over all ordinary registers | 014, clock_compare | stated |
+| Clock route widths, own check | double width | pass, five pin-access stubs widened | 014 | met |
+| Global route | no overflow | 0 overflow | 014 | met |
+| Detailed route | no violation | 0 violations | 014 | met |
+| Power, playback with capture (peak case of the requirements) | | 58.5 mW (clock network 9.2 mW) | 014 | |
+| Power, LMS pass | | 72.8 mW | 014, `--only power,ir -D power_test=lms` | |
+| IR drop at 1.25 times the power, own check | at most 2% | 0.344% in playback, 0.786% in the LMS pass (VDD) | 014 | met |
+| EM at 1.25 times the currents, own check | under 0.42 of each DC limit | worst wire 57.0% in playback, 70.3% in the LMS pass | 014 | met |
+| Scan shift through all four chains, final netlist | pass | pass, chains of 1040, 1040, 1040 and 1039 flops | 014 | met |
+| BIST finds a stuck cell in each SRAM, own check | every RAM | every RAM | 014 | met |
+| DRC with seal ring and fill | no marker | pass, 3 of 3 items | 014 | met |
+| LVS | pass | 27 of 27 items | 014 | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 groups pass, slack fails, routing open | 014 | open |
 
-The IR and EM excerpts of both windows are in doc/reports (run011_ir_em_playback.txt and run011_ir_em_pass.txt),
-with the LMS pass's drop maps in doc/images, and the pinout of all 70 pads is doc/pinout.rst. The LMS pass draws
-more than playback, because both capture RAMs and one or two envelope RAMs are read in every stream cycle, so IR
-drop and EM are judged at both windows.
+The clock report, the IR and EM excerpts of both windows are in doc/reports (run014_clocks.txt,
+run014_ir_em_playback.txt and run014_ir_em_pass.txt), with the LMS pass's drop maps in doc/images, and the pinout
+of all 70 pads is doc/pinout.rst. The LMS pass draws more than playback, because both capture RAMs and one or two
+envelope RAMs are read in every stream cycle, so IR drop and EM are judged at both windows. The branch-by-branch
+comparison of the tree stage's estimates with sign-off's extraction is in runs/012.
 
 The BIST defect check (scripts/bist_defects.py) puts a stuck cell into the SRAM model, which the sign-off bench must
 not do, so it runs among the own checks and not in the bench, and its catches do not count towards the mutant bar.
@@ -100,8 +113,9 @@ route violation or an antenna net hands on its input, and ECO_APPLY=0 passes the
 (`signoff run signoff/velvetleaf.toml --record`, modes func, shift and bist at the slow, typical and fast corners),
 writes runs/signoff.csv, and then runs the own checks (`make own-checks`: scan shift through every chain, four-state
 reset, BIST defects, utilization, the clock budget on sign-off's extraction, IR drop and EM from the sign-off grid
-solve, the clock route widths, and no wire above Metal5). It takes about two hours on twelve threads and is not part
-of CI. `make views` writes the GDS, LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF for
+solve, the clock route widths, and no wire above Metal5). It is not part of CI. Run 014 took 120 minutes on eight
+threads (flow and views about 50, sign-off 71, own checks 7), with another run's sign-off beside it; the clean-checkout
+repeat of release 1.0 took 116 minutes on eight. `make views` writes the GDS, LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF for
 each corner and the SDC of each mode to build/velvetleaf/final, and nothing that it writes is committed. The LMS
 pass's power and IR drop are measured with `signoff run signoff/velvetleaf.toml --only power,ir -D power_test=lms
 -D power_from=lms_pass_start_ns -D power_to=lms_pass_end_ns`.
