@@ -253,7 +253,7 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
        target ahead of the latest.
      - Run 012 trial E: insertion 3.306 ns, ordinary registers up to 2.94 ns, worst register clock slew 102 ps at
        typical, all on sign-off's extraction. Run 014: clocks 21 of 21 (94.8 ps), insertion 3.329 ns, ordinary
-       registers 2.630 to 2.914 ns, equiv and gatesim pass with the 28 copies.
+       registers 2.630 to 2.914 ns, equiv and gatesim pass with the 31 copies.
    * - C11
      - fe_clk left the middle of the north side for the middle of the east side, about 2.5 mm of wire, and reached
        its pad 1.040 ns after the core_clk pin (run 011). Capture setup at slow needs the capture clock at least

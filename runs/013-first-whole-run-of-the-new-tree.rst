@@ -13,7 +13,7 @@ The tool's verdict line:
 The tree met its budget: clocks passed 21 of 21 (worst register clock slew 105.4 ps at typical), and the own clock
 report passed on sign-off's extraction with insertion 3.295 ns (capture_word, the latest capture register), fe_clk
 at its pad at 0.722 ns, capture setup +0.076 ns at slow and hold +0.771 ns at fast, and the output registers with
-+0.364 ns of setup and +0.302 ns of hold. equiv passed 6 of 6 and gatesim 24 of 24 with the 28 clock gate copies.
++0.364 ns of setup and +0.302 ns of hold. equiv passed 6 of 6 and gatesim 24 of 24 with the 31 clock gate copies.
 Setup was +0.072 ns at slow, DRC 3 of 3 and LVS 27 of 27. The own checks all passed (utilization 52.76%, IR
 0.344% VDD, EM worst 56.5% in playback).
 

@@ -35,7 +35,7 @@ Results
    * - drc, lvs
      - drc pass, 3 of 3 (71 min); lvs pass, 27 of 27
    * - gatesim, bench, coverage, mutants, equiv, rtl, crossings, structure
-     - pass (gatesim 24 of 24, bench 17 of 17, mutants 26 of 30, equiv 6 of 6 with the 28 clock gate copies)
+     - pass (gatesim 24 of 24, bench 17 of 17, mutants 26 of 30, equiv 6 of 6 with the 31 clock gate copies)
    * - electrical, antenna, parasitics, corners, sdc, constrained, exceptions, grid, placement, macros, size, goals
      - pass
    * - power and IR, playback window

@@ -32,7 +32,7 @@ not signed off, and the figures below are run 014's unless a row says otherwise.
 
 Closed: setup and functional hold at both corners, clocks (slew, tree, port skew), the clock budget on sign-off's
 extraction, electrical, antenna, parasitics, DRC, LVS, gatesim, bench, coverage, mutants (26 of 30), equivalence
-with the 28 clock gate copies, crossings, power and IR, and every own check (scan shift, four-state reset, BIST
+with the 31 clock gate copies, crossings, power and IR, and every own check (scan shift, four-state reset, BIST
 defects, utilization, clock budget, IR drop, EM, clock route widths, top layer).
 Open:
 
@@ -98,8 +98,8 @@ The test command, which `.ci/run` calls on a clean checkout:
 It runs the RTL's sign-off groups (`signoff run signoff/velvetleaf.toml --only lock,design,bench,coverage,mutants`)
 and, beside them, from an empty build folder, synthesis, floorplan, macro placement, scan flop replacement, the
 power grid and placement, the placed timing of each mode (which fails below its floor or on an unconstrained
-endpoint), the early sign-off of the placed database, and the floorplan and scan check. It took 6.0 minutes on
-commit 4ff2f07 (placed setup -0.411 ns against the -0.57 ns floor).
+endpoint), the early sign-off of the placed database, and the floorplan and scan check. It took 6.1 minutes on
+commit 5ca01dd (placed setup -0.411 ns against the -0.57 ns floor).
 
 Single stages: `make synth`, `make floorplan`, `make macros`, `make scan`, `make grid`, `make place`, `make timing`,
 `make early`, `make check-floorplan`, `make picture`, `make probe` (a global route of the placed database with its
