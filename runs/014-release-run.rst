@@ -61,5 +61,5 @@ endpoints under 0.03 ns, and each whose functional setup has a nanosecond to spa
 copy of this run's routed database its first round found seven endpoints (-0.015 ns on shift_stage[12]) and mended
 them, and its second round had nothing to repair. On the final stage's result, ``signoff run --only
 parasitics,slack,electrical,clocks,routing,antenna,equiv`` passed slack 60 of 60 (shift hold +0.035 ns at fast,
-setup +0.093 ns at slow) with routing open on top_layer alone. ``--only drc,lvs`` on its GDS was still running when
-this record was first committed. No whole ``make signoff`` ran after that commit.
+setup +0.093 ns at slow) with routing open on top_layer alone. ``--only drc,lvs`` on its GDS passed LVS 27 of 27; its
+DRC had not finished after 80 minutes and was not judged. No whole ``make signoff`` ran after that commit.

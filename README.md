@@ -22,7 +22,8 @@ The failing item is hold in shift mode at the fast corner, -0.014 ns on two path
 (u_core.sample_data[7] to u_boundary_scan.shift_stage[12]). Commit cf9e601 adds a shift-hold step to the ECO stage.
 On a copy of run 014's routed database its rounds, the final stage and
 `signoff run --only parasitics,slack,electrical,clocks,routing,antenna,equiv` gave slack 60 of 60 (shift hold
-+0.035 ns at fast) with routing open on top_layer alone; `--only drc,lvs` on its GDS was still running at this commit. No whole run was made after cf9e601, so the chip is
++0.035 ns at fast) with routing open on top_layer alone, and `--only drc,lvs` on its GDS passed LVS 27 of 27; its DRC had not
+finished after 80 minutes when this was written and is not judged. No whole run was made after cf9e601, so the chip is
 not signed off, and the figures below are run 014's unless a row says otherwise.
 
 | Release | Commit | Run | Verdict |
