@@ -71,7 +71,7 @@ $(HASHES)/scan.sha: $(BUILD)/3_macros.odb FORCE
 $(HASHES)/grid.sha: $(BUILD)/4_scan.odb FORCE
 	$(call hash_inputs,,$< $(STAGE_COMMON) flow/scripts/grid.tcl)
 $(HASHES)/place.sha: $(BUILD)/5_grid.odb FORCE
-	$(call hash_inputs,,$< $(STAGE_COMMON) flow/scripts/place.tcl flow/scripts/timing.tcl)
+	$(call hash_inputs,,$< $(STAGE_COMMON) flow/scripts/place.tcl flow/scripts/spares.tcl flow/scripts/timing.tcl)
 $(HASHES)/timing.sha: $(BUILD)/placed.odb FORCE
 	$(call hash_inputs,,$< $(STAGE_COMMON) flow/scripts/timing.tcl)
 
@@ -167,7 +167,7 @@ gds: $(BUILD)/final/6_final.gds
 BACK_END_COMMON := $(STAGE_COMMON) flow/scripts/backend.tcl
 
 $(HASHES)/cts.sha: $(BUILD)/placed.odb FORCE
-	$(call hash_inputs,,$< $(BACK_END_COMMON) flow/scripts/timing.tcl flow/scripts/cts.tcl)
+	$(call hash_inputs,,$< $(BACK_END_COMMON) flow/scripts/timing.tcl flow/scripts/cts.tcl flow/scripts/spares.tcl)
 $(HASHES)/scan_hold.sha: $(BUILD)/cts.odb FORCE
 	$(call hash_inputs,,$< $(BACK_END_COMMON) flow/scripts/scan_hold.tcl)
 $(HASHES)/route.sha: $(BUILD)/scan_hold.odb FORCE
@@ -242,6 +242,13 @@ views: $(BUILD)/final/6_final.gds
 # A clean rebuild to the GDS, then every sign-off check in every mode and corner, then the own checks on the
 # final database and netlist. The run writes its figures to runs/signoff.csv, which is then committed.
 SIGNOFF_CORES ?= 8
+# The spare-cell table of the integration notes, from a final database: make spare-table SPARE_RUN="run 016"
+SPARE_RUN ?= the release run
+.PHONY: spare-table
+spare-table:
+	SPARE_DB=$(BUILD)/final/6_final.odb SPARE_RUN="$(SPARE_RUN)" SPARE_DOC=doc/integration.rst \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/spare_table.tcl
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory clean-flow

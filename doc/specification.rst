@@ -564,7 +564,8 @@ Test
 Scan
 ~~~~
 
-All flops are on four balanced scan chains, stitched by placement after global placement. No chain ends on the
+All flops but the spare flops (see Spare cells) are on four balanced scan chains, stitched by placement after
+global placement. No chain ends on the
 first stage of a synchronizer. Scan flops are swapped in before the power grid. Clock gates (``clock_gate``, an
 sg13g2_slgcp_1 with test enable on scan enable) gate each lane, the serializer, the capture path, the LMS engine, the
 BIST logic and each register group. SRAM clock pins are not gated, and MEN gates the macros instead. The scan pins
@@ -700,6 +701,78 @@ Metal2 to Metal5.
 
 The pad ring fits easily. The longest side (south, 23 pads at a pitch of 90 um) needs 2.07 mm, and the east side
 needs 1.80 mm against a core height of 2.36 mm.
+
+Spare cells
+-----------
+
+Once the masks are made, a logic fix that needs a new transistor means new base layers and a full mask set. The core
+therefore carries groups of spare cells, so that a late fix changes only metal and vias. The cells are chosen for
+the fixes that this chip is likely to need late:
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Kind
+     - Cell
+     - Late fix that it serves
+   * - nand2, nor2
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - a gate in a control path: an extra term on an enable, a strobe or a trigger qualifier; with the inverter, any
+       two-input function
+   * - inv
+     - sg13g2_inv_1
+     - an inverted or swapped enable, a reset or strobe of the wrong polarity
+   * - aoi21, oai21
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - set and clear terms of a status bit, or an enable with a condition, in one stage
+   * - mux2
+     - sg13g2_mux2_1
+     - a mux in front of a register: a new source or a hold path
+   * - xor2
+     - sg13g2_xor2_1
+     - a bit of a status word or a compare, a conditional inversion
+   * - buf
+     - sg13g2_buf_8
+     - a new or longer net of a change, such as an enable carried across a unit, within the slew limit
+   * - flop
+     - sg13g2_sdfrbpq_1
+     - a register added to a path (a pipeline stage, a sticky status bit); the design's own scan flop with reset,
+       so its timing is that of its neighbours
+
+A group holds one cell of each kind, nine in all, and three sg13g2_tielo cells for its 21 inputs, since the kit's
+fanout limit of 8 holds tie nets too. Every instance is named spare_<group>_<kind> or spare_<group>_tie_<k>, so the
+one pattern spare_* finds them all. Every input is tied low, every output is open, and the flop is held in reset.
+
+The groups go in after global placement and after the scan chains are stitched, before repair and legalization,
+which places them with the rest (flow/scripts/spares.tcl):
+
+- A square grid of 220 um over the core, centred on it, where its point lies in a row: none falls on a macro or in
+  its 20 um halo, which has no rows. At 250 um the points lost to the macros left 27 registers more than 250 um from
+  a group on run 014's placement; at 220 um three were left (the status output registers on the north strip).
+- The pin channels of the side columns (channels A and C of both) hold the envelope RAMs' read and pin registers
+  about 400 um from the nearest grid point. They are standard-cell rows, so each gets points along its centre line at
+  the grid's x positions.
+- The lanes, the LMS engine and the sequencer sit closer together than the grid in the middle of the core (1,876
+  registers within about 1.2 x 1.3 mm on run 014's placement). Each is cut into runs of at most 150 registers, by
+  halving across the longer side, and a group goes at the centre of each run.
+- While a register still lies more than 250 um from every group, a group goes at the farthest one.
+
+On run 014's placement this gives 101 groups (68 grid, 16 channel, 16 dense, 1 reach): 909 spare cells and 303 tie
+cells, 1.9% of the standard cells, with every register within 224 um of a group point. The cells add 18,140 um2,
+0.30 points of the core's utilization.
+
+The spare flops' clock pins are on the core_clk tree: placement puts them on the pad net as ungated registers, and
+the tree stage builds them into its leaves and balances them with the rest. A metal-only change that uses a spare
+flop then makes no new connection to the tree, and its clock is already in the skew and slew figures; the cost is
+the tree's few more leaf loads and the flop's clock power in every run. A flop with a tied clock would also be an
+unclocked register for the timer. The spare flops are not scanned: their scan enable and scan input are tied low,
+they are on no chain, and the chain lengths do not change.
+
+Every spare and tie cell is dont_touch, so that repair, the ECO and the tree leave it alone; the tree alone releases
+the spare flops while it moves their clock pins and holds them again at once. The supplies are joined before the
+cells are held, since global connection skips a held cell. The integration notes give the table of groups from the
+release run's final database and how a metal-only change uses a spare.
 
 Power grid, IR drop and electromigration
 ----------------------------------------

@@ -234,8 +234,21 @@ proc source_cell {net} {
   return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
 }
 
+# Spare flops (spare_*) stay off the chains, with scan enable, scan input and data on tie cells of their group.
 set scan_flops {}
+set spare_flops 0
 foreach inst $cells {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+    foreach pin {SCE SCD D} {
+      set net [[$inst findITerm $pin] getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        fail "spare flop [$inst getName] has $pin on no tie cell"
+      }
+    }
+    continue
+  }
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     dict set scan_flops [$inst getName] 0
     set enable [source_net [[$inst findITerm SCE] getNet]]
@@ -276,7 +289,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
   }
   lappend lengths $length
 }
-puts "scan chains: $lengths flops"
+puts "scan chains: $lengths flops; $spare_flops spare flops off the chains"
 set loose [llength [lsearch -all -exact [dict values $scan_flops] 0]]
 if {$loose} {
   fail "$loose scan flops are in no chain"

@@ -17,7 +17,7 @@ PRE_CTS ?= 0
 UTIL_MIN ?=
 UTIL_MAX ?=
 CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS)
-CHECK_NAMES = scan reset bist utilization clocks power routes top_layer
+CHECK_NAMES = scan reset bist utilization clocks power routes top_layer spares
 
 .PHONY: own-checks own-checks-selftest $(addprefix own-check-,$(CHECK_NAMES))
 
@@ -71,6 +71,14 @@ own-check-top_layer:
 	set -o pipefail; ODB=$(CHECK_DB) REPORT=$(CHECK_OUT)/top_layer.txt \
 	  $(CHECK_OPENROAD) scripts/top_layer.tcl 2>&1 | tee $(CHECK_OUT)/top_layer.log
 
+# The spare groups: every group complete, held, placed, its inputs on its own ties and its outputs open. The
+# table goes to CHECK_OUT here; 'make spare-table' writes it into the integration notes.
+own-check-spares:
+	@mkdir -p $(CHECK_OUT)
+	printf '.. spare table begin\n.. spare table end\n' > $(CHECK_OUT)/spare_table.rst
+	set -o pipefail; SPARE_DB=$(CHECK_DB) SPARE_RUN="$(CHECK_DB)" SPARE_DOC=$(CHECK_OUT)/spare_table.rst \
+	  $(CHECK_OPENROAD) scripts/spare_table.tcl 2>&1 | tee $(CHECK_OUT)/spare_table.log
+
 # Every check runs even when an earlier one fails, and the verdict lines are collected at the end.
 own-checks:
 	@mkdir -p $(CHECK_OUT); failed=""; \
@@ -78,7 +86,7 @@ own-checks:
 	  $(MAKE) --no-print-directory own-check-$$name || failed="$$failed $$name"; \
 	done; \
 	{ echo "Own checks of $(CHECK_DB), $(CHECK_NETLIST) and $(CHECK_SIGNOFF)"; \
-	  for log in scan_shift four_state_reset bist_defects utilization clock_report ir_drop em_check clock_routes top_layer; do \
+	  for log in scan_shift four_state_reset bist_defects utilization clock_report ir_drop em_check clock_routes top_layer spare_table; do \
 	    line=$$(grep -h "^$$log: \(PASS\|FAIL\)" $(CHECK_OUT)/$$log.log 2>/dev/null | tail -1); \
 	    echo "$${line:-$$log: FAIL no verdict in $(CHECK_OUT)/$$log.log}" | cut -c1-200; \
 	  done; } | tee $(CHECK_OUT)/summary.txt; \
@@ -88,7 +96,7 @@ own-checks:
 # Each check is run once on a broken input and must fail on it: a scan enable tied low, the TAP reset
 # synchronizer tied off, the macros removed, 1 ns more before core_clk, the sign-off voltages missing, garbled or
 # 20 mV further off at one pin, the most loaded strap at its layer's minimum width, a single-width copy of the
-# root net's longest segment, and a TopMetal1 segment on a signal net.
+# root net's longest segment, a TopMetal1 segment on a signal net, and a spare group without its mux2.
 own-checks-selftest:
 	@mkdir -p $(CHECK_OUT)/selftest; failed=""; \
 	$(PYTHON) scripts/scan_shift.py $(CHECK_NETLIST) --selftest --work $(CHECK_OUT)/work/scan_shift \
@@ -107,5 +115,8 @@ own-checks-selftest:
 	  $(CHECK_OPENROAD) scripts/clock_routes.tcl || failed="$$failed routes"; \
 	SELFTEST=1 ODB=$(CHECK_DB) REPORT=$(CHECK_OUT)/selftest/top_layer.txt \
 	  $(CHECK_OPENROAD) scripts/top_layer.tcl || failed="$$failed top_layer"; \
+	printf '.. spare table begin\n.. spare table end\n' > $(CHECK_OUT)/selftest/spare_table.rst; \
+	SELFTEST=1 SPARE_DB=$(CHECK_DB) SPARE_RUN=selftest SPARE_DOC=$(CHECK_OUT)/selftest/spare_table.rst \
+	  $(CHECK_OPENROAD) scripts/spare_table.tcl || failed="$$failed spares"; \
 	if [ -n "$$failed" ]; then echo "self-tests that did not see their check fail:$$failed"; exit 1; fi; \
 	echo "every self-test saw its check fail"

@@ -370,7 +370,12 @@ def check(arguments):
     on_chains = {flop for flops, _ in chains for flop in flops}
     scan_flops = [instance for cell, instance, _ in instances if is_scan_flop(cell)]
     plain_flops = sorted(instance for cell, instance, _ in instances if is_flop(cell) and not is_scan_flop(cell))
-    loose = sorted(set(scan_flops) - on_chains)
+    # Spare flops (spare_*) are not scanned: they stay off the chains, and one on a chain is a fault.
+    spares = sorted(flop for flop in scan_flops if flop.startswith("spare_"))
+    loose = sorted(set(scan_flops) - on_chains - set(spares))
+    chained_spares = sorted(on_chains & set(spares))
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flops on a chain, first {chained_spares[:3]}")
     if loose:
         problems.append(f"{len(loose)} scan flops on no chain, first {loose[:3]}")
     if min(lengths) == 0 or max(lengths) - min(lengths) > 1:
@@ -417,7 +422,8 @@ def check(arguments):
 
     if plain_flops:
         say(f"note: {len(plain_flops)} flops without a scan twin stay off the chains: {', '.join(plain_flops)}")
-    summary = (f"chain lengths {'/'.join(map(str, lengths))} ({len(on_chains)} of {len(scan_flops)} scan flops), "
+    summary = (f"chain lengths {'/'.join(map(str, lengths))} ({len(on_chains)} of {len(scan_flops)} scan flops, "
+               f"{len(spares)} spare flops not scanned), "
                f"{len(zeros)} zeros, {len(ones)} ones and {len(pattern)} random bits a chain (seed {arguments.seed}), "
                f"{cycles} cycles of 50 ns from an unknown start, Icarus with the kit's cell models [{arguments.design}]")
     if problems:

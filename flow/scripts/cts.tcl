@@ -77,6 +77,13 @@ foreach inst $capture_registers {
 }
 
 # SINKS
+# The spare flops are ordinary ungated registers here. They are released while the tree moves clock pins and
+# held again once the tree is built.
+source $::env(PROJECT_ROOT)/flow/scripts/spares.tcl
+set held_spare_flops [spare_flops]
+foreach inst $held_spare_flops {
+  $inst setDoNotTouch 0
+}
 set clock_heads {registers gates macros capture output}
 set sinks [dict create]
 foreach head $clock_heads {
@@ -418,6 +425,10 @@ foreach net [clock_driver_nets] {
   incr split [split_clock_fanout $net 8]
 }
 puts "clock fanout: $split buffers added to keep every clock net at eight loads or fewer"
+foreach inst $held_spare_flops {
+  $inst setDoNotTouch 1
+}
+puts "spare flops: [llength $held_spare_flops] on the tree and held again"
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement

@@ -490,6 +490,11 @@ if {$first != [llength $flops]} {
   error "[expr {[llength $flops] - $first}] scan flops left out of the chains"
 }
 
+# SPARE CELLS
+# After the chains, so that no spare joins one; before repair and legalization, which place them with the rest.
+source $::env(PROJECT_ROOT)/flow/scripts/spares.tcl
+insert_spare_cells $build/reports/spare_points.txt
+
 # REPAIR
 # test_mode is released while the nets are repaired, because the resizer leaves a net that case analysis
 # holds constant alone, and scan_enable fans out to every scan flop and clock gate. Setup is then repaired

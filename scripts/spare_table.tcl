@@ -1,0 +1,217 @@
+# Writes the table of spare-cell groups from a final database into the integration notes.
+# Run as: SPARE_DB=<final odb> SPARE_RUN=<run label> SPARE_DOC=doc/integration.rst openroad -exit scripts/spare_table.tcl
+# The table replaces the lines between the two marker comments in SPARE_DOC. It fails on a database with no
+# spare cells, on a group without all nine kinds or without its tie cells, and on a spare input that is not
+# on a tie cell of its own group or an output that drives anything.
+foreach name {SPARE_DB SPARE_RUN SPARE_DOC} {
+  if {![info exists ::env($name)]} {
+    puts "spare_table: FAIL $name is not set"
+    exit 1
+  }
+}
+read_db $::env(SPARE_DB)
+set block [ord::get_db_block]
+# SELFTEST=1 removes the mux2 of the first group, and the check must then fail.
+set selftest [expr {[info exists ::env(SELFTEST)] && $::env(SELFTEST) eq "1"}]
+if {$selftest} {
+  set victim [$block findInst spare_001_mux2]
+  if {$victim eq "NULL"} {
+    puts "spare_table: FAIL selftest: no spare_001_mux2 to remove"
+    exit 1
+  }
+  $victim setDoNotTouch 0
+  foreach iterm [$victim getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      [$iterm getNet] setDoNotTouch 0
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $victim
+}
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set kinds {nand2 nor2 inv aoi21 oai21 mux2 xor2 buf flop}
+set failures {}
+proc fail {message} {
+  lappend ::failures $message
+  puts "FAIL $message"
+}
+
+proc unit_of {name} {
+  set name [string map {\\ {}} $name]
+  set parts [split $name .]
+  if {[lindex $parts 0] ne "u_core" || [llength $parts] < 3} {
+    return [lindex $parts 0]
+  }
+  if {[string match g_* [lindex $parts 1]]} {
+    return [join [lrange $parts 0 2] .]
+  }
+  return [join [lrange $parts 0 1] .]
+}
+
+set groups [dict create]
+set registers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[regexp {^(spare_\d+)_(.+)$} $name -> group kind]} {
+    dict lappend groups $group [list $kind $inst]
+  } elseif {[$master isSequential] && ![$master isBlock]} {
+    set box [$inst getBBox]
+    lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}] $name]
+  }
+}
+if {![dict size $groups]} {
+  puts "spare_table: FAIL no spare cells in $::env(SPARE_DB)"
+  exit 1
+}
+if {![llength $registers]} {
+  puts "spare_table: FAIL no registers in $::env(SPARE_DB)"
+  exit 1
+}
+
+set rows {}
+set centres {}
+set spare_count 0
+set tie_count 0
+set spare_area 0.0
+foreach group [lsort [dict keys $groups]] {
+  set members [dict get $groups $group]
+  set x0 1e30
+  set y0 1e30
+  set x1 -1e30
+  set y1 -1e30
+  set names {}
+  set found {}
+  set ties {}
+  foreach member [lsort -index 0 $members] {
+    lassign $member kind inst
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin] / $dbu)}]
+    set y0 [expr {min($y0, [$box yMin] / $dbu)}]
+    set x1 [expr {max($x1, [$box xMax] / $dbu)}]
+    set y1 [expr {max($y1, [$box yMax] / $dbu)}]
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    if {![$inst isDoNotTouch]} {
+      fail "[$inst getName] is not held (dont_touch)"
+    }
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} {
+      fail "[$inst getName] is not placed"
+    }
+    if {[string match tie_* $kind]} {
+      lappend ties $inst
+      incr tie_count
+      continue
+    }
+    lappend found $kind
+    incr spare_count
+    lappend names "[$inst getName] ([$master getName])"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          fail "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+        }
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match ${group}_tie_* [[$driver getInst] getName]]} {
+          fail "[$inst getName]/[[$iterm getMTerm] getName] is not on a tie cell of $group"
+        }
+      }
+    }
+  }
+  foreach kind $kinds {
+    if {$kind ni $found} {
+      fail "$group has no $kind"
+    }
+  }
+  if {![llength $ties]} {
+    fail "$group has no tie cell"
+  }
+  set cx [expr {($x0 + $x1) / 2}]
+  set cy [expr {($y0 + $y1) / 2}]
+  lappend centres [list $cx $cy $group]
+  set nearest ""
+  set best 1e30
+  foreach register $registers {
+    set distance [expr {hypot([lindex $register 0] - $cx, [lindex $register 1] - $cy)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest [lindex $register 2]
+    }
+  }
+  lappend rows [list $group [format "%.0f, %.0f" $cx $cy] [format "%.0f x %.0f" [expr {$x1 - $x0}] [expr {$y1 - $y0}]] \
+    [join $names ", "] "[join [lmap tie $ties {$tie getName}] ", "] (sg13g2_tielo)" [unit_of $nearest] [format "%.0f" $best]]
+}
+
+# Every register's distance to the nearest group centre
+set worst 0
+set worst_name ""
+set within 0
+foreach register $registers {
+  set best 1e30
+  foreach centre $centres {
+    set best [expr {min($best, hypot([lindex $register 0] - [lindex $centre 0], [lindex $register 1] - [lindex $centre 1]))}]
+  }
+  if {$best > $worst} {
+    set worst $best
+    set worst_name [lindex $register 2]
+  }
+  if {$best <= 250.0} {
+    incr within
+  }
+}
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {([$master getType] eq "CORE" || [string match CORE_* [$master getType]]) &&
+      ![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+    incr cell_count
+  }
+}
+set summary [format "%d groups, %d spare cells and %d tie cells (%.0f um2) among %d standard cells (fill and decap left out): %.2f%% spare; every register within %.0f um of a group centre (farthest %s), %d of %d within 250 um" \
+  [dict size $groups] $spare_count $tie_count $spare_area $cell_count [expr {100.0 * $spare_count / $cell_count}] \
+  $worst [string map {\\ {}} $worst_name] $within [llength $registers]]
+
+set lines {}
+lappend lines "" ".. Generated by scripts/spare_table.tcl from $::env(SPARE_RUN)'s final database; do not edit by hand." ""
+lappend lines "From $::env(SPARE_RUN)'s final database: $summary." ""
+lappend lines ".. list-table::" "   :header-rows: 1" "   :widths: 8 10 8 44 14 10 6" ""
+lappend lines "   * - Group" "     - Centre (um)" "     - Box (um)" "     - Spare cells" "     - Tie cells" "     - Nearest registers" "     - Distance (um)"
+foreach row $rows {
+  set first 1
+  foreach field $row {
+    lappend lines "   [expr {$first ? {* -} : {  -}}] [string map {\\ {}} $field]"
+    set first 0
+  }
+}
+lappend lines ""
+
+set doc $::env(SPARE_DOC)
+set channel [open $doc]
+set text [split [read $channel] "\n"]
+close $channel
+set begin [lsearch -exact $text ".. spare table begin"]
+set end [lsearch -exact $text ".. spare table end"]
+if {$begin < 0 || $end < $begin} {
+  puts "spare_table: FAIL $doc has no '.. spare table begin' and '.. spare table end' lines"
+  exit 1
+}
+set text [concat [lrange $text 0 $begin] $lines [lrange $text $end end]]
+set channel [open $doc w]
+puts -nonewline $channel [join $text "\n"]
+close $channel
+
+if {$selftest} {
+  if {[llength $failures]} {
+    puts "spare_table: selftest: the check failed with spare_001_mux2 removed, as it must: [lindex $failures 0]"
+    exit 0
+  }
+  puts "spare_table: selftest: the check passed with spare_001_mux2 removed"
+  exit 1
+}
+if {[llength $failures]} {
+  puts "spare_table: FAIL [llength $failures] failures, first: [lindex $failures 0]; $summary \[$::env(SPARE_DB)\]"
+  exit 1
+}
+puts "spare_table: PASS $summary; table of [dict size $groups] groups written to $doc \[$::env(SPARE_DB)\]"
