@@ -192,7 +192,7 @@ $(BUILD)/final/6_final.odb: STEP = finish
 
 # The ECO reads sign-off's own extraction of its input, one file for each corner, and runs up to three rounds:
 # each judges the one before on a new extraction, and the rounds end once one has nothing left to repair. A
-# round whose result has an open net, a route violation or an antenna net hands on its input, and so does a
+# round whose result has an open net, a route violation or more antenna nets than its input hands on its input, and so does a
 # round that stops, which the round's status line says. ECO_APPLY=0 passes the routed database through.
 ECO_APPLY ?= 1
 $(BUILD)/eco.odb:
@@ -247,6 +247,7 @@ SPARE_RUN ?= the release run
 .PHONY: spare-table
 spare-table:
 	SPARE_DB=$(BUILD)/final/6_final.odb SPARE_RUN="$(SPARE_RUN)" SPARE_DOC=doc/integration.rst \
+	  SPARE_POINTS=$(BUILD)/reports/spare_points.txt \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/spare_table.tcl
 
 .PHONY: signoff

@@ -77,6 +77,7 @@ own-check-spares:
 	@mkdir -p $(CHECK_OUT)
 	printf '.. spare table begin\n.. spare table end\n' > $(CHECK_OUT)/spare_table.rst
 	set -o pipefail; SPARE_DB=$(CHECK_DB) SPARE_RUN="$(CHECK_DB)" SPARE_DOC=$(CHECK_OUT)/spare_table.rst \
+	  SPARE_POINTS=$(BUILD)/reports/spare_points.txt \
 	  $(CHECK_OPENROAD) scripts/spare_table.tcl 2>&1 | tee $(CHECK_OUT)/spare_table.log
 
 # Every check runs even when an earlier one fails, and the verdict lines are collected at the end.

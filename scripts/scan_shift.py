@@ -434,7 +434,8 @@ def check(arguments):
 
 # SELF-TEST
 # The middle flop of chain 2 gets its scan enable tied low in a copy of the netlist. It then captures its
-# functional input while the chain shifts, and the check must fail.
+# functional input while the chain shifts, and the check must fail. In a second copy the middle flop of chain 1
+# is renamed spare_999_flop, and the check must fail because a spare is on a chain.
 def selftest(arguments):
     work = Path(arguments.work)
     work = (work if work.is_absolute() else ROOT / work) / "selftest"
@@ -466,6 +467,27 @@ def selftest(arguments):
         fail(f"selftest: the check did not fail on a netlist whose flop {victim} has its scan enable tied low")
     say(f"SELFTEST PASS the check failed as expected on a netlist whose flop {victim} (chain 2, "
         f"position {len(flops) // 2}) has its scan enable tied low")
+
+    # A chain flop renamed into the spare pattern: the check must fail, since a spare must be on no chain.
+    flops, _ = trace_chains(read_netlist(netlist, design_data["top"]), outputs)[1]
+    victim = flops[len(flops) // 2]
+    pattern = re.compile(r"(\s)\\?" + re.escape(victim) + r"(\s*\()")
+    renamed, count = pattern.subn(r"\g<1>spare_999_flop\g<2>", text, count=1)
+    if count != 1:
+        fail(f"selftest could not find the instance {victim}")
+    bad = work / "spare_on_chain.v"
+    bad.write_text(renamed)
+    command = [sys.executable, str(Path(__file__).resolve()), str(bad), "--work", str(work / "run_spare"),
+               "--seed", str(arguments.seed)]
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    for line in result.stdout.rstrip().splitlines():
+        REPORT_LINES.append(line.removeprefix(f"{NAME}: "))
+        print(line)
+    verdict = [line for line in result.stdout.splitlines() if line.startswith(f"{NAME}: FAIL")]
+    if result.returncode == 0 or not verdict or "spare flops on a chain" not in verdict[0]:
+        fail(f"selftest: the check did not fail on a netlist whose chain flop {victim} is named spare_999_flop")
+    say(f"SELFTEST PASS the check failed as expected on a netlist whose chain flop {victim} (chain 1, "
+        f"position {len(flops) // 2}) is named spare_999_flop")
     write_report(REPORT)
 
 

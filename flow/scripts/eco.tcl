@@ -700,8 +700,10 @@ report_stage eco_after_$round
 set opens [catch {exec python3 $::env(PROJECT_ROOT)/scripts/spef_opens.py $build/eco_candidate.spef \
   --report $build/reports/eco_opens_$round.txt} message]
 puts "eco: $message"
-if {$opens || $route_violations || $violations} {
-  hand_on done "rejected: $route_violations route violations, $violations antenna nets, open nets: [expr {$opens ? {yes} : {none}}]"
+# A round may not add an antenna net. In run 016 the routed database already had one, which the first round's
+# diodes did not mend, and the round's shift-hold repair was thrown away with it.
+if {$opens || $route_violations || $violations > $antennas} {
+  hand_on done "rejected: $route_violations route violations, $violations antenna nets ($antennas before), open nets: [expr {$opens ? {yes} : {none}}]"
 }
 file rename -force $build/eco_candidate.odb $build/$::env(ECO_OUTPUT).odb
 set channel [open $status_file w]

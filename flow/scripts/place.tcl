@@ -209,60 +209,6 @@ dict for {key group} $regions {
 }
 
 
-# TIE CELLS
-# A flop without a reset has its reset pin tied high, so a tie cell of synthesis drove the RESET_B pins of
-# hundreds of flops across the die (65 ns of slew, run 007). Each tie net is split into groups of up to eight
-# neighbouring pins, and each group gets its own tie cell at its centre.
-set band [expr {60 * $dbu}]
-set split 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![string match sg13g2_tie* [$master getName]]} {
-    continue
-  }
-  foreach output [$inst getITerms] {
-    set net [$output getNet]
-    if {![$output isOutputSignal] || $net eq "NULL"} {
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {$iterm ne $output} {
-        lassign [[$iterm getInst] getLocation] x y
-        set row [expr {$y / $band}]
-        lappend loads [list $row [expr {$row % 2 ? -$x : $x}] $x $y $iterm]
-      }
-    }
-    if {[llength $loads] <= 8} {
-      continue
-    }
-    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
-    set first_group [lrange $loads 0 7]
-    set centre_x [expr {round([::tcl::mathop::+ {*}[lmap load $first_group {lindex $load 2}]] / 8.0)}]
-    set centre_y [expr {round([::tcl::mathop::+ {*}[lmap load $first_group {lindex $load 3}]] / 8.0)}]
-    $inst setLocation $centre_x $centre_y
-    for {set first 8} {$first < [llength $loads]} {incr first 8} {
-      set group [lrange $loads $first [expr {$first + 7}]]
-      set name "[$inst getName]_split[incr split]"
-      set tie [odb::dbInst_create $block $master $name]
-      set tie_net [odb::dbNet_create $block "${name}_net"]
-      [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
-      set sum_x 0
-      set sum_y 0
-      foreach load $group {
-        lassign $load row key x y iterm
-        $iterm disconnect
-        $iterm connect $tie_net
-        incr sum_x $x
-        incr sum_y $y
-      }
-      $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $tie setPlacementStatus PLACED
-    }
-  }
-}
-puts "tie nets: $split tie cells added, none drives more than eight pins"
-
 # READ REGISTERS
 # The global placer pulls each SRAM read register towards its loads, which left up to 1.3 mm of buffered wire
 # behind a 9.5 ns clock-to-output. Each one is put back at its A_DOUT pin, just outside the halo.
@@ -368,6 +314,74 @@ foreach port [concat $front_outputs $front_inputs] {
   }
 }
 puts "front-end ports: $moved cells moved beside their pads"
+
+# TIE CELLS
+# A flop without a reset has its reset pin tied high, so a tie cell of synthesis drove the RESET_B pins of
+# hundreds of flops across the die (65 ns of slew, run 007). Each tie net is split into groups of up to eight
+# neighbouring pins, and each group gets its own tie cell at its centre. This comes after the read registers and
+# the port cells have moved: grouped before, one tie net of run 016 joined lane and LMS registers with a capture
+# read register that then moved 400 um to its SRAM pin, and that net stayed over the antenna rule after six
+# diodes. A group also ends where the next pin lies more than 100 um from its first.
+set band [expr {60 * $dbu}]
+set tie_reach [expr {100 * $dbu}]
+set split 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_tie* [$master getName]]} {
+    continue
+  }
+  foreach output [$inst getITerms] {
+    set net [$output getNet]
+    if {![$output isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $output} {
+        lassign [[$iterm getInst] getLocation] x y
+        set row [expr {$y / $band}]
+        lappend loads [list $row [expr {$row % 2 ? -$x : $x}] $x $y $iterm]
+      }
+    }
+    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+    set groups {}
+    set group {}
+    foreach load $loads {
+      if {[llength $group] == 8 || ([llength $group] &&
+          abs([lindex $load 2] - [lindex $group 0 2]) + abs([lindex $load 3] - [lindex $group 0 3]) > $tie_reach)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $load
+    }
+    lappend groups $group
+    if {[llength $groups] == 1} {
+      continue
+    }
+    set first_group [lindex $groups 0]
+    set centre_x [expr {round([::tcl::mathop::+ {*}[lmap load $first_group {lindex $load 2}]] / double([llength $first_group]))}]
+    set centre_y [expr {round([::tcl::mathop::+ {*}[lmap load $first_group {lindex $load 3}]] / double([llength $first_group]))}]
+    $inst setLocation $centre_x $centre_y
+    foreach group [lrange $groups 1 end] {
+      set name "[$inst getName]_split[incr split]"
+      set tie [odb::dbInst_create $block $master $name]
+      set tie_net [odb::dbNet_create $block "${name}_net"]
+      [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load row key x y iterm
+        $iterm disconnect
+        $iterm connect $tie_net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $tie setPlacementStatus PLACED
+    }
+  }
+}
+puts "tie nets: $split tie cells added, none drives more than eight pins or reaches more than 100 um from its first"
 
 # SCAN CHAINS
 # Four chains from capture_data[3:0] to the scan-out muxes before sample_data[3:0]. Each chain starts on the
