@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 requirements and the plan. They worked concrete cases through it and reported only faults they could show. Findings
 R1 to R12 come from that review, S1 to S5 from a second review of the fixed plan, R13 from our own loop study
 of the LMS step, and L1 to L4 from a review of the change to one lane, read from the RTL and the documents. B1 was
-found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock tree's rebuild for release 1.1, C12 to C15 from a review of its budget and plan that hunted failures at mode changes, at the fast corner and against the budget. Each fix is in the specification or the interface document. Bench runs are named by their plusarg (``+test=NAME``).
+found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock tree's rebuild for release 1.1, C12 to C15 from a review of its budget and plan that hunted failures at mode changes, at the fast corner and against the budget. C16 to C18 come with the spare cells of release 1.2. Each fix is in the specification or the interface document. Bench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -302,4 +302,29 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
      - degrades
      - The ECO leaves a clock driver that has no larger size as it is, and says so in its log.
      - Run 014, electrical 28 of 28.
-
+   * - C16
+     - The chip had no spare cells. A late logic fix in run 014's database, even one gate on an enable, needs a new
+       transistor, and so new base layers and a full mask set.
+     - degrades
+     - 101 groups of nine spare cells (nand2, nor2, inv, aoi21, oai21, mux2, xor2, buf_8, scan flop with reset) with
+       their tie cells, on a 220 um grid, in the side columns' pin channels, beside the lanes, LMS engine and
+       sequencer, and where a register was still over 250 um away; dont_touch, spare flops on the core_clk tree and
+       off the scan chains (specification, spare cells).
+     - Run 017: spares own check (101 groups complete, held, tied, every register and clock gate within 227 um
+       of a group), structure, equiv, gatesim, scan shift (spares off the chains), DRC and LVS pass with them.
+   * - C17
+     - Placement split the tie nets before the read registers and the port cells moved, so one group could join
+       registers that later stood far apart: run 016's placement had 149 tie nets reaching over 150 um, up to
+       1.24 mm, and one stayed over the antenna rule after six diodes (ratio 228.69 at a capture read register's
+       RESET_B). Runs 014 and 015 had the same long nets, which their diodes happened to mend.
+     - blocks sign-off
+     - Ties are split after the moves, and a group ends where the next pin is more than 100 um from its first
+       (commit b9d4a6d): no tie net reaches more than 116 um on the same placement.
+     - Run 017: route stage 0 antenna nets after its diode rounds, sign-off antenna passes.
+   * - C18
+     - The ECO handed on its input whenever a round's result had an antenna net, even one that the input already
+       had. In run 016 the first round mended ten shift endpoints under 0.03 ns, seven of them failing, and was thrown away for the net of C17, so the
+       final database kept shift hold at -0.044 ns.
+     - blocks sign-off
+     - A round is rejected for adding antenna nets, not for keeping one (commit b9d4a6d).
+     - Run 017: rounds 1 and 2 accepted (19 shift endpoints mended), shift hold +0.030 ns at fast.

@@ -758,14 +758,19 @@ which places them with the rest (flow/scripts/spares.tcl):
   halving across the longer side, and a group goes at the centre of each run.
 - While a register still lies more than 250 um from every group, a group goes at the farthest one.
 
-On run 014's placement this gives 101 groups (68 grid, 16 channel, 16 dense, 1 reach): 909 spare cells and 303 tie
-cells, 1.9% of the standard cells, with every register within 224 um of a group point. The cells add 18,140 um2,
-0.30 points of the core's utilization.
+This gives 101 groups (68 grid, 16 channel, 16 dense, 1 reach): 909 spare cells and 303 tie cells, 18,142 um2. On
+the final database of run 017 they are 1.84% of the 49,298 standard cells (fill and decap left out), and every
+register and clock gate lies within 227 um of a group centre. The utilization of the core with the spares in is
+53.26% (run 017; run 015 without them: 52.89%), inside the window of 53% within half a point that the utilization
+check holds. The groups and their cells are listed in the integration notes.
 
 The spare flops' clock pins are on the core_clk tree: placement puts them on the pad net as ungated registers, and
 the tree stage builds them into its leaves and balances them with the rest. A metal-only change that uses a spare
-flop then makes no new connection to the tree, and its clock is already in the skew and slew figures; the cost is
-the tree's few more leaf loads and the flop's clock power in every run. A flop with a tied clock would also be an
+flop then makes no new connection to the tree, and its clock is already in the skew and slew figures. The cost is
+paid in every chip: the spare flops, spread over the core, make 35 groups of ungated registers where there were 12,
+with 260 chain buffers at the first balance pass against 182, so the clock network draws 10.7 mW in playback against
+9.2 mW (runs 017 and 015), and the worst Metal1 rail beside the clock root carries 69.3% of its derated current
+limit against 57.0%. A flop with a tied clock would also be an
 unclocked register for the timer. The spare flops are not scanned: their scan enable and scan input are tied low,
 they are on no chain, and the chain lengths do not change.
 

@@ -66,3 +66,15 @@ Runs
      - release run for 1.1: ``make signoff`` on a clean clone with an empty build folder
      - SIGNOFF FAIL on slack alone (shift hold -0.014 ns at fast, 2 endpoints); clocks pass (94.8 ps), insertion 3.329 ns, setup +0.093 ns, DRC 3 of 3, LVS 27 of 27, own checks pass; with the shift-hold ECO slack passes 60 of 60
 
+   * - 015
+     - 6f6ef79
+     - whole ``make signoff`` on a clean clone with the ECO's shift-hold step, no spares
+     - SIGNOFF OPEN on the top_layer 'tool:' row alone: slack 60 of 60 (shift hold +0.035 ns at fast), clocks pass (94.8 ps), DRC 3 of 3, LVS 27 of 27, own checks pass; every other figure as run 014
+   * - 016
+     - c35b51a
+     - first whole ``make signoff`` with 101 spare groups
+     - SIGNOFF FAIL on antenna (one tie net stretched by the read-register move) and slack (shift hold -0.044 ns, the ECO round that mended it rejected for that net); DRC, LVS, gatesim, equiv, structure and own checks pass with the spares; utilization 53.25%, power 60.4 mW
+   * - 017
+     - b9d4a6d
+     - release run for 1.2: ``make signoff`` on a clean clone with an empty build folder, spares in, tie nets split after the register moves
+     - SIGNOFF OPEN on the top_layer 'tool:' row alone: slack 60 of 60 (setup +0.061 ns, hold +0.048 ns, shift hold +0.030 ns), clocks pass (61.5 ps), antenna pass, DRC 3 of 3, LVS 27 of 27, gatesim 24 of 24, own checks pass; 101 spare groups (1.84% of the cells), utilization 53.26%, power 60.4 mW

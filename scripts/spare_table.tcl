@@ -201,7 +201,7 @@ foreach group [dict keys $groups] {
   }
 }
 set reason_text [expr {[dict size $by_reason] ? " ([join [lmap {r n} $by_reason {list $n $r}] {, }])" : ""}]
-set summary [format "%d groups%s, %d spare cells and %d tie cells (%.0f um2) among %d standard cells (fill and decap left out): %.2f%% spare; every register within %.0f um of a group centre (farthest %s), %d of %d within 250 um" \
+set summary [format "%d groups%s, %d spare cells and %d tie cells (%.0f um2) among %d standard cells (fill and decap left out): %.2f%% spare; every register and clock gate within %.0f um of a group centre (farthest %s), %d of %d within 250 um" \
   [dict size $groups] $reason_text $spare_count $tie_count $spare_area $cell_count [expr {100.0 * $spare_count / $cell_count}] \
   $worst [string map {\\ {}} $worst_name] $within [llength $registers]]
 
