@@ -22,7 +22,8 @@ The tool's verdict is
 `SIGNOFF OPEN velvetleaf (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`.
 Only SIGNOFF PASS is signed off, so the chip is not signed off: the one open item is the routing top_layer
 'tool:' row (below), under which nothing of the design fails. Every own check passes. The figures below are run
-017's unless a row says otherwise.
+017's unless a row says otherwise. The commits after b9d4a6d change documents, the scan-shift self-test (a second
+broken input) and the wording of the spare table's summary line, none of which the flow reads.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
