@@ -10,7 +10,7 @@ Pinout
 ------
 
 Each side is listed with its pad cells. The order and coordinates of every pad, its direction and its reset state
-are in the pinout table (doc/pinout.rst), which scripts/pinout.py writes from the final database's views (run 014). fe_clk and its IOVSS and IOVDD pads stand at
+are in the pinout table (doc/pinout.rst), which scripts/pinout.py writes from the final database's views (run 017). fe_clk and its IOVSS and IOVDD pads stand at
 the north end of the east side since release 1.1, above sample_data[15].
 
 .. list-table:: North (12 pads)
@@ -170,7 +170,8 @@ the edge itself can break their hold time. tdo leaves on the falling edge and is
 rising edge.
 
 The ring and TAP logic shift on core_clk in this mode, so ring_clk and tck may be left still. The chains are balanced
-and stitched by placement. Their lengths and order come with the final netlist.
+and stitched by placement. Their lengths and order come with the final netlist. The spare flops (see Spare cells)
+are on no chain.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -1059,8 +1060,9 @@ every other group (placement stage, flow/scripts/spares.tcl).
 What was not checked
 --------------------
 
-- The chip is not signed off. The open items (setup and hold slack, slew, antenna, clock budget of the output
-  registers) are listed with their figures in the README and in tb/pending.
+- The chip is not signed off. Release 1.2's sign-off (run 017) is OPEN on one item, routing's top_layer, whose
+  check cannot serve a padded chip; the project's own top-layer check stands in for it and passes. The README and
+  tb/pending give the reason and the figures.
 - The SRAMs are the kit's black boxes in DRC and LVS, and their timing comes from the kit's Liberty views.
 - The pads' electrical behaviour beyond their Liberty tables (ESD, latch-up, simultaneous switching on the sample
   bus) was not simulated.

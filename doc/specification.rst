@@ -420,7 +420,8 @@ falls in 0.7 to 1.2 ns. These delays set the clock tree.
 The budget is stated on sign-off's extraction of the final database, at the slow corner and from the core_clk pin
 unless a row says otherwise. Run 011 is the last tree built by the tool's binary tree builder and balanced up to
 its latest branch, with fe_clk in the middle of the east side. Run 014 is release 1.1's hand-built tree with fe_clk
-at the north end of the east side.
+at the north end of the east side. Run 017 is release 1.2's, the same tree with the spare flops among its
+ungated registers.
 
 .. list-table::
    :header-rows: 1
@@ -428,46 +429,57 @@ at the north end of the east side.
    * - Point
      - Run 011
      - Run 014
+     - Run 017
      - Budget
    * - Trunk buffer input, behind the core_clk pad
      - 0.433 ns
+     - 0.459 ns
      - 0.459 ns
      -
    * - Clock root
      - 0.755 ns
      - 0.772 ns
+     - 0.764 ns
      - at most 0.8 ns
    * - fe_clk tap
      - 0.750 ns, on the trunk net in channel B
      - 0.459 ns, beside the trunk buffer
+     - 0.459 ns
      -
    * - fe_clk pad input
      - 1.040 ns
      - 0.722 ns
+     - 0.724 ns
      - at most 1.1 ns
    * - fe_clk port, into 10 pF
      - 5.368 ns
      - 5.105 ns
+     - 5.109 ns
      -
    * - Capture registers
      - 3.471 to 3.497 ns, setup margin 0.063 ns; hold margin 0.791 ns at fast
      - 3.226 to 3.329 ns, setup margin 0.093 ns; hold margin 0.755 ns at fast
+     - 3.198 to 3.327 ns, setup margin 0.061 ns; hold margin 0.779 ns at fast
      - setup at slow and hold at fast met, latest at most 3.5 ns
    * - Sample and status output registers
      - 2.228 to 3.899 ns, setup margin 0.510 ns; hold margin 0.175 ns at fast
      - 2.194 to 2.735 ns, setup margin 0.323 ns; hold margin 0.297 ns at fast
+     - 2.203 to 2.712 ns, setup margin 0.331 ns; hold margin 0.295 ns at fast
      - setup at slow and hold at fast met
    * - Ordinary registers
      - up to 3.899 ns (the alarm register), core_clk skew 1.671 ns
      - 2.630 to 2.914 ns, skew 0.284 ns
+     - 2.534 to 2.912 ns, skew 0.378 ns
      - aim 3.1 ns, skew target 0.12 ns between branch means
    * - SRAM clock pins
      - not read
      - 1.915 to 2.259 ns, mean 2.058 ns
+     - 1.901 to 2.198 ns, mean 2.016 ns
      - aimed 0.75 ns ahead of the logic's branch means
    * - Any clock pin of core_clk
      - 3.899 ns
      - 3.329 ns (capture_word)
+     - 3.327 ns (capture_word)
      - at most 3.5 ns, aim 3.35 ns
 
 The capture path is the tightest. A word launched at an fe_clk edge crosses the fe_clk route and pad, 7.43 ns of

@@ -70,3 +70,7 @@ setup at slow and 0.295 ns of hold at fast, fe_clk at its pad at 0.724 ns. flow/
 final database: ungated registers 2.534 to 2.912 ns, gated branches 2.615 to 2.861 ns, so 0.378 ns over all
 ordinary registers (run 014: 0.284 ns). The spare flops make 35 groups of ungated registers where runs 014 and 015
 had 12, and the first balance pass put in 260 chain buffers where they put in 182.
+
+After the run, ``make own-checks-selftest`` on this build (scan shift with its two broken netlists, four-state
+reset, utilization, clock budget, IR, EM, clock routes, top layer and the spare groups) saw every check fail on its
+broken input. ``.ci/run`` on a clean clone of d936512, whose flow is this run's, passed in 6.1 minutes.

@@ -118,7 +118,8 @@ It runs the RTL's sign-off groups (`signoff run signoff/velvetleaf.toml --only l
 and, beside them, from an empty build folder, synthesis, floorplan, macro placement, scan flop replacement, the
 power grid and placement, the placed timing of each mode (which fails below its floor or on an unconstrained
 endpoint), the early sign-off of the placed database, and the floorplan and scan check. It took 6.1 minutes on
-commit 5ca01dd (placed setup -0.411 ns against the -0.57 ns floor).
+a clean clone of commit d936512 (placed setup -0.41 ns against the -0.57 ns floor, placed utilization 51.3% with the
+spares).
 
 Single stages: `make synth`, `make floorplan`, `make macros`, `make scan`, `make grid`, `make place`, `make timing`,
 `make early`, `make check-floorplan`, `make picture`, `make probe` (a global route of the placed database with its
@@ -137,7 +138,8 @@ writes runs/signoff.csv, and then runs the own checks (`make own-checks`: scan s
 reset, BIST defects, utilization, the clock budget on sign-off's extraction, IR drop and EM from the sign-off grid
 solve, the clock route widths, no wire above Metal5, and the spare groups). It is not part of CI. Run 017 took 114
 minutes on eight threads (flow and views about 45, sign-off 66, own checks 4), partly beside other runs; run 015
-took 105 minutes on eight. `make own-checks-selftest` runs each own check once on a broken input, which it must fail. `make views` writes the GDS, LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF for
+took 105 minutes on eight. `make own-checks-selftest` runs each own check once on a broken input, which it must fail; on run 017's build every
+one of them failed as it must. `make views` writes the GDS, LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF for
 each corner and the SDC of each mode to build/velvetleaf/final, and nothing that it writes is committed. The LMS
 pass's power and IR drop are measured with `signoff run signoff/velvetleaf.toml --only power,ir -D power_test=lms
 -D power_from=lms_pass_start_ns -D power_to=lms_pass_end_ns`.
