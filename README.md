@@ -21,7 +21,7 @@ shift-hold step, and tie nets split after the register moves. The RTL, the pinou
 The tool's verdict is
 `SIGNOFF OPEN velvetleaf (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`.
 Only SIGNOFF PASS is signed off, so the chip is not signed off: the one open item is the routing top_layer
-'tool:' row (below), under which nothing of the design fails. Every own check passes. The figures below are run
+'tool:' row (below), for which the own top-layer check stands in and passes. Every own check passes. The figures below are run
 017's unless a row says otherwise. The commits after b9d4a6d change documents, the scan-shift self-test (a second
 broken input) and the wording of the spare table's summary line, none of which the flow reads.
 
@@ -29,7 +29,7 @@ broken input) and the wording of the spare table's summary line, none of which t
 |---|---|---|---|
 | 1.0 | 7fdd176 | 011 (clean checkout of 07cbed9) | SIGNOFF FAIL on clocks alone (alarm register's clock slew 156.0 ps) |
 | 1.1 | 5ca01dd | 014 (clean checkout of 92887e3) | SIGNOFF FAIL on slack alone (shift hold -0.014 ns at fast); routing open on the 'tool:' row |
-| 1.2 | the commit that adds runs/017-release-run.rst | 017 (clean checkout of b9d4a6d) | SIGNOFF OPEN on the routing 'tool:' row alone |
+| 1.2 | bea715d, which adds runs/017-release-run.rst (later commits change documents) | 017 (clean checkout of b9d4a6d) | SIGNOFF OPEN on the routing 'tool:' row alone |
 
 The runs of this release, each `make signoff` on a clean checkout with an empty build folder:
 
