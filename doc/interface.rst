@@ -169,7 +169,7 @@ Status outputs
   included.
 - **rf_unblank** is high from the cycle after a trigger is accepted up to the cycle of the last word of the pulse. It
   therefore rises before pulse_active and falls with it.
-- **alarm** is the OR of the sticky bits STATUS[22:16]. It stays high until the host clears them by writing ones.
+- **alarm** is the OR of the sticky bits STATUS[23:16]. It stays high until the host clears them by writing ones.
 
 Trigger
 -------
@@ -229,7 +229,8 @@ sends this group of eight, with f the forward and r the reflected wave:
      - r[2q+1].Q
 
 Words count only while capture is armed. Capture stays armed after the pulse ends, until the next accepted trigger,
-a soft reset or a BIST run. Samples 0 to 127 are stored. Later words are counted but not stored, and the 129th
+a soft reset or a BIST run. An accepted trigger that ends a capture of fewer than 128 complete samples sets sticky
+STATUS.capture_short. Samples 0 to 127 are stored. Later words are counted but not stored, and the 129th
 complete sample sets sticky STATUS.capture_overrun. CAPTURE_COUNT gives the number of complete samples since arming,
 saturating at 255.
 
@@ -462,8 +463,19 @@ Complex words hold I in bits 31:16 and Q in bits 15:0.
    * - 22
      - update_aborted, a trigger aborted a pass
      - sticky
+   * - 23
+     - capture_short, a trigger ended a capture of fewer than 128 samples (release 1.3)
+     - sticky
 
-Writing 1 to a sticky bit clears it. Writes to the live bits have no effect.
+Writing 1 to a sticky bit clears it. Writes to the live bits have no effect. An event that sets a sticky bit in the
+cycle of a write of 1 to that bit wins: the bit is set after the write. Every sticky bit follows this rule.
+
+capture_short is set by an accepted trigger that finds capture armed with fewer than 128 complete samples
+(CAPTURE_COUNT below 128), in the cycle of acceptance. It is set whether or not the pulse that armed the capture also
+armed an LMS pass, and with update_aborted when the trigger also aborts that pass. It is not set at exactly 128 samples
+or more (past 128, capture_overrun is set instead), nor when capture is not armed: CONTROL.capture_enable was clear
+at the trigger that would have armed it, or a soft reset or a BIST run has ended the capture. A soft reset clears it
+with the other sticky bits. Release 1.2 reads 0 in bit 23 and leaves alarm low in this case.
 
 .. list-table:: LMS_STATUS
    :header-rows: 1

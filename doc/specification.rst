@@ -348,7 +348,10 @@ Capture
 -------
 
 Capture is armed at each accepted trigger while CONTROL.capture_enable is set, and stays armed after the pulse ends
-until the next accepted trigger, a soft reset or a BIST run. Samples 0 to 127 are stored and later words are counted
+until the next accepted trigger, a soft reset or a BIST run. A trigger that ends a capture of fewer than 128 complete
+samples sets sticky STATUS.capture_short (bit 23, from release 1.3), which raises alarm: the host learns of a short
+capture without reading CAPTURE_COUNT after every pulse. A capture that a soft reset or a BIST run ends does not set
+it. The bit is a metal-only change on release 1.2's layout (section Release 1.3, the capture_short change). Samples 0 to 127 are stored and later words are counted
 only. CAPTURE_FIRST and CAPTURE_STRIDE tie each stored sample to the envelope vector that was played for it. The front
 end's delay between a drive vector and its capture is therefore a host setting and not a property of the chip.
 

@@ -17,7 +17,8 @@ module capture_deserializer (
   output logic [63:0] write_data,
 
   output logic [7:0]  sample_count,
-  output logic        overrun
+  output logic        overrun,
+  output logic        short_end           // an acceptance ends an armed capture of fewer than 128 samples
 );
 
   logic        capture_clk;
@@ -36,6 +37,10 @@ module capture_deserializer (
     .test_enable(scan_enable),
     .gated_clk  (capture_clk)
   );
+
+  // SHORT CAPTURE
+  // accept already excludes clear (soft reset or BIST), so a capture that those end never counts as short.
+  assign short_end = accept & armed & ~sample_count[7];
 
   // WORD COUNT
   assign row_complete = armed & word_strobe & (word_index[1:0] == 2'd3);

@@ -35,6 +35,7 @@ module control_registers #(
   input  logic          trigger_in_bist,
   input  logic          output_saturated,
   input  logic          capture_overrun,
+  input  logic          capture_short_end,
   input  logic          update_done,
   input  logic          update_rejected,
   input  logic          pulse_active,
@@ -105,6 +106,9 @@ module control_registers #(
   logic [3:0]   pending_now;
   logic         sticky_cancel;
   logic         update_aborted;
+  logic         status_write;
+  logic         capture_short;
+  logic         capture_short_next;
 
   logic         config_clk;
   logic         loop_clk;
@@ -152,7 +156,8 @@ module control_registers #(
     case (core_addr[3:0])
       4'h0: register_data = IDENTITY;
       4'h1: register_data = {26'b0, matrix_select, 2'b0, update_enable, capture_enable};
-      4'h2: register_data = {9'b0, sticky, 4'b0, active_copy, update_pending, 1'b0, bist_busy, lms_busy, pulse_active};
+      4'h2: register_data = {8'b0, capture_short, sticky, 4'b0, active_copy, update_pending, 1'b0, bist_busy, lms_busy,
+                             pulse_active};
       4'h3: register_data = {21'b0, env_start};
       4'h4: register_data = {20'b0, env_length};
       4'h5: register_data = {16'b0, repeat_count};
@@ -364,7 +369,22 @@ module control_registers #(
   assign update_aborted = accept & lms_busy;
   assign sticky_events = {update_aborted, capture_overrun, output_saturated, sticky_cancel, update_rejected, trigger_in_bist,
                           trigger_ignored};
-  assign sticky_next = register_write && core_addr[3:0] == 4'h2 ? (sticky & ~core_wdata[22:16]) | sticky_events : sticky | sticky_events;
+  assign status_write = register_write && core_addr[3:0] == 4'h2;
+  assign sticky_next = status_write ? (sticky & ~core_wdata[22:16]) | sticky_events : sticky | sticky_events;
+
+  // STATUS.capture_short (bit 23) was added after release 1.2 as a metal-only change. Its register runs on the
+  // ungated clock, as a spare flop does; the event wins over a write of 1 in the same cycle, as for the other bits.
+  // status_enable needs no new term: the event comes only with accept, which is in it already.
+  assign capture_short_next = ~soft_reset & (capture_short_end | (capture_short & ~(status_write & core_wdata[23])));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_short <= 1'b0;
+    end else begin
+      capture_short <= capture_short_next;
+    end
+  end
+
   assign status_enable = soft_reset | accept | (|sticky_events) | update_done | register_write
                        | memory_write | (bist_busy & (|update_pending));
 
@@ -389,7 +409,7 @@ module control_registers #(
       alarm <= 1'b0;
     end else begin
       sticky <= sticky_next;
-      alarm <= |sticky_next;
+      alarm <= (|sticky_next) | capture_short_next;
 
       if (register_write && core_addr[3:0] == 4'h9) begin
         output_saturations <= '0;

@@ -80,6 +80,7 @@ module velvetleaf_core #(
   logic         output_saturated;
   logic         capture_overrun;
   logic [7:0]   capture_count;
+  logic         capture_short_end;
   logic         lms_busy;
   logic         lms_running;
   logic [1:0]   lms_matrix;
@@ -139,6 +140,7 @@ module velvetleaf_core #(
     .trigger_in_bist        (trigger_in_bist),
     .output_saturated       (output_saturated),
     .capture_overrun        (capture_overrun),
+    .capture_short_end      (capture_short_end),
     .update_done            (update_done),
     .update_rejected        (update_rejected),
     .pulse_active           (pulse_active),
@@ -374,7 +376,8 @@ module velvetleaf_core #(
     .write_row      (capture_write_row),
     .write_data     (capture_write_data),
     .sample_count   (capture_count),
-    .overrun        (capture_overrun)
+    .overrun        (capture_overrun),
+    .short_end      (capture_short_end)
   );
 
   // RE-ESTIMATION
