@@ -22,6 +22,17 @@ endif
 endif
 LANES := $(RTL_LANES)
 
+# BASE
+# A metal-only change keeps an earlier release's layout below Metal1 to Metal5. BASE names that release.
+BASE ?=
+ifeq ($(BASE),)
+BASE_NETLIST :=
+else ifeq ($(BASE),1.2)
+BASE_NETLIST := flow/base/release_1_2.v.gz
+else
+$(error BASE=$(BASE): only release 1.2 has a committed netlist)
+endif
+
 export FLOW_HOME NUM_CORES LANES
 export BUILD_DIR := $(abspath $(BUILD))
 export PROJECT_ROOT := $(CURDIR)
@@ -58,10 +69,15 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
+ifeq ($(BASE_NETLIST),)
 $(HASHES)/synth.sha: FORCE
 	@defaults="$$(sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' $(RTL) | sort -u)"; \
 	  if [ "$$defaults" != "$(LANES)" ]; then echo "LANES defaults in the RTL disagree: $$defaults"; exit 1; fi
 	$(call hash_inputs,LANES=$(LANES),design.json $(RTL) flow/config.mk flow/constraints/func.sdc)
+else
+$(HASHES)/synth.sha: FORCE
+	$(call hash_inputs,BASE=$(BASE),$(BASE_NETLIST) $(BASE_NETLIST:.v.gz=_synth_stat.txt))
+endif
 $(HASHES)/floorplan.sha: $(BUILD)/synth/1_2_yosys.v FORCE
 	$(call hash_inputs,,$< $(STAGE_COMMON) flow/scripts/floorplan.tcl)
 $(HASHES)/macros.sha: $(BUILD)/2_floorplan.odb FORCE
@@ -76,12 +92,24 @@ $(HASHES)/timing.sha: $(BUILD)/placed.odb FORCE
 	$(call hash_inputs,,$< $(STAGE_COMMON) flow/scripts/timing.tcl)
 
 # SYNTHESIS
+# BASE=1.2 takes release 1.2's synthesized netlist, a generated file that scripts/base_netlist.sh rebuilds, in
+# place of the RTL's. The layout stages after it are those of this commit, so that they rebuild release 1.2's
+# layout, the base of a metal-only change, exactly.
+ifeq ($(BASE_NETLIST),)
 $(BUILD)/synth/1_2_yosys.v: $(HASHES)/synth.sha
 	rm -f $(ORFS_RESULTS)/1_*
 	$(ORFS) synth
 	mkdir -p $(@D)
 	cp $(BUILD)/orfs/reports/ihp-sg13g2/velvetleaf/base/synth_stat.txt $(@D)/
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+else
+$(BUILD)/synth/1_2_yosys.v: $(HASHES)/synth.sha
+	mkdir -p $(@D)
+	cp $(BASE_NETLIST:.v.gz=_synth_stat.txt) $(@D)/synth_stat.txt
+	gzip -dc $(BASE_NETLIST) > $@
+	test "$$(sha256sum < $@ | cut -d' ' -f1)" = "$$(cut -d' ' -f1 $(BASE_NETLIST:.v.gz=.sha256))" || \
+	  { echo "$@ differs from $(BASE_NETLIST:.v.gz=.sha256)"; rm -f $@; exit 1; }
+endif
 
 # STAGES
 # Each stage reads the database of the one before and writes its own.
