@@ -211,7 +211,9 @@ $(BUILD)/cts.odb: $(HASHES)/cts.sha
 $(BUILD)/scan_hold.odb: $(HASHES)/scan_hold.sha
 $(BUILD)/routed.odb: $(HASHES)/route.sha
 $(BUILD)/eco.odb: $(HASHES)/eco.sha
+ifeq ($(EDITS),)
 $(BUILD)/final/6_final.odb: $(HASHES)/final.sha
+endif
 
 $(BUILD)/cts.odb: STEP = cts
 $(BUILD)/scan_hold.odb: STEP = scan_hold
@@ -247,6 +249,33 @@ $(BUILD)/eco.odb:
 	cat $(BUILD)/eco_round*.status | tee $(BUILD)/reports/eco_rounds.txt; \
 	cp $(BUILD)/eco_round$$last.odb $@
 
+# METAL-ONLY CHANGE
+# With EDITS set to an edit list, the final database is the base's (ECO_BASE, built with BASE=1.2) with the list
+# applied: spares' pins leave their ties, base pins move to new nets, and only the nets that the list touches
+# are routed again, around every other wire held as it was. Cells, fill, ties and diodes stay where they are.
+EDITS ?=
+ECO_BASE ?= build/base
+ECO_WORK = $(BUILD)/metal_eco
+ECO_SCRIPTS = flow/scripts/eco_edit.tcl flow/scripts/eco_route.tcl flow/scripts/eco_splice.py flow/scripts/eco_final.tcl
+
+ifneq ($(EDITS),)
+$(HASHES)/metal_eco.sha: $(ECO_BASE)/final/6_final.odb FORCE
+	$(call hash_inputs,,$< $(EDITS) $(ECO_SCRIPTS) $(BACK_END_COMMON))
+$(BUILD)/final/6_final.odb: $(HASHES)/metal_eco.sha
+	rm -rf $(ECO_WORK) $(BUILD)/final
+	mkdir -p $(ECO_WORK) $(BUILD)/logs $(BUILD)/reports
+	ECO_BASE_DB=$(ECO_BASE)/final/6_final.odb ECO_EDITS=$(EDITS) ECO_WORK=$(ECO_WORK) \
+	  $(STAGE) flow/scripts/eco_edit.tcl 2>&1 | tee $(BUILD)/logs/metal_eco_edit.log
+	ECO_WORK=$(ECO_WORK) $(STAGE) flow/scripts/eco_route.tcl 2>&1 | tee $(BUILD)/logs/metal_eco_route.log
+	$(PYTHON) flow/scripts/eco_splice.py $(ECO_WORK)/edited.def $(ECO_WORK)/routed.def $(ECO_WORK)/touched_nets.txt \
+	  $(ECO_WORK)/spliced.def 2>&1 | tee $(BUILD)/logs/metal_eco_splice.log
+	ECO_WORK=$(ECO_WORK) $(STAGE) flow/scripts/eco_final.tcl 2>&1 | tee $(BUILD)/logs/metal_eco_final.log
+	cp $(ECO_BASE)/reports/scan_chains.txt $(ECO_BASE)/reports/spare_points.txt $(BUILD)/reports/
+	cp $(ECO_WORK)/edits.txt $(BUILD)/reports/metal_eco_pins.txt
+	cp $(ECO_WORK)/routed_nets.txt $(BUILD)/reports/metal_eco_nets.txt
+	test -s $@
+endif
+
 # The kit's seal ring and metal fill go into the top cell of the streamed layout.
 $(BUILD)/final/6_final.gds: $(HASHES)/gds.sha
 	mkdir -p $(BUILD)/logs
@@ -272,11 +301,33 @@ views: $(BUILD)/final/6_final.gds
 SIGNOFF_CORES ?= 8
 # The spare-cell table of the integration notes, from a final database: make spare-table SPARE_RUN="run 016"
 SPARE_RUN ?= the release run
+SPARE_EDITS ?=
 .PHONY: spare-table
 spare-table:
 	SPARE_DB=$(BUILD)/final/6_final.odb SPARE_RUN="$(SPARE_RUN)" SPARE_DOC=doc/integration.rst \
-	  SPARE_POINTS=$(BUILD)/reports/spare_points.txt \
+	  SPARE_POINTS=$(BUILD)/reports/spare_points.txt $(if $(SPARE_EDITS),SPARE_EDITS=$(SPARE_EDITS)) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/spare_table.tcl
+
+# METAL-ONLY SIGN-OFF
+# Release 1.2's base rebuilt from its committed netlist, its GDS layers checked against run 017's, the
+# resynthesised RTL as the reference netlist, the edit list applied on the base's final database, then every
+# sign-off check with [frozen] against the base and the own checks with the edit list's spares.
+RELEASE_EDITS ?= flow/eco/capture_short.eco
+ECO_MASKS = Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
+.PHONY: eco-signoff
+eco-signoff:
+	rm -rf $(ECO_BASE) $(BUILD)
+	$(MAKE) --no-print-directory gds BASE=1.2 BUILD=$(ECO_BASE)
+	$(PYTHON_EXE) scripts/gds_layers.py $(ECO_BASE)/final/6_final.gds --report $(ECO_BASE)/reports/gds_layers.txt \
+	  --against runs/017-gds-layers.txt
+	$(MAKE) --no-print-directory synth gds views EDITS=$(RELEASE_EDITS)
+	$(PYTHON_EXE) scripts/gds_layers.py $(BUILD)/final/6_final.gds --report $(BUILD)/reports/gds_layers.txt \
+	  --against $(ECO_BASE)/reports/gds_layers.txt --masks $(ECO_MASKS)
+	mkdir -p $(BUILD)/logs
+	status=0; signoff run signoff/velvetleaf.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff \
+	  -D synth=$(BUILD)/synth/1_2_yosys.v -D odb=$(BUILD)/final/6_final.odb -D gds=$(BUILD)/final/6_final.gds \
+	  -D frozen_start=$(ECO_BASE)/final/6_final.odb 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
+	  $(MAKE) --no-print-directory own-checks CHECK_EDITS=$(RELEASE_EDITS) || status=1; exit $$status
 
 .PHONY: signoff
 signoff:

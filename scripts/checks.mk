@@ -16,6 +16,7 @@ CHECK_THREADS ?= 4
 PRE_CTS ?= 0
 UTIL_MIN ?=
 UTIL_MAX ?=
+CHECK_EDITS ?=
 CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_NAMES = scan reset bist utilization clocks power routes top_layer spares
 
@@ -72,12 +73,13 @@ own-check-top_layer:
 	  $(CHECK_OPENROAD) scripts/top_layer.tcl 2>&1 | tee $(CHECK_OUT)/top_layer.log
 
 # The spare groups: every group complete, held, placed, its inputs on its own ties and its outputs open. The
-# table goes to CHECK_OUT here; 'make spare-table' writes it into the integration notes.
+# table goes to CHECK_OUT here; 'make spare-table' writes it into the integration notes. CHECK_EDITS, the edit list
+# of a metal-only change, names the spares it uses, whose named pins must then be on the nets it names.
 own-check-spares:
 	@mkdir -p $(CHECK_OUT)
 	printf '.. spare table begin\n.. spare table end\n' > $(CHECK_OUT)/spare_table.rst
 	set -o pipefail; SPARE_DB=$(CHECK_DB) SPARE_RUN="$(CHECK_DB)" SPARE_DOC=$(CHECK_OUT)/spare_table.rst \
-	  SPARE_POINTS=$(BUILD)/reports/spare_points.txt \
+	  SPARE_POINTS=$(BUILD)/reports/spare_points.txt $(if $(CHECK_EDITS),SPARE_EDITS=$(CHECK_EDITS)) \
 	  $(CHECK_OPENROAD) scripts/spare_table.tcl 2>&1 | tee $(CHECK_OUT)/spare_table.log
 
 # Every check runs even when an earlier one fails, and the verdict lines are collected at the end.
@@ -97,7 +99,9 @@ own-checks:
 # Each check is run once on a broken input and must fail on it: a scan enable tied low, the TAP reset
 # synchronizer tied off, the macros removed, 1 ns more before core_clk, the sign-off voltages missing, garbled or
 # 20 mV further off at one pin, the most loaded strap at its layer's minimum width, a single-width copy of the
-# root net's longest segment, a TopMetal1 segment on a signal net, and a spare group without its mux2.
+# root net's longest segment, a TopMetal1 segment on a signal net, a spare group without its mux2, and (SELFTEST=2,
+# with CHECK_EDITS or else the capture_short edit list) a spare input moved off its tie that the edit list does not
+# name. The last one runs on an edited database or not, and only a failure on that spare's pin counts.
 own-checks-selftest:
 	@mkdir -p $(CHECK_OUT)/selftest; failed=""; \
 	$(PYTHON) scripts/scan_shift.py $(CHECK_NETLIST) --selftest --work $(CHECK_OUT)/work/scan_shift \
@@ -119,5 +123,9 @@ own-checks-selftest:
 	printf '.. spare table begin\n.. spare table end\n' > $(CHECK_OUT)/selftest/spare_table.rst; \
 	SELFTEST=1 SPARE_DB=$(CHECK_DB) SPARE_RUN=selftest SPARE_DOC=$(CHECK_OUT)/selftest/spare_table.rst \
 	  $(CHECK_OPENROAD) scripts/spare_table.tcl || failed="$$failed spares"; \
+	printf '.. spare table begin\n.. spare table end\n' > $(CHECK_OUT)/selftest/spare_table_edits.rst; \
+	SELFTEST=2 SPARE_DB=$(CHECK_DB) SPARE_RUN=selftest SPARE_DOC=$(CHECK_OUT)/selftest/spare_table_edits.rst \
+	  SPARE_EDITS=$(or $(CHECK_EDITS),flow/eco/capture_short.eco) \
+	  $(CHECK_OPENROAD) scripts/spare_table.tcl || failed="$$failed spare_edits"; \
 	if [ -n "$$failed" ]; then echo "self-tests that did not see their check fail:$$failed"; exit 1; fi; \
 	echo "every self-test saw its check fail"

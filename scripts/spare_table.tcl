@@ -3,17 +3,61 @@
 # The table replaces the lines between the two marker comments in SPARE_DOC. It fails on a database with no
 # spare cells, on a group without all nine kinds or without its tie cells, and on a spare input that is not
 # on a tie cell of its own group or an output that drives anything.
+# SPARE_EDITS, an edit list of a metal-only change, names the spares put to use: their `cell` lines are the used
+# cells and their `pin` lines the nets those pins must be on. Every other pin of a used cell, and every pin of a
+# spare the list does not name, keeps the rules above.
 foreach name {SPARE_DB SPARE_RUN SPARE_DOC} {
   if {![info exists ::env($name)]} {
     puts "spare_table: FAIL $name is not set"
     exit 1
   }
 }
+
+# EDIT LIST
+set edits [expr {[info exists ::env(SPARE_EDITS)] ? $::env(SPARE_EDITS) : ""}]
+set used [dict create]
+set named [dict create]
+if {$edits ne ""} {
+  if {![file readable $edits]} {
+    puts "spare_table: FAIL cannot read $edits"
+    exit 1
+  }
+  set channel [open $edits]
+  set number 0
+  foreach line [split [read $channel] "\n"] {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#" || [regexp {^net\s} $line]} {
+      continue
+    }
+    if {[regexp {^cell\s+(\S+)\s*(.*)$} $line -> cell function]} {
+      dict set used $cell $function
+    } elseif {[regexp {^pin\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> cell pin net]} {
+      if {[string match spare_* $cell]} {
+        dict set named $cell $pin $net
+      }
+    } else {
+      puts "spare_table: FAIL $edits:$number: cannot read '$line'"
+      exit 1
+    }
+  }
+  close $channel
+  if {![dict size $used]} {
+    puts "spare_table: FAIL $edits has no cell line"
+    exit 1
+  }
+}
+
 read_db $::env(SPARE_DB)
 set block [ord::get_db_block]
-# SELFTEST=1 removes the mux2 of the first group, and the check must then fail.
-set selftest [expr {[info exists ::env(SELFTEST)] && $::env(SELFTEST) eq "1"}]
-if {$selftest} {
+# SELFTEST=1 removes the mux2 of the first group, and the check must then fail. SELFTEST=2 moves an input of the
+# first nand2 that the edit list does not use onto a net the edit list names, and the check must fail on that pin.
+set selftest [expr {[info exists ::env(SELFTEST)] && $::env(SELFTEST) ne "" ? $::env(SELFTEST) : 0}]
+if {$selftest ni {0 1 2}} {
+  puts "spare_table: FAIL SELFTEST=$selftest is neither 1 nor 2"
+  exit 1
+}
+if {$selftest == 1} {
   set victim [$block findInst spare_001_mux2]
   if {$victim eq "NULL"} {
     puts "spare_table: FAIL selftest: no spare_001_mux2 to remove"
@@ -27,6 +71,45 @@ if {$selftest} {
     }
   }
   odb::dbInst_destroy $victim
+  set victim_text "spare_001_mux2 removed"
+  set victim_pin ""
+}
+if {$selftest == 2} {
+  if {$edits eq ""} {
+    puts "spare_table: FAIL selftest 2 needs SPARE_EDITS"
+    exit 1
+  }
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_nand2$} [$inst getName]] && ![dict exists $used [$inst getName]]} {
+      lappend candidates [$inst getName]
+    }
+  }
+  set victim [expr {[llength $candidates] ? [$block findInst [lindex [lsort $candidates] 0]] : "NULL"}]
+  set target "NULL"
+  foreach cell [dict keys $named] {
+    foreach net_name [dict values [dict get $named $cell]] {
+      set net [$block findNet $net_name]
+      if {$target eq "NULL" && $net ne "NULL" && ![string match spare_*_tie_*_net $net_name]} {
+        set target $net
+      }
+    }
+  }
+  if {$victim eq "NULL" || $target eq "NULL"} {
+    puts "spare_table: FAIL selftest: no unused nand2 or no net of $edits in $::env(SPARE_DB)"
+    exit 1
+  }
+  set victim_pin "[$victim getName]/A"
+  set victim_text "$victim_pin moved onto [$target getName] and [$victim getName] not in the edit list"
+  set iterm [$victim findITerm A]
+  $victim setDoNotTouch 0
+  $target setDoNotTouch 0
+  if {[$iterm getNet] ne "NULL"} {
+    [$iterm getNet] setDoNotTouch 0
+    $iterm disconnect
+  }
+  $iterm connect $target
+  $victim setDoNotTouch 1
 }
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set kinds {nand2 nor2 inv aoi21 oai21 mux2 xor2 buf flop}
@@ -90,11 +173,37 @@ if {![llength $registers]} {
   exit 1
 }
 
+# USED CELLS
+foreach cell [dict keys $used] {
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL"} {
+    fail "$cell, a cell of the edit list, does not exist"
+  } elseif {![regexp {^spare_\d+_(.+)$} $cell -> kind] || $kind ni $kinds} {
+    fail "$cell, a cell of the edit list, is not a spare"
+  } elseif {![dict exists $named $cell]} {
+    fail "$cell is a cell of the edit list, but the list names none of its pins"
+  } else {
+    foreach pin [dict keys [dict get $named $cell]] {
+      if {[$inst findITerm $pin] eq "NULL"} {
+        fail "$cell has no pin $pin, which the edit list names"
+      }
+    }
+  }
+}
+foreach cell [dict keys $named] {
+  if {![dict exists $used $cell]} {
+    fail "the edit list names pins of $cell but not the cell"
+  }
+}
+
 set rows {}
 set centres {}
 set spare_count 0
 set tie_count 0
 set spare_area 0.0
+set used_count 0
+set unused [dict create]
+set touched [dict create]
 foreach group [lsort [dict keys $groups]] {
   set members [dict get $groups $group]
   set x0 1e30
@@ -126,17 +235,40 @@ foreach group [lsort [dict keys $groups]] {
     }
     lappend found $kind
     incr spare_count
-    lappend names "[$inst getName] ([$master getName])"
+    set name [$inst getName]
+    set pins {}
+    set note ""
+    if {[dict exists $used $name]} {
+      incr used_count
+      dict set touched $group 1
+      lappend names "$name ([$master getName], used: ``[dict get $used $name]``)"
+      if {[dict exists $named $name]} {
+        set pins [dict get $named $name]
+      }
+      set note " (a pin of a used cell that the edit list does not name)"
+    } else {
+      dict incr unused $kind
+      lappend names "$name ([$master getName])"
+      if {$edits ne ""} {
+        set note " ($name is not in the edit list)"
+      }
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {[$iterm isOutputSignal]} {
-        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-          fail "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+      set pin [[$iterm getMTerm] getName]
+      if {[dict exists $pins $pin]} {
+        set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+        if {$net_name ne [dict get $pins $pin]} {
+          fail "$name/$pin is on $net_name, not on [dict get $pins $pin] as the edit list names"
         }
-      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+      } elseif {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          fail "$name/$pin drives [$net getName]$note"
+        }
+      } elseif {[$iterm isInputSignal] && $pin ne "CLK"} {
         set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
         if {$driver eq "NULL" || ![string match ${group}_tie_* [[$driver getInst] getName]]} {
-          fail "[$inst getName]/[[$iterm getMTerm] getName] is not on a tie cell of $group"
+          fail "$name/$pin is not on a tie cell of $group$note"
         }
       }
     }
@@ -201,16 +333,30 @@ foreach group [dict keys $groups] {
   }
 }
 set reason_text [expr {[dict size $by_reason] ? " ([join [lmap {r n} $by_reason {list $n $r}] {, }])" : ""}]
-set summary [format "%d groups%s, %d spare cells and %d tie cells (%.0f um2) among %d standard cells (fill and decap left out): %.2f%% spare; every register and clock gate within %.0f um of a group centre (farthest %s), %d of %d within 250 um" \
+set use_text ""
+if {$edits ne ""} {
+  set left [lmap kind $kinds {format "%d %s" [expr {[dict exists $unused $kind] ? [dict get $unused $kind] : 0}] $kind}]
+  set use_text [format "; %d spare cells used by the edit list, left unused %s and %s, and %d of %d groups untouched" \
+    $used_count [join [lrange $left 0 end-1] ", "] [lindex $left end] [expr {[dict size $groups] - [dict size $touched]}] [dict size $groups]]
+}
+set summary [format "%d groups%s, %d spare cells and %d tie cells (%.0f um2) among %d standard cells (fill and decap left out): %.2f%% spare%s; every register and clock gate within %.0f um of a group centre (farthest %s), %d of %d within 250 um" \
   [dict size $groups] $reason_text $spare_count $tie_count $spare_area $cell_count [expr {100.0 * $spare_count / $cell_count}] \
-  $worst [string map {\\ {}} $worst_name] $within [llength $registers]]
+  $use_text $worst [string map {\\ {}} $worst_name] $within [llength $registers]]
 
 set lines {}
-lappend lines "" ".. Generated by scripts/spare_table.tcl from $::env(SPARE_RUN)'s final database; do not edit by hand." ""
-lappend lines "From $::env(SPARE_RUN)'s final database: $summary." ""
+if {$edits eq ""} {
+  lappend lines "" ".. Generated by scripts/spare_table.tcl from $::env(SPARE_RUN)'s final database; do not edit by hand." ""
+  lappend lines "From $::env(SPARE_RUN)'s final database: $summary." ""
+} else {
+  lappend lines "" ".. Generated by scripts/spare_table.tcl from $::env(SPARE_RUN)'s final database and the edit list $edits; do not edit by hand." ""
+  lappend lines "From $::env(SPARE_RUN)'s final database with the edit list $edits: $summary." ""
+}
 lappend lines "Reason: grid, a point of the 220 um grid; channel, a point in a side column's pin channel; dense, the centre of" \
   "a run of the lanes', the LMS engine's or the sequencer's registers; reach, at a register that was over 250 um from" \
   "every other group (placement stage, flow/scripts/spares.tcl)." ""
+if {$edits ne ""} {
+  lappend lines "Used: a spare cell that the edit list puts to use, with the function it gives the cell." ""
+}
 lappend lines ".. list-table::" "   :header-rows: 1" "   :widths: 7 6 9 7 41 14 10 6" ""
 lappend lines "   * - Group" "     - Reason" "     - Centre (um)" "     - Box (um)" "     - Spare cells" "     - Tie cells" "     - Nearest unit" "     - Distance (um)"
 foreach row $rows {
@@ -237,16 +383,20 @@ set channel [open $doc w]
 puts -nonewline $channel [join $text "\n"]
 close $channel
 
+# The second self-test runs on a database with or without the edits applied, so only a failure on its own pin
+# counts.
 if {$selftest} {
-  if {[llength $failures]} {
-    puts "spare_table: selftest: the check failed with spare_001_mux2 removed, as it must: [lindex $failures 0]"
+  set seen [expr {$victim_pin eq "" ? [lindex $failures 0] : [lsearch -inline -glob $failures "$victim_pin *"]}]
+  if {$seen ne ""} {
+    puts "spare_table: selftest: the check failed with $victim_text, as it must: $seen"
     exit 0
   }
-  puts "spare_table: selftest: the check passed with spare_001_mux2 removed"
+  puts "spare_table: selftest: the check did not fail with $victim_text"
   exit 1
 }
+set source_text [expr {$edits eq "" ? $::env(SPARE_DB) : "$::env(SPARE_DB) with $edits"}]
 if {[llength $failures]} {
-  puts "spare_table: FAIL [llength $failures] failures, first: [lindex $failures 0]; $summary \[$::env(SPARE_DB)\]"
+  puts "spare_table: FAIL [llength $failures] failures, first: [lindex $failures 0]; $summary \[$source_text\]"
   exit 1
 }
-puts "spare_table: PASS $summary; table of [dict size $groups] groups written to $doc \[$::env(SPARE_DB)\]"
+puts "spare_table: PASS $summary; table of [dict size $groups] groups written to $doc \[$source_text\]"

@@ -94,10 +94,14 @@ foreach entry $pins {
   }
   if {$old ne "NULL"} {
     $iterm disconnect
-    dict set touched $old_name 1
+    dict set touched $old_name lost
   }
   $iterm connect $net
-  dict set touched $net_name 1
+  if {$net_name in $new_nets} {
+    dict set touched $net_name new
+  } elseif {![dict exists $touched $net_name]} {
+    dict set touched $net_name gained
+  }
   foreach object $held {
     $object setDoNotTouch 1
   }
@@ -125,19 +129,33 @@ foreach name [dict keys $touched] {
 }
 
 # WIRES
-# A touched net is routed again whole, because its old wires reach pins that it has lost or miss pins it gained.
+# A net that lost a pin is routed again whole, because its old wires still reach that pin. A net that only
+# gained pins keeps its wires, and the router adds the branches.
 set list [open $work/touched_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && [dict get $touched $name] ne "gained"} {
     odb::dbWire_destroy $wire
   }
-  puts $list $name
+  puts $list "$name [dict get $touched $name]"
 }
 close $list
 set out [open $work/edits.txt w]
 puts $out [join $report "\n"]
+close $out
+# DEF carries no dont_touch, so the final stage sets these again.
+set out [open $work/dont_touch.txt w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $out "inst [$inst getName]"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $out "net [$net getName]"
+  }
+}
 close $out
 puts "eco_edit: [llength $cells] spares, [llength $new_nets] new nets, [llength $pins] pins, [dict size $touched] nets to route"
 write_db $work/edited.odb

@@ -1,0 +1,134 @@
+# Routes the touched nets of a metal-only change in a scratch database read from DEF. Every other net is held
+# as a special net with its wires as special wires, so that the router cannot move it, and only the touched
+# nets' wiring is taken back into the layout.
+set work $::env(ECO_WORK)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+foreach name {sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist} {
+  read_lef $platform/lef/$name.lef
+}
+read_def $work/edited.def
+set block [ord::get_db_block]
+
+set touched [dict create]
+set source [open $work/touched_nets.txt]
+foreach line [split [string trim [read $source]] "\n"] {
+  dict set touched {*}[regexp -inline -all {\S+} $line]
+}
+close $source
+
+# HELD NETS
+set path_itr [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+
+# Each shape of a wire as text, vias by name and place, and the wire's length on each layer.
+proc wire_shapes {wire} {
+  set shapes {}
+  odb::dbWirePathItr_begin $::path_itr $wire
+  while {[odb::dbWirePathItr_getNextPath $::path_itr $::path]} {
+    while {[odb::dbWirePathItr_getNextShape $::path_itr $::path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $::path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes "via [$via getName] [$shape getViaXY]"
+      } else {
+        lappend shapes "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+      }
+    }
+  }
+  return $shapes
+}
+
+set before [dict create]
+dict for {name kind} $touched {
+  set wire [[$block findNet $name] getWire]
+  if {$kind eq "gained" && $wire ne "NULL"} {
+    dict set before $name [wire_shapes $wire]
+  }
+}
+set held 0
+set boxes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbWirePathItr_begin $path_itr $wire
+    while {[odb::dbWirePathItr_getNextPath $path_itr $path]} {
+      while {[odb::dbWirePathItr_getNextShape $path_itr $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr boxes
+      }
+    }
+    odb::dbWire_destroy $wire
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    error "net [$net getName] has pins but no wires, and is not in the edit"
+  }
+  $net setSpecial
+  incr held
+}
+puts "eco_route: $held nets held with $boxes shapes, [dict size $touched] nets to route"
+
+# ROUTE
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -verbose
+detailed_route -output_drc $work/route_drc.rpt -verbose 1
+
+set antennas [check_antennas -report_file $work/antenna.rpt]
+puts "eco_route: $antennas antenna nets among the routed nets"
+
+# ROUTED NETS
+# Length is counted along the segments and vias are counted apart. A net that kept its wires lists the
+# shapes that the router took away from them.
+set out [open $work/routed_nets.txt w]
+puts $out "# net kind length_um vias old_shapes_removed"
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    error "net $name has no wires after routing"
+  }
+  set shapes [expr {$wire eq "NULL" ? {} : [wire_shapes $wire]}]
+  set length 0.0
+  set vias 0
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      incr vias
+    } else {
+      lassign $shape layer x1 y1 x2 y2
+      set length [expr {$length + (max($x2 - $x1, $y2 - $y1) - min($x2 - $x1, $y2 - $y1)) / 1000.0}]
+    }
+  }
+  set removed 0
+  if {[dict exists $before $name]} {
+    foreach shape [dict get $before $name] {
+      if {$shape ni $shapes} {
+        incr removed
+      }
+    }
+  }
+  puts $out [format "%s %s %.1f %d %d" $name [dict get $touched $name] $length $vias $removed]
+}
+close $out
+write_def $work/routed.def
