@@ -3,7 +3,7 @@ import re
 import sys
 
 edited_def, routed_def, touched_file, output_def = sys.argv[1:5]
-touched = set(open(touched_file).read().split())
+touched = {line.split()[0] for line in open(touched_file) if line.strip()}
 
 
 def net_entries(path):
@@ -45,8 +45,10 @@ replacements = {}
 for name in touched:
     first, last = routed_spans[name]
     entry = routed[first:last]
-    if not any("ROUTED" in line for line in entry):
-        sys.exit(f"eco_splice: {name} has no wiring in {routed_def}")
+    # A tie net whose every load left it keeps only its driver, and no wiring.
+    pins = sum(len(re.findall(r"\( (?!\*)\S+ \S+ \)", line)) for line in entry if "ROUTED" not in line)
+    if pins > 1 and not any("ROUTED" in line for line in entry):
+        sys.exit(f"eco_splice: {name} has {pins} pins and no wiring in {routed_def}")
     replacements[edited_spans[name][0]] = (edited_spans[name][1], entry)
 
 result = []
