@@ -256,7 +256,8 @@ $(BUILD)/eco.odb:
 EDITS ?=
 ECO_BASE ?= build/base
 ECO_WORK = $(BUILD)/metal_eco
-ECO_SCRIPTS = flow/scripts/eco_edit.tcl flow/scripts/eco_route.tcl flow/scripts/eco_splice.py flow/scripts/eco_final.tcl
+ECO_SCRIPTS = flow/scripts/eco_edit.tcl flow/scripts/eco_patches.py flow/scripts/eco_route.tcl flow/scripts/eco_splice.py \
+  flow/scripts/eco_final.tcl
 
 ifneq ($(EDITS),)
 $(HASHES)/metal_eco.sha: $(ECO_BASE)/final/6_final.odb FORCE
@@ -266,6 +267,7 @@ $(BUILD)/final/6_final.odb: $(HASHES)/metal_eco.sha
 	mkdir -p $(ECO_WORK) $(BUILD)/logs $(BUILD)/reports
 	ECO_BASE_DB=$(ECO_BASE)/final/6_final.odb ECO_EDITS=$(EDITS) ECO_WORK=$(ECO_WORK) \
 	  $(STAGE) flow/scripts/eco_edit.tcl 2>&1 | tee $(BUILD)/logs/metal_eco_edit.log
+	$(PYTHON) flow/scripts/eco_patches.py $(ECO_WORK)/edited.def $(ECO_WORK)/patches.txt
 	ECO_WORK=$(ECO_WORK) $(STAGE) flow/scripts/eco_route.tcl 2>&1 | tee $(BUILD)/logs/metal_eco_route.log
 	$(PYTHON) flow/scripts/eco_splice.py $(ECO_WORK)/edited.def $(ECO_WORK)/routed.def $(ECO_WORK)/touched_nets.txt \
 	  $(ECO_WORK)/spliced.def 2>&1 | tee $(BUILD)/logs/metal_eco_splice.log

@@ -794,6 +794,53 @@ the spare flops while it moves their clock pins and holds them again at once. Th
 cells are held, since global connection skips a held cell. The integration notes give the table of groups from the
 release run's final database and how a metal-only change uses a spare.
 
+Release 1.3, the capture_short change
+-------------------------------------
+
+Release 1.3 adds STATUS.capture_short (interface, section Register ring) as a metal-only change on release 1.2's
+layout. The base layers, the clock tree, the pins and the outline stay those of release 1.2, and only Metal1 to
+Metal5 and Via1 to Via4 change.
+
+We keep release 1.2's base buildable from this repository. Its synthesized netlist is committed as a generated file
+(flow/base, rebuilt by scripts/base_netlist.sh from the commit that built it), and ``make gds BASE=1.2`` runs this
+repository's layout stages on it. The stages are deterministic at a fixed thread count, so the rebuilt base is
+release 1.2's layout. The release run compares its GDS layer by layer with run 017's checksums
+(runs/017-gds-layers.txt).
+
+The change itself is an edit list (flow/eco/capture_short.eco) derived from the new RTL by hand. It maps the new
+register's cone onto spare cells of three groups next to the nets they join:
+
+.. list-table:: Spare cells of the change
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cell
+     - Function
+   * - spare_019_nand2, spare_019_nor2
+     - short_end, an accepted trigger that finds capture armed with CAPTURE_COUNT below 128 (capture_count[7] low)
+   * - spare_018_nand2
+     - no write of 1 to bit 23 in this cycle (status_write and core_wdata[23])
+   * - spare_097_aoi21, spare_018_nor2
+     - capture_short_next, the sticky bit's next state with the soft reset
+   * - spare_018_flop
+     - capture_short, on core_clk and reset by rst_n through the core reset tree
+   * - spare_018_mux2
+     - alarm's next state, the old next state OR capture_short_next (select and second input both on it)
+   * - spare_018_inv, spare_018_aoi21
+     - bit 23 of the STATUS read data, added to the term of CAPTURE_FIRST[23] and OUT_SAT_COUNT[23]
+
+Two base pins move: the input of the first buffer of alarm's next-state chain, and input A_N of the gate that
+merges bit 23's register terms. The new register runs on the ungated core_clk, as every spare flop does. Acceptance
+is already in the status clock gate's enable, so alarm's register needs no new enable term. The edit is proved by
+equivalence against the resynthesised RTL, and the bench tests the bit on the RTL and on the final netlist.
+
+The layout stage (EDITS=list) applies the list to the base's final database, reads the result into a scratch
+database, where every net that the list does not touch is held as special wiring, and routes only the touched nets.
+Their wiring is then spliced into the edited layout, so that no other wire can move. Nets that lost a pin (the
+alarm and bit-23 nets, the spares' tie nets) are routed again whole. Nets that only gained a pin keep their wires,
+and the router adds the branch. The new register is not scanned, so the stuck-at faults that need it at a known
+value are not tested by the scan patterns (section Verification).
+
 Power grid, IR drop and electromigration
 ----------------------------------------
 
@@ -872,4 +919,10 @@ and skew, electromigration against the derated limits, the double-width clock ro
 sides, keep-outs, macro orientation, chains and routing layers. Every multicycle or false path inside one clock has a
 proof or a bench assertion.
 
-No figure in this document has been measured on the design yet.
+The capture_short register of release 1.3 is a spare flop off the scan chains (its scan enable and scan input stay
+tied low). A full-scan pattern set therefore cannot load or observe it, and by reasoning on the edit list (no fault
+simulation has been run) these stuck-at faults are left untested: both faults on its output net eco_capture_short
+and on the two gate inputs that it drives (spare_097_aoi21 A2 and spare_018_aoi21 A1), and on spare_018_aoi21 A2,
+whose effect needs the register at 1. The register's own D, clock and reset pins are observed only through a second
+capture cycle. The next-state logic ahead of it stays testable through alarm's register, which is scanned and takes
+capture_short_next through spare_018_mux2. The bench tests the function itself on the RTL and at gate level.

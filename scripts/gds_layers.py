@@ -81,7 +81,7 @@ status = 0
 if arguments.against:
     before = {}
     for line in pathlib.Path(arguments.against).read_text().splitlines():
-        if line.startswith("#") or not line.strip():
+        if line.startswith(("#", "gds_layers:")) or not line.strip():
             continue
         fields = line.split()
         if len(fields) != 3:

@@ -38,7 +38,8 @@ pin spare_019_nor2 A eco_short_end_n
 pin spare_019_nor2 B u_core.capture_count\[7\]
 pin spare_019_nor2 Y eco_short_end
 
-# capture_short_next: _18109_ is status_write, net882 is soft_reset (both drive the other sticky bits)
+# capture_short_next: _18109_ is status_write, which clears the other sticky bits. net880 is soft_reset, a buffer
+# beside alarm's next-state gate whose wires stay below Metal5 (its source net882 has a Metal5 segment).
 pin spare_018_nand2 A _18109_
 pin spare_018_nand2 B u_core.core_wdata\[23\]
 pin spare_018_nand2 Y eco_keep
@@ -46,7 +47,7 @@ pin spare_097_aoi21 A1 eco_keep
 pin spare_097_aoi21 A2 eco_capture_short
 pin spare_097_aoi21 B1 eco_short_end
 pin spare_097_aoi21 Y eco_capture_short_next_n
-pin spare_018_nor2 A net882
+pin spare_018_nor2 A net880
 pin spare_018_nor2 B eco_capture_short_next_n
 pin spare_018_nor2 Y eco_capture_short_next
 

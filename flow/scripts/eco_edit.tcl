@@ -129,13 +129,13 @@ foreach name [dict keys $touched] {
 }
 
 # WIRES
-# A net that lost a pin is routed again whole, because its old wires still reach that pin. A net that only
-# gained pins keeps its wires, and the router adds the branches.
+# Every touched net is routed again whole. A net that lost a pin still reaches it with its old wires, and a branch
+# that the router adds to a kept wire meets it in the middle of a segment, which extraction reads as open.
 set list [open $work/touched_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
   set wire [$net getWire]
-  if {$wire ne "NULL" && [dict get $touched $name] ne "gained"} {
+  if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
   puts $list "$name [dict get $touched $name]"

@@ -23,7 +23,7 @@ set path_itr [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
 
-# Each shape of a wire as text, vias by name and place, and the wire's length on each layer.
+# Each shape of a wire as text, vias by name and place.
 proc wire_shapes {wire} {
   set shapes {}
   odb::dbWirePathItr_begin $::path_itr $wire
@@ -44,13 +44,6 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-set before [dict create]
-dict for {name kind} $touched {
-  set wire [[$block findNet $name] getWire]
-  if {$kind eq "gained" && $wire ne "NULL"} {
-    dict set before $name [wire_shapes $wire]
-  }
-}
 set held 0
 set boxes 0
 foreach net [$block getNets] {
@@ -84,25 +77,48 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "eco_route: $held nets held with $boxes shapes, [dict size $touched] nets to route"
+
+# The path iterator leaves out the wiring's patch rectangles, which eco_patches.py reads from the DEF.
+set patches 0
+set source [open $work/patches.txt]
+foreach line [split [string trim [read $source]] "\n"] {
+  lassign [regexp -inline -all {\S+} $line] name layer x1 y1 x2 y2
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "patch of unknown net $name"
+  }
+  if {[dict exists $touched $name]} {
+    continue
+  }
+  set swire [lindex [$net getSWires] 0]
+  if {$swire eq ""} {
+    error "patch of $name, which holds no wiring"
+  }
+  odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2 NONE
+  incr patches
+}
+close $source
+puts "eco_route: $held nets held with $boxes shapes and $patches patches, [dict size $touched] nets to route"
 
 # ROUTE
-set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+# Every mask that a metal fix changes is made again, so the change stays below Metal5, which carries the grid's
+# straps over the SRAMs and a few long nets: the touched nets use Metal2 to Metal4 and Via1 to Via3.
+set_routing_layers -signal Metal2-Metal4
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
 global_route -verbose
-detailed_route -output_drc $work/route_drc.rpt -verbose 1
+# Markers that touch only held wiring cannot be mended here and keep the router's later rounds going for an
+# hour, so it stops after ten; sign-off's rule check and DRC judge what is left.
+detailed_route -output_drc $work/route_drc.rpt -verbose 1 -droute_end_iter 10
 
 set antennas [check_antennas -report_file $work/antenna.rpt]
 puts "eco_route: $antennas antenna nets among the routed nets"
 
 # ROUTED NETS
-# Length is counted along the segments and vias are counted apart. A net that kept its wires lists the
-# shapes that the router took away from them.
+# Length is counted along the segments, and vias apart.
 set out [open $work/routed_nets.txt w]
-puts $out "# net kind length_um vias old_shapes_removed"
+puts $out "# net kind length_um vias"
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
   set wire [$net getWire]
@@ -120,15 +136,7 @@ foreach name [lsort [dict keys $touched]] {
       set length [expr {$length + (max($x2 - $x1, $y2 - $y1) - min($x2 - $x1, $y2 - $y1)) / 1000.0}]
     }
   }
-  set removed 0
-  if {[dict exists $before $name]} {
-    foreach shape [dict get $before $name] {
-      if {$shape ni $shapes} {
-        incr removed
-      }
-    }
-  }
-  puts $out [format "%s %s %.1f %d %d" $name [dict get $touched $name] $length $vias $removed]
+  puts $out [format "%s %s %.1f %d" $name [dict get $touched $name] $length $vias]
 }
 close $out
 write_def $work/routed.def
