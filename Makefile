@@ -316,6 +316,19 @@ spare-table:
 # sign-off check with [frozen] against the base and the own checks with the edit list's spares.
 RELEASE_EDITS ?= flow/eco/capture_short.eco
 ECO_MASKS = Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
+# Setup at slow and hold at fast through each new net of the edit list, in every mode, on sign-off's extraction.
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	echo "# mode corner net slack_ns endpoint (scripts/eco_paths.tcl on $(BUILD)/signoff/parasitics)" \
+	  > $(BUILD)/reports/eco_paths.txt
+	for mode in $(MODES); do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner ODB=$(BUILD)/final/6_final.odb SPEF_DIR=$(BUILD)/signoff/parasitics \
+	    EDITS=$(RELEASE_EDITS) REPORT=$(BUILD)/reports/eco_paths.txt \
+	    $(STAGE) scripts/eco_paths.tcl > $(BUILD)/logs/eco_paths_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+	cat $(BUILD)/reports/eco_paths.txt
+
 .PHONY: eco-signoff
 eco-signoff:
 	rm -rf $(ECO_BASE) $(BUILD)
@@ -329,6 +342,7 @@ eco-signoff:
 	status=0; signoff run signoff/velvetleaf.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff \
 	  -D synth=$(BUILD)/synth/1_2_yosys.v -D odb=$(BUILD)/final/6_final.odb -D gds=$(BUILD)/final/6_final.gds \
 	  -D frozen_start=$(ECO_BASE)/final/6_final.odb 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
+	  $(MAKE) --no-print-directory eco-paths || status=1; \
 	  $(MAKE) --no-print-directory own-checks CHECK_EDITS=$(RELEASE_EDITS) || status=1; exit $$status
 
 .PHONY: signoff

@@ -108,8 +108,10 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 global_route -verbose
-# Markers that touch only held wiring cannot be mended here and keep the router's later rounds going for an
-# hour, so it stops after ten; sign-off's rule check and DRC judge what is left.
+# The router marks spacing between a rerouted net and held special wiring that its own check of the spliced
+# layout does not find (two on net1366, next to status clock wires, on release 1.2's database). Such markers
+# keep its later rounds going for an hour, so it stops after ten, and sign-off's rule check and DRC judge the
+# result.
 detailed_route -output_drc $work/route_drc.rpt -verbose 1 -droute_end_iter 10
 
 set antennas [check_antennas -report_file $work/antenna.rpt]
