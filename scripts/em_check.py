@@ -496,7 +496,8 @@ def verdict(arguments, shapes, currents, limits, derate, report_lines):
 
     worst = max(items, key=lambda item: item["use"])
     wires = sum(item["kind"] == "wire" for item in items)
-    summary = (f"worst {worst['layer']} {describe(worst)}; {len(over)} over; {wires} wire segments and "
+    summary = (f"worst {worst['layer']} {describe(worst)} of the bar, which is {derate:.2f} x the LEF's DC limit, so "
+               f"{100 * worst['use'] * derate:.1f}% of that limit; {len(over)} over; {wires} wire segments and "
                f"{len(items) - wires} vias of {', '.join(arguments.nets)} at {WORKLOAD_SCALE} x the solved current, "
                f"limits {derate:.2f} x DCCURRENTDENSITY [{shown(project_path(arguments.odb))}, "
                f"{shown(project_path(arguments.signoff) / 'ir')}]")
