@@ -643,7 +643,7 @@ module velvetleaf_tb;
 
   task automatic check_reset_values();
     expect_read(CONTROL, 32'h0);
-    expect_read(STATUS, 32'h0, 32'h007F_0FF7);
+    expect_read(STATUS, 32'h0, 32'h00FF_0FF7);
     expect_read(ENV_START, 32'h0);
     expect_read(ENV_LENGTH, 32'h0);
     expect_read(REPEAT, 32'h0);
@@ -674,7 +674,7 @@ module velvetleaf_tb;
       name = $sformatf("playback%0d", m);
       apply_load(name);
       expect_read(OUT_SAT_COUNT, 32'h0);
-      expect_read(STATUS, 32'h0, 32'h007F_0000);
+      expect_read(STATUS, 32'h0, 32'h00FF_0000);
       play_case(name);
       apply_check(name);
     end
@@ -708,7 +708,7 @@ module velvetleaf_tb;
 
     // a soft reset keeps the active copy and clears the pass outcome
     ring_write(CONTROL, 32'h100);
-    expect_read(STATUS, 32'h0000_0400, 32'h007F_0FF7);
+    expect_read(STATUS, 32'h0000_0400, 32'h00FF_0FF7);
     expect_read(LMS_STATUS, 32'h0);
     expect_read(LMS_CYCLES, 32'h0);
 
@@ -936,7 +936,7 @@ module velvetleaf_tb;
     latency_check = 1'b1;
     resume_monitor();
     expect_read(CONTROL, 32'h01);
-    expect_read(STATUS, 32'h0, 32'h007F_0FF3);
+    expect_read(STATUS, 32'h0, 32'h00FF_0FF3);
     expect_read(OUT_SAT_COUNT, 32'h0);
     expect_read(CAPTURE_COUNT, 32'h0);
     play_case("resets");
@@ -961,6 +961,8 @@ module velvetleaf_tb;
         expect_idcode();
       end
     join
+    // that trigger ended a capture of 20 samples
+    expect_read(STATUS, 32'h0080_0000, 32'h00EF_0FF3);
 
     // soft reset and Test-Logic-Reset together, during a pulse
     note("soft reset and Test-Logic-Reset together, during a pulse");
@@ -977,7 +979,7 @@ module velvetleaf_tb;
     join
     while (capture_busy) @(negedge core_clk);
     resume_monitor();
-    expect_read(STATUS, 32'h0, 32'h007F_0FF3);
+    expect_read(STATUS, 32'h0, 32'h00FF_0FF3);
     play_case("resets");
 
     // rst_n and Test-Logic-Reset together, then all three with rst_n inside the soft reset
@@ -1201,9 +1203,9 @@ module velvetleaf_tb;
     tap_data(64'h0, 11, scan);
     repeat (10) @(posedge core_clk);
     expect_read(ENV_START, 32'h02BC);
-    expect_read(STATUS, 32'h0002_0000, 32'h007F_0FF7);
+    expect_read(STATUS, 32'h0002_0000, 32'h00FF_0FF7);
     ring_write(STATUS, 32'h0002_0000);
-    expect_read(STATUS, 32'h0, 32'h007F_0FF7);
+    expect_read(STATUS, 32'h0, 32'h00FF_0FF7);
 
     // rst_n in mid-March, then a full pass
     bist_start();
@@ -1237,7 +1239,7 @@ module velvetleaf_tb;
     if (bist[1:0] !== 2'b00) fail($sformatf("BIST status %03h after Test-Logic-Reset", bist));
     set_defect(1, 11'd0, 0, 1'b1);
     bist_full_pass('1, defect_fail(1));
-    expect_read(STATUS, 32'h0, 32'h007F_0FF7);
+    expect_read(STATUS, 32'h0, 32'h00FF_0FF7);
 
     // a stuck cell in each other RAM sets its own fail bit alone
     // An envelope RAM in the mask makes every RAM sweep 2048 words, so the smaller RAMs are
@@ -1458,7 +1460,7 @@ module velvetleaf_tb;
     apply_load("triggers");
     play_case("triggers");
     end_offset = int'(pulse_end_cycle - trigger_cycle);
-    expect_read(STATUS, 32'h0, 32'h007F_0FF3);
+    expect_read(STATUS, 32'h0, 32'h00FF_0FF3);
 
     // A sample that stops after the forward words of its first group leaves the reflected row
     // as it was. The forward row may hold the old or the new words.
@@ -1493,6 +1495,12 @@ module velvetleaf_tb;
     expect_read(CAPTURE_COUNT, 32'h0);
     ring_write(CONTROL, 32'h20);
 
+    // the next accepted trigger ends that capture of no complete sample
+    play_case("triggers");
+    expect_read(STATUS, 32'h0080_0000, 32'h00FF_0FF3);
+    ring_write(STATUS, 32'h0080_0000);
+    expect_read(STATUS, 32'h0, 32'h00FF_0FF3);
+
     // a trigger during playback is ignored and raises alarm
     arm_pulse("triggers");
     fork
@@ -1505,12 +1513,12 @@ module velvetleaf_tb;
     repeat (8) @(posedge core_clk);
     if (alarm !== 1'b1) fail("alarm low after an ignored trigger");
     wait_pulse_done();
-    expect_read(STATUS, 32'h0001_0000, 32'h0003_0FF3);
+    expect_read(STATUS, 32'h0001_0000, 32'h0083_0FF3);
     ring_write(STATUS, 32'h0);
     ring_write(STATUS, 32'h0002_0000);
-    expect_read(STATUS, 32'h0001_0000, 32'h0003_0FF3);
+    expect_read(STATUS, 32'h0001_0000, 32'h0083_0FF3);
     ring_write(STATUS, 32'h0001_0000);
-    expect_read(STATUS, 32'h0, 32'h0003_0FF3);
+    expect_read(STATUS, 32'h0, 32'h0083_0FF3);
 
     // the earliest second event, two cycles after the acceptance and before the first word
     arm_pulse("triggers");
@@ -1522,7 +1530,7 @@ module velvetleaf_tb;
       end
     join
     wait_pulse_done();
-    expect_read(STATUS, 32'h0001_0000, 32'h0003_0FF3);
+    expect_read(STATUS, 32'h0001_0000, 32'h0083_0FF3);
     ring_write(STATUS, 32'h0001_0000);
 
     // pulse_active falls on the edge end_offset + 1, and a pin that rises just after edge m
@@ -1538,7 +1546,7 @@ module velvetleaf_tb;
     join
     wait_pulse_done();
     repeat (40) @(negedge core_clk);
-    expect_read(STATUS, 32'h0001_0000, 32'h0003_0FF3);
+    expect_read(STATUS, 32'h0001_0000, 32'h0083_0FF3);
     ring_write(STATUS, 32'h0001_0000);
 
     // in the first cycle the rule allows and in the one after: accepted, back to back
@@ -1558,7 +1566,7 @@ module velvetleaf_tb;
         end
       join
       wait_pulse_done();
-      expect_read(STATUS, 32'h0, 32'h0003_0FF3);
+      expect_read(STATUS, 32'h0, 32'h0083_0FF3);
     end
 
     // a trigger aborts a running pass without a swap
@@ -1574,11 +1582,12 @@ module velvetleaf_tb;
     // reset first clears the outcome of the aborted pass, so that only this abort can set it.
     ring_write(CONTROL, 32'h133);
     expect_read(LMS_STATUS, 32'h0);
-    expect_read(STATUS, 32'h0, 32'h007F_0000);
+    expect_read(STATUS, 32'h0, 32'h00FF_0000);
     play_case("abort2");
     expect_read(LMS_STATUS, 32'h0);
+    // the aborting trigger also ends the pass's capture, which has no sample
     play_case("abort2");
-    expect_read(STATUS, 32'h0040_0000, 32'h006F_0FF5);
+    expect_read(STATUS, 32'h00C0_0000, 32'h00EF_0FF5);
     expect_read(LMS_STATUS, 32'h02, 32'h1F);
     ring_write(CONTROL, 32'h30);
   endtask
@@ -1618,7 +1627,7 @@ module velvetleaf_tb;
       ring_write(cancels[k][47:32], cancels[k][31:0]);
       wait_lms();
       expect_read(LMS_STATUS, 32'h04, 32'h1E);
-      expect_read(STATUS, 32'h0008_0000, 32'h004B_0FF3);
+      expect_read(STATUS, 32'h0008_0000, 32'h00CB_0FF3);
       if (alarm !== 1'b1) fail("alarm low after a cancelled update");
     end
 
@@ -1727,7 +1736,7 @@ module velvetleaf_tb;
     join_none
     raise_trigger();
     last = trigger_cycle;
-    expect_read(STATUS, 32'h0000_0201, 32'h007F_0FF5);
+    expect_read(STATUS, 32'h0000_0201, 32'h00FF_0FF5);
     expect_read(LMS_STATUS, 32'h01);
     wait_pulse_done();
     while (capture_busy) @(negedge core_clk);
@@ -1748,14 +1757,14 @@ module velvetleaf_tb;
       alarm_seen = alarm;
       ring_read(LMS_STATUS, outcome_bits);
       ring_read(LMS_CYCLES, cycles);
-      ring_write(STATUS, 32'h007F_0000);
+      ring_write(STATUS, 32'h00FF_0000);
       wait_pulse_done();
       while (capture_busy) @(negedge core_clk);
       played_chain(active, old_words);
       played_chain(active + 1, new_words);
 
       if (cycles !== length) fail($sformatf("LMS_CYCLES %0d at offset %0d, %0d before", cycles, offset, length));
-      if ((status & 32'h003F_00F0) !== 32'h0)
+      if ((status & 32'h00BF_00F0) !== 32'h0)
         fail($sformatf("STATUS %08h after the trigger at offset %0d", status, offset));
       if (outcome_bits[4:0] === 5'b00010 && status[22] === 1'b1 && alarm_seen === 1'b1 &&
           status[8 + PASS_MATRIX] === active[0] && old_words)
@@ -1796,7 +1805,7 @@ module velvetleaf_tb;
     // the pass armed by the last trigger completes with no trigger near it
     wait_lms();
     expect_read(LMS_STATUS, 32'h01);
-    expect_read(STATUS, 32'h0000_0020 | (32'(active[0]) << 9), 32'h007F_0FF7);
+    expect_read(STATUS, 32'h0000_0020 | (32'(active[0]) << 9), 32'h00FF_0FF7);
   endtask
 
   // RUN: RING PHASE
@@ -2104,13 +2113,13 @@ module velvetleaf_tb;
       wait_lms();
       if (!abort) begin
         expect_read(LMS_STATUS, 32'h01);
-        expect_read(STATUS, 32'h0000_0020 | (32'(playing_copy) << 9), 32'h007F_0FF7);
+        expect_read(STATUS, 32'h0000_0020 | (32'(playing_copy) << 9), 32'h00FF_0FF7);
         index++;
         pending = 1'b1;
       end else begin
         n = (5 * k + 60) % 128;
         expect_read(LMS_STATUS, 32'h04, 32'h1F);
-        expect_read(STATUS, 32'h0008_0000 | (32'(playing_copy) << 9), 32'h007F_0FF7);
+        expect_read(STATUS, 32'h0008_0000 | (32'(playing_copy) << 9), 32'h00FF_0FF7);
         expect_read(capture_word(n, 0, k % 8), ~captured(n, 0, k % 8));
         expect_read(capture_word(n, 0, (k % 8) ^ 1), captured(n, 0, (k % 8) ^ 1));
         ring_write(STATUS, 32'h0008_0000);
@@ -2145,6 +2154,311 @@ module velvetleaf_tb;
     end
   endtask
 
+  // RUN: CAPTURE SHORT
+  // Each pulse plays vector 300 of the triggers case once, and the capture words follow the
+  // pulse, while capture stays armed.
+  localparam logic [31:0] STICKY = 32'h00FF_0000;
+  localparam logic [31:0] CAPTURE_OVERRUN = 32'h0020_0000;
+  localparam logic [31:0] UPDATE_ABORTED = 32'h0040_0000;
+  localparam logic [31:0] CAPTURE_SHORT = 32'h0080_0000;
+  localparam int  SWEEP_FIRST = 0;              // trigger edges from the write's bit 79 edge
+  localparam int  SWEEP_STEPS = 19;
+  localparam int  ALARM_WINDOW = 600;           // core cycles watched from the write's frame
+  localparam int  CLEARED = 0;
+  localparam int  KEPT = 1;
+  localparam int  SET_AGAIN = 2;
+  localparam int  UNEXPECTED = 3;
+
+  function automatic string outcome_name(input int outcome);
+    case (outcome)
+      CLEARED:   return "cleared";
+      KEPT:      return "kept";
+      SET_AGAIN: return "set again";
+      default:   return "neither";
+    endcase
+  endfunction
+
+  task automatic single_vector_pulse(input string label, input bit alarm_expected);
+    arm_pulse("triggers");
+    play_total = 16;
+    play_listed = 16;
+    raise_trigger();
+    repeat (8) @(posedge core_clk);
+    if (alarm !== alarm_expected)
+      fail($sformatf("capture_short: %s: alarm %b 8 cycles after the trigger, expected %b", label, alarm, alarm_expected));
+    wait_pulse_done();
+  endtask
+
+  task automatic send_capture_words(input int words);
+    for (int w = 0; w < words; w++) begin
+      @(negedge core_clk);
+      capture_strobe = 1'b1;
+      capture_data = 16'($urandom);
+    end
+    @(negedge core_clk);
+    capture_strobe = 1'b0;
+    capture_data = 16'h0;
+  endtask
+
+  task automatic check_sticky(input string label, input logic [31:0] expected);
+    logic [31:0] status;
+    ring_read(STATUS, status);
+    if ((status & STICKY) !== expected)
+      fail($sformatf("capture_short: %s: STATUS[23:16] %02h, expected %02h (capture_short %b, expected %b)",
+                     label, status[23:16], expected[23:16], status[23], expected[23]));
+    if (alarm !== |status[23:16])
+      fail($sformatf("capture_short: %s: alarm %b with STATUS[23:16] %02h", label, alarm, status[23:16]));
+  endtask
+
+  // One capture from the pulse that arms it to the pulse that ends it. The ending trigger runs
+  // with capture_enable clear, so that capture is disarmed afterwards.
+  task automatic end_capture(input string label, input int words, input logic [31:0] control,
+                             input logic [31:0] expected);
+    int samples;
+    samples = words / 32;
+    ring_write(CONTROL, control);
+    single_vector_pulse({label, ", arming trigger"}, 1'b0);
+    ring_write(CONTROL, 32'h20);
+    send_capture_words(words);
+    expect_read(CAPTURE_COUNT, samples > 255 ? 32'd255 : 32'(samples));
+    check_sticky({label, ", before the ending trigger"}, samples > 128 ? CAPTURE_OVERRUN : 32'h0);
+    single_vector_pulse({label, ", ending trigger"}, expected != 32'h0);
+    check_sticky({label, ", after the ending trigger"}, expected);
+  endtask
+
+  // A write of 1 to bit 23 while capture_short is set and capture is armed with no sample,
+  // against a trigger raised just after the core edge offset cycles from the one that samples
+  // the write's bit 79. Alarm is sampled in every cycle from the frame's start. The write makes
+  // it fall and the event makes it rise through the same bit, so the two delays to alarm place
+  // the acceptance against the write. Delays are -1 where alarm shows no such edge.
+  task automatic clear_meets_trigger(input int offset, output int outcome, output int low_cycles,
+                                     output longint write_delay, output longint trigger_delay);
+    real start_ns;
+    real fraction;
+    real edge_fraction;
+    longint predicted;
+    longint first_cycle;
+    logic [31:0] status;
+    bit history [ALARM_WINDOW];
+    bit clear;
+    int edges;
+    int falls;
+
+    // The edge that samples bit 79 falls 0.52 to 0.6 of a core cycle after a core edge, and every
+    // later ring edge of the frame 0.02 core cycles or more from one, so that the write lands the
+    // same number of cycles after its bit 79 edge at every step.
+    @(negedge ring_clk);
+    clear = 1'b0;
+    edges = 9;
+    while (!clear && edges < 2000) begin
+      edges++;
+      start_ns = $realtime + RING_PERIOD * edges;
+      predicted = request_cycle(start_ns, 79, fraction);
+      clear = fraction > 0.52 && fraction < 0.6;
+      for (int b = 79; b < 90; b++) begin
+        void'(request_cycle(start_ns, b, edge_fraction));
+        if (edge_fraction < 0.02 || edge_fraction > 0.98) clear = 1'b0;
+      end
+    end
+    if (!clear) fail("capture_short: no ring edge clear of the core edges for the write");
+
+    arm_pulse("triggers");
+    play_total = 16;
+    play_listed = 16;
+    fork
+      begin
+        repeat (edges - 1) @(negedge ring_clk);
+        ring_write(STATUS, CAPTURE_SHORT);
+      end
+      trigger_at(predicted + longint'(offset));
+      begin
+        repeat (edges - 1) @(negedge ring_clk);
+        for (int c = 0; c < ALARM_WINDOW; c++) begin
+          @(negedge core_clk);
+          if (c == 0) first_cycle = cycle;
+          history[c] = alarm;
+        end
+      end
+    join
+    if (write_request != predicted)
+      fail($sformatf("capture_short: write's bit 79 sampled in cycle %0d, predicted %0d", write_request, predicted));
+    wait_pulse_done();
+    ring_read(STATUS, status);
+
+    falls = 0;
+    low_cycles = 0;
+    write_delay = -1;
+    trigger_delay = -1;
+    for (int c = 1; c < ALARM_WINDOW; c++) begin
+      if (history[c] !== 1'b1) low_cycles++;
+      if (history[c - 1] === 1'b1 && history[c] !== 1'b1) begin
+        falls++;
+        write_delay = first_cycle + c - predicted;
+      end
+      if (history[c - 1] !== 1'b1 && history[c] === 1'b1) trigger_delay = first_cycle + c - trigger_cycle;
+    end
+    if (history[0] !== 1'b1 || (status & STICKY & ~CAPTURE_SHORT) !== 32'h0 || alarm !== status[23])
+      outcome = UNEXPECTED;
+    else if (status[23] === 1'b0 && falls == 1 && history[ALARM_WINDOW - 1] === 1'b0)
+      outcome = CLEARED;
+    else if (status[23] === 1'b1 && falls == 0)
+      outcome = KEPT;
+    else if (status[23] === 1'b1 && falls == 1 && history[ALARM_WINDOW - 1] === 1'b1)
+      outcome = SET_AGAIN;
+    else
+      outcome = UNEXPECTED;
+    $display("capture_short: trigger at offset %0d: %s (STATUS %08h, alarm low for %0d cycles, bit 79 edge at %0.2f)",
+             offset, outcome_name(outcome), status, low_cycles, fraction);
+    if (outcome == UNEXPECTED)
+      fail($sformatf("capture_short: trigger at offset %0d from a write of 1 to bit 23: STATUS %08h, alarm %0d falls, %0d low",
+                     offset, status, falls, low_cycles));
+  endtask
+
+  task automatic run_capture_short();
+    int outcome [SWEEP_STEPS];
+    int low [SWEEP_STEPS];
+    longint write_delays [SWEEP_STEPS];
+    longint trigger_delays [SWEEP_STEPS];
+    longint write_delay;
+    longint trigger_delay;
+    int same_offset;
+
+    // setup: one vector a pulse
+    apply_load("triggers");
+    ring_write(ENV_LENGTH, 32'h1);
+    ring_write(REPEAT, 32'h0);
+    check_sticky("after rst_n", 32'h0);
+
+    // no complete sample, and writes that leave the bit alone
+    end_capture("no complete sample", 0, 32'h21, CAPTURE_SHORT);
+    ring_write(STATUS, 32'h0);
+    ring_write(STATUS, 32'hFF7F_FFFF);
+    check_sticky("no complete sample, after writes of 0 to bit 23", CAPTURE_SHORT);
+    ring_write(STATUS, CAPTURE_SHORT);
+    check_sticky("no complete sample, after a write of 1 to bit 23", 32'h0);
+
+    // short of 128 complete samples
+    end_capture("one sample", 32, 32'h21, CAPTURE_SHORT);
+    ring_write(STATUS, CAPTURE_SHORT);
+    end_capture("one sample and 31 words", 63, 32'h21, CAPTURE_SHORT);
+    ring_write(STATUS, CAPTURE_SHORT);
+    end_capture("127 samples", 127 * 32, 32'h21, CAPTURE_SHORT);
+    ring_write(STATUS, CAPTURE_SHORT);
+    end_capture("127 samples and 31 words", 127 * 32 + 31, 32'h21, CAPTURE_SHORT);
+    ring_write(STATUS, CAPTURE_SHORT);
+    check_sticky("127 samples, after a write of 1 to bit 23", 32'h0);
+
+    // 128 samples and more
+    end_capture("128 samples", 128 * 32, 32'h21, 32'h0);
+    end_capture("128 samples and 31 words", 128 * 32 + 31, 32'h21, 32'h0);
+    end_capture("129 samples", 129 * 32, 32'h21, CAPTURE_OVERRUN);
+    ring_write(STATUS, CAPTURE_OVERRUN);
+    check_sticky("129 samples, after a write of 1 to bit 21", 32'h0);
+
+    // capture_enable clear at the trigger before: the words find capture disarmed
+    send_capture_words(5 * 32);
+    single_vector_pulse("capture disabled, trigger after the words", 1'b0);
+    check_sticky("capture disabled at the arming trigger", 32'h0);
+
+    // a pass armed with the capture, which the ending trigger aborts
+    end_capture("three samples with an LMS pass armed", 3 * 32, 32'h23, CAPTURE_SHORT | UPDATE_ABORTED);
+    expect_read(LMS_STATUS, 32'h02, 32'h1F);
+    ring_write(STATUS, CAPTURE_SHORT);
+    check_sticky("LMS pass armed, after a write of 1 to bit 23", UPDATE_ABORTED);
+    ring_write(STATUS, UPDATE_ABORTED);
+    check_sticky("LMS pass armed, after a write of 1 to bit 22", 32'h0);
+
+    // a soft reset ends an armed capture, then clears the bit
+    ring_write(CONTROL, 32'h21);
+    single_vector_pulse("soft reset, arming trigger", 1'b0);
+    send_capture_words(5 * 32);
+    expect_read(CAPTURE_COUNT, 32'd5);
+    ring_write(CONTROL, 32'h121);
+    check_sticky("soft reset during an armed capture", 32'h0);
+    expect_read(CONTROL, 32'h21);
+    expect_read(CAPTURE_COUNT, 32'h0);
+    send_capture_words(5 * 32);
+    expect_read(CAPTURE_COUNT, 32'h0);
+    single_vector_pulse("first trigger after a soft reset", 1'b0);
+    check_sticky("first trigger after a soft reset", 32'h0);
+    single_vector_pulse("trigger after a capture with no sample", 1'b1);
+    check_sticky("trigger after a capture with no sample", CAPTURE_SHORT);
+    ring_write(CONTROL, 32'h120);
+    check_sticky("soft reset with capture_short set", 32'h0);
+    single_vector_pulse("first trigger after the second soft reset", 1'b0);
+    check_sticky("first trigger after the second soft reset", 32'h0);
+
+    // a BIST run ends an armed capture
+    // The run covers the capture RAMs alone, so that the envelope and matrix of the pulse stay.
+    tap_reset();
+    ring_write(CONTROL, 32'h21);
+    single_vector_pulse("BIST run, arming trigger", 1'b0);
+    send_capture_words(5 * 32);
+    expect_read(CAPTURE_COUNT, 32'd5);
+    bist_full_pass(10'h300);
+    check_sticky("BIST run during an armed capture", 32'h0);
+    ring_write(CONTROL, 32'h20);
+    single_vector_pulse("first trigger after a BIST run", 1'b0);
+    check_sticky("first trigger after a BIST run", 32'h0);
+
+    // SAME CYCLE AS THE CLEARING WRITE
+    // The pins don't show the core cycle in which the write lands, so the trigger is swept over
+    // it one core cycle a step, with every other sticky bit clear. Alarm gives both the write's
+    // delay from its bit 79 edge and the trigger's from its pin, which are the same at every
+    // step, and their difference is the offset of the trigger accepted in the write's cycle. At
+    // the bench's clock periods that is offset 9, so the sweep reaches the same-cycle case itself.
+    ring_write(CONTROL, 32'h21);
+    single_vector_pulse("sweep, arming trigger", 1'b0);
+    single_vector_pulse("sweep, trigger that sets the bit", 1'b1);
+    for (int k = 0; k < SWEEP_STEPS; k++) begin
+      clear_meets_trigger(SWEEP_FIRST + k, outcome[k], low[k], write_delays[k], trigger_delays[k]);
+      // a cleared bit is set again by a trigger on the armed capture
+      if (outcome[k] != KEPT && outcome[k] != SET_AGAIN)
+        single_vector_pulse("sweep, trigger that sets the bit again", 1'b1);
+    end
+
+    // delays and outcomes over the sweep
+    write_delay = -1;
+    trigger_delay = -1;
+    for (int k = 0; k < SWEEP_STEPS; k++) begin
+      if (outcome[k] == UNEXPECTED) continue;
+      if (write_delays[k] >= 0) begin
+        if (write_delay >= 0 && write_delays[k] != write_delay)
+          fail($sformatf("capture_short: alarm fell %0d cycles after the write's bit 79 edge at offset %0d, %0d before",
+                         write_delays[k], SWEEP_FIRST + k, write_delay));
+        write_delay = write_delays[k];
+      end
+      if (outcome[k] == SET_AGAIN) begin
+        if (trigger_delay >= 0 && trigger_delays[k] != trigger_delay)
+          fail($sformatf("capture_short: alarm rose %0d cycles after the trigger at offset %0d, %0d before",
+                         trigger_delays[k], SWEEP_FIRST + k, trigger_delay));
+        trigger_delay = trigger_delays[k];
+      end
+    end
+    same_offset = int'(write_delay - trigger_delay);
+    if (write_delay < 0 || trigger_delay < 0 || same_offset <= SWEEP_FIRST ||
+        same_offset >= SWEEP_FIRST + SWEEP_STEPS - 1) begin
+      fail($sformatf("capture_short: sweep from offset %0d to %0d misses the write (alarm %0d after the write, %0d after the trigger)",
+                     SWEEP_FIRST, SWEEP_FIRST + SWEEP_STEPS - 1, write_delay, trigger_delay));
+    end else begin
+      $display("capture_short: the trigger at offset %0d is accepted in the cycle of the write of 1 to bit 23", same_offset);
+      for (int k = 0; k < SWEEP_STEPS; k++) begin
+        int after;
+        int expected;
+        after = SWEEP_FIRST + k - same_offset;
+        expected = after < 0 ? CLEARED : after == 0 ? KEPT : SET_AGAIN;
+        if (after == 0 && outcome[k] != KEPT)
+          fail($sformatf("capture_short: trigger accepted in the cycle of the write of 1 to bit 23 (offset %0d): %s",
+                         SWEEP_FIRST + k, outcome_name(outcome[k])));
+        else if (outcome[k] != expected || (expected == SET_AGAIN && low[k] != after))
+          fail($sformatf("capture_short: trigger %0d cycles from the write (offset %0d): %s, alarm low %0d cycles, expected %s",
+                         after, SWEEP_FIRST + k, outcome_name(outcome[k]), low[k], outcome_name(expected)));
+      end
+    end
+    ring_write(STATUS, CAPTURE_SHORT);
+    check_sticky("end of the sweep, after a write of 1 to bit 23", 32'h0);
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2163,6 +2477,7 @@ module velvetleaf_tb;
       "triggers":   run_triggers();
       "review":     run_review();
       "pass_end":   run_pass_end();
+      "capture_short": run_capture_short();
       default:      fail({"unknown run ", test_name});
     endcase
     repeat (100) @(negedge core_clk);
