@@ -38,7 +38,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=playback", "+test=lms", "+test=saturation", "+test=ring",
                  "+test=resets +seed=1", "+test=resets +seed=2", "+test=bist", "+test=tap",
-                 "+test=triggers", "+test=review", "+test=pass_end", "+test=capture_short"]
+                 "+test=triggers", "+test=review", "+test=pass_end"]
   },
   "spec": "doc/specification.rst",
   "model": "model/velvetleaf_model.py",

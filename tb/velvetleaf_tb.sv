@@ -2474,7 +2474,7 @@ module velvetleaf_tb;
       "bist":       begin run_bist(); run_bist_abort(); end
       "bist_abort": run_bist_abort();
       "tap":        run_tap();
-      "triggers":   run_triggers();
+      "triggers":   begin run_triggers(); power_up(); run_capture_short(); end
       "review":     run_review();
       "pass_end":   run_pass_end();
       "capture_short": run_capture_short();
