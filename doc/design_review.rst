@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 requirements and the plan. They worked concrete cases through it and reported only faults they could show. Findings
 R1 to R12 come from that review, S1 to S5 from a second review of the fixed plan, R13 from our own loop study
 of the LMS step, and L1 to L4 from a review of the change to one lane, read from the RTL and the documents. B1 was
-found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock tree's rebuild for release 1.1, C12 to C15 from a review of its budget and plan that hunted failures at mode changes, at the fast corner and against the budget. C16 to C18 come with the spare cells of release 1.2. Each fix is in the specification or the interface document. Bench runs are named by their plusarg (``+test=NAME``).
+found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock tree's rebuild for release 1.1, C12 to C15 from a review of its budget and plan that hunted failures at mode changes, at the fast corner and against the budget. C16 to C18 come with the spare cells of release 1.2, and C19 is release 1.3's metal-only change. Each fix is in the specification or the interface document. Bench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -328,3 +328,11 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
      - blocks sign-off
      - A round is rejected for adding antenna nets, not for keeping one (commit b9d4a6d).
      - Run 017: rounds 1 and 2 accepted (19 shift endpoints mended), shift hold +0.030 ns at fast.
+   * - C19
+     - A trigger that ended a capture of fewer than 128 samples raised no alarm and left no status bit in release
+       1.2: a host learned of the short capture only by reading CAPTURE_COUNT after every pulse.
+     - degrades
+     - Sticky STATUS.capture_short (bit 23) raises alarm (interface, section Register ring), made as a metal-only
+       change on release 1.2's layout with nine spare cells (specification, Release 1.3, the capture_short change).
+     - Bench +test=capture_short on the RTL and at gate level, equiv of the final netlist against the resynthesised
+       RTL (run 018).

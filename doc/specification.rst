@@ -784,8 +784,8 @@ the tree stage builds them into its leaves and balances them with the rest. A me
 flop then makes no new connection to the tree, and its clock is already in the skew and slew figures. The cost is
 paid in every chip: the spare flops, spread over the core, make 35 groups of ungated registers where there were 12,
 with 260 chain buffers at the first balance pass against 182, so the clock network draws 10.7 mW in playback against
-9.2 mW (runs 017 and 015), and the worst Metal1 rail beside the clock root carries 69.3% of its derated current
-limit against 57.0%. A flop with a tied clock would also be an
+9.2 mW (runs 017 and 015), and the worst Metal1 rail beside the clock root carries 69.3% of the EM bar, which is
+0.42 of the LEF's DC limit (so 29.1% of that limit), against 57.0%. A flop with a tied clock would also be an
 unclocked register for the timer. The spare flops are not scanned: their scan enable and scan input are tied low,
 they are on no chain, and the chain lengths do not change.
 
@@ -836,10 +836,14 @@ equivalence against the resynthesised RTL, and the bench tests the bit on the RT
 
 The layout stage (EDITS=list) applies the list to the base's final database, reads the result into a scratch
 database, where every net that the list does not touch is held as special wiring, and routes only the touched nets.
-Their wiring is then spliced into the edited layout, so that no other wire can move. Nets that lost a pin (the
-alarm and bit-23 nets, the spares' tie nets) are routed again whole. Nets that only gained a pin keep their wires,
-and the router adds the branch. The new register is not scanned, so the stuck-at faults that need it at a known
+Their wiring is then spliced into the edited layout, so that no other wire can move. Every touched net is routed again
+whole, on Metal2 to Metal4 so that the Metal5 mask stays as it is, because a branch added to a kept wire meets it in
+the middle of a segment, which extraction reads as open (trial t1 of run 018). The new register is not scanned, so the stuck-at faults that need it at a known
 value are not tested by the scan patterns (section Verification).
+
+In run 018 the rebuilt base was run 017's layout byte for byte. The change routed 24 nets (the new ones 1.8 to 227 um
+long), changed the Metal1 to Metal4 and Via1 to Via3 masks, and its new paths closed with +4.113 ns of setup at slow
+and +0.354 ns of hold at fast on sign-off's extraction. Every other figure stayed release 1.2's.
 
 Power grid, IR drop and electromigration
 ----------------------------------------

@@ -78,3 +78,7 @@ Runs
      - b9d4a6d
      - release run for 1.2: ``make signoff`` on a clean clone with an empty build folder, spares in, tie nets split after the register moves
      - SIGNOFF OPEN on the top_layer 'tool:' row alone: slack 60 of 60 (setup +0.061 ns, hold +0.048 ns, shift hold +0.030 ns), clocks pass (61.5 ps), antenna pass, DRC 3 of 3, LVS 27 of 27, gatesim 24 of 24, own checks pass; 101 spare groups (1.84% of the cells), utilization 53.26%, power 60.4 mW
+   * - 018
+     - ee54024 (bench grouping of ae60426 after it)
+     - release run for 1.3: ``make eco-signoff`` on a clean clone with an empty build folder; release 1.2's base rebuilt from its committed netlist, STATUS.capture_short as a metal-only change with nine spares; trials t1 to t3 on run 017's database before it
+     - SIGNOFF FAIL on frozen's layer items (the plan lists the layers that may change, the tool reads them as frozen) and design bench/runs (13 runs, 12 from ae60426); routing open on the 'tool:' row; base byte-identical to run 017's, 0 cells added, removed, resized or moved, 24 nets rerouted, masks Metal1 to Metal4 and Via1 to Via3; slack 60 of 60, new paths +4.113/+0.354 ns, equiv, rtl, gatesim 26 of 26, DRC 3 of 3, LVS 27 of 27, own checks pass

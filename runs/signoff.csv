@@ -10,13 +10,13 @@ velvetleaf,bench_vector_cycles,64
 velvetleaf,cell_area_um2,739854
 velvetleaf,core_area_um2,6.02381e+06
 velvetleaf,die_area_um2,1.03603e+07
-velvetleaf,excepted_endpoints,6408
+velvetleaf,excepted_endpoints,6414
 velvetleaf,exceptions,15
-velvetleaf,hold_slack_ns,0.030386
+velvetleaf,hold_slack_ns,0.030407
 velvetleaf,max_delays_ns,61.428
 velvetleaf,period_ns,11.428
-velvetleaf,power_mw,60.3934
+velvetleaf,power_mw,60.3936
 velvetleaf,setup_slack_ns,0.06146
-velvetleaf,synth_cells,42782
-velvetleaf,timed_endpoints,39420
-velvetleaf,wire_length_um,4.05342e+06
+velvetleaf,synth_cells,43162
+velvetleaf,timed_endpoints,39426
+velvetleaf,wire_length_um,4.05489e+06

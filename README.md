@@ -4,106 +4,163 @@ Velvetleaf-PTX is an eight-channel pulse synthesizer for MRI parallel transmit. 
 from on-chip memory through an 8x8 complex decoupling matrix onto a 16-bit sample bus at 87.5 MHz, captures the
 forward and reflected waves that the front end returns, and re-estimates the matrix between pulses with an LMS
 pass. The chip is flat, in IHP SG13G2, with a 70-pad ring, ten SRAM macros and 34,085 standard cells at one MAC
-lane after synthesis, 49,298 on the final layout with the clock tree, repair, ties, antenna diodes and 101 groups of
-spare cells for metal-only changes.
+lane after synthesis (release 1.2's netlist, which the layout keeps), 49,298 on the final layout with the clock
+tree, repair, ties, antenna diodes and 101 groups of spare cells for metal-only changes. Release 1.3 uses nine of
+those spares for one new status bit.
 
 <img src="doc/images/routed.png" width="380" alt="Routed chip: SRAM columns at the sides, capture RAMs at both ends of the middle column">
 
-The picture is the routed chip of run 017 before fill (Metal2 blue, Metal3 red, Metal4 green, Metal5 orange,
-TopMetal1 and TopMetal2 grey), made by `flow/scripts/routed_picture.py` from that run's GDS.
+The picture is the routed chip of run 018 (release 1.3) before fill (Metal2 blue, Metal3 red, Metal4 green, Metal5
+orange, TopMetal1 and TopMetal2 grey), made by `flow/scripts/routed_picture.py` from that run's GDS.
 
 ## Status
 
-Release 1.2 comes from run 017 (runs/017-release-run.rst): `make signoff NUM_CORES=8 SIGNOFF_CORES=8` on a clean
-checkout of commit b9d4a6d with an empty build folder. Against release 1.1 it adds 101 groups of spare cells for
-metal-only changes (specification, spare cells; the table of groups is in the integration notes), the ECO's
-shift-hold step, and tie nets split after the register moves. The RTL, the pinout and the outline are unchanged.
-The tool's verdict is
-`SIGNOFF OPEN velvetleaf (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`.
-Only SIGNOFF PASS is signed off, so the chip is not signed off: the one open item is the routing top_layer
-'tool:' row (below), for which the own top-layer check stands in and passes. Every own check passes. The figures below are run
-017's unless a row says otherwise. The commits after b9d4a6d change documents, the scan-shift self-test (a second
-broken input) and the wording of the spare table's summary line, none of which the flow reads.
+Release 1.3 comes from run 018 (runs/018-metal-only-change.rst): `make eco-signoff NUM_CORES=8 SIGNOFF_CORES=8` on
+a clean checkout of commit ee54024 with an empty build folder. It adds one sticky status bit, STATUS[23]
+capture_short, which an accepted trigger sets when it ends an armed capture of fewer than 128 samples, and which
+raises alarm (interface, section Register ring). The bit is a metal-only change on release 1.2's layout: nine spare
+cells, nine new nets and two moved pins, with no cell added, removed, moved or resized, and only Metal1 to Metal4
+and Via1 to Via3 changed. The tool's verdict is
+`SIGNOFF FAIL velvetleaf (not signed off): 27 passed; failed: design, frozen; open: routing; not applicable: rebuilt, levels, faults, record`.
+Only SIGNOFF PASS is signed off, so the chip is not signed off. Two items fail and one is open:
+
+- frozen, the seven items layer/Metal1 to layer/Metal4 and layer/Via1 to layer/Via3. Our plan lists the layers that
+  the change may alter, Metal1 to Metal5 and Via1 to Via4, under [frozen] layers. The tool reads that list as the
+  layers that must stay unchanged ('What [frozen] names is unchanged'), and reports each changed net there, for
+  example `layer/Metal2: 24 changes: _00204_ (Via2_YX new at 1484.16 1123.5), ...`. The configuration keeps the
+  plan's list, so these items stay failing. layer/Metal5 and layer/Via4 pass (nothing changed there), as do ports,
+  pins, pin_order, outline, base_layers and clock_tree. The own GDS layer check stands for the plan's intent: only
+  the Metal1 to Metal4 and Via1 to Via3 masks changed.
+- design, bench/runs: run 018's bench had 13 runs, one more than the locked limit of 12. Commit ae60426 runs the
+  capture_short test inside the triggers run after a new power-up. On that commit design passes 14 of 14, bench 17
+  of 17, coverage and mutants (26 of 30) pass (`make ci`), and gatesim passes 24 of 24 on run 018's own
+  netlists. The layout is run 018's: synthesis reads design.json, but not its bench list.
+- routing top_layer, open on its 'tool:' row in tb/pending as in every release; the own top-layer check stands in
+  and passes.
+
+Every other check passes, and so does every own check. The figures below are run 018's unless a row says
+otherwise. The commits after ee54024 change the bench grouping (ae60426), documents and the close-up's generator
+(flow/scripts/eco_picture.py), none of which changes the layout.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 7fdd176 | 011 (clean checkout of 07cbed9) | SIGNOFF FAIL on clocks alone (alarm register's clock slew 156.0 ps) |
 | 1.1 | 5ca01dd | 014 (clean checkout of 92887e3) | SIGNOFF FAIL on slack alone (shift hold -0.014 ns at fast); routing open on the 'tool:' row |
 | 1.2 | bea715d, which adds runs/017-release-run.rst (later commits change documents) | 017 (clean checkout of b9d4a6d) | SIGNOFF OPEN on the routing 'tool:' row alone |
+| 1.3 | @@RELEASE_COMMIT@@, which adds runs/018-metal-only-change.rst; bench grouping of ae60426 | 018 (`make eco-signoff` on a clean checkout of ee54024) | SIGNOFF FAIL on frozen's layer items (the plan's list read as frozen layers) and design bench/runs (13 runs, mended in ae60426); routing open on the 'tool:' row |
 
-The runs of this release, each `make signoff` on a clean checkout with an empty build folder:
+### The change
 
-- run 015, commit 6f6ef79, no spares: `SIGNOFF OPEN velvetleaf (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`
-  (shift hold +0.035 ns at fast with the ECO's shift-hold step).
-- run 016, commit c35b51a, the first with spares: `SIGNOFF FAIL velvetleaf (not signed off): 26 passed; failed: antenna, slack; open: routing; not applicable: frozen, rebuilt, levels, faults, record`.
-  A tie net that placement had grouped before a capture read register moved 400 um stayed over the antenna rule,
-  and the ECO threw away the round that mended shift hold because of it (runs/016). Commit b9d4a6d splits the ties
-  after the moves and rejects a round only for adding antenna nets.
-- run 017, commit b9d4a6d: the release.
+| Spare cell | Function | New net and the RTL signal it carries |
+|---|---|---|
+| spare_019_nand2 | accept and armed | eco_short_end_n, ~(accept & armed) |
+| spare_019_nor2 | and CAPTURE_COUNT below 128 | eco_short_end, u_capture.short_end |
+| spare_018_nand2 | no write of 1 to bit 23 | eco_keep, ~(status_write & core_wdata[23]) |
+| spare_097_aoi21 | set or hold | eco_capture_short_next_n |
+| spare_018_nor2 | with the soft reset | eco_capture_short_next, u_registers.capture_short_next |
+| spare_018_flop | the register, on core_clk, reset with its neighbours | eco_capture_short, u_registers.capture_short |
+| spare_018_mux2 | alarm's next state OR capture_short_next | eco_alarm_next; the first buffer of alarm's chain moves onto it |
+| spare_018_inv, spare_018_aoi21 | bit 23 of the STATUS read | eco_status23_other, eco_status23_n; the bit-23 merge gate's A_N moves onto it |
 
-Closed: setup and hold in every mode at both corners (shift hold too), clocks (slew, tree, port skew), the clock
-budget on sign-off's extraction, electrical, antenna, parasitics, DRC, LVS, gatesim, bench, coverage, mutants (26 of
-30), equivalence with the 31 clock gate copies and the spares, structure with no allow entry for the spares,
-crossings, power and IR, and every own check (scan shift, four-state reset, BIST defects, utilization, clock budget,
-IR drop, EM, clock route widths, top layer, spares).
+The edit list is flow/eco/capture_short.eco, with the existing nets it joins and why each carries its signal.
+`make final gds EDITS=flow/eco/capture_short.eco` applies it to the base's final database and routes only the 24
+nets it touches (the 9 new nets, the 2 nets that lost a pin, 8 nets that gained one and 5 tie nets), with every other
+net held as it was. The new nets are 1.8 to 227.3 um long (runs/018 lists each). The own spare check reads the same
+list and fails on a spare that left its ties without being listed. The spare table in the integration notes marks
+the nine used cells, and 98 of the 101 groups are untouched.
 
-The spare flops are not scanned: they are on no scan chain, their scan enable and scan input are tied low, and the
-four chains keep their lengths (1040, 1040, 1040 and 1039 flops). A metal-only change that uses one leaves that
-register out of scan test.
+Frozen's figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 24. The
+masks whose shapes changed are Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 (seven masks; the fill on Metal2
+to Metal4 was redrawn around the new wires by the same GDS stage). Metal5, Via4, TopVia1, TopMetal1, TopVia2,
+TopMetal2 and every layer below Metal1 are unchanged (scripts/gds_layers.py against the base). The touched nets are
+routed on Metal2 to Metal4 so that Metal5 stays as it is, and the soft reset is taken from a buffer whose wires
+stay below Metal5.
+
+<img src="doc/images/eco_change.png" width="380" alt="The change between the status registers and the capture counter: added shapes red, removed blue">
+
+The close-up shows 540 x 300 um around spare groups 018, 019 and 097, with the shapes that the change added in red
+and those it took away in blue on Metal1 to Metal4 and Via1 to Via3 (`flow/scripts/eco_picture.py` on run 018's
+GDS and its base's).
+
+The new register is not scanned, so the stuck-at faults that need it at a known value are not tested by the scan
+patterns: both faults on eco_capture_short and on the two inputs it drives (spare_097_aoi21 A2, spare_018_aoi21 A1),
+and on spare_018_aoi21 A2. Its own D, clock and reset pins are observed only through a second capture cycle. The
+next-state logic ahead of it stays testable through alarm's register, which is scanned. This comes from reasoning on
+the edit list; no fault simulation has been run.
+
+### The base
+
+Release 1.2's synthesized netlist is committed as a generated file (flow/base/release_1_2.v.gz, with its checksum;
+scripts/base_netlist.sh rebuilds it from commit b9d4a6d), and `make gds BASE=1.2 BUILD=build/base` runs this
+commit's layout stages on it. Run 018 rebuilt the base from an empty folder on eight threads. Its final database,
+DEF and netlist are byte for byte run 017's (sha256 1315be180518063e..., 5fb13874dd1067ac..., 5069f6891ca80e0c...),
+and its GDS has the same checksum as run 017's on every one of the 57 layers with shapes (scripts/gds_layers.py
+against runs/017-gds-layers.txt, recorded from run 017's build; each release records its layers from now on). A
+first rebuild the same day (commit e3e1921) gave the same. `make signoff BASE=1.2` rebuilds release 1.2's layout
+too, but it was not run: its RTL-side checks would judge release 1.2's netlist against this commit's RTL and bench,
+which have the new bit, and frozen needs a base of its own. Release 1.2's sign-off stands as run 017.
+
+Closed: the change's function (bench on the RTL and on both netlists at gate level, equiv and rtl), setup and hold
+in every mode at both corners, clocks, electrical, antenna, parasitics, DRC, LVS, crossings, structure, power and IR,
+the base's identity with release 1.2, and every own check.
 
 Open:
 
+- frozen's layer items and design's bench/runs, as above.
 - routing top_layer ('tool:' row in tb/pending): the item counts ports, and a padded chip's ports are its bond pads,
   whose own 70 um TopMetal2 squares it flags on all 50 signal pads. It cannot serve a chip whose routing stops at
   Metal5. The own check scripts/top_layer.tcl stands in for it and passes: no signal or clock wire runs above Metal5.
-  Tried again in runs 015, 016 and 017 with the same result.
+  Tried again in run 018 with the same result.
 - clock estimates (own row in tb/pending): the tree stage's placement estimate reads the branches 0.10 to 0.27 ns
-  early against sign-off's extraction, against about 0.05 ns asked (runs/012; run 017's clock_compare reads the
-  largest gap as 0.24 ns). The port leaves are aimed with offsets measured on sign-off's extraction, and the ECO's
-  clock step corrects a leaf outside its window (one capture leaf in run 017).
+  early against sign-off's extraction, against about 0.05 ns asked (runs/012). Release 1.3 keeps release 1.2's tree.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Cycles per drive vector | at most 64 at one lane | 64 | 017, bench workload | met |
-| Trigger latency, worst phase | at most 32 cycles | 20 | 017, bench workload and triggers | met |
-| Bench, twelve runs | all pass | 17 of 17 items | 017 | met |
-| Line and branch coverage | 90% | pass, 3 of 3 items | 017 | met |
-| Mutants caught, all modules | 26 of 30 | 26 of 30 | 017 | met |
-| Gate-level bench, synthesized and final netlist | all pass | pass, 24 of 24 items, spares in | 017 | met |
-| Cells at synthesis | about 30,000 planned | 34,085 (4,160 flops, 18 clock gates) | 017 | see the specification |
-| Die | frozen at RTL freeze | 3310 x 3130 um, 10,360,300 um2, core 2550 x 2362.5 um | 017 | met (goal 10,350,000 to 10,360,300 um2) |
-| Utilization of the final core, spares in | 53% within 0.5 points | 53.26% (run 015 without spares: 52.89%) | 017 | met |
-| Spare cells | about 1.5 to 2% of the standard cells, groups of about eight, every register within about 250 um | 909 in 101 groups of nine, 1.84% of 49,298; every register and clock gate within 227 um of a group | 017, own check spares | met |
-| Setup slack, func and bist, slow | 0 or better | +0.061 ns (capture_data[3] to capture_word[3]) | 017 | met |
-| Hold slack, func and bist, fast | 0 or better | +0.048 ns | 017 | met |
-| Hold slack, shift, fast | 0 or better | +0.030 ns (run 014: -0.014 ns) | 017 | met |
-| Slew, capacitance, fanout | none over | none (28 of 28 items) | 017 | met |
-| Antenna ratio | at most 200 | no net over | 017 | met |
-| Clock slew at the registers, typical | at most 150 ps | 61.5 ps | 017 | met |
-| Clock insertion, slow, on sign-off's extraction | at most 3.5 ns (aim 3.35 ns) | 3.327 ns, latest capture_word (capture leaf); ordinary registers 2.534 to 2.912 ns | 017 | met |
-| fe_clk at its pad, slow | at most 1.1 ns | 0.724 ns | 017 | met |
-| Capture registers, slow and fast | setup and hold met, latest within the limit | setup +0.061 ns at slow, hold +0.779 ns at fast | 017 | met |
-| Output registers, slow and fast | setup and hold met | setup +0.331 ns at slow, hold +0.295 ns at fast | 017 | met |
-| Skew among ordinary registers, slow | target 0.12 ns between branch means | 0.378 ns over all ordinary registers (run 014: 0.284 ns) | 017, clock_compare | stated |
-| Clock route widths, own check | double width | pass | 017 | met |
-| Global route | no overflow | 0 overflow | 017 | met |
-| Detailed route | no violation | 0 violations | 017 | met |
-| Power, playback with capture (peak case of the requirements) | | 60.4 mW (clock network 10.7 mW; run 015 without spares: 58.5 and 9.2 mW) | 017 | |
-| Power, LMS pass | | 74.7 mW | 017, `--only power,ir -D power_test=lms` | |
-| IR drop at 1.25 times the power, own check | at most 2% | 0.356% in playback, 0.793% in the LMS pass (VDD) | 017 | met |
-| EM at 1.25 times the currents, own check | under 0.42 of each DC limit | worst wire 69.3% in playback, 68.9% in the LMS pass | 017 | met |
-| Scan shift through all four chains, final netlist | pass | pass, chains of 1040, 1040, 1040 and 1039 flops; 101 spare flops not scanned | 017 | met |
-| BIST finds a stuck cell in each SRAM, own check | every RAM | every RAM | 017 | met |
-| DRC with seal ring and fill | no marker | pass, 3 of 3 items, spares in | 017 | met |
-| LVS | pass | 27 of 27 items, spares in | 017 | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 groups pass, routing open on the 'tool:' row | 017 | open |
+| Cycles per drive vector | at most 64 at one lane | 64 | 018, bench workload | met |
+| Trigger latency, worst phase | at most 32 cycles | 20 | 018, bench workload and triggers | met |
+| Bench runs | at most 12 (locked) | 13 in run 018; 12 from ae60426 | 018; `make ci` on ae60426 | met from ae60426 |
+| Bench, all runs | all pass | 18 of 18 items (run 018); 17 of 17 (ae60426) | 018, ae60426 | met |
+| capture_short, bench | set below 128 samples, not at or past 128, not when disarmed, cleared by a write of 1 and a soft reset, alarm follows, event wins a same-cycle write | every case passes on the RTL and on the resynthesised and final netlists | 018, bench and gatesim | met |
+| Line and branch coverage | 90% | pass, 3 of 3 items (lines 97.5%, branches 94.1%) | 018 | met |
+| Mutants caught, all modules | 26 of 30 | 26 of 30 (run 018 and ae60426) | 018 | met |
+| Gate-level bench, synthesized and final netlist | all pass | 26 of 26 items (run 018); 24 of 24 with ae60426's bench on run 018's netlists | 018 | met |
+| Equivalence, final netlist against the resynthesised RTL, and against the RTL | pass | equiv 6 of 6 (4,161 registers), rtl 6 of 6 | 018 | met |
+| Metal-only change | no cell added, removed, moved or resized; only Metal1 to Metal5 and Via1 to Via4 | cells_added, cells_removed, cells_resized, cells_moved 0; nets_rerouted 24; masks Metal1 to Metal4 and Via1 to Via3 changed | 018, frozen and own GDS layer check | met; frozen's layer items fail by the tool's reading |
+| Base rebuilt from committed files equals release 1.2 | identical | final database, DEF and netlist byte-identical to run 017's; 0 of 57 GDS layers changed | 018 | met |
+| Cells at synthesis | about 30,000 planned | 34,378 (4,161 flops, 18 clock gates) for the new RTL; the layout keeps release 1.2's 34,085 plus nine spares | 018 | see the specification |
+| Die | frozen at RTL freeze | 3310 x 3130 um, 10,360,300 um2, core 2550 x 2362.5 um | 018 | met (goal 10,350,000 to 10,360,300 um2) |
+| Utilization of the final core, spares in | 53% within 0.5 points | 53.26% | 018 | met |
+| Spare cells | about 1.5 to 2% of the standard cells, groups of about eight, every register within about 250 um | 909 in 101 groups of nine, 1.84% of 49,298; 9 used, 98 groups untouched; every register and clock gate within 227 um of a group | 018, own check spares | met |
+| New paths, every mode, sign-off's extraction | setup and hold met | setup +4.113 ns at slow, hold +0.354 ns at fast at the worst new net | 018, `make eco-paths` | met |
+| Setup slack, func and bist, slow | 0 or better | +0.061 ns (capture_data[3] to capture_word[3]) | 018 | met |
+| Hold slack, func and bist, fast | 0 or better | +0.048 ns | 018 | met |
+| Hold slack, shift, fast | 0 or better | +0.030 ns | 018 | met |
+| Slew, capacitance, fanout | none over | none (28 of 28 items) | 018 | met |
+| Antenna ratio | at most 200 | no net over, no diode added by the change | 018 | met |
+| Clock slew at the registers, typical | at most 150 ps | 61.5 ps | 018 | met |
+| Clock insertion, slow, on sign-off's extraction | at most 3.5 ns (aim 3.35 ns) | 3.327 ns, latest capture_word (capture leaf) | 018, own clock report | met |
+| fe_clk at its pad, slow | at most 1.1 ns | 0.724 ns | 018, own clock report | met |
+| Capture registers, slow and fast | setup and hold met | setup +0.061 ns at slow, hold +0.779 ns at fast, leaf at 3.198 to 3.327 ns | 018, own clock report | met |
+| Output registers, slow and fast | setup and hold met | setup +0.331 ns at slow, hold +0.295 ns at fast | 018 | met |
+| Clock route widths, own check | double width | pass, unchanged | 018 | met |
+| Detailed route | no violation | 0 violations (sign-off rule check) | 018 | met |
+| Power, playback with capture (peak case of the requirements) | | 60.4 mW | 018 | |
+| Power, LMS pass | | 74.7 mW | 017, `--only power,ir -D power_test=lms` (not rerun) | |
+| IR drop at 1.25 times the power, own check | at most 2% | 0.356% in playback (VDD); 0.793% in the LMS pass (run 017) | 018 | met |
+| EM at 1.25 times the currents, own check | at most the bar, 0.42 of each LEF DC limit | worst Metal1 rail 69.3% of the bar, so 29.1% of the LEF's limit, in playback; 68.9% of the bar in the LMS pass (run 017) | 018 | met |
+| Scan shift through all four chains, final netlist | pass | pass, chains of 1040, 1040, 1040 and 1039 flops; 101 spare flops not scanned, capture_short among them | 018 | met |
+| BIST finds a stuck cell in each SRAM, own check | every RAM | every RAM | 018 | met |
+| DRC with seal ring and fill | no marker | pass, 3 of 3 items | 018 | met |
+| LVS | pass | 27 of 27 items | 018 | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: frozen's layer items, design bench/runs; routing open on the 'tool:' row | 018 | open |
 
-The clock report, the IR and EM excerpts of both windows are in doc/reports (run017_clocks.txt,
-run017_ir_em_playback.txt and run017_ir_em_pass.txt), with the LMS pass's drop maps in doc/images, and the pinout
-of all 70 pads is doc/pinout.rst, all from run 017's build with the committed generators. The LMS pass draws more
-than playback, because both capture RAMs and one or two envelope RAMs are read in every stream cycle, so IR drop and
-EM are judged at both windows. The branch-by-branch comparison of the tree stage's estimates with sign-off's
-extraction is in runs/012.
+The clock report, the IR and EM excerpts of the playback window and the change's own report (pins moved, routed nets
+with lengths and vias, masks, new paths and frozen's lines) are in doc/reports (run018_clocks.txt,
+run018_ir_em_playback.txt, run018_metal_eco.txt), all from run 018's build with the committed generators. The LMS
+pass's excerpt and drop maps (run017_ir_em_pass.txt, doc/images) and the pinout (doc/pinout.rst) are run 017's:
+the change moves no pin and touches no supply wire. The LMS pass draws more than playback, because both capture RAMs
+and one or two envelope RAMs are read in every stream cycle. The branch-by-branch comparison of the tree stage's
+estimates with sign-off's extraction is in runs/012.
 
 The BIST defect check (scripts/bist_defects.py) puts a stuck cell into the SRAM model, which the sign-off bench must
 not do, so it runs among the own checks and not in the bench, and its catches do not count towards the mutant bar.
@@ -117,9 +174,9 @@ The test command, which `.ci/run` calls on a clean checkout:
 It runs the RTL's sign-off groups (`signoff run signoff/velvetleaf.toml --only lock,design,bench,coverage,mutants`)
 and, beside them, from an empty build folder, synthesis, floorplan, macro placement, scan flop replacement, the
 power grid and placement, the placed timing of each mode (which fails below its floor or on an unconstrained
-endpoint), the early sign-off of the placed database, and the floorplan and scan check. It took 6.1 minutes on
-a clean clone of commit d936512 (placed setup -0.41 ns against the -0.57 ns floor, placed utilization 51.3% with the
-spares).
+endpoint), the early sign-off of the placed database, and the floorplan and scan check. It took 7.8 minutes on
+a clean clone of commit ae60426 (placed setup -0.411 ns against the -0.57 ns floor). CI places the current RTL, not
+release 1.2's base.
 
 Single stages: `make synth`, `make floorplan`, `make macros`, `make scan`, `make grid`, `make place`, `make timing`,
 `make early`, `make check-floorplan`, `make picture`, `make probe` (a global route of the placed database with its
@@ -132,14 +189,26 @@ through. Placement puts in the spare cells after global placement (flow/scripts/
 `make spare-table SPARE_RUN="run NNN"` writes the table of spare groups from the final database into the
 integration notes (scripts/spare_table.tcl).
 
+`make eco-signoff` is the sign-off of the metal-only release: from an empty build folder it builds release 1.2's
+base with `make gds BASE=1.2 BUILD=build/base` (release 1.2's committed netlist through this commit's stages),
+compares its GDS layers with runs/017-gds-layers.txt (scripts/gds_layers.py, which fails on any change), synthesises
+the current RTL for the equivalence check, makes the final database with `EDITS=flow/eco/capture_short.eco` (the
+edit list applied to the base's final database and only the touched nets routed, flow/scripts/eco_*.tcl), streams
+it through the same GDS stage, checks that only Metal1 to Metal5 and Via1 to Via4 changed, runs every sign-off check
+with `-D frozen_start=build/base/final/6_final.odb --record`, reports the new paths (`make eco-paths`) and runs the
+own checks with the edit list. Run 018 took 156 minutes on eight threads. The next metal-only change gets an edit
+list of its own (RELEASE_EDITS). `flow/scripts/eco_picture.py` draws the close-up of the change.
+
 `make signoff` rebuilds everything from a clean build folder to the GDS, runs every sign-off check
 (`signoff run signoff/velvetleaf.toml --record`, modes func, shift and bist at the slow, typical and fast corners),
 writes runs/signoff.csv, and then runs the own checks (`make own-checks`: scan shift through every chain, four-state
 reset, BIST defects, utilization, the clock budget on sign-off's extraction, IR drop and EM from the sign-off grid
-solve, the clock route widths, no wire above Metal5, and the spare groups). It is not part of CI. Run 017 took 114
+solve, the clock route widths, no wire above Metal5, and the spare groups). It is not part of CI. It is a full
+rebuild, a new base rather than a metal-only change, so its frozen check has no base at build/base to compare with
+and fails unless one is given with -D frozen_start. Run 017 took 114
 minutes on eight threads (flow and views about 45, sign-off 66, own checks 4), partly beside other runs; run 015
-took 105 minutes on eight. `make own-checks-selftest` runs each own check once on a broken input, which it must fail; on run 017's build every
-one of them failed as it must. `make views` writes the GDS, LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF for
+took 105 minutes on eight. `make own-checks-selftest` runs each own check once on a broken input, which it must fail; on run 018's build every
+one of them failed as it must, the spare check also on an input moved off its tie without an edit-list line. `make views` writes the GDS, LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF for
 each corner and the SDC of each mode to build/velvetleaf/final, and nothing that it writes is committed. The LMS
 pass's power and IR drop are measured with `signoff run signoff/velvetleaf.toml --only power,ir -D power_test=lms
 -D power_from=lms_pass_start_ns -D power_to=lms_pass_end_ns`.
@@ -160,6 +229,8 @@ The chip is flat, so sign-off has one level and no flat-timing script is needed.
 | tests/cases/ | expected data for the bench, generated by model/generate_cases.py |
 | doc/ | specification, interface, integration notes and the design review table |
 | flow/ | ORFS synthesis settings, constraints by mode, and the Tcl stages after synthesis |
+| flow/base/ | release 1.2's synthesized netlist, generated by scripts/base_netlist.sh, with its checksum |
+| flow/eco/ | edit lists of metal-only changes |
 | scripts/ | the project's own checks |
 | signoff/ | the sign-off configuration and its locked limits |
 | runs/ | the table of runs and a record of each deciding run |
