@@ -47,7 +47,7 @@ otherwise. The commits after ee54024 change the bench grouping (ae60426), docume
 | 1.0 | 7fdd176 | 011 (clean checkout of 07cbed9) | SIGNOFF FAIL on clocks alone (alarm register's clock slew 156.0 ps) |
 | 1.1 | 5ca01dd | 014 (clean checkout of 92887e3) | SIGNOFF FAIL on slack alone (shift hold -0.014 ns at fast); routing open on the 'tool:' row |
 | 1.2 | bea715d, which adds runs/017-release-run.rst (later commits change documents) | 017 (clean checkout of b9d4a6d) | SIGNOFF OPEN on the routing 'tool:' row alone |
-| 1.3 | @@RELEASE_COMMIT@@, which adds runs/018-metal-only-change.rst; bench grouping of ae60426 | 018 (`make eco-signoff` on a clean checkout of ee54024) | SIGNOFF FAIL on frozen's layer items (the plan's list read as frozen layers) and design bench/runs (13 runs, mended in ae60426); routing open on the 'tool:' row |
+| 1.3 | 2465434, which adds runs/018-metal-only-change.rst; bench grouping of ae60426 | 018 (`make eco-signoff` on a clean checkout of ee54024) | SIGNOFF FAIL on frozen's layer items (the plan's list read as frozen layers) and design bench/runs (13 runs, mended in ae60426); routing open on the 'tool:' row |
 
 ### The change
 
