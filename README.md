@@ -95,7 +95,7 @@ scripts/base_netlist.sh rebuilds it from commit b9d4a6d), and `make gds BASE=1.2
 commit's layout stages on it. Run 018 rebuilt the base from an empty folder on eight threads. Its final database,
 DEF and netlist are byte for byte run 017's (sha256 1315be180518063e..., 5fb13874dd1067ac..., 5069f6891ca80e0c...),
 and its GDS has the same checksum as run 017's on every one of the 57 layers with shapes (scripts/gds_layers.py
-against runs/017-gds-layers.txt, recorded from run 017's build; each release records its layers from now on). A
+against runs/017-gds-layers.txt, recorded from run 017's build; run 018's own layers are in runs/018-gds-layers.txt, and each release records its layers from now on). A
 first rebuild the same day (commit e3e1921) gave the same. `make signoff BASE=1.2` rebuilds release 1.2's layout
 too, but it was not run: its RTL-side checks would judge release 1.2's netlist against this commit's RTL and bench,
 which have the new bit, and frozen needs a base of its own. Release 1.2's sign-off stands as run 017.
