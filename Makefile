@@ -257,7 +257,7 @@ EDITS ?=
 ECO_BASE ?= build/base
 ECO_WORK = $(BUILD)/metal_eco
 ECO_SCRIPTS = flow/scripts/eco_edit.tcl flow/scripts/eco_patches.py flow/scripts/eco_route.tcl flow/scripts/eco_splice.py \
-  flow/scripts/eco_final.tcl
+  flow/scripts/eco_final.tcl scripts/eco_markers.tcl
 
 ifneq ($(EDITS),)
 $(HASHES)/metal_eco.sha: $(ECO_BASE)/final/6_final.odb FORCE
@@ -272,6 +272,9 @@ $(BUILD)/final/6_final.odb: $(HASHES)/metal_eco.sha
 	$(PYTHON) flow/scripts/eco_splice.py $(ECO_WORK)/edited.def $(ECO_WORK)/routed.def $(ECO_WORK)/touched_nets.txt \
 	  $(ECO_WORK)/spliced.def 2>&1 | tee $(BUILD)/logs/metal_eco_splice.log
 	ECO_WORK=$(ECO_WORK) $(STAGE) flow/scripts/eco_final.tcl 2>&1 | tee $(BUILD)/logs/metal_eco_final.log
+	cp $(ECO_WORK)/route_drc.rpt $(BUILD)/reports/metal_eco_route_drc.rpt
+	ODB=$@ MARKERS=$(ECO_WORK)/route_drc.rpt REPORT=$(BUILD)/reports/metal_eco_markers.txt \
+	  $(STAGE) scripts/eco_markers.tcl 2>&1 | tee $(BUILD)/logs/metal_eco_markers.log
 	cp $(ECO_BASE)/reports/scan_chains.txt $(ECO_BASE)/reports/spare_points.txt $(BUILD)/reports/
 	cp $(ECO_WORK)/edits.txt $(BUILD)/reports/metal_eco_pins.txt
 	cp $(ECO_WORK)/routed_nets.txt $(BUILD)/reports/metal_eco_nets.txt
@@ -313,9 +316,12 @@ spare-table:
 # METAL-ONLY SIGN-OFF
 # Release 1.2's base rebuilt from its committed netlist, its GDS layers checked against run 017's, the
 # resynthesised RTL as the reference netlist, the edit list applied on the base's final database, then every
-# sign-off check with [frozen] against the base and the own checks with the edit list's spares.
+# sign-off check of signoff/velvetleaf_eco.toml, which adds [frozen] against the base, and the own checks with the
+# edit list's spares and the base's supply wiring. ECO_REFERENCE, a release's GDS layer list, must then match
+# every layer of the final GDS: the same edit list on the same base gives the same layout.
 RELEASE_EDITS ?= flow/eco/capture_short.eco
 ECO_MASKS = Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
+ECO_REFERENCE ?= runs/018-gds-layers.txt
 # Setup at slow and hold at fast through each new net of the edit list, in every mode, on sign-off's extraction.
 .PHONY: eco-paths
 eco-paths:
@@ -339,11 +345,17 @@ eco-signoff:
 	$(PYTHON_EXE) scripts/gds_layers.py $(BUILD)/final/6_final.gds --report $(BUILD)/reports/gds_layers.txt \
 	  --against $(ECO_BASE)/reports/gds_layers.txt --masks $(ECO_MASKS)
 	mkdir -p $(BUILD)/logs
-	status=0; signoff run signoff/velvetleaf.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff \
+	status=0; \
+	  $(PYTHON_EXE) scripts/marker_gds.py $(BUILD)/final/6_final.gds $(ECO_WORK)/route_drc.rpt \
+	    --report $(BUILD)/reports/metal_eco_markers_gds.txt || status=1; \
+	  $(if $(ECO_REFERENCE),$(PYTHON_EXE) scripts/gds_layers.py $(BUILD)/final/6_final.gds \
+	    --report $(BUILD)/reports/gds_layers_reference.txt --against $(ECO_REFERENCE) || status=1;) \
+	  signoff run signoff/velvetleaf_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff \
 	  -D synth=$(BUILD)/synth/1_2_yosys.v -D odb=$(BUILD)/final/6_final.odb -D gds=$(BUILD)/final/6_final.gds \
 	  -D frozen_start=$(ECO_BASE)/final/6_final.odb 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
 	  $(MAKE) --no-print-directory eco-paths || status=1; \
-	  $(MAKE) --no-print-directory own-checks CHECK_EDITS=$(RELEASE_EDITS) || status=1; exit $$status
+	  $(MAKE) --no-print-directory own-checks CHECK_EDITS=$(RELEASE_EDITS) \
+	    CHECK_BASE_DEF=$(ECO_BASE)/final/6_final.def || status=1; exit $$status
 
 .PHONY: signoff
 signoff:

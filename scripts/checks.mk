@@ -17,8 +17,13 @@ PRE_CTS ?= 0
 UTIL_MIN ?=
 UTIL_MAX ?=
 CHECK_EDITS ?=
+CHECK_BASE_DEF ?=
+CHECK_MARKERS ?= $(BUILD)/metal_eco/route_drc.rpt
+CHECK_TOUCHED ?= $(BUILD)/metal_eco/touched_nets.txt
 CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS)
-CHECK_NAMES = scan reset bist utilization clocks power routes top_layer spares
+CHECK_NAMES = scan reset bist utilization clocks power routes top_layer spares $(if $(CHECK_BASE_DEF),supply)
+CHECK_LOGS = scan_shift four_state_reset bist_defects utilization clock_report ir_drop em_check clock_routes top_layer \
+  spare_table $(if $(CHECK_BASE_DEF),supply_wires)
 
 .PHONY: own-checks own-checks-selftest $(addprefix own-check-,$(CHECK_NAMES))
 
@@ -82,6 +87,12 @@ own-check-spares:
 	  SPARE_POINTS=$(BUILD)/reports/spare_points.txt $(if $(CHECK_EDITS),SPARE_EDITS=$(CHECK_EDITS)) \
 	  $(CHECK_OPENROAD) scripts/spare_table.tcl 2>&1 | tee $(CHECK_OUT)/spare_table.log
 
+# A metal-only change leaves the base's supply wiring as it was, on the layers it may change too.
+own-check-supply:
+	@mkdir -p $(CHECK_OUT)
+	set -o pipefail; $(PYTHON) scripts/supply_wires.py $(CHECK_BASE_DEF) $(CHECK_DB:.odb=.def) \
+	  --report $(CHECK_OUT)/supply_wires.txt 2>&1 | tee $(CHECK_OUT)/supply_wires.log
+
 # Every check runs even when an earlier one fails, and the verdict lines are collected at the end.
 own-checks:
 	@mkdir -p $(CHECK_OUT); failed=""; \
@@ -89,7 +100,7 @@ own-checks:
 	  $(MAKE) --no-print-directory own-check-$$name || failed="$$failed $$name"; \
 	done; \
 	{ echo "Own checks of $(CHECK_DB), $(CHECK_NETLIST) and $(CHECK_SIGNOFF)"; \
-	  for log in scan_shift four_state_reset bist_defects utilization clock_report ir_drop em_check clock_routes top_layer spare_table; do \
+	  for log in $(CHECK_LOGS); do \
 	    line=$$(grep -h "^$$log: \(PASS\|FAIL\)" $(CHECK_OUT)/$$log.log 2>/dev/null | tail -1); \
 	    echo "$${line:-$$log: FAIL no verdict in $(CHECK_OUT)/$$log.log}" | cut -c1-200; \
 	  done; } | tee $(CHECK_OUT)/summary.txt; \
@@ -101,7 +112,9 @@ own-checks:
 # 20 mV further off at one pin, the most loaded strap at its layer's minimum width, a single-width copy of the
 # root net's longest segment, a TopMetal1 segment on a signal net, a spare group without its mux2, and (SELFTEST=2,
 # with CHECK_EDITS or else the capture_short edit list) a spare input moved off its tie that the edit list does not
-# name. The last one runs on an edited database or not, and only a failure on that spare's pin counts.
+# name. The last one runs on an edited database or not, and only a failure on that spare's pin counts. With
+# CHECK_BASE_DEF, the base of a metal-only change, two more: one Metal5 strap moved in the final DEF, and the
+# scratch route's markers measured with the held wires lengthened by half their width.
 own-checks-selftest:
 	@mkdir -p $(CHECK_OUT)/selftest; failed=""; \
 	$(PYTHON) scripts/scan_shift.py $(CHECK_NETLIST) --selftest --work $(CHECK_OUT)/work/scan_shift \
@@ -127,5 +140,9 @@ own-checks-selftest:
 	SELFTEST=2 SPARE_DB=$(CHECK_DB) SPARE_RUN=selftest SPARE_DOC=$(CHECK_OUT)/selftest/spare_table_edits.rst \
 	  SPARE_EDITS=$(or $(CHECK_EDITS),flow/eco/capture_short.eco) \
 	  $(CHECK_OPENROAD) scripts/spare_table.tcl || failed="$$failed spare_edits"; \
+	$(if $(CHECK_BASE_DEF),$(PYTHON) scripts/supply_wires.py $(CHECK_BASE_DEF) $(CHECK_DB:.odb=.def) --selftest \
+	  --work $(CHECK_OUT)/work/supply_wires --report $(CHECK_OUT)/selftest/supply_wires.txt || failed="$$failed supply"; \
+	SELFTEST=1 ODB=$(CHECK_DB) MARKERS=$(CHECK_MARKERS) TOUCHED=$(CHECK_TOUCHED) \
+	  REPORT=$(CHECK_OUT)/selftest/eco_markers.txt $(CHECK_OPENROAD) scripts/eco_markers.tcl || failed="$$failed markers";) \
 	if [ -n "$$failed" ]; then echo "self-tests that did not see their check fail:$$failed"; exit 1; fi; \
 	echo "every self-test saw its check fail"

@@ -23,20 +23,11 @@ power_from = "playback_start_ns"
 power_to = "playback_end_ns"
 odb = "build/velvetleaf/final/6_final.odb"
 gds = "build/velvetleaf/final/6_final.gds"
-# The base of a metal-only change: release 1.2's final database, rebuilt by make eco-signoff
-frozen_start = "build/base/final/6_final.odb"
 
 [files]
 synth = "$synth"
 odb = "$odb"
 gds = "$gds"
-
-# METAL-ONLY CHANGE
-[frozen]
-start = "$frozen_start"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
-reason = "release 1.3 changes only the signal layers on release 1.2's base layers, using spare cells placed in release 1.2"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
