@@ -2156,8 +2156,10 @@ module velvetleaf_tb;
 
   // RUN: CAPTURE SHORT
   // Each pulse plays vector 300 of the triggers case once, and the capture words follow the
-  // pulse, while capture stays armed.
+  // pulse, while capture stays armed. The pulses for the ignored triggers repeat the vector and
+  // take capture words while they play.
   localparam logic [31:0] STICKY = 32'h00FF_0000;
+  localparam logic [31:0] TRIGGER_IGNORED = 32'h0001_0000;
   localparam logic [31:0] CAPTURE_OVERRUN = 32'h0020_0000;
   localparam logic [31:0] UPDATE_ABORTED = 32'h0040_0000;
   localparam logic [31:0] CAPTURE_SHORT = 32'h0080_0000;
@@ -2168,6 +2170,8 @@ module velvetleaf_tb;
   localparam int  KEPT = 1;
   localparam int  SET_AGAIN = 2;
   localparam int  UNEXPECTED = 3;
+  localparam int  SET_REPEAT = 69;              // pulses for the ignored triggers, in vectors less one
+  localparam int  CLEAR_REPEAT = 169;
 
   function automatic string outcome_name(input int outcome);
     case (outcome)
@@ -2208,6 +2212,43 @@ module velvetleaf_tb;
                      label, status[23:16], expected[23:16], status[23], expected[23]));
     if (alarm !== |status[23:16])
       fail($sformatf("capture_short: %s: alarm %b with STATUS[23:16] %02h", label, alarm, status[23:16]));
+  endtask
+
+  // Vector 300 played repeats+1 times, with every word checked, so that ring accesses and capture
+  // words fit between events while it plays. REPEAT goes back to 0 once the pulse is over.
+  task automatic start_long_pulse(input string label, input int repeats, input bit alarm_expected);
+    ring_write(REPEAT, 32'(repeats));
+    arm_pulse("triggers");
+    play_total = 16 * (repeats + 1);
+    play_listed = play_total;
+    for (int k = 16; k < play_total; k++) play_list[k + 2] = play_list[k % 16 + 2];
+    raise_trigger();
+    repeat (8) @(posedge core_clk);
+    if (alarm !== alarm_expected)
+      fail($sformatf("capture_short: %s: alarm %b 8 cycles after the trigger, expected %b", label, alarm, alarm_expected));
+  endtask
+
+  task automatic end_long_pulse();
+    wait_pulse_done();
+    ring_write(REPEAT, 32'h0);
+  endtask
+
+  // The pin rises only while pulse_active is high, and pulse_active must still be high 8 cycles
+  // later, past the synchronizer and edge detect, so the event falls inside the ignored window.
+  // trigger_cycle stays that of the pulse's own trigger.
+  task automatic ignored_trigger(input string label, input bit alarm_before);
+    @(posedge core_clk);
+    #0.5;
+    if (pulse_active !== 1'b1) fail($sformatf("capture_short: %s: no pulse playing for the ignored trigger", label));
+    if (alarm !== alarm_before)
+      fail($sformatf("capture_short: %s: alarm %b before the ignored trigger, expected %b", label, alarm, alarm_before));
+    trigger = 1'b1;
+    repeat (4) @(posedge core_clk);
+    #0.5;
+    trigger = 1'b0;
+    repeat (4) @(posedge core_clk);
+    if (pulse_active !== 1'b1) fail($sformatf("capture_short: %s: pulse ended around the ignored trigger", label));
+    if (alarm !== 1'b1) fail($sformatf("capture_short: %s: alarm low 8 cycles after the ignored trigger", label));
   endtask
 
   // One capture from the pulse that arms it to the pulse that ends it. The ending trigger runs
@@ -2457,6 +2498,63 @@ module velvetleaf_tb;
     end
     ring_write(STATUS, CAPTURE_SHORT);
     check_sticky("end of the sweep, after a write of 1 to bit 23", 32'h0);
+
+    // TRIGGERS IGNORED DURING A PULSE
+    // An ignored event neither sets nor clears capture_short, and leaves the capture and its word
+    // count running. The sweep leaves capture armed with no sample, so the arming trigger of the
+    // first pulse sets the bit itself.
+    ring_write(CONTROL, 32'h21);
+    start_long_pulse("ignored trigger, capture_short set, arming trigger", SET_REPEAT, 1'b1);
+    check_sticky("ignored trigger, capture_short set by the arming trigger", CAPTURE_SHORT);
+    ignored_trigger("capture_short set, no sample", 1'b1);
+    check_sticky("capture_short set, ignored trigger with no sample", CAPTURE_SHORT | TRIGGER_IGNORED);
+    send_capture_words(2 * 32 + 16);
+    ignored_trigger("capture_short set, two samples and 16 words", 1'b1);
+    check_sticky("capture_short set, ignored trigger with two samples and 16 words", CAPTURE_SHORT | TRIGGER_IGNORED);
+    ring_write(STATUS, CAPTURE_SHORT | TRIGGER_IGNORED);
+    check_sticky("ignored trigger, after a write of 1 to bits 23 and 16", 32'h0);
+    send_capture_words(16);
+    ignored_trigger("capture_short cleared, three samples", 1'b0);
+    check_sticky("capture_short cleared, ignored trigger with three samples", TRIGGER_IGNORED);
+    expect_read(CAPTURE_COUNT, 32'd3);
+    end_long_pulse();
+
+    // the capture runs on after the pulse, and the next accepted trigger ends it short
+    ring_write(STATUS, TRIGGER_IGNORED);
+    send_capture_words(2 * 32);
+    expect_read(CAPTURE_COUNT, 32'd5);
+    check_sticky("five samples after the ignored triggers", 32'h0);
+    ring_write(CONTROL, 32'h20);
+    single_vector_pulse("five samples after the ignored triggers, ending trigger", 1'b1);
+    check_sticky("five samples after the ignored triggers, ending trigger", CAPTURE_SHORT);
+    ring_write(STATUS, CAPTURE_SHORT);
+
+    // capture_short clear, from no sample to 128 samples
+    ring_write(CONTROL, 32'h21);
+    start_long_pulse("ignored trigger, capture_short clear, arming trigger", CLEAR_REPEAT, 1'b0);
+    check_sticky("ignored trigger, capture_short clear, after the arming trigger", 32'h0);
+    ignored_trigger("capture_short clear, no sample", 1'b0);
+    check_sticky("capture_short clear, ignored trigger with no sample", TRIGGER_IGNORED);
+    expect_read(CAPTURE_COUNT, 32'h0);
+    ring_write(STATUS, TRIGGER_IGNORED);
+    send_capture_words(5 * 32 + 16);
+    ignored_trigger("capture_short clear, five samples and 16 words", 1'b0);
+    send_capture_words(16);
+    check_sticky("capture_short clear, ignored trigger with five samples and 16 words", TRIGGER_IGNORED);
+    expect_read(CAPTURE_COUNT, 32'd6);
+    ring_write(STATUS, TRIGGER_IGNORED);
+    send_capture_words(122 * 32);
+    expect_read(CAPTURE_COUNT, 32'd128);
+    ignored_trigger("capture_short clear, 128 samples", 1'b0);
+    check_sticky("capture_short clear, ignored trigger with 128 samples", TRIGGER_IGNORED);
+    expect_read(CAPTURE_COUNT, 32'd128);
+    end_long_pulse();
+
+    // 128 samples are not short at the next accepted trigger
+    ring_write(STATUS, TRIGGER_IGNORED);
+    ring_write(CONTROL, 32'h20);
+    single_vector_pulse("128 samples after the ignored triggers, ending trigger", 1'b0);
+    check_sticky("128 samples after the ignored triggers, ending trigger", 32'h0);
   endtask
 
   // MAIN

@@ -108,10 +108,11 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 global_route -verbose
-# The router marks spacing between a rerouted net and held special wiring that its own check of the spliced
-# layout does not find (two on net1366, next to status clock wires, on release 1.2's database). Such markers
-# keep its later rounds going for an hour, so it stops after ten, and sign-off's rule check and DRC judge the
-# result.
+# A held wire's box already holds the routed wire's end extension, and the router behaves as if it extended the
+# box again by half its width. It then marks spacing to held wires that the layout does not have (two on net1366
+# beside status clock wires on release 1.2's database, 0.18 um seen where 0.28 um is drawn). Such markers keep
+# its later rounds going for an hour, so it stops after ten, and eco_markers.tcl measures every marker again in
+# the final database.
 detailed_route -output_drc $work/route_drc.rpt -verbose 1 -droute_end_iter 10
 
 set antennas [check_antennas -report_file $work/antenna.rpt]

@@ -194,18 +194,30 @@ base with `make gds BASE=1.2 BUILD=build/base` (release 1.2's committed netlist 
 compares its GDS layers with runs/017-gds-layers.txt (scripts/gds_layers.py, which fails on any change), synthesises
 the current RTL for the equivalence check, makes the final database with `EDITS=flow/eco/capture_short.eco` (the
 edit list applied to the base's final database and only the touched nets routed, flow/scripts/eco_*.tcl), streams
-it through the same GDS stage, checks that only Metal1 to Metal5 and Via1 to Via4 changed, runs every sign-off check
-with `-D frozen_start=build/base/final/6_final.odb --record`, reports the new paths (`make eco-paths`) and runs the
-own checks with the edit list. Run 018 took 156 minutes on eight threads. The next metal-only change gets an edit
-list of its own (RELEASE_EDITS). `flow/scripts/eco_picture.py` draws the close-up of the change.
+it through the same GDS stage and checks that only Metal1 to Metal5 and Via1 to Via4 changed. The ECO stage measures
+each marker of its scratch route again in the final database (scripts/eco_markers.tcl, which fails the stage on a
+marker that the final layout has), and scripts/marker_gds.py measures the same boxes in the final GDS. The final
+GDS must then match runs/018-gds-layers.txt on every layer (ECO_REFERENCE; the same edit list on the same base
+gives the same layout). Then come every sign-off check of signoff/velvetleaf_eco.toml with
+`-D frozen_start=build/base/final/6_final.odb --record`, the new paths (`make eco-paths`) and the own checks with
+the edit list and the base's supply wiring (scripts/supply_wires.py: every VDD and VSS rail, strap and via on
+Metal1 to Metal5 as in the base's final DEF). Run 018 took 156 minutes on eight threads. The next metal-only change
+gets an edit list of its own (RELEASE_EDITS) and a reference of its own or none (ECO_REFERENCE=).
+`flow/scripts/eco_picture.py` draws the close-up of the change.
+
+There are two sign-off configurations, both named velvetleaf so that the locked limits apply to both.
+signoff/velvetleaf.toml holds every setting and is what `make signoff` and `make ci` run. signoff/velvetleaf_eco.toml
+includes it and adds only [frozen] and its base, and is what `make eco-signoff` runs. Its [frozen] keeps ports, pins,
+pin_order, outline, base_layers and clock_tree, and lists TopVia1, TopMetal1, TopVia2 and TopMetal2 as the layers
+that must stay as they were. A metal-only change on this chip leaves them, since they carry the power grid and no
+signal. The grid's own wiring on Metal1 to Metal5 is the supply-wire check's.
 
 `make signoff` rebuilds everything from a clean build folder to the GDS, runs every sign-off check
 (`signoff run signoff/velvetleaf.toml --record`, modes func, shift and bist at the slow, typical and fast corners),
 writes runs/signoff.csv, and then runs the own checks (`make own-checks`: scan shift through every chain, four-state
 reset, BIST defects, utilization, the clock budget on sign-off's extraction, IR drop and EM from the sign-off grid
 solve, the clock route widths, no wire above Metal5, and the spare groups). It is not part of CI. It is a full
-rebuild, a new base rather than a metal-only change, so its frozen check has no base at build/base to compare with
-and fails unless one is given with -D frozen_start. Run 017 took 114
+rebuild, a new base rather than a metal-only change, so its configuration has no [frozen]. Run 017 took 114
 minutes on eight threads (flow and views about 45, sign-off 66, own checks 4), partly beside other runs; run 015
 took 105 minutes on eight. `make own-checks-selftest` runs each own check once on a broken input, which it must fail; on run 018's build every
 one of them failed as it must, the spare check also on an input moved off its tie without an edit-list line. `make views` writes the GDS, LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF for
