@@ -2170,7 +2170,7 @@ module velvetleaf_tb;
   localparam int  KEPT = 1;
   localparam int  SET_AGAIN = 2;
   localparam int  UNEXPECTED = 3;
-  localparam int  SET_REPEAT = 69;              // pulses for the ignored triggers, in vectors less one
+  localparam int  SET_REPEAT = 69;              // REPEAT of the pulses that take the ignored triggers
   localparam int  CLEAR_REPEAT = 169;
 
   function automatic string outcome_name(input int outcome);
@@ -2233,6 +2233,13 @@ module velvetleaf_tb;
     ring_write(REPEAT, 32'h0);
   endtask
 
+  task automatic check_capture_count(input string label, input int samples);
+    logic [31:0] count;
+    ring_read(CAPTURE_COUNT, count);
+    if (count !== 32'(samples))
+      fail($sformatf("capture_short: %s: CAPTURE_COUNT %0d, expected %0d", label, count, samples));
+  endtask
+
   // The pin rises only while pulse_active is high, and pulse_active must still be high 8 cycles
   // later, past the synchronizer and edge detect, so the event falls inside the ignored window.
   // trigger_cycle stays that of the pulse's own trigger.
@@ -2249,6 +2256,32 @@ module velvetleaf_tb;
     repeat (4) @(posedge core_clk);
     if (pulse_active !== 1'b1) fail($sformatf("capture_short: %s: pulse ended around the ignored trigger", label));
     if (alarm !== 1'b1) fail($sformatf("capture_short: %s: alarm low 8 cycles after the ignored trigger", label));
+  endtask
+
+  // A single-vector pulse with a second event from the pin raised just after the edge offset
+  // cycles from the pulse's own, as in the triggers run. An accepted second event plays a
+  // pulse of its own, which the receiver follows.
+  task automatic late_trigger(input int offset, input bit accepted);
+    longint first;
+    arm_pulse("triggers");
+    play_total = 16;
+    play_listed = 16;
+    fork
+      raise_trigger();
+      begin
+        @(posedge trigger);
+        first = trigger_cycle;
+        second_trigger(first, offset);
+      end
+      if (accepted) begin
+        wait (pulse_done);
+        arm_pulse("triggers");
+        play_total = 16;
+        play_listed = 16;
+        trigger_cycle = first + longint'(offset);
+      end
+    join
+    wait_pulse_done();
   endtask
 
   // One capture from the pulse that arms it to the pulse that ends it. The ending trigger runs
@@ -2363,6 +2396,7 @@ module velvetleaf_tb;
     longint write_delay;
     longint trigger_delay;
     int same_offset;
+    int end_offset;
 
     // setup: one vector a pulse
     apply_load("triggers");
@@ -2516,13 +2550,13 @@ module velvetleaf_tb;
     send_capture_words(16);
     ignored_trigger("capture_short cleared, three samples", 1'b0);
     check_sticky("capture_short cleared, ignored trigger with three samples", TRIGGER_IGNORED);
-    expect_read(CAPTURE_COUNT, 32'd3);
+    check_capture_count("capture_short cleared, after the ignored trigger with three samples", 3);
     end_long_pulse();
 
     // the capture runs on after the pulse, and the next accepted trigger ends it short
     ring_write(STATUS, TRIGGER_IGNORED);
     send_capture_words(2 * 32);
-    expect_read(CAPTURE_COUNT, 32'd5);
+    check_capture_count("five samples after the ignored triggers", 5);
     check_sticky("five samples after the ignored triggers", 32'h0);
     ring_write(CONTROL, 32'h20);
     single_vector_pulse("five samples after the ignored triggers, ending trigger", 1'b1);
@@ -2530,31 +2564,49 @@ module velvetleaf_tb;
     ring_write(STATUS, CAPTURE_SHORT);
 
     // capture_short clear, from no sample to 128 samples
+    // Each write of 1 clears bit 23 as well, so that a wrong bit from one event does not carry
+    // into the checks of the next.
     ring_write(CONTROL, 32'h21);
     start_long_pulse("ignored trigger, capture_short clear, arming trigger", CLEAR_REPEAT, 1'b0);
     check_sticky("ignored trigger, capture_short clear, after the arming trigger", 32'h0);
     ignored_trigger("capture_short clear, no sample", 1'b0);
     check_sticky("capture_short clear, ignored trigger with no sample", TRIGGER_IGNORED);
-    expect_read(CAPTURE_COUNT, 32'h0);
-    ring_write(STATUS, TRIGGER_IGNORED);
+    check_capture_count("capture_short clear, after the ignored trigger with no sample", 0);
+    ring_write(STATUS, CAPTURE_SHORT | TRIGGER_IGNORED);
     send_capture_words(5 * 32 + 16);
     ignored_trigger("capture_short clear, five samples and 16 words", 1'b0);
     send_capture_words(16);
     check_sticky("capture_short clear, ignored trigger with five samples and 16 words", TRIGGER_IGNORED);
-    expect_read(CAPTURE_COUNT, 32'd6);
-    ring_write(STATUS, TRIGGER_IGNORED);
+    check_capture_count("capture_short clear, after the ignored trigger with five samples and 16 words", 6);
+    ring_write(STATUS, CAPTURE_SHORT | TRIGGER_IGNORED);
     send_capture_words(122 * 32);
-    expect_read(CAPTURE_COUNT, 32'd128);
+    check_capture_count("capture_short clear, before the ignored trigger with 128 samples", 128);
     ignored_trigger("capture_short clear, 128 samples", 1'b0);
     check_sticky("capture_short clear, ignored trigger with 128 samples", TRIGGER_IGNORED);
-    expect_read(CAPTURE_COUNT, 32'd128);
+    check_capture_count("capture_short clear, after the ignored trigger with 128 samples", 128);
     end_long_pulse();
 
     // 128 samples are not short at the next accepted trigger
-    ring_write(STATUS, TRIGGER_IGNORED);
+    ring_write(STATUS, CAPTURE_SHORT | TRIGGER_IGNORED);
     ring_write(CONTROL, 32'h20);
     single_vector_pulse("128 samples after the ignored triggers, ending trigger", 1'b0);
     check_sticky("128 samples after the ignored triggers, ending trigger", 32'h0);
+
+    // the window's last ignored event and its first accepted one, on captures with no sample
+    end_offset = int'(pulse_end_cycle - trigger_cycle);
+    ring_write(CONTROL, 32'h21);
+    late_trigger(end_offset - 1, 1'b0);
+    check_sticky("trigger ignored in the last cycle of the window", TRIGGER_IGNORED);
+    ring_write(STATUS, CAPTURE_SHORT | TRIGGER_IGNORED);
+    ring_write(CONTROL, 32'h20);
+    single_vector_pulse("end of the capture that the late trigger left", 1'b1);
+    check_sticky("end of the capture that the late trigger left", CAPTURE_SHORT);
+    ring_write(STATUS, CAPTURE_SHORT);
+    ring_write(CONTROL, 32'h21);
+    late_trigger(end_offset, 1'b1);
+    check_sticky("trigger accepted in the first cycle after the window", CAPTURE_SHORT);
+    ring_write(STATUS, CAPTURE_SHORT);
+    check_sticky("after the late triggers, after a write of 1 to bit 23", 32'h0);
   endtask
 
   // MAIN
