@@ -334,5 +334,6 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
      - degrades
      - Sticky STATUS.capture_short (bit 23) raises alarm (interface, section Register ring), made as a metal-only
        change on release 1.2's layout with nine spare cells (specification, Release 1.3, the capture_short change).
-     - Bench +test=capture_short on the RTL and at gate level, equiv of the final netlist against the resynthesised
-       RTL (run 018).
+     - Bench +test=capture_short on the RTL and at gate level, triggers ignored during a pulse among its cases, equiv
+       of the final netlist against the resynthesised RTL, and frozen against release 1.2's rebuilt base (runs 018
+       and 019).

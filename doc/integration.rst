@@ -243,8 +243,11 @@ change). We made it in these steps, and the next metal-only change can follow th
    and every pin that moves. The spare flop's RESET_B goes onto the reset net of the registers beside it.
 6. The equivalence check on the edited database, before any routing, proves the edit against the new netlist (20 s).
 7. ``make final gds EDITS=flow/eco/capture_short.eco`` applies the list on the base's final database and routes the
-   24 touched nets alone on Metal2 to Metal4, with every other net held; ``make eco-signoff`` does all of it from an
-   empty build folder, base included, and signs off with [frozen].
+   24 touched nets alone on Metal2 to Metal4, with every other net held. The stage then measures each marker of its
+   scratch route in the final database and stops on one that the layout has. ``make eco-signoff`` does all of it
+   from an empty build folder, base included, and signs off with signoff/velvetleaf_eco.toml, whose [frozen] keeps
+   the cells, pins, outline and clock tree and the TopVia1, TopMetal1, TopVia2 and TopMetal2 layers. The supply-wire
+   check then compares every VDD and VSS wire and via on Metal1 to Metal5 with the base's.
 
 The spare table below marks the used cells. The own spare check reads the same edit list and fails on a spare that
 left its ties without being listed.
@@ -1089,11 +1092,9 @@ Used: a spare cell that the edit list puts to use, with the function it gives th
 What was not checked
 --------------------
 
-- The chip is not signed off. Release 1.3's sign-off (run 018) fails on frozen's layer items, which the tool reads
-  as layers that must not change while our configuration lists the layers that the change may alter, and on the
-  bench's run count (13 against 12, mended in the bench grouping of commit ae60426). Routing's top_layer is open, as
-  in release 1.2 (run 017), because its check cannot serve a padded chip; the project's own top-layer check stands
-  in for it and passes. The README and tb/pending give the reasons and the figures.
+- The chip is not signed off. Release 1.3's sign-off (run 019) is open on routing's top_layer alone, as in release
+  1.2 (run 017), because its check cannot serve a padded chip; the project's own top-layer check stands in for it
+  and passes. The README and tb/pending give the reason and the figures.
 - The capture_short register of release 1.3 is not scanned, so the stuck-at faults that need it at a known value
   are left to the functional tests (specification, Verification). The pinout and the LMS pass's power are run 017's,
   since the change moves no pin and no supply wire.

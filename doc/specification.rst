@@ -841,9 +841,17 @@ whole, on Metal2 to Metal4 so that the Metal5 mask stays as it is, because a bra
 the middle of a segment, which extraction reads as open (trial t1 of run 018). The new register is not scanned, so the stuck-at faults that need it at a known
 value are not tested by the scan patterns (section Verification).
 
-In run 018 the rebuilt base was run 017's layout byte for byte. The change routed 24 nets (the new ones 1.8 to 227 um
-long), changed the Metal1 to Metal4 and Via1 to Via3 masks, and its new paths closed with +4.113 ns of setup at slow
-and +0.354 ns of hold at fast on sign-off's extraction. Every other figure stayed release 1.2's.
+In runs 018 and 019 the rebuilt base was run 017's layout byte for byte, and run 019's final layout was run 018's.
+The change routed 24 nets (the new ones 1.8 to 227 um long), changed the Metal1 to Metal4 and Via1 to Via3 masks,
+left every supply wire on those layers as it was, and its new paths closed with +4.113 ns of setup at slow and
++0.354 ns of hold at fast on sign-off's extraction. Every other figure stayed release 1.2's.
+
+The scratch route holds every untouched wire as a box that already includes the wire's end extension, and the router
+treats such a box as if it were half a width longer at both ends. It therefore marks spacing to held wires that the
+layout does not have (two markers on net1366 in runs 018 and 019, 0.180 um seen where 0.280 and 0.275 um are
+drawn). A probe route that held every wire shortened by half its width at both ends ended with no marker, but
+routed 21 of the 24 nets differently, so it is not in the flow, since it would change the layout. The ECO stage
+instead measures every marker again in the final database.
 
 Power grid, IR drop and electromigration
 ----------------------------------------

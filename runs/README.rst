@@ -82,3 +82,7 @@ Runs
      - ee54024 (bench grouping of ae60426 after it)
      - release run for 1.3: ``make eco-signoff`` on a clean clone with an empty build folder; release 1.2's base rebuilt from its committed netlist, STATUS.capture_short as a metal-only change with nine spares; trials t1 to t3 on run 017's database before it
      - SIGNOFF FAIL on frozen's layer items (the plan lists the layers that may change, the tool reads them as frozen) and design bench/runs (13 runs, 12 from ae60426); routing open on the 'tool:' row; base byte-identical to run 017's, 0 cells added, removed, resized or moved, 24 nets rerouted, masks Metal1 to Metal4 and Via1 to Via3; slack 60 of 60, new paths +4.113/+0.354 ns, equiv, rtl, gatesim 26 of 26, DRC 3 of 3, LVS 27 of 27, own checks pass
+   * - 019
+     - b2789e2
+     - release run for 1.3: ``make eco-signoff`` on a clean clone with an empty build folder; signoff/velvetleaf_eco.toml with [frozen] layers TopVia1, TopMetal1, TopVia2 and TopMetal2; the supply-wire check, the scratch markers measured in the final layout, the final GDS against run 018's; bench with triggers ignored during a pulse
+     - SIGNOFF OPEN on the top_layer 'tool:' row alone; frozen 10 of 10 (0 cells added, removed, resized or moved, 24 nets rerouted); final DEF byte-identical and GDS equal on every layer to run 018's; 110,690 supply wires and vias unchanged; both scratch markers absent (0.280 and 0.275 um against 0.210); slack 60 of 60, equiv, rtl, gatesim 24 of 24, mutants 26 of 30, DRC 3 of 3, LVS 27 of 27, own checks and self-tests pass; 120 minutes
