@@ -183,8 +183,7 @@ The test command, which `.ci/run` calls on a clean checkout:
 It runs the RTL's sign-off groups (`signoff run signoff/velvetleaf.toml --only lock,design,bench,coverage,mutants`)
 and, beside them, from an empty build folder, synthesis, floorplan, macro placement, scan flop replacement, the
 power grid and placement, the placed timing of each mode (which fails below its floor or on an unconstrained
-endpoint), the early sign-off of the placed database, and the floorplan and scan check. It took 7.8 minutes on
-a clean clone of commit ae60426 (placed setup -0.411 ns against the -0.57 ns floor). CI places the current RTL, not
+endpoint), the early sign-off of the placed database, and the floorplan and scan check. It took 5.7 minutes on a clean clone of commit 532ecbe (placed setup -0.411 ns against the -0.57 ns floor). CI places the current RTL, not
 release 1.2's base.
 
 Single stages: `make synth`, `make floorplan`, `make macros`, `make scan`, `make grid`, `make place`, `make timing`,
