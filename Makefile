@@ -22,17 +22,6 @@ endif
 endif
 LANES := $(RTL_LANES)
 
-# BASE
-# A metal-only change keeps an earlier release's layout below Metal1 to Metal5. BASE names that release.
-BASE ?=
-ifeq ($(BASE),)
-BASE_NETLIST :=
-else ifeq ($(BASE),1.2)
-BASE_NETLIST := flow/base/release_1_2.v.gz
-else
-$(error BASE=$(BASE): only release 1.2 has a committed netlist)
-endif
-
 export FLOW_HOME NUM_CORES LANES
 export BUILD_DIR := $(abspath $(BUILD))
 export PROJECT_ROOT := $(CURDIR)
@@ -69,15 +58,10 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-ifeq ($(BASE_NETLIST),)
 $(HASHES)/synth.sha: FORCE
 	@defaults="$$(sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' $(RTL) | sort -u)"; \
 	  if [ "$$defaults" != "$(LANES)" ]; then echo "LANES defaults in the RTL disagree: $$defaults"; exit 1; fi
 	$(call hash_inputs,LANES=$(LANES),design.json $(RTL) flow/config.mk flow/constraints/func.sdc)
-else
-$(HASHES)/synth.sha: FORCE
-	$(call hash_inputs,BASE=$(BASE),$(BASE_NETLIST) $(BASE_NETLIST:.v.gz=_synth_stat.txt))
-endif
 $(HASHES)/floorplan.sha: $(BUILD)/synth/1_2_yosys.v FORCE
 	$(call hash_inputs,,$< $(STAGE_COMMON) flow/scripts/floorplan.tcl)
 $(HASHES)/macros.sha: $(BUILD)/2_floorplan.odb FORCE
@@ -92,24 +76,12 @@ $(HASHES)/timing.sha: $(BUILD)/placed.odb FORCE
 	$(call hash_inputs,,$< $(STAGE_COMMON) flow/scripts/timing.tcl)
 
 # SYNTHESIS
-# BASE=1.2 takes release 1.2's synthesized netlist, a generated file that scripts/base_netlist.sh rebuilds, in
-# place of the RTL's. The layout stages after it are those of this commit, so that they rebuild release 1.2's
-# layout, the base of a metal-only change, exactly.
-ifeq ($(BASE_NETLIST),)
 $(BUILD)/synth/1_2_yosys.v: $(HASHES)/synth.sha
 	rm -f $(ORFS_RESULTS)/1_*
 	$(ORFS) synth
 	mkdir -p $(@D)
 	cp $(BUILD)/orfs/reports/ihp-sg13g2/velvetleaf/base/synth_stat.txt $(@D)/
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
-else
-$(BUILD)/synth/1_2_yosys.v: $(HASHES)/synth.sha
-	mkdir -p $(@D)
-	cp $(BASE_NETLIST:.v.gz=_synth_stat.txt) $(@D)/synth_stat.txt
-	gzip -dc $(BASE_NETLIST) > $@
-	test "$$(sha256sum < $@ | cut -d' ' -f1)" = "$$(cut -d' ' -f1 $(BASE_NETLIST:.v.gz=.sha256))" || \
-	  { echo "$@ differs from $(BASE_NETLIST:.v.gz=.sha256)"; rm -f $@; exit 1; }
-endif
 
 # STAGES
 # Each stage reads the database of the one before and writes its own.
@@ -250,7 +222,7 @@ $(BUILD)/eco.odb:
 	cp $(BUILD)/eco_round$$last.odb $@
 
 # METAL-ONLY CHANGE
-# With EDITS set to an edit list, the final database is the base's (ECO_BASE, built with BASE=1.2) with the list
+# With EDITS set to an edit list, the final database is the base's (ECO_BASE, made by make eco-base) with the list
 # applied: spares' pins leave their ties, base pins move to new nets, and only the nets that the list touches
 # are routed again, around every other wire held as it was. Cells, fill, ties and diodes stay where they are.
 EDITS ?=
@@ -314,14 +286,28 @@ spare-table:
 	  $(OPENROAD) -no_init -no_splash -exit scripts/spare_table.tcl
 
 # METAL-ONLY SIGN-OFF
-# Release 1.2's base rebuilt from its committed netlist, its GDS layers checked against run 017's, the
-# resynthesised RTL as the reference netlist, the edit list applied on the base's final database, then every
-# sign-off check of signoff/velvetleaf_eco.toml, which adds [frozen] against the base, and the own checks with the
-# edit list's spares and the base's supply wiring. ECO_REFERENCE, a release's GDS layer list, must then match
-# every layer of the final GDS: the same edit list on the same base gives the same layout.
-RELEASE_EDITS ?= flow/eco/capture_short.eco
+# The base is the released layout, rebuilt from its own commit (BASE_COMMIT) into ECO_BASE by make eco-base, and
+# its GDS layers must equal the release's record (BASE_LAYERS). make eco-signoff then applies the edit list
+# (RELEASE_EDITS) on the base's final database, with the resynthesised RTL of this commit as the reference
+# netlist, and runs every check of signoff/velvetleaf_eco.toml, which adds [frozen] against the base, and the
+# own checks with the edit list's spares and the base's supply wiring. ECO_REFERENCE, an earlier run's GDS layer
+# list of the same change, must then match every layer of the final GDS.
+BASE_COMMIT ?=
+BASE_LAYERS ?=
+RELEASE_EDITS ?=
 ECO_MASKS = Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
-ECO_REFERENCE ?= runs/018-gds-layers.txt
+ECO_REFERENCE ?=
+.PHONY: eco-base
+eco-base:
+	test -n "$(BASE_COMMIT)" || { echo "eco-base: set BASE_COMMIT to the release's commit"; exit 1; }
+	test -s "$(BASE_LAYERS)" || { echo "eco-base: set BASE_LAYERS to the release's runs/NNN-gds-layers.txt"; exit 1; }
+	rm -rf $(ECO_BASE)
+	mkdir -p $(ECO_BASE)/source
+	git archive $(BASE_COMMIT) | tar -x -C $(ECO_BASE)/source
+	$(MAKE) --no-print-directory -C $(ECO_BASE)/source gds BUILD=$(abspath $(ECO_BASE)) NUM_CORES=$(NUM_CORES)
+	$(PYTHON_EXE) scripts/gds_layers.py $(ECO_BASE)/final/6_final.gds --report $(ECO_BASE)/reports/gds_layers.txt \
+	  --against $(BASE_LAYERS)
+
 # Setup at slow and hold at fast through each new net of the edit list, in every mode, on sign-off's extraction.
 .PHONY: eco-paths
 eco-paths:
@@ -337,10 +323,9 @@ eco-paths:
 
 .PHONY: eco-signoff
 eco-signoff:
-	rm -rf $(ECO_BASE) $(BUILD)
-	$(MAKE) --no-print-directory gds BASE=1.2 BUILD=$(ECO_BASE)
-	$(PYTHON_EXE) scripts/gds_layers.py $(ECO_BASE)/final/6_final.gds --report $(ECO_BASE)/reports/gds_layers.txt \
-	  --against runs/017-gds-layers.txt
+	test -n "$(RELEASE_EDITS)" || { echo "eco-signoff: set RELEASE_EDITS to the change's edit list"; exit 1; }
+	test -s $(ECO_BASE)/reports/gds_layers.txt || { echo "eco-signoff: no base in $(ECO_BASE); run make eco-base"; exit 1; }
+	rm -rf $(BUILD)
 	$(MAKE) --no-print-directory synth gds views EDITS=$(RELEASE_EDITS)
 	$(PYTHON_EXE) scripts/gds_layers.py $(BUILD)/final/6_final.gds --report $(BUILD)/reports/gds_layers.txt \
 	  --against $(ECO_BASE)/reports/gds_layers.txt --masks $(ECO_MASKS)
@@ -357,6 +342,26 @@ eco-signoff:
 	  $(MAKE) --no-print-directory own-checks CHECK_EDITS=$(RELEASE_EDITS) \
 	    CHECK_BASE_DEF=$(ECO_BASE)/final/6_final.def || status=1; exit $$status
 
+# POWER BY PART
+# The sign-off power check's parts, its clock network by part and its units (scripts/power_breakdown.py), for the
+# playback window of make signoff and for the LMS pass, whose power, IR drop and own supply checks run in a
+# sign-off folder of their own.
+.PHONY: power-breakdown power-lms
+power-breakdown:
+	mkdir -p $(BUILD)/reports
+	$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff > $(BUILD)/reports/power_breakdown.txt
+	tail -n 1 $(BUILD)/reports/power_breakdown.txt
+
+power-lms:
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	signoff run signoff/velvetleaf.toml -j $(SIGNOFF_CORES) --only power,ir --out $(BUILD)/signoff_lms \
+	  -D power_test=lms -D power_from=lms_pass_start_ns -D power_to=lms_pass_end_ns \
+	  -D synth=$(BUILD)/synth/1_2_yosys.v -D odb=$(BUILD)/final/6_final.odb -D gds=$(BUILD)/final/6_final.gds 2>&1 \
+	  | tee $(BUILD)/logs/signoff_lms.log
+	$(MAKE) --no-print-directory own-check-power CHECK_SIGNOFF=$(BUILD)/signoff_lms CHECK_OUT=$(BUILD)/own_checks_lms
+	$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff_lms > $(BUILD)/reports/power_breakdown_lms.txt
+	tail -n 1 $(BUILD)/reports/power_breakdown_lms.txt
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory clean-flow
@@ -366,4 +371,6 @@ signoff:
 	status=0; signoff run signoff/velvetleaf.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff \
 	  -D synth=$(BUILD)/synth/1_2_yosys.v -D odb=$(BUILD)/final/6_final.odb -D gds=$(BUILD)/final/6_final.gds 2>&1 \
 	  | tee $(BUILD)/logs/signoff.log || status=1; \
-	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory power-breakdown || status=1; \
+	  $(MAKE) --no-print-directory power-lms || status=1; exit $$status

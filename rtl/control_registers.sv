@@ -372,9 +372,8 @@ module control_registers #(
   assign status_write = register_write && core_addr[3:0] == 4'h2;
   assign sticky_next = status_write ? (sticky & ~core_wdata[22:16]) | sticky_events : sticky | sticky_events;
 
-  // STATUS.capture_short (bit 23) was added after release 1.2 as a metal-only change. Its register runs on the
-  // ungated clock, as a spare flop does; the event wins over a write of 1 in the same cycle, as for the other bits.
-  // status_enable needs no new term: the event comes only with accept, which is in it already.
+  // STATUS.capture_short (bit 23) runs on the ungated clock. The event wins over a write of 1 in the same cycle, as
+  // for the other bits. status_enable needs no new term: the event comes only with accept, which is in it already.
   assign capture_short_next = ~soft_reset & (capture_short_end | (capture_short & ~(status_write & core_wdata[23])));
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -110,7 +110,8 @@ own-checks:
 # Each check is run once on a broken input and must fail on it: a scan enable tied low, the TAP reset
 # synchronizer tied off, the macros removed, 1 ns more before core_clk, the sign-off voltages missing, garbled or
 # 20 mV further off at one pin, the most loaded strap at its layer's minimum width, a single-width copy of the
-# root net's longest segment, a TopMetal1 segment on a signal net, a spare group without its mux2, and (SELFTEST=2,
+# root net's longest segment, a TopMetal1 segment on a signal net, a spare group without its mux2, a spare flop
+# on the LMS engine's gated clock (SELFTEST=3), and (SELFTEST=2,
 # with CHECK_EDITS or else the capture_short edit list) a spare input moved off its tie that the edit list does not
 # name. The last one runs on an edited database or not, and only a failure on that spare's pin counts. With
 # CHECK_BASE_DEF, the base of a metal-only change, two more: one Metal5 strap moved in the final DEF, and the
@@ -136,6 +137,9 @@ own-checks-selftest:
 	printf '.. spare table begin\n.. spare table end\n' > $(CHECK_OUT)/selftest/spare_table.rst; \
 	SELFTEST=1 SPARE_DB=$(CHECK_DB) SPARE_RUN=selftest SPARE_DOC=$(CHECK_OUT)/selftest/spare_table.rst \
 	  $(CHECK_OPENROAD) scripts/spare_table.tcl || failed="$$failed spares"; \
+	printf '.. spare table begin\n.. spare table end\n' > $(CHECK_OUT)/selftest/spare_table_clock.rst; \
+	SELFTEST=3 SPARE_DB=$(CHECK_DB) SPARE_RUN=selftest SPARE_DOC=$(CHECK_OUT)/selftest/spare_table_clock.rst \
+	  $(CHECK_OPENROAD) scripts/spare_table.tcl || failed="$$failed spare_clock"; \
 	printf '.. spare table begin\n.. spare table end\n' > $(CHECK_OUT)/selftest/spare_table_edits.rst; \
 	SELFTEST=2 SPARE_DB=$(CHECK_DB) SPARE_RUN=selftest SPARE_DOC=$(CHECK_OUT)/selftest/spare_table_edits.rst \
 	  SPARE_EDITS=$(or $(CHECK_EDITS),flow/eco/capture_short.eco) \

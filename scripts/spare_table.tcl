@@ -49,13 +49,59 @@ if {$edits ne ""} {
 }
 
 read_db $::env(SPARE_DB)
+
+proc spare_clock {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return [list "" "no driver"]
+  }
+  set leaf [[[$net getFirstOutput] getInst] getName]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list "" "no driver above $leaf"]
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] eq "clock_registers_head"} {
+      return [list clock_registers_head $leaf]
+    }
+    set input [$inst findITerm A]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [list "" "[$inst getName] ([[$inst getMaster] getName]) above $leaf"]
+    }
+    set net [$input getNet]
+  }
+  return [list "" "no head within 64 levels above $leaf"]
+}
 set block [ord::get_db_block]
 # SELFTEST=1 removes the mux2 of the first group, and the check must then fail. SELFTEST=2 moves an input of the
 # first nand2 that the edit list does not use onto a net the edit list names, and the check must fail on that pin.
+# SELFTEST=3 moves the first group's flop onto the LMS engine's gated clock, and the check must fail on its clock
+# pin.
 set selftest [expr {[info exists ::env(SELFTEST)] && $::env(SELFTEST) ne "" ? $::env(SELFTEST) : 0}]
-if {$selftest ni {0 1 2}} {
-  puts "spare_table: FAIL SELFTEST=$selftest is neither 1 nor 2"
+if {$selftest ni {0 1 2 3}} {
+  puts "spare_table: FAIL SELFTEST=$selftest is not 1, 2 or 3"
   exit 1
+}
+if {$selftest == 3} {
+  set victim [$block findInst spare_001_flop]
+  set gate [$block findInst u_core.u_lms.u_gate.u_cell]
+  if {$victim eq "NULL" || $gate eq "NULL"} {
+    puts "spare_table: FAIL selftest: no spare_001_flop or no LMS clock gate"
+    exit 1
+  }
+  set iterm [$victim findITerm CLK]
+  $victim setDoNotTouch 0
+  if {[$iterm getNet] ne "NULL"} {
+    [$iterm getNet] setDoNotTouch 0
+    $iterm disconnect
+  }
+  set target [[$gate findITerm GCLK] getNet]
+  $target setDoNotTouch 0
+  $iterm connect $target
+  $victim setDoNotTouch 1
+  set victim_pin "spare_001_flop/CLK"
+  set victim_text "spare_001_flop/CLK moved onto [$target getName]"
 }
 if {$selftest == 1} {
   set victim [$block findInst spare_001_mux2]
@@ -265,7 +311,15 @@ foreach group [lsort [dict keys $groups]] {
         if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
           fail "$name/$pin drives [$net getName]$note"
         }
-      } elseif {[$iterm isInputSignal] && $pin ne "CLK"} {
+      } elseif {$pin eq "CLK"} {
+        # A spare flop is clocked from the ungated registers' head, through buffers only
+        set clock [spare_clock $iterm]
+        if {[lindex $clock 0] ne "clock_registers_head"} {
+          fail "$name/CLK is not on the ungated register tree ([lindex $clock 1])"
+        } else {
+          set names [lreplace $names end end "[lindex $names end] on [lindex $clock 1]"]
+        }
+      } elseif {[$iterm isInputSignal]} {
         set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
         if {$driver eq "NULL" || ![string match ${group}_tie_* [[$driver getInst] getName]]} {
           fail "$name/$pin is not on a tie cell of $group$note"

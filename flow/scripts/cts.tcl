@@ -77,12 +77,19 @@ foreach inst $capture_registers {
 }
 
 # SINKS
-# The spare flops are ordinary ungated registers here. They are released while the tree moves clock pins and
-# held again once the tree is built.
+# The spare flops come off the pad net here and join the finished trees below (SPARE FLOPS). They are released
+# while the tree moves their clock pins and held again once it is built.
 source $::env(PROJECT_ROOT)/flow/scripts/spares.tcl
 set held_spare_flops [spare_flops]
+set spare_clock_pins {}
 foreach inst $held_spare_flops {
   $inst setDoNotTouch 0
+  set iterm [$inst findITerm CLK]
+  if {[$iterm getNet] ne $pad_net} {
+    error "spare flop [$inst getName] is not on the core_clk pad net"
+  }
+  $iterm disconnect
+  lappend spare_clock_pins $iterm
 }
 set clock_heads {registers gates macros capture output}
 set sinks [dict create]
@@ -372,6 +379,107 @@ foreach net $tree_nets {
 }
 puts "clock trees: [llength $tree_nets] nets, $added buffers"
 
+# SPARE FLOPS
+# Hung on the register head, the 101 spare flops spread the ungated registers over the whole core: 35 register
+# groups where there were 12, 26 leaves that clocked spare flops alone, and about 1.5 mW more clock power in
+# playback (release 1.2 against run 015). Each spare flop now joins the nearest finished leaf of the ungated
+# registers that drives fewer than eight clock pins and lies within spare_free_reach. The others are grouped on
+# the register head as before, in groups of spare flops alone. Every spare flop so stays on the free-running
+# core_clk, and a metal-only change that uses one makes no new clock connection.
+set spare_free_reach [expr {300 * $dbu}]
+proc register_leaves {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clock_tree_* $name] || [string match *_driver $name]} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match clock_* [[$iterm getInst] getName]]} {
+        set leaf 0
+      }
+    }
+    set above $inst
+    while {$leaf} {
+      set input [[[$above findITerm A] getNet] getFirstOutput]
+      if {$input eq "NULL" || [[$input getInst] findITerm A] eq "NULL"} {
+        set leaf 0
+        break
+      }
+      set above [$input getInst]
+      if {[$above getName] eq "clock_registers_head"} {
+        break
+      }
+    }
+    if {$leaf} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+proc load_count {inst} {
+  set count 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+proc nearest_leaf {iterm leaves} {
+  lassign [pin_xy $iterm] x y
+  set best ""
+  foreach leaf $leaves {
+    if {[load_count $leaf] >= 8} {
+      continue
+    }
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $leaf $distance]
+    }
+  }
+  return $best
+}
+set register_leaves [register_leaves]
+set spare_lines {}
+set spares_left {}
+foreach iterm $spare_clock_pins {
+  set choice [nearest_leaf $iterm $register_leaves]
+  if {$choice eq "" || [lindex $choice 1] > $spare_free_reach} {
+    lappend spares_left $iterm
+    continue
+  }
+  lassign $choice leaf distance
+  $iterm connect [[$leaf findITerm X] getNet]
+  lappend spare_lines [format "%s on %s, %.0f um" [[$iterm getInst] getName] [$leaf getName] \
+    [expr {$distance / double($dbu)}]]
+}
+set spare_groups [expr {[llength $spares_left] ? [groups_by_spread $spares_left $gate_spread_limit] : {}}]
+set index [llength $register_groups]
+set added 0
+foreach group $spare_groups {
+  set name clock_registers_group_[incr index]
+  set inst [place_new_cell $buffer_16 $name {*}[centre $group]]
+  set group_net [odb::dbNet_create $block $name]
+  $group_net setSigType CLOCK
+  foreach load $group {
+    $load connect $group_net
+    lappend spare_lines [format "%s on %s, spare flops alone" [[$load getInst] getName] $name]
+  }
+  [$inst findITerm A] connect [$block findNet clock_registers]
+  [$inst findITerm X] connect $group_net
+  incr added [build_tree $group_net]
+}
+puts "spare flops: [expr {[llength $spare_clock_pins] - [llength $spares_left]}] on register leaves,\
+  [llength $spares_left] in [llength $spare_groups] groups of their own ($added tree buffers)"
+file mkdir $build/reports
+set channel [open $build/reports/spare_clocks.txt w]
+puts $channel [join $spare_lines \n]
+close $channel
+
 # NON-DEFAULT RULE
 create_ndr -name clock_double -width *2 -spacing *2
 foreach net [concat $trunk_nets $forward_nets] {
@@ -428,19 +536,134 @@ puts "clock fanout: $split buffers added to keep every clock net at eight loads 
 foreach inst $held_spare_flops {
   $inst setDoNotTouch 1
 }
-puts "spare flops: [llength $held_spare_flops] on the tree and held again"
+puts "spare flops: [llength $held_spare_flops] held again"
 set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# BUFFER SIZES
+# Every buffer was a buf_16, whatever its load. In release 1.3's playback the tree's buf_16 drew 10.7 mW, of which
+# their own internal power was more than half; on its final database with sign-off's parasitics and activity,
+# leaves of buf_4 instead would have drawn 2.85 mW less (runs/020). The buffers of the trees, the register groups,
+# the long-wire repeaters and the fanout splits start at buf_4 and step up to buf_8 and buf_16 while a clock pin
+# that they drive sees a slew over clock_slew_target at slow on this placement's estimate. The trunk, the root,
+# the fe_clk tap, the heads, the gates' drivers and every buffer below the capture and output heads keep their
+# sizes: the port leaves' aims were measured on sign-off's extraction with those buffers (PORT LEAVES).
+set clock_slew_target 0.15
+proc port_branch {inst} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] in {clock_capture_head clock_output_head}} {
+      return 1
+    }
+    if {[$inst findITerm A] eq "NULL" || [string match *_head [$inst getName]]} {
+      return 0
+    }
+  }
+  return 0
+}
+set sized_buffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clock_(tree|registers_group|repeater|split)_} $name] && ![string match *_driver $name] && \
+      ![port_branch $inst]} {
+    lappend sized_buffers $inst
+  }
+}
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [sta_pin $iterm]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+foreach inst $sized_buffers {
+  $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+}
+estimate_parasitics -placement
+set next_size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+proc load_latency {inst} {
+  set latencies {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend latencies [pin_latency $iterm max]
+    }
+  }
+  return [mean $latencies]
+}
+
+# A buffer also steps up while its loads see the clock more than sibling_spread later at slow than those of its
+# earliest sibling. Balancing evens out branch means only, and buf_4 leaves loaded from 10 to 80 fF spread by
+# 0.09 ns at slow and 0.04 ns at fast, about the shift-mode hold margin of release 1.2 (+0.030 ns). At 0.03 ns the
+# rule stepped up 343 buffers on run 020's placement and cost 0.5 mW; at 0.06 ns it leaves about 0.025 ns at fast
+# to the hold repair.
+set sibling_spread 0.06
+set sized_nets [dict create]
+foreach inst $sized_buffers {
+  dict lappend sized_nets [[$inst findITerm A] getNet] $inst
+}
+for {set pass 0} {$pass < 12} {incr pass} {
+  set upsized 0
+  foreach inst $sized_buffers {
+    set master [[$inst getMaster] getName]
+    if {$master ne "sg13g2_buf_16" && [load_slew $inst] > $clock_slew_target} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+      incr upsized
+    }
+  }
+  if {!$upsized} {
+    dict for {net siblings} $sized_nets {
+      if {[llength $siblings] < 2} {
+        continue
+      }
+      set latencies [lmap inst $siblings {load_latency $inst}]
+      set earliest [tcl::mathfunc::min {*}$latencies]
+      foreach inst $siblings latency $latencies {
+        set master [[$inst getMaster] getName]
+        if {$master ne "sg13g2_buf_16" && $latency - $earliest > $sibling_spread} {
+          $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+          incr upsized
+        }
+      }
+    }
+  }
+  puts "buffer sizes pass $pass: $upsized buffers stepped up"
+  if {!$upsized} {
+    break
+  }
+  estimate_parasitics -placement
+}
+if {$upsized} {
+  error "buffer sizes: still stepping up after $pass passes"
+}
+set over [lmap inst $sized_buffers {expr {[load_slew $inst] > $clock_slew_target ? [$inst getName] : [continue]}}]
+puts "buffer sizes: [llength $over] buf_16 over the slew target of $clock_slew_target ns: [lrange $over 0 9]"
+set size_counts [dict create]
+foreach inst $sized_buffers {
+  dict incr size_counts [[$inst getMaster] getName]
+}
+puts "buffer sizes: [llength $sized_buffers] buffers, [join [lmap {master count} $size_counts {list $count $master}] {, }]"
 detailed_placement
 estimate_parasitics -placement
 report_branches
 
 # BALANCE
 # Branches are compared at the slow corner, and one that ends more than the skew target ahead of the latest
-# gets a chain of buf_4 in front of it, which tracks the tree's buffers across corners better than delay cells
+# gets a chain of buffers in front of it, which tracks the tree's buffers across corners better than delay cells
 # do. The registers' and the SRAMs' heads get their chain at the root, each gate, copy and test clock mux in
 # front of its clock pin. A mux's branch is judged by its shift path, with the subtree delay that its own clock
 # sees. The SRAMs stay 0.75 ns ahead of the logic, the middle of the 0.5 to 1.0 ns that their read path needs.
-set chain_buffer sg13g2_buf_4
+# The chains are of buf_1: into its own kind it is as slow as a buf_4 (0.14 against 0.17 ns at slow, 0.07
+# against 0.09 ns at fast) for a third of the internal power, and release 1.3's 294 chain buffers of buf_4 drew
+# 1.2 mW in playback. The port leaves below keep buf_4 chains, as their aims were measured with them.
+set chain_buffer sg13g2_buf_1
 set chain_delay 0.13
 set skew_target 0.12
 set sram_lead 0.75
@@ -509,6 +732,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # and 0.51 ns at fast).
 set capture_after_pad 2.28
 set output_after_pad 1.33
+set chain_buffer sg13g2_buf_4
 for {set pass 0} {$pass < 3} {incr pass} {
   set pad [pin_latency $forward_pin max]
   set branches [clock_branches]
