@@ -205,10 +205,13 @@ of a group is named spare_<group>_<kind>, so spare_* finds them all, and each is
 
 - Every input of a spare is on a tie cell of its own group (spare_<group>_tie_<k>), every output is open. The spare
   flop is held in reset (RESET_B low), with D, SCD and SCE low.
-- The spare flop's clock pin is on a leaf of the core_clk tree, built and balanced with the other registers, so a
-  change that uses it makes no new clock connection, and the leaf's load and skew stay those of the sign-off
-  figures. Its D and RESET_B come off their tie and onto the new nets, RESET_B onto the same reset as the registers
-  beside it.
+- The spare flop's clock pin is on the ungated core_clk tree: on the nearest leaf of the ungated registers within
+  300 um, or on a leaf of a group of spare flops alone (the table gives each flop's leaf). A change that uses it
+  makes no new clock connection, and the leaf's load and skew stay those of the sign-off figures. A change that
+  needs a gated register builds the enable into the flop's D with the group's mux2, as the design's own enabled
+  registers do, since moving a clock pin would change the frozen clock tree. Its D and RESET_B come off their tie
+  and onto the new nets, RESET_B onto the same reset as the registers beside it. The change's new paths are then
+  timed at slow and fast on the new extraction (``make eco-paths``), hold included, against that leaf's latency.
 - The spare flops are not scanned: they are on no scan chain, and a change that uses one leaves that register
   untested by scan unless the chain is restitched, which changes the chain lengths given above.
 - A change may touch the signal routing layers Metal1 to Metal5 and Via1 to Via4, and nothing below them: the

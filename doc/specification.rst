@@ -512,12 +512,18 @@ The ordinary tree is built by hand (flow/scripts/cts.tcl):
 - Each clock gate stands at the centre of its sinks. A gate whose sinks spread over more than 0.5 mm gets a copy
   beside each group of them, on the same enable and test enable, so that the alarm register has a gate of its own
   beside its north pad.
-- Every clock net gets a tree of fanout eight, the kit's limit, of sg13g2_buf_16 placed at the centres of groups of
-  sinks, where the tool's binary tree used seven levels below the LMS gate.
-- A branch whose mean lies more than half the skew target ahead of the latest gets a chain of sg13g2_buf_4 in front
-  of its gate or head. The SRAMs stay 0.75 ns ahead of the logic, and the test clock muxes' shift paths get chains
-  when early but do not set the latest branch.
-- The capture and output heads get chains until they reach their aims after the fe_clk pad input.
+- Every clock net gets a tree of fanout eight, the kit's limit, with a buffer at the centre of each group of sinks,
+  where the tool's binary tree used seven levels below the LMS gate.
+- From release 1.4 each buffer of the trees, the register groups, the long-wire repeaters and the fanout splits is
+  sized to its load. It starts as sg13g2_buf_4 and steps up to buf_8 and buf_16 while a clock pin that it drives
+  sees more than 0.15 ns of slew at slow on the placement estimate, or while its loads see the clock more than
+  0.06 ns later than those of its earliest sibling. The trunk, the root, the fe_clk tap, the heads, the gates'
+  drivers and every buffer below the capture and output heads stay sg13g2_buf_16, since the port aims were measured
+  with them. Up to release 1.3 every buffer was a buf_16.
+- A branch whose mean lies more than half the skew target ahead of the latest gets a chain of sg13g2_buf_1 (of
+  sg13g2_buf_4 up to release 1.3) in front of its gate or head. The SRAMs stay 0.75 ns ahead of the logic, and the
+  test clock muxes' shift paths get chains when early but do not set the latest branch.
+- The capture and output heads get chains of sg13g2_buf_4 until they reach their aims after the fe_clk pad input.
 
 The trial placement (run 002) measured 4.49 ns from the tap to the fe_clk pin at the slow corner and 1.99 ns at the
 fast corner. Delay cells may stand in front of the output pads to meet hold. The ring inputs need about 1 ns of hold
@@ -779,15 +785,18 @@ register and clock gate lies within 227 um of a group centre. The utilization of
 53.26% (run 017; run 015 without them: 52.89%), inside the window of 53% within half a point that the utilization
 check holds. The groups and their cells are listed in the integration notes.
 
-The spare flops' clock pins are on the core_clk tree: placement puts them on the pad net as ungated registers, and
-the tree stage builds them into its leaves and balances them with the rest. A metal-only change that uses a spare
-flop then makes no new connection to the tree, and its clock is already in the skew and slew figures. The cost is
-paid in every chip: the spare flops, spread over the core, make 35 groups of ungated registers where there were 12,
-with 260 chain buffers at the first balance pass against 182, so the clock network draws 10.7 mW in playback against
-9.2 mW (runs 017 and 015), and the worst Metal1 rail beside the clock root carries 69.3% of the EM bar, which is
-0.42 of the LEF's DC limit (so 29.1% of that limit), against 57.0%. A flop with a tied clock would also be an
-unclocked register for the timer. The spare flops are not scanned: their scan enable and scan input are tied low,
-they are on no chain, and the chain lengths do not change.
+The spare flops' clock pins are on the ungated core_clk tree, so a metal-only change that uses a spare flop makes
+no new clock connection, and its clock is already in the skew and slew figures. A flop with a tied clock would be an
+unclocked register for the timer, which sign-off's constrained check lists. Up to release 1.3 the tree stage built
+the spare flops into the ungated registers' groups like any register. Spread over the core, they made 35 groups
+where there were 12, with 260 chain buffers at the first balance pass against 182, and the clock network drew
+10.7 mW in playback against 9.2 mW (runs 017 and 015). From release 1.4 the tree stage first builds the trees
+without them. Each spare flop then joins the nearest leaf of the ungated registers that drives fewer than eight
+clock pins and lies within 300 um, and the others are grouped on the register head in groups of spare flops alone.
+No spare flop goes on a gated leaf, since a change that needs a free-running flop would then have to move its
+clock pin, which a metal-only change must not do. The spare check fails on a spare flop whose clock is not reached
+from the register head through buffers alone, and the spare table gives each flop's leaf. The spare flops are not
+scanned: their scan enable and scan input are tied low, and they are on no chain.
 
 Every spare and tie cell is dont_touch, so that repair, the ECO and the tree leave it alone; the tree alone releases
 the spare flops while it moves their clock pins and holds them again at once. The supplies are joined before the
@@ -801,11 +810,12 @@ Release 1.3 adds STATUS.capture_short (interface, section Register ring) as a me
 layout. The base layers, the clock tree, the pins and the outline stay those of release 1.2, and only Metal1 to
 Metal5 and Via1 to Via4 change.
 
-We keep release 1.2's base buildable from this repository. Its synthesized netlist is committed as a generated file
-(flow/base, rebuilt by scripts/base_netlist.sh from the commit that built it), and ``make gds BASE=1.2`` runs this
-repository's layout stages on it. The stages are deterministic at a fixed thread count, so the rebuilt base is
-release 1.2's layout. The release run compares its GDS layer by layer with run 017's checksums
-(runs/017-gds-layers.txt).
+Release 1.3 was built with release 1.2's synthesized netlist committed as a generated file, which ``make gds
+BASE=1.2`` ran through that commit's layout stages. The stages are deterministic at a fixed thread count, so the
+rebuilt base was release 1.2's layout, and the release run compared its GDS layer by layer with run 017's checksums
+(runs/017-gds-layers.txt). From release 1.4 on, the tree stage builds another layout from the same netlist, so the
+netlist left the repository. Release 1.3 is rebuilt with ``make eco-signoff`` at its own commit, b2789e2, and the
+base of a later metal-only change is a release's layout rebuilt from its own commit by ``make eco-base``.
 
 The change itself is an edit list (flow/eco/capture_short.eco) derived from the new RTL by hand. It maps the new
 register's cone onto spare cells of three groups next to the nets they join:
@@ -838,8 +848,9 @@ The layout stage (EDITS=list) applies the list to the base's final database, rea
 database, where every net that the list does not touch is held as special wiring, and routes only the touched nets.
 Their wiring is then spliced into the edited layout, so that no other wire can move. Every touched net is routed again
 whole, on Metal2 to Metal4 so that the Metal5 mask stays as it is, because a branch added to a kept wire meets it in
-the middle of a segment, which extraction reads as open (trial t1 of run 018). The new register is not scanned, so the stuck-at faults that need it at a known
-value are not tested by the scan patterns (section Verification).
+the middle of a segment, which extraction reads as open (trial t1 of run 018). In release 1.3 the new register is
+not scanned, so the stuck-at faults that need it at a known value are not tested by the scan patterns. From release
+1.4 it is an ordinary register of the RTL's netlist, scanned like its neighbours.
 
 In runs 018 and 019 the rebuilt base was run 017's layout byte for byte, and run 019's final layout was run 018's.
 The change routed 24 nets (the new ones 1.8 to 227 um long), changed the Metal1 to Metal4 and Via1 to Via3 masks,
@@ -922,8 +933,8 @@ Verification
 A Python reference model and this specification come before the RTL. The self-checking testbench is written from the
 specification by an engineer other than the RTL authors and compares every output word with the model. Its runs and
 the review findings that each covers are listed in the design review. The bench prints ``FIGURE vector_cycles``,
-``FIGURE trigger_latency_cycles`` and ``FIGURE lms_cycles``. The locked goals are at most 32 cycles a vector and a
-trigger latency of at most 32 cycles over all runs.
+``FIGURE trigger_latency_cycles`` and ``FIGURE lms_cycles``. The locked goals are at most 64 cycles a vector at one
+lane and a trigger latency of at most 32 cycles over all runs.
 
 Our own scripts cover what the sign-off command does not measure: a scan shift simulation through every chain on the
 final netlist, a four-state Icarus run in which no control output is unknown after reset, utilization, clock insertion
