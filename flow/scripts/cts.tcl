@@ -533,6 +533,37 @@ foreach net [clock_driver_nets] {
   incr split [split_clock_fanout $net 8]
 }
 puts "clock fanout: $split buffers added to keep every clock net at eight loads or fewer"
+
+# SRAM CLOCK PINS
+# A buffer whose only load is an SRAM clock pin moves to the first row in front of that pin, where the route stage
+# puts the SRAM inputs' diodes. The SRAM abstracts carry no antenna areas, and a repeater 420 um from envelope[2]'s
+# A_BIST_CLK left its Metal3 island at a ratio of 416 against 200 through three diode rounds, with the diodes on
+# another island (run 021). Beside the pin, the buffer's own diffusion is on the pin's island.
+set halo [expr {22 * $dbu}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_(repeater|tree|split)_} [$inst getName]] || [$inst findITerm X] eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set pin [lindex $loads 0]
+  set macro [[$pin getInst] getBBox]
+  set x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+  if {[[$pin getInst] getOrient] eq "MX"} {
+    set y [expr {[$macro yMax] + $halo}]
+  } else {
+    set y [expr {[$macro yMin] - $halo - 4 * $dbu}]
+  }
+  set site [expr {round(0.48 * $dbu)}]
+  set row [expr {round(3.78 * $dbu)}]
+  $inst setLocation [expr {[$core xMin] + round(($x - [$core xMin]) / double($site)) * $site}] \
+    [expr {[$core yMin] + round(($y - [$core yMin]) / double($row)) * $row}]
+  incr moved
+}
+puts "SRAM clock pins: $moved buffers moved in front of their pin"
 foreach inst $held_spare_flops {
   $inst setDoNotTouch 1
 }
@@ -566,11 +597,22 @@ proc port_branch {inst} {
   }
   return 0
 }
+# A buffer that drives an SRAM clock pin keeps its buf_16 too. The SRAM abstracts carry no antenna areas, and a
+# buf_8 repeater left the Metal3 wire to envelope[2]'s A_BIST_CLK at a ratio of 416 against 200 through three diode
+# rounds (run 021), where release 1.3's buf_16 passed.
+proc drives_macro {inst} {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
 set sized_buffers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^clock_(tree|registers_group|repeater|split)_} $name] && ![string match *_driver $name] && \
-      ![port_branch $inst]} {
+      ![port_branch $inst] && ![drives_macro $inst]} {
     lappend sized_buffers $inst
   }
 }
