@@ -124,8 +124,22 @@ proc over_limit_pins {} {
       lappend pins [lindex $line 0]
     }
   }
+  foreach pin [all_registers -clock_pins] {
+    if {![string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]] &&
+        max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::clock_slew_bar} {
+      lappend pins [get_full_name $pin]
+    }
+  }
   return [lsort -unique $pins]
 }
+
+# CLOCK SLEW
+# Sign-off holds every register clock pin to 150 ps at typical, and this session has the slow and fast corners. On
+# sign-off's extraction the one leaf of run 022 that broke it (142 to 150 ps at typical, a buf_4 whose wire to two
+# of its eight registers runs round an SRAM) read 0.238 to 0.243 ns at slow, and every other register pin 0.161 ns
+# or less. A register clock pin over 0.20 ns at slow therefore counts as a pin over a limit, and its driver is sized
+# up like theirs.
+set clock_slew_bar 0.20
 
 # CLOCK WINDOWS
 # Judged on sign-off's extraction, at slow except the output registers' floor after pad_fe_clk/c2p, which holds
