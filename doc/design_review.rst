@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 requirements and the plan. They worked concrete cases through it and reported only faults they could show. Findings
 R1 to R12 come from that review, S1 to S5 from a second review of the fixed plan, R13 from our own loop study
 of the LMS step, and L1 to L4 from a review of the change to one lane, read from the RTL and the documents. B1 was
-found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock tree's rebuild for release 1.1, C12 to C15 from a review of its budget and plan that hunted failures at mode changes, at the fast corner and against the budget. C16 to C18 come with the spare cells of release 1.2, and C19 is release 1.3's metal-only change. Each fix is in the specification or the interface document. Bench runs are named by their plusarg (``+test=NAME``).
+found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock tree's rebuild for release 1.1, C12 to C15 from a review of its budget and plan that hunted failures at mode changes, at the fast corner and against the budget. C16 to C18 come with the spare cells of release 1.2, C19 is release 1.3's metal-only change, C20 to C25 come from a review of release 1.4's clock power plan by a reviewer who had no part in it and read the requirements and the plan before the flow ran, and C26 and C27 from release 1.4's whole runs. Each fix is in the specification or the interface document. Bench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +337,71 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
      - Bench +test=capture_short on the RTL and at gate level, triggers ignored during a pulse among its cases, equiv
        of the final netlist against the resynthesised RTL, and frozen against release 1.2's rebuilt base (runs 018
        and 019).
+   * - C20
+     - The plan hung a spare flop that had no ungated register leaf nearby on the nearest leaf of any core_clk tree,
+       gated ones included. On a BIST or LMS leaf, release 1.3's capture_short flop would run only while that gate
+       is open, and moving its clock pin in a metal-only change breaks the [frozen] clock_tree item.
+     - blocks function of a later change
+     - A spare flop joins only an ungated register leaf with a free load within 300 um, and the others form groups
+       of spare flops alone on the register head, so every spare flop stays on the free-running core_clk. The
+       review asked for 150 um; at 300 um 60 of 101 flops join a leaf against 38, for 0.2 mW (run 020, trials c
+       and d). The spare check fails on a spare flop whose clock is not reached from the register head through
+       buffers alone (self-test: spare_001_flop on the LMS engine's gate).
+     - Run 021: spare check on the final database; own-checks self-test.
+   * - C21
+     - The buffer sizing picked every long-wire repeater by name, including those below the capture and output
+       heads, whose aims after the fe_clk pad were measured on sign-off's extraction with buf_16 stages. A buf_4
+       stage's delay moves four times as much with its load, enough to spread the capture leaves by about 0.06 ns
+       against 0.061 ns of setup margin.
+     - blocks sign-off
+     - Every buffer below the capture and output heads keeps its size (trial b on).
+     - Run 020 trial f: capture pins 2.298 to 2.334 ns after the fe_clk pad (release 1.3's tree 2.286 to 2.322 ns).
+       Run 021: capture setup at slow and output hold at fast on sign-off's extraction.
+   * - C22
+     - Balancing evens out branch means only. buf_4 leaves loaded from 10 to 80 fF spread by 0.09 ns at slow and
+       0.04 ns at fast, about release 1.2's shift-mode hold margin of +0.030 ns.
+     - degrades, can block sign-off
+     - A buffer also steps up while its loads see the clock more than 0.06 ns later at slow than those of its
+       earliest sibling. The review asked for 0.03 ns, which stepped up 343 buffers and cost 0.5 mW (trials b and
+       c); 0.06 ns leaves about 0.025 ns at fast to the hold repair of the tree stage and the ECO.
+     - Run 021: sign-off hold at fast in func and shift.
+   * - C23
+     - The sizing loop stopped after four passes, and a buffer two levels above a leaf that stepped twice could be
+       left over the slew bar without a message.
+     - degrades
+     - The loop runs until no buffer steps up and stops the stage if it is still stepping after twelve passes; the
+       buf_16s over the bar are listed.
+     - Run 021: tree stage log; sign-off clock slew at typical.
+   * - C24
+     - With the new tree, this repository's stages no longer rebuild release 1.2's layout from its netlist, so a
+       committed netlist cannot stand in for an earlier release.
+     - degrades
+     - The committed netlist leaves the repository. Each release is rebuilt from its own commit (README, Releases),
+       and ``make eco-base`` builds a release's layout from its commit as the base of a metal-only change.
+     - make eco-base from commit b9d4a6d against runs/017-gds-layers.txt (run 021's record).
+   * - C25
+     - The plan's breakdown gave the clock parts as 10.98 mW against the check's 10.69 mW.
+     - degrades the record
+     - The breakdown comes from scripts/power_breakdown.py alone, whose parts add up to the check's total or it
+       fails; its clock network (10.565 mW) is every cell walked back from a clock pin, and the check's clock
+       group (10.685 mW) is the tool's own.
+     - doc/reports/run019_power_breakdown.txt; the script fails on a truncated instance table.
+   * - C26
+     - With the tree sized to its load, the long-wire repeater in front of envelope[2]'s A_BIST_CLK was a buf_8
+       420 um from the pin. The route left the pin's Metal3 island at an antenna ratio of 416 against 200 through
+       three diode rounds and every ECO round, since the diodes landed on another island (run 021).
+     - blocks sign-off
+     - A buffer whose only load is an SRAM clock pin stands in the first row in front of the pin, where its own
+       diffusion is on the pin's island, and buffers that drive SRAM clock pins keep buf_16 (commit b151fd5).
+     - Run 022 and the release run: route stage 0 antenna nets after the second diode round, sign-off antenna
+       passes.
+   * - C27
+     - One leaf of buf_4 drove six registers beside it and two 120 um away across an SRAM's edge, whose routed wire
+       ran round the macro. Its pins read 142 to 150.06 ps at typical against the 150 ps limit (run 022), where the
+       tree stage's estimate had them under its 0.15 ns bar at slow, and every other register pin read 101 ps or
+       less.
+     - blocks sign-off
+     - The ECO counts a register clock pin over 0.20 ns at slow on sign-off's extraction as a pin over a limit and
+       sizes its driver up (commit b655a07). On a copy of run 022's routed database its first round sized that
+       leaf to buf_8, and every register clock pin then read 101 ps or less at typical.
+     - The release run: ECO log, sign-off clocks.

@@ -424,7 +424,7 @@ The budget is stated on sign-off's extraction of the final database, at the slow
 unless a row says otherwise. Run 011 is the last tree built by the tool's binary tree builder and balanced up to
 its latest branch, with fe_clk in the middle of the east side. Run 014 is release 1.1's hand-built tree with fe_clk
 at the north end of the east side. Run 017 is release 1.2's, the same tree with the spare flops among its
-ungated registers.
+ungated registers. Run 023 is release 1.4's, with buffers sized to their load (section Release 1.4, power recovery).
 
 .. list-table::
    :header-rows: 1
@@ -433,56 +433,67 @@ ungated registers.
      - Run 011
      - Run 014
      - Run 017
+     - Run 023
      - Budget
    * - Trunk buffer input, behind the core_clk pad
      - 0.433 ns
      - 0.459 ns
      - 0.459 ns
+     - 0.458 ns
      -
    * - Clock root
      - 0.755 ns
      - 0.772 ns
      - 0.764 ns
+     - 0.767 ns
      - at most 0.8 ns
    * - fe_clk tap
      - 0.750 ns, on the trunk net in channel B
      - 0.459 ns, beside the trunk buffer
      - 0.459 ns
+     - 0.458 ns
      -
    * - fe_clk pad input
      - 1.040 ns
      - 0.722 ns
      - 0.724 ns
+     - 0.722 ns
      - at most 1.1 ns
    * - fe_clk port, into 10 pF
      - 5.368 ns
      - 5.105 ns
      - 5.109 ns
+     - 5.105 ns
      -
    * - Capture registers
      - 3.471 to 3.497 ns, setup margin 0.063 ns; hold margin 0.791 ns at fast
      - 3.226 to 3.329 ns, setup margin 0.093 ns; hold margin 0.755 ns at fast
      - 3.198 to 3.327 ns, setup margin 0.061 ns; hold margin 0.779 ns at fast
+     - 3.210 to 3.292 ns, setup margin 0.078 ns; hold margin 0.776 ns at fast
      - setup at slow and hold at fast met, latest at most 3.5 ns
    * - Sample and status output registers
      - 2.228 to 3.899 ns, setup margin 0.510 ns; hold margin 0.175 ns at fast
      - 2.194 to 2.735 ns, setup margin 0.323 ns; hold margin 0.297 ns at fast
      - 2.203 to 2.712 ns, setup margin 0.331 ns; hold margin 0.295 ns at fast
+     - 2.189 to 2.808 ns, setup margin 0.358 ns; hold margin 0.297 ns at fast
      - setup at slow and hold at fast met
    * - Ordinary registers
      - up to 3.899 ns (the alarm register), core_clk skew 1.671 ns
      - 2.630 to 2.914 ns, skew 0.284 ns
      - 2.534 to 2.912 ns, skew 0.378 ns
+     - 2.630 to 3.030 ns, skew 0.400 ns
      - aim 3.1 ns, skew target 0.12 ns between branch means
    * - SRAM clock pins
      - not read
      - 1.915 to 2.259 ns, mean 2.058 ns
      - 1.901 to 2.198 ns, mean 2.016 ns
+     - 1.966 to 2.371 ns, mean 2.138 ns
      - aimed 0.75 ns ahead of the logic's branch means
    * - Any clock pin of core_clk
      - 3.899 ns
      - 3.329 ns (capture_word)
      - 3.327 ns (capture_word)
+     - 3.292 ns (capture_word)
      - at most 3.5 ns, aim 3.35 ns
 
 The capture path is the tightest. A word launched at an fe_clk edge crosses the fe_clk route and pad, 7.43 ns of
@@ -864,6 +875,33 @@ drawn). A probe route that held every wire shortened by half its width at both e
 routed 21 of the 24 nets differently, so it is not in the flow, since it would change the layout. The ECO stage
 instead measures every marker again in the final database.
 
+Release 1.4, power recovery
+---------------------------
+
+Release 1.4 is a new base, built from the RTL for power with every other figure kept. Release 1.3 drew 29.03 mW in
+the core in playback (the sign-off power check's total less its pads, mode func, typical corner), and its clock
+network drew 10.69 mW of that (runs/020 gives the breakdown). Most of it was the buf_16s' own internal power and
+their input capacitance. The register clock pins themselves took only 0.63 mW of the clock nets' switching.
+
+Three changes to the tree stage take the clock network from 10.69 to 6.55 mW in playback (run 023):
+
+- Every buffer of the trees, register groups, long-wire repeaters and fanout splits is sized to its load (section
+  Clocks and modes). A leaf of buf_4 draws about a quarter of a buf_16's internal power.
+- The spare flops join the nearest ungated register leaf with a free load within 300 um, and the others form
+  groups of spare flops alone (section Spare cells). The ungated registers now make 16 groups, and the spare flops
+  15 more, where release 1.3 had 35 mixed ones.
+- The balance chains are of buf_1, which is as slow as buf_4 into its own kind for a third of its power.
+
+A buffer whose only load is an SRAM clock pin stands in the first row in front of the pin and keeps buf_16, since
+the SRAM abstracts carry no antenna areas (design review C26), and the ECO sizes up the driver of any register clock
+pin over 0.20 ns at slow on sign-off's extraction (C27). Core power in playback is 25.01 mW, 13.9% below release
+1.3's, and in the LMS pass 54.97 mW against 60.57 mW.
+
+Tying the spare flops' clocks off would save about 0.4 mW more, but a register with no clock is listed by the
+timer's setup check, which sign-off's constrained check fails. Delay cells for the chains were set aside, since
+their delay grows 2.15 times from the fast to the slow corner where the tree's buffers grow 1.83 times. No clock
+gating gap was found: the LMS engine's, BIST's and the register file's gates are closed in playback.
+
 Power grid, IR drop and electromigration
 ----------------------------------------
 
@@ -920,12 +958,13 @@ Densities). The same section's absolute limits for narrow lines are derated the 
      - 0.6 mA
      - 0.252 mA
 
-Sign-off measured 62.6 mW over the workload's playback window, which plays random full-scale vectors on all eight
-channels with capture running, and 79.1 mW over the first LMS pass of the lms run (run 008). At one lane the pass
-is the peak, because every stream cycle reads both capture RAMs and one or two envelope RAMs (24.6 mW of macro
-power against 4.5 mW in playback), so IR drop and EM are judged at both windows. At 1.25 times the pass's power each
-of the six VDD pads carries about 11 mA. The worst wire is then a Metal1 followpin at 74.9% of its derated limit,
-and the static drop is 0.84% on VDD.
+Sign-off measured 56.37 mW over the workload's playback window, which plays random full-scale vectors on all eight
+channels with capture running, and 69.08 mW over the first LMS pass of the lms run (run 023, release 1.4; release 1.3:
+60.4 and 74.7 mW). At one lane the pass is the peak, because every stream cycle reads both capture RAMs and one or
+two envelope RAMs (24.6 mW of macro power against 4.549 mW in playback), so IR drop and EM are judged at both
+windows. At 1.25 times the pass's power each of the six VDD pads carries about 9.5 mA. The worst wire is then a
+Metal1 followpin at 69.2% of its derated limit, and the static drop is 0.761% on VDD. In playback the worst
+wire is at 46.1% and the drop 0.325%.
 
 Verification
 ------------

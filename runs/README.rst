@@ -86,3 +86,19 @@ Runs
      - b2789e2
      - release run for 1.3: ``make eco-signoff`` on a clean clone with an empty build folder; signoff/velvetleaf_eco.toml with [frozen] layers TopVia1, TopMetal1, TopVia2 and TopMetal2; the supply-wire check, the scratch markers measured in the final layout, the final GDS against run 018's; bench with triggers ignored during a pulse
      - SIGNOFF OPEN on the top_layer 'tool:' row alone; frozen 10 of 10 (0 cells added, removed, resized or moved, 24 nets rerouted); final DEF byte-identical and GDS equal on every layer to run 018's; 110,690 supply wires and vias unchanged; both scratch markers absent (0.280 and 0.275 um against 0.210); slack 60 of 60, equiv, rtl, gatesim 24 of 24, mutants 26 of 30, DRC 3 of 3, LVS 27 of 27, own checks and self-tests pass; 120 minutes
+   * - 020
+     - a0f8cb8 to 51a8371
+     - where release 1.3's power goes (sign-off's instance table by part, playback and LMS pass), and six tree-stage trials on one placement: buffers sized to their load, spare flops off the register head, buf_1 chains
+     - clock power 10.75 to 6.54 mW on the probe with release 1.3's activity; ordinary skew 0.202 ns at the tree stage (was 0.165); the review's fixes cost 0.6 mW and were taken
+   * - 021
+     - 51a8371
+     - first whole ``make signoff`` of the power tree on a clean clone
+     - SIGNOFF FAIL on antenna alone (a buf_8 repeater 420 um from envelope[2]'s A_BIST_CLK, ratio 416 against 200); playback 56.32 mW, core 24.94 mW; slack 60 of 60, clocks, DRC, LVS, gatesim and own checks pass
+   * - 022
+     - b151fd5
+     - whole ``make signoff`` with buffers in front of the SRAM clock pins
+     - SIGNOFF FAIL on clocks alone (150.06 ps at typical on one leaf routed round an SRAM); antenna passes; playback 56.37 mW, core 25.01 mW
+   * - 023
+     - b655a07
+     - release run for 1.4: ``make signoff`` on a clean clone with an empty build folder; the ECO sizes up the driver of a register clock pin over 0.20 ns at slow
+     - SIGNOFF OPEN on the top_layer 'tool:' row alone: core power in playback 25.01 mW (release 1.3: 29.03 mW, 13.9% less), LMS pass 54.97 mW (60.57 mW); clock slew 100.9 ps; slack 60 of 60 (setup +0.078 ns, hold +0.034 ns, shift hold +0.034 ns); antenna, DRC 3 of 3, LVS 27 of 27, gatesim 24 of 24, mutants 26 of 30, own checks pass; chains 1040 x 4 with capture_short
