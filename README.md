@@ -160,7 +160,7 @@ The test command, which `.ci/run` calls on a clean checkout:
 It runs the RTL's sign-off groups (`signoff run signoff/velvetleaf.toml --only lock,design,bench,coverage,mutants`)
 and, beside them, from an empty build folder, synthesis, floorplan, macro placement, scan flop replacement, the
 power grid and placement, the placed timing of each mode (which fails below its floor or on an unconstrained
-endpoint), the early sign-off of the placed database, and the floorplan and scan check. It took 8.5 minutes on a clean clone of commit 51a8371 beside a whole run (placed setup -0.411 ns against the
+endpoint), the early sign-off of the placed database, and the floorplan and scan check. It took 6.2 minutes on a clean clone of commit 19f68b1 (placed setup -0.411 ns against the
 -0.57 ns floor).
 
 Single stages: `make synth`, `make floorplan`, `make macros`, `make scan`, `make grid`, `make place`, `make timing`,
