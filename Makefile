@@ -24,6 +24,11 @@ LANES := $(RTL_LANES)
 
 export FLOW_HOME NUM_CORES LANES
 export BUILD_DIR := $(abspath $(BUILD))
+# SPEED GRADE
+# The layout is built for the 100 MHz grade, whose constraints are those of the 87.5 MHz grade with CORE_CLK at
+# 10.0 ns; sign-off then judges the one layout at both grades. Every stage reads its modes from this folder.
+FLOW_CONSTRAINTS ?= flow/constraints_100
+export CONSTRAINTS := $(abspath $(FLOW_CONSTRAINTS))
 export PROJECT_ROOT := $(CURDIR)
 export TMPDIR ?= /tmp
 
@@ -34,8 +39,8 @@ STAGE = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
 MODES = func bist shift
 
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-CONSTRAINTS := $(wildcard flow/constraints/*)
-STAGE_COMMON := flow/scripts/setup.tcl flow/scripts/rc.tcl $(CONSTRAINTS)
+CONSTRAINT_FILES := $(wildcard flow/constraints/* $(FLOW_CONSTRAINTS)/*)
+STAGE_COMMON := flow/scripts/setup.tcl flow/scripts/rc.tcl $(CONSTRAINT_FILES)
 
 .PHONY: synth floorplan macros scan grid place timing check-floorplan probe early picture flow-ci clean-flow ci rtl-signoff FORCE
 
@@ -61,7 +66,7 @@ endef
 $(HASHES)/synth.sha: FORCE
 	@defaults="$$(sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' $(RTL) | sort -u)"; \
 	  if [ "$$defaults" != "$(LANES)" ]; then echo "LANES defaults in the RTL disagree: $$defaults"; exit 1; fi
-	$(call hash_inputs,LANES=$(LANES),design.json $(RTL) flow/config.mk flow/constraints/func.sdc)
+	$(call hash_inputs,LANES=$(LANES),design.json $(RTL) flow/config.mk flow/constraints/func.sdc $(FLOW_CONSTRAINTS)/func.sdc)
 $(HASHES)/floorplan.sha: $(BUILD)/synth/1_2_yosys.v FORCE
 	$(call hash_inputs,,$< $(STAGE_COMMON) flow/scripts/floorplan.tcl)
 $(HASHES)/macros.sha: $(BUILD)/2_floorplan.odb FORCE
@@ -139,6 +144,8 @@ rtl-signoff:
 	mkdir -p $(BUILD)
 	signoff run signoff/velvetleaf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_rtl \
 	  2>&1 | tee $(BUILD)/signoff_rtl.log
+	signoff run signoff/velvetleaf_100.toml --only lock,design,bench --out $(BUILD)/signoff_rtl_100 \
+	  2>&1 | tee $(BUILD)/signoff_rtl_100.log
 
 flow-ci:
 	$(MAKE) --no-print-directory clean-flow
@@ -273,9 +280,8 @@ views: $(BUILD)/final/6_final.gds
 	done
 
 # SIGN-OFF
-# A clean rebuild to the GDS, then every sign-off check in every mode and corner, then the own checks on the
-# final database and netlist. The run writes its figures to runs/signoff.csv, which is then committed.
-SIGNOFF_CORES ?= 8
+# Parallel jobs of one sign-off run. make signoff runs two side by side, one for each grade (WHOLE RUN below).
+SIGNOFF_CORES ?= 7
 # The spare-cell table of the integration notes, from a final database: make spare-table SPARE_RUN="run 016"
 SPARE_RUN ?= the release run
 SPARE_EDITS ?=
@@ -344,33 +350,57 @@ eco-signoff:
 
 # POWER BY PART
 # The sign-off power check's parts, its clock network by part and its units (scripts/power_breakdown.py), for the
-# playback window of make signoff and for the LMS pass, whose power, IR drop and own supply checks run in a
-# sign-off folder of their own.
+# playback window of a grade's sign-off and for the LMS pass, whose power, IR drop and own supply checks run in a
+# sign-off folder of their own. GRADE is empty for the 87.5 MHz grade and _100 for the 100 MHz grade.
+GRADE ?=
+GRADE_CONSTRAINTS = $(if $(GRADE),flow/constraints$(GRADE),flow/constraints)
 .PHONY: power-breakdown power-lms
 power-breakdown:
 	mkdir -p $(BUILD)/reports
-	$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff > $(BUILD)/reports/power_breakdown.txt
-	tail -n 1 $(BUILD)/reports/power_breakdown.txt
+	$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff$(GRADE) > $(BUILD)/reports/power_breakdown$(GRADE).txt
+	tail -n 1 $(BUILD)/reports/power_breakdown$(GRADE).txt
 
 power-lms:
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	signoff run signoff/velvetleaf.toml -j $(SIGNOFF_CORES) --only power,ir --out $(BUILD)/signoff_lms \
+	signoff run signoff/velvetleaf$(GRADE).toml -j $(SIGNOFF_CORES) --only power,ir --out $(BUILD)/signoff_lms$(GRADE) \
 	  -D power_test=lms -D power_from=lms_pass_start_ns -D power_to=lms_pass_end_ns \
 	  -D synth=$(BUILD)/synth/1_2_yosys.v -D odb=$(BUILD)/final/6_final.odb -D gds=$(BUILD)/final/6_final.gds 2>&1 \
-	  | tee $(BUILD)/logs/signoff_lms.log
-	$(MAKE) --no-print-directory own-check-power CHECK_SIGNOFF=$(BUILD)/signoff_lms CHECK_OUT=$(BUILD)/own_checks_lms
-	$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff_lms > $(BUILD)/reports/power_breakdown_lms.txt
-	tail -n 1 $(BUILD)/reports/power_breakdown_lms.txt
+	  | tee $(BUILD)/logs/signoff_lms$(GRADE).log
+	$(MAKE) --no-print-directory own-check-power CHECK_SIGNOFF=$(BUILD)/signoff_lms$(GRADE) \
+	  CHECK_OUT=$(BUILD)/own_checks_lms$(GRADE)
+	$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff_lms$(GRADE) > $(BUILD)/reports/power_breakdown_lms$(GRADE).txt
+	tail -n 1 $(BUILD)/reports/power_breakdown_lms$(GRADE).txt
 
+# SIGN-OFF OF ONE GRADE
+# Sign-off with --record, the own checks against the grade's constraints, and power by part in both windows.
+.PHONY: signoff-grade
+signoff-grade:
+	mkdir -p $(BUILD)/logs
+	status=0; signoff run signoff/velvetleaf$(GRADE).toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff$(GRADE) \
+	  -D synth=$(BUILD)/synth/1_2_yosys.v -D odb=$(BUILD)/final/6_final.odb -D gds=$(BUILD)/final/6_final.gds 2>&1 \
+	  | tee $(BUILD)/logs/signoff$(GRADE).log || status=1; \
+	  $(MAKE) --no-print-directory own-checks CHECK_SIGNOFF=$(BUILD)/signoff$(GRADE) \
+	    CHECK_OUT=$(BUILD)/own_checks$(GRADE) CHECK_SDC=$(GRADE_CONSTRAINTS)/func.sdc || status=1; \
+	  $(MAKE) --no-print-directory power-breakdown || status=1; \
+	  $(MAKE) --no-print-directory power-lms || status=1; exit $$status
+
+# WHOLE RUN
+# The layout is built once, for the 100 MHz grade, and signed off at both grades side by side. Each sign-off records
+# its figures in runs/signoff.csv at its end, so the 100 MHz one starts ten minutes later to keep the two writes
+# apart.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	rm -rf $(BUILD)/final $(BUILD)/*.odb $(BUILD)/eco_parasitics
 	$(MAKE) --no-print-directory gds views
 	mkdir -p $(BUILD)/logs
-	status=0; signoff run signoff/velvetleaf.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff \
-	  -D synth=$(BUILD)/synth/1_2_yosys.v -D odb=$(BUILD)/final/6_final.odb -D gds=$(BUILD)/final/6_final.gds 2>&1 \
-	  | tee $(BUILD)/logs/signoff.log || status=1; \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  $(MAKE) --no-print-directory power-breakdown || status=1; \
-	  $(MAKE) --no-print-directory power-lms || status=1; exit $$status
+	status=0; \
+	  $(MAKE) --no-print-directory signoff-grade GRADE= > $(BUILD)/logs/signoff_grade.log 2>&1 & first=$$!; \
+	  sleep 600; \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=_100 > $(BUILD)/logs/signoff_grade_100.log 2>&1 & second=$$!; \
+	  wait $$first || status=1; wait $$second || status=1; \
+	  for grade in "" _100; do \
+	    echo "== velvetleaf$$grade"; grep -h "^SIGNOFF" $(BUILD)/logs/signoff$$grade.log; \
+	    cat $(BUILD)/own_checks$$grade/summary.txt; tail -n 1 $(BUILD)/reports/power_breakdown$$grade.txt \
+	      $(BUILD)/reports/power_breakdown_lms$$grade.txt; \
+	  done; exit $$status

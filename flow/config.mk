@@ -9,8 +9,9 @@ RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(P
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES)) $(EXTRA_VERILOG_FILES)
 export SYNTH_HDL_FRONTEND = slang
 
-export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 11428
+# Synthesis maps for the 100 MHz grade, for which the layout is built.
+export SDC_FILE = $(PROJECT_ROOT)/flow/constraints_100/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 10000
 
 # MACROS AND PADS
 SRAMS = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist

@@ -26,7 +26,7 @@ module control_registers #(
   output logic [15:0]   capture_stride,
   output logic [3:0]    lms_step,
   output logic [255:0]  loop_correction,
-  output logic          soft_reset,
+  output logic [5:0]    soft_reset,       // sequencer, lanes, capture, LMS, envelope RAMs, coefficient RAMs
   output logic [3:0]    active_copy,
   output logic [3:0]    swap_pending,     // copies that an acceptance in this cycle flips
 
@@ -96,6 +96,9 @@ module control_registers #(
   logic [63:0]  selected_data;
 
   logic [2:0]   soft_reset_count;
+  logic [2:0]   soft_reset_count_next;
+  logic         soft_reset_own;
+  logic [6:0]   soft_reset_copy;
   logic [6:0]   sticky;
   logic [6:0]   sticky_events;
   logic [6:0]   sticky_next;
@@ -324,18 +327,38 @@ module control_registers #(
 
   // SOFT RESET
   // The pulse lasts four cycles and never acts in test mode, so scan shifting
-  // cannot clear part of a chain.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      soft_reset_count <= '0;
-    end else if (config_write && core_addr[3:0] == 4'h1 && core_wdata[8] && !test_mode) begin
-      soft_reset_count <= 3'd4;
+  // cannot clear part of a chain. It comes from registers loaded with the next
+  // count, one for each group of units, so that no decode and no net across the
+  // chip stands in front of the clears. keep stops synthesis merging the copies.
+  always_comb begin
+    soft_reset_count_next = soft_reset_count;
+    if (config_write && core_addr[3:0] == 4'h1 && core_wdata[8] && !test_mode) begin
+      soft_reset_count_next = 3'd4;
     end else if (soft_reset_count != '0) begin
-      soft_reset_count <= soft_reset_count - 3'd1;
+      soft_reset_count_next = soft_reset_count - 3'd1;
     end
   end
 
-  assign soft_reset = (soft_reset_count != '0) & ~test_mode;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_reset_count <= '0;
+    end else begin
+      soft_reset_count <= soft_reset_count_next;
+    end
+  end
+
+  for (genvar c = 0; c < 7; c++) begin : g_soft_reset
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        soft_reset_copy[c] <= 1'b0;
+      end else begin
+        soft_reset_copy[c] <= soft_reset_count_next != '0;
+      end
+    end
+  end
+
+  assign soft_reset = soft_reset_copy[5:0] & {6{~test_mode}};
+  assign soft_reset_own = soft_reset_copy[6] & ~test_mode;
 
   // PENDING UPDATES
   // A pass that completes in this cycle already counts as pending, so a trigger
@@ -374,7 +397,7 @@ module control_registers #(
 
   // STATUS.capture_short (bit 23) runs on the ungated clock. The event wins over a write of 1 in the same cycle, as
   // for the other bits. status_enable needs no new term: the event comes only with accept, which is in it already.
-  assign capture_short_next = ~soft_reset & (capture_short_end | (capture_short & ~(status_write & core_wdata[23])));
+  assign capture_short_next = ~soft_reset_own & (capture_short_end | (capture_short & ~(status_write & core_wdata[23])));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -384,7 +407,7 @@ module control_registers #(
     end
   end
 
-  assign status_enable = soft_reset | accept | (|sticky_events) | update_done | register_write
+  assign status_enable = soft_reset_own | accept | (|sticky_events) | update_done | register_write
                        | memory_write | (bist_busy & (|update_pending));
 
   clock_gate u_status_gate (
@@ -401,7 +424,7 @@ module control_registers #(
       update_pending <= '0;
       active_copy <= '0;
       alarm <= 1'b0;
-    end else if (soft_reset) begin
+    end else if (soft_reset_own) begin
       sticky <= '0;
       output_saturations <= '0;
       update_pending <= '0;

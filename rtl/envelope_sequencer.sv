@@ -52,8 +52,8 @@ module envelope_sequencer #(
   logic [15:0]  repeat_index;
   logic [10:0]  address;
   logic [10:0]  length_m1;
-  logic [10:0]  current_position;
-  logic [15:0]  current_repeat;
+  logic         position_last;
+  logic         repeat_last;
   logic         vector_final;
 
   logic [2:0]   requested;
@@ -115,11 +115,14 @@ module envelope_sequencer #(
 
   // ENVELOPE READS
   // Length 0 plays 2048 vectors, which the 11-bit wrap of length - 1 gives.
+  // An acceptance restarts the window at position 0 of repeat 0. It only selects
+  // between results formed for both cases, so that it stays off the compares
+  // and increments.
   assign length_m1 = 11'(env_length - 12'd1);
-  assign current_position = accept ? '0 : position;
-  assign current_repeat = accept ? '0 : repeat_index;
   assign envelope_address = accept ? env_start : address;
-  assign vector_final = (current_position == length_m1) & (current_repeat == repeat_count);
+  assign position_last = accept ? (length_m1 == '0) : (position == length_m1);
+  assign repeat_last = accept ? (repeat_count == '0) : (repeat_index == repeat_count);
+  assign vector_final = position_last & repeat_last;
   assign envelope_request = accept | (issuing & issue_count == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,14 +145,14 @@ module envelope_sequencer #(
       end
       if (envelope_request) begin
         issuing <= ~vector_final;
-        if (current_position == length_m1) begin
+        if (position_last) begin
           position <= '0;
-          repeat_index <= current_repeat + 16'd1;
+          repeat_index <= accept ? 16'd1 : repeat_index + 16'd1;
           address <= env_start;
         end else begin
-          position <= current_position + 11'd1;
-          repeat_index <= current_repeat;
-          address <= envelope_address + 11'd1;
+          position <= accept ? 11'd1 : position + 11'd1;
+          repeat_index <= accept ? 16'd0 : repeat_index;
+          address <= accept ? env_start + 11'd1 : address + 11'd1;
         end
       end
     end

@@ -99,6 +99,7 @@ module lms_engine #(
   logic [10:0]  stride_offset;
 
   logic [2:0]   row;
+  logic [2:0]   pipeline_row;
   logic [2:0]   group;
   logic [7:0]   sample;
   logic [10:0]  position;
@@ -213,25 +214,18 @@ module lms_engine #(
       matrix <= '0;
       status <= '0;
       cycles <= '0;
-      pass_cycles <= '0;
       update_done <= 1'b0;
       update_rejected <= 1'b0;
       slot <= '0;
-      divide_phase <= '0;
-      divide_count <= '0;
       row <= '0;
       group <= '0;
+      envelope_select <= select_envelopes(3'd0, 3'd0);
       sample <= '0;
       drain_count <= '0;
       lane <= '0;
       column <= '0;
       update_step <= '0;
       active_bank <= 1'b0;
-      divide_work <= '0;
-      divide_remainder <= '0;
-      first_offset <= '0;
-      stride_offset <= '0;
-      position <= '0;
     end else if (clear) begin
       state <= IDLE;
       status <= '0;
@@ -261,9 +255,6 @@ module lms_engine #(
       update_done <= 1'b0;
       update_rejected <= 1'b0;
       slot <= slot + 4'd1;
-      if (running && pass_cycles != 16'hffff) begin
-        pass_cycles <= pass_cycles + 16'd1;
-      end
       case (state)
         WAIT: begin
           if (bist_busy) begin
@@ -271,52 +262,28 @@ module lms_engine #(
           end else if (pass_start) begin
             state <= DIVIDE;
             status <= '0;
-            pass_cycles <= 16'd1;
             slot <= 4'd1;
-            divide_phase <= '0;
-            divide_count <= '0;
-            divide_work <= 25'(capture_first);
-            divide_remainder <= '0;
             active_bank <= active_copy[matrix];
             row <= '0;
             group <= '0;
+            envelope_select <= select_envelopes(3'd0, 3'd0);
           end
         end
         DIVIDE: begin
-          divide_work <= {divide_work[23:0], divide_fits};
-          divide_remainder <= divide_fits ? 11'(divide_partial - length) : divide_partial[10:0];
-          divide_count <= divide_count + 5'd1;
-          if (divide_count == 5'd24) begin
-            divide_count <= '0;
-            divide_remainder <= '0;
-            divide_phase <= divide_phase + 2'd1;
-            case (divide_phase)
-              2'd0: begin
-                first_offset <= divide_fits ? 11'(divide_partial - length) : divide_partial[10:0];
-                divide_work <= 25'(stride);
-              end
-              2'd1: begin
-                stride_offset <= divide_fits ? 11'(divide_partial - length) : divide_partial[10:0];
-                divide_work <= last_index;
-              end
-              default: begin
-                if ({divide_work[23:0], divide_fits} > 25'(repeat_count)) begin
-                  state <= IDLE;
-                  status <= 5'b11000;
-                  update_rejected <= 1'b1;
-                end else begin
-                  state <= STREAM;
-                  sample <= '0;
-                  position <= first_offset;
-                end
-              end
-            endcase
+          if (divide_count == 5'd24 && divide_phase >= 2'd2) begin
+            if ({divide_work[23:0], divide_fits} > 25'(repeat_count)) begin
+              state <= IDLE;
+              status <= 5'b11000;
+              update_rejected <= 1'b1;
+            end else begin
+              state <= STREAM;
+              sample <= '0;
+            end
           end
         end
         STREAM: begin
           if (issue) begin
             sample <= sample + 8'd1;
-            position <= position_sum >= length ? 11'(position_sum - length) : position_sum[10:0];
             if (sample == 8'd127) begin
               state <= DRAIN;
               drain_count <= '0;
@@ -345,10 +312,10 @@ module lms_engine #(
                 if (32'(lane) == LANES - 1 || column == 4'd7) begin
                   lane <= '0;
                   sample <= '0;
-                  position <= first_offset;
                   if (32'(group) == GROUPS - 1) begin
                     group <= '0;
                     row <= row + 3'd1;
+                    envelope_select <= select_envelopes(row + 3'd1, 3'd0);
                     if (row == 3'd7) begin
                       state <= FINISH;
                     end else begin
@@ -356,6 +323,7 @@ module lms_engine #(
                     end
                   end else begin
                     group <= group + 3'd1;
+                    envelope_select <= select_envelopes(row, group + 3'd1);
                     state <= STREAM;
                   end
                 end else begin
@@ -391,19 +359,64 @@ module lms_engine #(
     end
   end
 
-  // MEMORY REQUESTS
-  // Only the envelope RAMs that hold the row's own sample and the lanes' columns
-  // are enabled. The other read registers keep their last word, which no stage reads.
-  always_comb begin
-    envelope_select = '0;
-    envelope_select[row[2:1]] = 1'b1;
-    for (int l = 0; l < LANES; l++) begin
-      if (32'(group) * LANES + l < 8) begin
-        envelope_select[2'((32'(group) * LANES + l) / 2)] = 1'b1;
+  // DIVISION, PLAY POSITION AND PASS LENGTH
+  // These registers stay out of the priority of clear, accept and stop above, so
+  // that the soft reset and a ring write's cancel do not reach their inputs. A
+  // pass that ends early leaves them behind, and the next pass starts them again
+  // in WAIT. The position is only read while the pass streams, and the length
+  // only when the pass completes.
+  always_ff @(posedge lms_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_cycles <= '0;
+      divide_phase <= '0;
+      divide_count <= '0;
+      divide_work <= '0;
+      divide_remainder <= '0;
+      first_offset <= '0;
+      stride_offset <= '0;
+      position <= '0;
+    end else begin
+      if (state == DIVIDE) begin
+        divide_work <= {divide_work[23:0], divide_fits};
+        divide_remainder <= divide_fits ? 11'(divide_partial - length) : divide_partial[10:0];
+        divide_count <= divide_count + 5'd1;
+        if (divide_count == 5'd24) begin
+          divide_count <= '0;
+          divide_remainder <= '0;
+          divide_phase <= divide_phase + 2'd1;
+          if (divide_phase == 2'd0) begin
+            first_offset <= divide_fits ? 11'(divide_partial - length) : divide_partial[10:0];
+            divide_work <= 25'(stride);
+          end else if (divide_phase == 2'd1) begin
+            stride_offset <= divide_fits ? 11'(divide_partial - length) : divide_partial[10:0];
+            divide_work <= last_index;
+          end
+        end
+      end else begin
+        divide_phase <= '0;
+        divide_count <= '0;
+        divide_work <= 25'(capture_first);
+        divide_remainder <= '0;
+      end
+
+      if (pass_start) begin
+        pass_cycles <= 16'd1;
+      end else if (running && pass_cycles != 16'hffff) begin
+        pass_cycles <= pass_cycles + 16'd1;
+      end
+
+      if (state != STREAM) begin
+        position <= first_offset;
+      end else if (slot_free) begin
+        position <= position_sum >= length ? 11'(position_sum - length) : position_sum[10:0];
       end
     end
   end
 
+  // MEMORY REQUESTS
+  // Only the envelope RAMs that hold the row's own sample and the lanes' columns
+  // are enabled. The other read registers keep their last word, which no stage reads.
+  // The selection is a register, loaded with each new row and group.
   assign envelope_request = issue ? envelope_select : 4'b0;
   assign envelope_address = env_start + position;
   assign capture_request = issue;
@@ -442,9 +455,16 @@ module lms_engine #(
     end
   end
 
-  assign own_sample = envelope_read_data[255 - 32 * row -: 32];
-  assign forward = capture_read_data[127 - 32 * row[0] -: 32];
-  assign reflected = capture_read_data[63 - 32 * row[0] -: 32];
+  // The error pipeline selects on its own copy of the row, a cycle behind. A
+  // new row starts after the drain, and its first words reach these selects
+  // three cycles after its first issue.
+  always_ff @(posedge lms_clk) begin
+    pipeline_row <= row;
+  end
+
+  assign own_sample = envelope_read_data[255 - 32 * pipeline_row -: 32];
+  assign forward = capture_read_data[127 - 32 * pipeline_row[0] -: 32];
+  assign reflected = capture_read_data[63 - 32 * pipeline_row[0] -: 32];
   assign correction_i_high = correction[31:24];
   assign correction_i_low = {1'b0, correction[23:16]};
   assign correction_q_high = correction[15:8];
@@ -453,7 +473,7 @@ module lms_engine #(
   // The loop correction of the row is held in a register, keeping the select
   // out of the multiplier stage.
   always_ff @(posedge lms_clk) begin
-    correction <= loop_correction[255 - 32 * row -: 32];
+    correction <= loop_correction[255 - 32 * pipeline_row -: 32];
   end
 
   always_ff @(posedge lms_clk) begin
@@ -605,6 +625,18 @@ module lms_engine #(
       end
     end
   end
+
+  function automatic logic [3:0] select_envelopes(input logic [2:0] select_row, input logic [2:0] select_group);
+    logic [3:0] select;
+    select = '0;
+    select[select_row[2:1]] = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      if (32'(select_group) * LANES + l < 8) begin
+        select[2'((32'(select_group) * LANES + l) / 2)] = 1'b1;
+      end
+    end
+    return select;
+  endfunction
 
   function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [1:0] increment);
     logic [16:0] total;

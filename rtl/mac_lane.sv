@@ -61,14 +61,17 @@ module mac_lane #(
   logic signed [23:0] product_iq_low;
   logic signed [23:0] product_qi_high;
   logic signed [23:0] product_qi_low;
-  logic [32:0]  flip_qq;
-  logic [32:0]  flip_iq;
+  logic [32:0]  flip_qq_high;
+  logic [32:0]  flip_qq_low;
+  logic [32:0]  flip_iq_high;
+  logic [32:0]  flip_iq_low;
   logic [32:0]  sum_i_next;
   logic [32:0]  sum_q_next;
   logic         valid_1;
   logic         first_1;
   logic         last_1;
   logic         conjugate_1;
+  logic [3:0]   conjugate_copy;   // for qq high, qq low, iq high and iq low
   logic         final_1;
   logic [2:0]   group_1;
 
@@ -160,18 +163,28 @@ module mac_lane #(
     group_1 <= group_0;
   end
 
+  // Each product half that may be inverted has its own copy of the conjugate
+  // flag, which keeps a fanout tree of over a hundred loads off the adders.
+  for (genvar c = 0; c < 4; c++) begin : g_conjugate
+    (* keep *) always_ff @(posedge lane_clk) begin
+      conjugate_copy[c] <= conjugate_0;
+    end
+  end
+
   // COMBINE
   // The conjugate of b is taken by swapping add and subtract, never by
   // negating b_q, because -1.0 has no positive twin. A subtracted product is
   // added inverted with two carries in, one for each half.
-  assign flip_qq = {33{~conjugate_1}};
-  assign flip_iq = {33{conjugate_1}};
+  assign flip_qq_high = {33{~conjugate_copy[0]}};
+  assign flip_qq_low = {33{~conjugate_copy[1]}};
+  assign flip_iq_high = {33{conjugate_copy[2]}};
+  assign flip_iq_low = {33{conjugate_copy[3]}};
 
   assign sum_i_next = {product_ii_high[23], product_ii_high, 8'b0} + 33'(product_ii_low)
-                    + ({product_qq_high[23], product_qq_high, 8'b0} ^ flip_qq) + (33'(product_qq_low) ^ flip_qq)
+                    + ({product_qq_high[23], product_qq_high, 8'b0} ^ flip_qq_high) + (33'(product_qq_low) ^ flip_qq_low)
                     + {31'b0, ~conjugate_1, 1'b0};
   assign sum_q_next = {product_qi_high[23], product_qi_high, 8'b0} + 33'(product_qi_low)
-                    + ({product_iq_high[23], product_iq_high, 8'b0} ^ flip_iq) + (33'(product_iq_low) ^ flip_iq)
+                    + ({product_iq_high[23], product_iq_high, 8'b0} ^ flip_iq_high) + (33'(product_iq_low) ^ flip_iq_low)
                     + {31'b0, conjugate_1, 1'b0};
 
   always_ff @(posedge lane_clk) begin

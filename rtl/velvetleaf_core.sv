@@ -27,8 +27,10 @@ module velvetleaf_core #(
 
   // RESET
   logic         core_rst_n;
-  logic         soft_reset;
+  logic [5:0]   soft_reset;
+  logic         sequencer_clear;
   logic         playback_clear;
+  logic         capture_clear;
 
   reset_synchronizer u_core_reset (
     .clk       (core_clk),
@@ -37,7 +39,10 @@ module velvetleaf_core #(
     .rst_n_sync(core_rst_n)
   );
 
-  assign playback_clear = soft_reset | bist_busy;
+  // Each group of units takes its own copy of the soft reset.
+  assign sequencer_clear = soft_reset[0] | bist_busy;
+  assign playback_clear = soft_reset[1] | bist_busy;
+  assign capture_clear = soft_reset[2] | bist_busy;
 
   // RING NODE AND REGISTERS
   logic         core_req;
@@ -224,7 +229,7 @@ module velvetleaf_core #(
   envelope_sequencer #(.LANES(LANES)) u_sequencer (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
-    .clear              (playback_clear),
+    .clear              (sequencer_clear),
     .bist_busy          (bist_busy),
     .trigger            (trigger),
     .env_start          (env_start),
@@ -365,7 +370,7 @@ module velvetleaf_core #(
   capture_deserializer u_capture (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
-    .clear          (playback_clear),
+    .clear          (capture_clear),
     .scan_enable    (scan_enable),
     .accept         (accept),
     .capture_enable (capture_enable),
@@ -395,7 +400,7 @@ module velvetleaf_core #(
   lms_engine #(.LANES(LANES)) u_lms (
     .clk                    (core_clk),
     .rst_n                  (core_rst_n),
-    .clear                  (soft_reset),
+    .clear                  (soft_reset[3]),
     .scan_enable            (scan_enable),
     .accept                 (accept),
     .capture_enable         (capture_enable),
@@ -457,7 +462,7 @@ module velvetleaf_core #(
     envelope_ram u_ram (
       .clk               (core_clk),
       .rst_n             (core_rst_n),
-      .clear             (soft_reset),
+      .clear             (soft_reset[4]),
       .scan_enable       (scan_enable),
       .bist_busy         (bist_busy),
       .request           (envelope_request[k]),
@@ -493,7 +498,7 @@ module velvetleaf_core #(
     coefficient_ram u_ram (
       .clk               (core_clk),
       .rst_n             (core_rst_n),
-      .clear             (soft_reset),
+      .clear             (soft_reset[5]),
       .scan_enable       (scan_enable),
       .bist_busy         (bist_busy),
       .request           (sequencer_hit | lms_hit),
@@ -527,7 +532,7 @@ module velvetleaf_core #(
     capture_ram u_ram (
       .clk               (core_clk),
       .rst_n             (core_rst_n),
-      .clear             (soft_reset),
+      .clear             (soft_reset[2]),
       .scan_enable       (scan_enable),
       .bist_busy         (bist_busy),
       .request           (capture_hit | lms_capture_request),

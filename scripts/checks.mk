@@ -13,6 +13,7 @@ CHECK_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 CHECK_SIGNOFF ?= $(BUILD)/signoff
 CHECK_OUT ?= $(BUILD)/own_checks
 CHECK_THREADS ?= 4
+CHECK_SDC ?= flow/constraints/func.sdc
 PRE_CTS ?= 0
 UTIL_MIN ?=
 UTIL_MAX ?=
@@ -21,9 +22,9 @@ CHECK_BASE_DEF ?=
 CHECK_MARKERS ?= $(BUILD)/metal_eco/route_drc.rpt
 CHECK_TOUCHED ?= $(BUILD)/metal_eco/touched_nets.txt
 CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS)
-CHECK_NAMES = scan reset bist utilization clocks power routes top_layer spares $(if $(CHECK_BASE_DEF),supply)
+CHECK_NAMES = scan reset bist utilization clocks power routes top_layer spares scan_enable $(if $(CHECK_BASE_DEF),supply)
 CHECK_LOGS = scan_shift four_state_reset bist_defects utilization clock_report ir_drop em_check clock_routes top_layer \
-  spare_table $(if $(CHECK_BASE_DEF),supply_wires)
+  spare_table scan_enable_held $(if $(CHECK_BASE_DEF),supply_wires)
 
 .PHONY: own-checks own-checks-selftest $(addprefix own-check-,$(CHECK_NAMES))
 
@@ -47,7 +48,8 @@ CHECK_SPEF ?= $(wildcard $(CHECK_SIGNOFF)/parasitics)
 
 own-check-clocks:
 	@mkdir -p $(CHECK_OUT)
-	set -o pipefail; ODB=$(CHECK_DB) PRE_CTS=$(PRE_CTS) SPEF_DIR=$(CHECK_SPEF) REPORT=$(CHECK_OUT)/clock_report.txt \
+	set -o pipefail; ODB=$(CHECK_DB) PRE_CTS=$(PRE_CTS) SPEF_DIR=$(CHECK_SPEF) SDC=$(CHECK_SDC) \
+	  REPORT=$(CHECK_OUT)/clock_report.txt \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(CHECK_OUT)/clock_report.log
 
 # Both read the sign-off IR solve, and both verdicts are kept. Their reports give every path relative to BUILD.
@@ -71,6 +73,14 @@ own-check-routes:
 	@mkdir -p $(CHECK_OUT)
 	set -o pipefail; ODB=$(CHECK_DB) REPORT=$(CHECK_OUT)/clock_routes.txt \
 	  $(CHECK_OPENROAD) scripts/clock_routes.tcl 2>&1 | tee $(CHECK_OUT)/clock_routes.log
+
+# The proof behind the 100 MHz grade's false path to the chain heads' scan inputs, in both modes that it serves.
+own-check-scan_enable:
+	@mkdir -p $(CHECK_OUT)
+	set -o pipefail; for mode in func bist; do \
+	  ODB=$(CHECK_DB) MODE=$$mode REPORT=$(CHECK_OUT)/scan_enable_held_$$mode.txt \
+	    $(CHECK_OPENROAD) scripts/scan_enable_held.tcl || exit 1; \
+	done 2>&1 | tee $(CHECK_OUT)/scan_enable_held.log
 
 own-check-top_layer:
 	@mkdir -p $(CHECK_OUT)
@@ -132,6 +142,8 @@ own-checks-selftest:
 	  --work $(CHECK_OUT)/work/em_selftest --report $(CHECK_OUT)/selftest/em_check.txt || failed="$$failed em"; \
 	SELFTEST=1 ODB=$(CHECK_DB) REPORT=$(CHECK_OUT)/selftest/clock_routes.txt \
 	  $(CHECK_OPENROAD) scripts/clock_routes.tcl || failed="$$failed routes"; \
+	ODB=$(CHECK_DB) MODE=shift REPORT=$(CHECK_OUT)/selftest/scan_enable_held.txt \
+	  $(CHECK_OPENROAD) scripts/scan_enable_held.tcl && failed="$$failed scan_enable"; \
 	SELFTEST=1 ODB=$(CHECK_DB) REPORT=$(CHECK_OUT)/selftest/top_layer.txt \
 	  $(CHECK_OPENROAD) scripts/top_layer.tcl || failed="$$failed top_layer"; \
 	printf '.. spare table begin\n.. spare table end\n' > $(CHECK_OUT)/selftest/spare_table.rst; \

@@ -1,5 +1,8 @@
 # CLOCKS
-set core_period 11.428
+# The 87.5 MHz grade's period; a speed grade's own constraint files set core_period before sourcing these.
+if {![info exists core_period]} {
+  set core_period 11.428
+}
 set ring_period 50.0
 set tck_period 100.0
 

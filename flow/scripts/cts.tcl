@@ -765,15 +765,15 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # PORT LEAVES
-# Both port windows are set from the time at which fe_clk reaches its pad (pad_fe_clk/c2p). A capture register
-# meets setup at slow on sign-off's extraction when clocked at least 2.37 ns after that (run 011: +0.063 ns on
-# capture_word[10] at 2.43 ns). This stage's estimate reads the capture leaf about 0.2 ns shorter after the pad
-# than sign-off's extraction does: aimed at 2.25 ns here, it read 2.45 to 2.55 ns there with 0.044 ns of setup to
-# spare (trial on commit 9c8192f), so it aims at 2.28 ns. The output registers aim 1.33 ns after it at slow and
-# stay at least 0.41 ns after it at fast, for hold at the sample pins (run 011 passed both from 1.19 ns at slow
-# and 0.51 ns at fast).
-set capture_after_pad 2.28
-set output_after_pad 1.33
+# Both port windows are set from the time at which fe_clk reaches its pad (pad_fe_clk/c2p). The layout is built for
+# the 100 MHz grade, where the capture window asks a capture register clocked at about 3.7 ns after the core_clk pin,
+# beyond the 3.5 ns insertion limit, so the capture leaf goes as late as the limit allows. On sign-off's extraction it
+# reads 0.20 to 0.25 ns later than this stage's estimate (run 024: aimed at 2.42 ns, the stage read 2.446 ns and
+# sign-off 3.340 to 3.415 ns after the pin with the pad input at 0.722 ns), so it aims at 2.50 ns, for a latest
+# capture pin near 3.47 ns. The output registers aim 1.05 ns after the pad at slow and stay at least 0.41 ns after
+# it at fast, for hold at the sample pins (run 011 passed hold from 0.51 ns at fast; run 024 +0.271 ns).
+set capture_after_pad 2.50
+set output_after_pad 1.05
 set chain_buffer sg13g2_buf_4
 for {set pass 0} {$pass < 3} {incr pass} {
   set pad [pin_latency $forward_pin max]
@@ -805,6 +805,7 @@ foreach size {16 8 4 2} {
   $capture_head swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
   estimate_parasitics -placement
   set error [expr {abs([mean_latency [dict get [clock_branches] capture]] - $capture_target)}]
+  puts [format "capture head sg13g2_buf_%d: leaf %.3f ns from its target" $size $error]
   if {$best eq "" || $error < [lindex $best 1]} {
     set best [list $size $error]
   }

@@ -41,6 +41,52 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped; [llength $falling] falling-edge flops stay out of the chains: $falling"
 
+# CAPTURE REGISTERS
+# At 10 ns the capture window leaves no room for the 0.37 ns setup of sg13g2_sdfrbpq_1 at the input pad's slew:
+# sg13g2_sdfbbp_1 takes about 0.10 ns less there. Its set input is held high by a tie cell of its own, since
+# Liberty's fanout limit of 8 would not allow one tie for all 17 registers.
+set capture_master [[ord::get_db] findMaster sg13g2_sdfbbp_1]
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set capture_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}} {
+    continue
+  }
+  set data [[$inst findITerm D] getNet]
+  if {$data eq "NULL"} {
+    continue
+  }
+  set from_pad 0
+  foreach iterm [$data getITerms] {
+    if {[$iterm isOutputSignal] && [string match pad_capture_* [[$iterm getInst] getName]]} {
+      set from_pad 1
+    }
+  }
+  if {!$from_pad} {
+    continue
+  }
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $capture_master $name]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  set tie [odb::dbInst_create $block $tie_master capture_set_tie_[incr capture_count]]
+  set tie_net [odb::dbNet_create $block capture_set_high_$capture_count]
+  [$tie findITerm L_HI] connect $tie_net
+  [$inst findITerm SET_B] connect $tie_net
+}
+if {$capture_count != 17} {
+  error "scan: $capture_count capture registers found behind the capture pads, 17 expected"
+}
+puts "scan: $capture_count capture registers on sg13g2_sdfbbp_1"
+
 connect_supplies
 check_supplies
 read_mode func

@@ -16,6 +16,33 @@ forward_ports_aside
 estimate_parasitics -placement
 report_stage scan_hold_before
 repair_timing -hold -hold_margin 0.15
+
+# OUTPUT REGISTER LOADS
+# A hold buffer that lands far from an output register loads the register's path to its pad. In run 024 the delay
+# cells on the boundary-scan branches of sample_data[2], [5] and [6] stood 210 um away, and each Q took 0.52 ns
+# into 0.054 pF where its neighbours took 0.36 ns, which missed the 10 ns sample window by 0.064 ns. Each buffer
+# on an output register's Q is moved beside the register before legalization.
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_core\.(sample_data|sample_strobe|pulse_active|u_registers\.alarm|u_sequencer\.rf_unblank)} [$inst getName]] ||
+      ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(dlygate|buf_)} [[$load getMaster] getName]] &&
+        ![$load isDoNotTouch]} {
+      lassign [$load getLocation] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > 20 * [$block getDbUnitsPerMicron]} {
+        $load setLocation $x $y
+        incr moved
+      }
+    }
+  }
+}
+puts "output registers: $moved buffers moved beside their register"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -3,19 +3,30 @@ set build $::env(BUILD_DIR)
 set rams {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 
 # LIBRARIES
-define_corners slow fast
+# A report on sign-off's slow extraction alone sets SLOW_ONLY, since with both corners loaded fe_clk's latency mixes
+# them, as sign-off's one corner a session does not.
+set corners {slow fast}
+if {[info exists ::env(SLOW_ONLY)]} {
+  set corners {slow}
+}
+define_corners {*}$corners
 
 foreach library [list sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C] {
   read_liberty -corner slow $platform/lib/$library.lib
 }
-foreach library [list sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C] {
-  read_liberty -corner fast $platform/lib/$library.lib
+if {"fast" in $corners} {
+  foreach library [list sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C] {
+    read_liberty -corner fast $platform/lib/$library.lib
+  }
 }
 # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the picofarad,
 # which stops the resizer (RSZ-0169). The flow reads copies under build/ with 64 fF written as 0.064 pF.
 file mkdir $build/lib
 foreach ram $rams {
   foreach {corner suffix} {slow _slow_1p08V_125C fast _fast_1p32V_m55C} {
+    if {$corner ni $corners} {
+      continue
+    }
     set source [open $platform/lib/$ram$suffix.lib]
     set text [read $source]
     close $source

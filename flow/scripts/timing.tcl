@@ -3,10 +3,11 @@
 # planned clock budget as latencies here. None of this goes into the sign-off constraints.
 set tree_budget {
   root 0.8
-  tap_route 0.3
+  tap 0.46
+  tap_route 0.26
   leaf 1.0
-  capture_leaf {2.3 2.6}
-  output_leaf {1.0 2.6}
+  capture_leaf {2.5 2.65}
+  output_leaf {0.8 1.35}
 }
 
 # The budget is given at the slow corner. The kit's buffers are 0.42 to 0.55 times as slow at the fast corner,
@@ -78,16 +79,17 @@ proc clock_estimates {corner} {
   set early [dict get $::tree_derate early]
   set late [dict get $::tree_derate late]
   set root [expr {$scale * [budget root]}]
+  set tap_point [expr {$scale * [budget tap]}]
   set tap [expr {$scale * [budget tap_route] + [forward_pad_delay $corner]}]
   set ::forward_tap $tap
 
-  # core_clk pad to the root, where fe_clk is tapped, and the ordinary leaves
+  # core_clk pad to the root and the ordinary leaves
   set_clock_latency -source $root [get_clocks core_clk]
   set_clock_latency [expr {$scale * [budget leaf]}] [get_clocks core_clk]
 
-  # root through the tap route and the fe_clk pad
-  set_clock_latency -source -early [expr {$root + $early * $tap}] [get_clocks fe_clk]
-  set_clock_latency -source -late [expr {$root + $late * $tap}] [get_clocks fe_clk]
+  # fe_clk is tapped beside the trunk buffer, behind the core_clk pad, and runs through its route and pad
+  set_clock_latency -source -early [expr {$tap_point + $early * $tap}] [get_clocks fe_clk]
+  set_clock_latency -source -late [expr {$tap_point + $late * $tap}] [get_clocks fe_clk]
 
   # late capture leaf and output register window
   foreach {window pins} [list capture_leaf [capture_registers] output_leaf [output_registers]] {
@@ -115,7 +117,10 @@ check_endpoints $mode
 # BOUNDS
 # Worst setup slack allowed at placement, before the tree and its repair. The core modes may miss by 5% of the
 # period. Shift has 50 ns and must be met.
-set setup_floor [dict get {func -0.57 bist -0.57 shift 0.0} $mode]
+set setup_floor 0.0
+if {$mode ne "shift"} {
+  set setup_floor [expr {-0.05 * [get_property [get_clocks core_clk] period]}]
+}
 
 proc worst {side corner args} {
   set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack -group_path_count 1 {*}$args]
@@ -196,7 +201,7 @@ if {$estimated} {
   set output_high [expr {$output_last + min($sample_setup, $status_setup) / [dict get $tree_derate late]}]
   set verdict [list [expr {$capture_setup >= 0 && $capture_hold >= 0 ? "holds" : "fails"}] \
     [expr {min($sample_setup, $status_setup) >= 0 && min($sample_hold, $status_hold) >= 0 ? "holds" : "fails"}]]
-  puts $report "clock budget (leaf latencies after the fe_clk tap, slow-corner terms)"
+  puts $report "clock budget (leaf latencies after the clock root, slow-corner terms)"
   puts $report [format "  fe_clk tap to pin: %.3f ns slow, %.3f ns fast (route and pad into 10 pF)" $tap_slow $tap_fast]
   puts $report [format "  capture registers %.1f to %.1f ns: setup %.3f, hold %.3f, %s; leaves allowed %.2f to %.2f ns" \
     $capture_first $capture_last $capture_setup $capture_hold [lindex $verdict 0] $capture_low $capture_high]

@@ -23,7 +23,8 @@ foreach ram {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_
   read_liberty $view
 }
 read_db $final/6_final.odb
-read_sdc $::env(PROJECT_ROOT)/flow/constraints/func.sdc
+# The views are written at the grade that the layout is built for (the Makefile's CONSTRAINTS folder).
+read_sdc $::env(CONSTRAINTS)/func.sdc
 read_spef $final/spef/$spef.spef
 set_propagated_clock [all_clocks]
 
