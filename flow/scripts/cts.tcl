@@ -701,14 +701,16 @@ report_branches
 # gets a chain of buffers in front of it, which tracks the tree's buffers across corners better than delay cells
 # do. The registers' and the SRAMs' heads get their chain at the root, each gate, copy and test clock mux in
 # front of its clock pin. A mux's branch is judged by its shift path, with the subtree delay that its own clock
-# sees. The SRAMs stay 0.75 ns ahead of the logic, the middle of the 0.5 to 1.0 ns that their read path needs.
+# sees. The SRAMs stay 0.95 ns ahead of the logic. Their read path needs 0.5 to 1.0 ns at 11.428 ns, and at 10 ns
+# envelope[3]'s reads missed by 0.009 ns with a lead of 0.75 ns (run 026), where their address and data inputs had
+# 4.7 ns to spare.
 # The chains are of buf_1: into its own kind it is as slow as a buf_4 (0.14 against 0.17 ns at slow, 0.07
 # against 0.09 ns at fast) for a third of the internal power, and release 1.3's 294 chain buffers of buf_4 drew
 # 1.2 mW in playback. The port leaves below keep buf_4 chains, as their aims were measured with them.
 set chain_buffer sg13g2_buf_1
 set chain_delay 0.13
 set skew_target 0.12
-set sram_lead 0.75
+set sram_lead 0.95
 
 proc test_muxes {} {
   return $::test_mux_insts
@@ -766,13 +768,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 # PORT LEAVES
 # Both port windows are set from the time at which fe_clk reaches its pad (pad_fe_clk/c2p). The layout is built for
-# the 100 MHz grade, where the capture window asks a capture register clocked at about 3.7 ns after the core_clk pin,
+# the 100 MHz grade, where the capture window asks a capture register clocked about 3.7 ns after the core_clk pin,
 # beyond the 3.5 ns insertion limit, so the capture leaf goes as late as the limit allows. On sign-off's extraction it
-# reads 0.20 to 0.25 ns later than this stage's estimate (run 024: aimed at 2.42 ns, the stage read 2.446 ns and
-# sign-off 3.340 to 3.415 ns after the pin with the pad input at 0.722 ns), so it aims at 2.50 ns, for a latest
-# capture pin near 3.47 ns. The output registers aim 1.05 ns after the pad at slow and stay at least 0.41 ns after
-# it at fast, for hold at the sample pins (run 011 passed hold from 0.51 ns at fast; run 024 +0.271 ns).
-set capture_after_pad 2.50
+# reads 0.20 to 0.25 ns later than this stage's estimate. Aimed at 2.42 ns (run 024) the stage read 2.446 ns with a
+# buf_16 head and sign-off 3.340 to 3.415 ns after the pin; aimed at 2.50 ns (run 027) the trim took a buf_8 head,
+# 2.531 ns here, and sign-off read 3.420 to 3.564 ns, over the limit. The aim of 2.45 ns keeps the buf_16 head.
+# The output registers aim 1.05 ns after the pad at slow and stay at least 0.41 ns after it at fast, for hold at the
+# sample pins (run 027: setup +0.059 ns at slow at 10 ns, hold +0.236 ns at fast).
+set capture_after_pad 2.45
 set output_after_pad 1.05
 set chain_buffer sg13g2_buf_4
 for {set pass 0} {$pass < 3} {incr pass} {
