@@ -40,13 +40,13 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints_100/func.sdc"]
+sdc = ["flow/constraints_100/func.sdc", "flow/constraints_100/scan_inputs.tcl"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints_100/shift.sdc"]
 [[mode]]
 name = "bist"
-sdc = ["flow/constraints_100/bist.sdc"]
+sdc = ["flow/constraints_100/bist.sdc", "flow/constraints_100/scan_inputs.tcl"]
 
 # SCAN TEST
 [[timing.port]]

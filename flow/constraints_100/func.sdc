@@ -3,4 +3,3 @@
 # the period, the ring 45% of its own, and the north outputs 4.0 ns.
 set core_period 10.0
 source flow/constraints/func.sdc
-source flow/constraints_100/scan_inputs.tcl

@@ -4,8 +4,9 @@
 # selected. The kit's SCD setup arcs carry no condition on SCE, so the timer would otherwise hold these four paths
 # to the 6.5 ns capture window with the scan input's setup, 0.05 ns more than the data input's on sg13g2_sdfbbp_1.
 # scripts/scan_enable_held.tcl proves the enable constant in each mode; the hold check stays.
-# The flops become scan flops only at the flow's scan stage, so the stages before it find no SCD pin.
-set chain_heads [get_pins -quiet -of_objects [get_cells {u_core.capture_word*}] -filter "lib_pin_name == SCD"]
-if {[llength $chain_heads]} {
-  set_false_path -setup -from [get_ports {capture_data[0] capture_data[1] capture_data[2] capture_data[3]}] -to $chain_heads
-}
+# Sign-off reads this file after the mode's own SDC (signoff/velvetleaf_100.toml). The flow does not: it keeps
+# these paths timed, so that the chain heads' scan inputs stay beside their pads, as the 87.5 MHz grade times them
+# with no such exception. With the exception in the flow, repair hung each SCD behind a buf_1 on a long wire, and
+# the 87.5 MHz grade missed setup on them by 0.449 ns (run 027).
+set_false_path -setup -from [get_ports {capture_data[0] capture_data[1] capture_data[2] capture_data[3]}] \
+  -to [get_pins -of_objects [get_cells {u_core.capture_word*}] -filter "lib_pin_name == SCD"]
