@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 requirements and the plan. They worked concrete cases through it and reported only faults they could show. Findings
 R1 to R12 come from that review, S1 to S5 from a second review of the fixed plan, R13 from our own loop study
 of the LMS step, and L1 to L4 from a review of the change to one lane, read from the RTL and the documents. B1 was
-found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock tree's rebuild for release 1.1, C12 to C15 from a review of its budget and plan that hunted failures at mode changes, at the fast corner and against the budget. C16 to C18 come with the spare cells of release 1.2, C19 is release 1.3's metal-only change, C20 to C25 come from a review of release 1.4's clock power plan by a reviewer who had no part in it and read the requirements and the plan before the flow ran, and C26 and C27 from release 1.4's whole runs. Each fix is in the specification or the interface document. Bench runs are named by their plusarg (``+test=NAME``).
+found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock tree's rebuild for release 1.1, C12 to C15 from a review of its budget and plan that hunted failures at mode changes, at the fast corner and against the budget. C16 to C18 come with the spare cells of release 1.2, C19 is release 1.3's metal-only change, C20 to C25 come from a review of release 1.4's clock power plan by a reviewer who had no part in it and read the requirements and the plan before the flow ran, C26 and C27 from release 1.4's whole runs, C28 to C37 from a review of the 100 MHz grade's timing plan by a reviewer who had no part in it and read the requirements and the plan before the flow changed, and C38 from the runs at 10 ns. Each fix is in the specification or the interface document. Bench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -405,3 +405,81 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
        sizes its driver up (commit b655a07). On a copy of run 022's routed database its first round sized that
        leaf to buf_8, and every register clock pin then read 101 ps or less at typical.
      - The release run: ECO log, sign-off clocks.
+   * - C28
+     - The plan keeps one vector per 64 cycles (1.5625 MS/s a channel at 100 MHz), where the requirements plan two
+       lanes and 32 cycles, so the power case runs the lanes at half activity.
+     - judged no fault
+     - None. The requirements accept one to three lanes, the chip has one lane since L1 to L4, and both grades'
+       locked goal is 64 cycles a vector. The power case is the bench's playback at the grade's period.
+     - bench_vector_cycles 64 at both grades (make ci, release run).
+   * - C29
+     - The capture window cannot close inside the 3.5 ns insertion limit: at the limit it leaves -0.21 ns with
+       sg13g2_sdfrbpq_1 and -0.11 ns with a lower-setup flop. The review proposed trimming 0.11 to 0.21 ns from the
+       0.72 ns before the fe_clk pad.
+     - blocks the grade
+     - Capture registers on sg13g2_sdfbbp_1 (0.08 ns less setup), the capture leaf as late as the limit allows, and
+       the scan inputs' setup excepted where the scan enable is held (C38). The trim is not taken: of the 0.72 ns,
+       0.22 ns is the board's drive into the core_clk pad and 0.14 ns the pad, and 0.26 ns is the buf_16 tap and
+       1.6 mm of double-width wire to a pad that the grade keeps in place, over which a repeater costs more than it
+       saves. The remainder is listed as the grade's best period.
+     - Runs 024 to 027 (runs/024), the release run.
+   * - C30
+     - The requirements give the board 7.4 ns each way for its isolators and connector, which do not speed up with
+       CORE_CLK; at 65% of 10 ns the board keeps 6.5 ns.
+     - blocks the grade unless the board meets it
+     - The grade's limits are locked at 65% of the period. The specification states that the front-end board of the
+       100 MHz grade must meet 6.5 ns each way, as a datasheet would.
+     - Sign-off's sdc check (port budgets no easier than the specification's) at both grades.
+   * - C31
+     - The plan's sample budget used two fe_clk figures and gave 7.71 ns where its formula gives 7.48 ns, and set no
+       spread for the output registers.
+     - degrades the plan
+     - The 4.558 ns in the formula is fe_clk at its pin with the early derate already applied, so the required time
+       is 10 + 4.558 - 0.35 + 0.094 (reconvergence) - 6.5 = 7.80 ns (run 024's path report). Both windows are now
+       read from one fe_clk arrival by the own clock report. The spread came from hold buffers on three registers'
+       Q 210 um away, which now stand beside their registers.
+     - Runs 026 and 027 (outputs met, +0.059 ns at slow and +0.236 ns hold at fast in run 027).
+   * - C32
+     - The lane accumulator missed by 0.04 ns at placement with ideal clocks; a pipeline register changes its
+       function.
+     - risk
+     - Four copies of the conjugate flag, one for each product half that it inverts, take the 4 ns fanout tree off
+       the path with no added cycle. Carry-save accumulation was not needed.
+     - Runs 025 to 027: no lane path below zero at 10 ns.
+   * - C33
+     - Moving the SRAM clocks ahead costs the macros' address, data and enable inputs their margin, which the plan
+       did not give.
+     - risk
+     - Measured at 10 ns on run 026: 4.7 ns to spare on every macro input at slow, and hold at least 0.235 ns at
+       slow. The SRAM lead went from 0.75 to 0.95 ns after envelope[3]'s reads missed by 0.009 ns.
+     - Run 026 (runs/024), the release run's slack.
+   * - C34
+     - A later capture leaf and earlier output leaves cost hold at the fast corner, in func, bist and shift.
+     - risk
+     - Hold is repaired at both corners in every mode by the flow, and sign-off times it in all three.
+     - Run 027: hold +0.048 ns at fast; capture hold +0.633 ns, output hold +0.236 ns; the release run.
+   * - C35
+     - Dynamic power grows by 1.143 at 100 MHz; the grid was shown only at 87.5 MHz.
+     - risk
+     - IR drop and EM are checked at 1.25 times the power of the 100 MHz bench in playback and in the LMS pass.
+     - The release run's own checks at both grades.
+   * - C36
+     - The plan did not say how insertion is measured, and its capture aim left little room under the limit.
+     - risk
+     - Insertion is the latest register clock pin's arrival at slow with the late derate on sign-off's extraction
+       (own clock report). Run 027's buf_8 capture head read 3.564 ns; the aim keeps the buf_16 head.
+     - Runs 024 and 027, the release run's own clock report.
+   * - C37
+     - The 87.5 MHz grade cannot keep every release 1.4 figure on a layout rebuilt from a new synthesis.
+     - degrades the record
+     - The 87.5 MHz figures of release 1.5 are given beside release 1.4's, with every limit held.
+     - README, the release run.
+   * - C38
+     - With the 100 MHz grade's setup exception on the chain heads' scan inputs in the flow's constraints, repair
+       hung each SCD behind a buf_1 on a long wire, and the 87.5 MHz grade, which times those paths, missed setup
+       by 0.449 ns (run 027).
+     - blocks sign-off
+     - Sign-off reads flow/constraints_100/scan_inputs.tcl after the mode's SDC; the flow keeps the four paths timed
+       (commit cd1a690). The own check scan_enable_held proves the scan enable held at 0 in func and bist, and
+       fails in shift mode.
+     - The release run at both grades.

@@ -97,7 +97,8 @@ budgets of the interface document are built on, and it must be checked against t
 
 Both front-end buses are timed against fe_clk as it leaves its own pad. The board must clock its sample receivers and
 its capture drivers from fe_clk. The 65% budget on each bus is the board's share, for its isolators and connector in
-both directions, and the board's own paths must fit it.
+both directions, and the board's own paths must fit it: 7.43 ns at 87.5 MHz, and 6.5 ns for a board that runs the
+chip at the 100 MHz grade (specification, Release 1.5, the 100 MHz speed grade).
 
 Clocking
 --------
@@ -109,7 +110,7 @@ Clocking
      - Frequency
      - Source
    * - core_clk
-     - 87.5 MHz in operation, 20 MHz in scan shift
+     - 87.5 MHz in operation (100 MHz for the 100 MHz grade), 20 MHz in scan shift
      - system oscillator, north pad
    * - fe_clk
      - as core_clk

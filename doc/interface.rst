@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 87.5 MHz
+     - Core clock, 87.5 MHz (100 MHz in the 100 MHz grade)
    * - rst_n
      - in
      - 1
@@ -130,10 +130,10 @@ The minimum on every budget is 0 ns, so a signal may change at the clock edge it
      - Budget outside the chip
    * - sample_data, sample_strobe
      - fe_clk rising
-     - 7.4 ns (65% of the period) before the next edge
+     - 7.4 ns (65% of the period) before the next edge; 6.5 ns in the 100 MHz grade
    * - capture_data, capture_strobe
      - fe_clk rising
-     - 7.4 ns (65%) after the launching edge
+     - 7.4 ns (65%) after the launching edge; 6.5 ns in the 100 MHz grade
    * - pulse_active, alarm, rf_unblank
      - fe_clk rising
      - 4.0 ns before the next edge

@@ -367,7 +367,7 @@ Clocks and modes
      - Relation
    * - core_clk
      - north pad
-     - 11.428 ns (func, bist), 50 ns (shift)
+     - 11.428 ns at 87.5 MHz, 10.0 ns at the 100 MHz grade (func, bist); 50 ns (shift)
      - closed at slow, 1.08 V, 125 C, insertion at most 3.5 ns
    * - fe_clk
      - core_clk, forwarded to the east pad
@@ -901,6 +901,94 @@ Tying the spare flops' clocks off would save about 0.4 mW more, but a register w
 timer's setup check, which sign-off's constrained check fails. Delay cells for the chains were set aside, since
 their delay grows 2.15 times from the fast to the slow corner where the tree's buffers grow 1.83 times. No clock
 gating gap was found: the LMS engine's, BIST's and the register file's gates are closed in playback.
+
+Release 1.5, the 100 MHz speed grade
+------------------------------------
+
+Release 1.5 is one layout, built for a 100 MHz speed grade and signed off at 87.5 MHz and at 100 MHz. The chip,
+pads, outline and function are release 1.4's. Each grade has its own sign-off configuration (signoff/velvetleaf.toml
+and signoff/velvetleaf_100.toml), design file and constraint folder (flow/constraints and flow/constraints_100); the
+100 MHz files set core_period to 10.0 ns and source the 87.5 MHz ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 87.5 MHz grade
+     - 100 MHz grade
+   * - CORE_CLK, FE_CLK
+     - 11.428 ns
+     - 10.0 ns
+   * - Sample rate, one vector per 64 cycles
+     - 1.37 MS/s a channel
+     - 1.5625 MS/s a channel
+   * - Sample bus (east), output delay against fe_clk at its pin
+     - 7.43 ns (65%)
+     - 6.5 ns (65%)
+   * - Capture bus (south), input delay against fe_clk at its pin
+     - 7.43 ns (65%)
+     - 6.5 ns (65%)
+   * - North outputs against fe_clk, into 10 pF
+     - 4.0 ns
+     - 4.0 ns
+   * - Ring ports, TAP ports
+     - 45% of RING_CLK (22.5 ns), 22.5 ns
+     - as at 87.5 MHz
+   * - Ring and TAP crossings into and out of the core
+     - 11.428 ns, 50 ns
+     - 10.0 ns, 50 ns
+   * - Scan shift
+     - 20 MHz
+     - 20 MHz
+   * - Trigger to first sample word
+     - 20 cycles (at most 32)
+     - 20 cycles (at most 32)
+
+The front-end board of the 100 MHz grade must meet 65% of its period each way, 6.5 ns for its isolators and
+connector where the 87.5 MHz grade gives it 7.43 ns.
+
+The bench runs the 100 MHz grade at 9.98 ns (design_100.json). CORE_CLK and RING_CLK are asynchronous, and the
+bench's ring and triggers runs reach their phase cases only through the drift between its core clock and its 50 ns
+ring clock. At exactly 10.000 ns the two are phase-locked 5:1, and those runs fail (the ring run's watchdog expires
+with its phase cases unmet, and triggers stops at ``capture_short: no ring edge clear of the core edges``); at
+9.98 ns, faster than the grade, all 17 items pass. This is a weakness of the bench, which is held as released.
+
+Timing at 10 ns
+~~~~~~~~~~~~~~~
+
+Release 1.4's layout, re-timed at 10 ns on sign-off's extraction, had 315 endpoints below zero in each functional
+mode (runs/024-path-classes.txt). Most were the wire and sizing of a layout placed for 11.428 ns, and placed at
+10 ns the same RTL missed by 0.16 ns at worst in the core. The RTL still takes its deepest cones apart, with no
+added cycle at any pin:
+
+- The soft reset comes from seven registers loaded with the next value of its counter, one for each group of units
+  (sequencer, lanes, capture, LMS engine, envelope RAMs, coefficient RAMs, register file), where it was a decode of
+  the counter driving every unit's clear across the die.
+- The LMS engine registers its envelope select when the row or group changes, keeps the divider outside the
+  priority of clear, accept and stop (the divider's registers are restarted in WAIT and are don't-care after a pass
+  ends early), and drives the error pipeline's selects from pipeline_row, one cycle behind row.
+- Each lane has four copies of its conjugate flag, one for each product half that it inverts.
+- The sequencer forms its position and repeat compares for both cases and lets accept choose between them.
+
+The capture window sets the grade. A capture word is launched 6.5 ns after fe_clk reaches its pin (5.10 ns at
+slow, 4.38 ns of that in the 30 mA pad into 10 pF) and reaches its register through 0.25 ns of port drive and
+0.80 ns of input pad, 12.65 ns after the core_clk edge. With 0.35 ns of uncertainty and the register's setup, zero
+slack asks the capture registers clocked at 3.53 ns after the core_clk pin as the own clock report reads it, past
+the 3.5 ns insertion limit. The layout therefore:
+
+- puts the 17 capture registers on sg13g2_sdfbbp_1, whose data setup at the pad's slew is 0.29 ns against
+  0.37 ns for sg13g2_sdfrbpq_1;
+- aims the capture leaf at 2.45 ns after the fe_clk pad input in the tree stage's estimate, with its buf_16 head,
+  the latest aim that keeps the capture registers under the limit (a buf_8 head read 3.564 ns in run 027);
+- excepts at 100 MHz the setup of the four chain heads' scan inputs, which the capture pins also drive, in func
+  and bist, where scan_enable (test_mode and capture_strobe) is held at 0 (flow/constraints_100/scan_inputs.tcl,
+  read by sign-off alone; the own check scan_enable_held proves the enable constant). The 87.5 MHz grade times
+  these paths and meets them.
+
+The sample outputs take the output leaves at 1.05 ns after the fe_clk pad input (was 1.33 ns), with the floor of
+0.41 ns at fast kept for hold, and the shift-mode hold buffers on an output register's Q stand beside the register.
+The SRAMs run 0.95 ns ahead of the logic (was 0.75 ns), for the envelope reads, while their inputs keep over 4 ns
+of setup at 10 ns.
 
 Power grid, IR drop and electromigration
 ----------------------------------------

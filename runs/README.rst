@@ -102,3 +102,19 @@ Runs
      - b655a07
      - release run for 1.4: ``make signoff`` on a clean clone with an empty build folder; the ECO sizes up the driver of a register clock pin over 0.20 ns at slow
      - SIGNOFF OPEN on the top_layer 'tool:' row alone: core power in playback 25.01 mW (release 1.3: 29.03 mW, 13.9% less), LMS pass 54.97 mW (60.57 mW); clock slew 100.9 ps; slack 60 of 60 (setup +0.078 ns, hold +0.034 ns, shift hold +0.034 ns); antenna, DRC 3 of 3, LVS 27 of 27, gatesim 24 of 24, mutants 26 of 30, own checks pass; chains 1040 x 4 with capture_short
+   * - 024
+     - working tree after 25ab0af
+     - release 1.4's RTL built at 10 ns (flow/constraints_100), capture aim 2.42 ns, output aim 1.05 ns; ``make gds`` and sign-off's timing groups at both grades (runs/024)
+     - 100 MHz: capture -0.304 ns, samples -0.064 ns, the core met; 87.5 MHz: setup +0.196 ns, hold +0.039 ns
+   * - 025
+     - working tree before aa03403
+     - the RTL for 10 ns and the capture registers on sg13g2_sdfbbp_1 (runs/024)
+     - 100 MHz: capture -0.251 ns on the chain heads' SCD (-0.209 ns on D), samples -0.092 ns; 87.5 MHz: setup +0.249 ns; 34,464 cells at synthesis
+   * - 026
+     - working tree before aa03403, from run 025's placement at six threads
+     - capture aim 2.47 ns (the trim kept buf_16), output hold buffers beside their registers (runs/024)
+     - 100 MHz: capture -0.225 ns, envelope[3] reads -0.009 ns, outputs met; 87.5 MHz: setup +0.237 ns
+   * - 027
+     - working tree of d2b5a18
+     - fe_clk tapped beside the trunk in the placement estimate, scan-input exception in the flow, capture aim 2.50 ns (runs/024)
+     - 100 MHz: capture -0.149 ns alone, but capture registers at 3.564 ns over the 3.5 ns limit; 87.5 MHz: SCD paths -0.449 ns

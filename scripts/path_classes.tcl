@@ -1,5 +1,6 @@
 # Every endpoint below zero setup slack at slow, one line each: mode, slack in ns, cells from the launching
-# register, capture clock, start pin, end pin. ODB, MODE and REPORT; CONSTRAINTS names the grade's folder.
+# register, capture clock, start pin, end pin. ODB, MODE and REPORT; CONSTRAINTS names the grade's folder, and
+# EXTRA_SDC lists files that sign-off reads after the mode's SDC (the 100 MHz grade's scan_inputs.tcl).
 # With SPEF (sign-off's slow extraction, run with SLOW_ONLY=1) the clocks are propagated. Without it a placed
 # database is timed on the placement estimate with ideal clocks, where only the core's own paths mean anything.
 source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
@@ -12,6 +13,11 @@ read_db $::env(ODB)
 prepare_design
 set mode $::env(MODE)
 read_mode $mode
+if {[info exists ::env(EXTRA_SDC)]} {
+  foreach file $::env(EXTRA_SDC) {
+    read_sdc $file
+  }
+}
 if {!$extracted} {
   source $::env(PROJECT_ROOT)/flow/scripts/rc.tcl
   estimate_parasitics -placement

@@ -157,10 +157,11 @@ The test command, which `.ci/run` calls on a clean checkout:
 
     make ci
 
-It runs the RTL's sign-off groups (`signoff run signoff/velvetleaf.toml --only lock,design,bench,coverage,mutants`)
-and, beside them, from an empty build folder, synthesis, floorplan, macro placement, scan flop replacement, the
-power grid and placement, the placed timing of each mode (which fails below its floor or on an unconstrained
-endpoint), the early sign-off of the placed database, and the floorplan and scan check. It took 6.2 minutes on a clean clone of commit 19f68b1 (placed setup -0.411 ns against the
+It runs the RTL's sign-off groups (`signoff run signoff/velvetleaf.toml --only lock,design,bench,coverage,mutants`,
+then `signoff run signoff/velvetleaf_100.toml --only lock,design,bench` for the 100 MHz grade) and, beside them,
+from an empty build folder, synthesis, floorplan, macro placement, scan flop replacement, the power grid and
+placement at 10 ns, the placed timing of each mode (which fails below its floor, 5% of the period, or on an
+unconstrained endpoint), the early sign-off of the placed database, and the floorplan and scan check. It took 6.2 minutes on a clean clone of commit 19f68b1 (placed setup -0.411 ns against the
 -0.57 ns floor).
 
 Single stages: `make synth`, `make floorplan`, `make macros`, `make scan`, `make grid`, `make place`, `make timing`,
@@ -190,21 +191,28 @@ the edit list and the base's supply wiring (scripts/supply_wires.py). Release 1.
 netlist then committed, and it is rebuilt at its own commit (see Releases). `flow/scripts/eco_picture.py` draws a
 change's close-up.
 
-There are two sign-off configurations, both named velvetleaf so that the locked limits apply to both.
-signoff/velvetleaf.toml holds every setting and is what `make signoff` and `make ci` run. signoff/velvetleaf_eco.toml
+There are three sign-off configurations. signoff/velvetleaf.toml holds every setting of the 87.5 MHz grade and is what
+`make signoff` and `make ci` run. signoff/velvetleaf_100.toml, named velvetleaf_100 after its own locked limits, is
+the 100 MHz grade: the same settings with its design file (design_100.json, whose core_clk period of 9.98 ns the
+bench runs at) and the constraints of flow/constraints_100, which set core_period to 10.0 ns and source the 87.5 MHz
+files; in func and bist it also reads flow/constraints_100/scan_inputs.tcl (specification, Release 1.5). The flow
+builds the layout with the 100 MHz constraints (the Makefile's FLOW_CONSTRAINTS). signoff/velvetleaf_eco.toml, also named velvetleaf,
 includes it and adds only [frozen] and its base, and is what `make eco-signoff` runs. Its [frozen] keeps ports, pins,
 pin_order, outline, base_layers and clock_tree, and lists TopVia1, TopMetal1, TopVia2 and TopMetal2 as the layers
 that must stay as they were. A metal-only change on this chip leaves them, since they carry the power grid and no
 signal. The grid's own wiring on Metal1 to Metal5 is the supply-wire check's.
 
-`make signoff` rebuilds everything from a clean build folder to the GDS, runs every sign-off check
-(`signoff run signoff/velvetleaf.toml --record`, modes func, shift and bist at the slow, typical and fast corners),
-writes runs/signoff.csv, and then runs the own checks (`make own-checks`: scan shift through every chain, four-state
-reset, BIST defects, utilization, the clock budget on sign-off's extraction, IR drop and EM from the sign-off grid
-solve, the clock route widths, no wire above Metal5, and the spare groups), the power breakdown of the playback
+`make signoff` rebuilds everything from a clean build folder to the GDS and signs the one layout off at both grades
+side by side (`make signoff-grade GRADE=` and `GRADE=_100`, the second ten minutes after the first so that their
+writes to runs/signoff.csv do not meet). Each runs every sign-off check (`signoff run signoff/velvetleaf.toml
+--record` or `signoff/velvetleaf_100.toml`, modes func, shift and bist at the slow, typical and fast corners,
+into build/velvetleaf/signoff or signoff_100), and then the own checks (`make own-checks`: scan shift through every chain, four-state
+reset, BIST defects, utilization, the clock budget on sign-off's extraction against the grade's constraints, IR drop
+and EM from the sign-off grid solve, the clock route widths, no wire above Metal5, the spare groups, and
+scan_enable_held, the proof behind the 100 MHz grade's scan-input exception), the power breakdown of the playback
 window (`make power-breakdown`) and the LMS pass (`make power-lms`: `signoff run ... --only power,ir -D
 power_test=lms -D power_from=lms_pass_start_ns -D power_to=lms_pass_end_ns` into build/velvetleaf/signoff_lms, its
-IR and EM own checks and its breakdown). It is not part of CI. It is a full rebuild, a new base rather than a
+IR and EM own checks and its breakdown), each with the grade's suffix. It is not part of CI. It is a full rebuild, a new base rather than a
 metal-only change, so its configuration has no [frozen]. Run 023 took 122 minutes. `make own-checks-selftest` runs each
 own check once on a broken input, which it must fail; with CHECK_BASE_DEF set to a base's final DEF it also moves one
 Metal5 strap for the supply-wire check and lengthens the held wires at a scratch route's markers. `make views`
@@ -230,8 +238,8 @@ The chip is flat, so sign-off has one level and no flat-timing script is needed.
 | model/ | the bit-exact reference model and the generator of tests/cases |
 | tests/cases/ | expected data for the bench, generated by model/generate_cases.py |
 | doc/ | specification, interface, integration notes and the design review table |
-| flow/ | ORFS synthesis settings, constraints by mode, and the Tcl stages after synthesis |
+| flow/ | ORFS synthesis settings, constraints by mode (flow/constraints at 87.5 MHz, flow/constraints_100 at 100 MHz), and the Tcl stages after synthesis |
 | flow/eco/ | edit lists of metal-only changes |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks, and reports such as the path classes at 10 ns and the power breakdown |
 | signoff/ | the sign-off configuration and its locked limits |
 | runs/ | the table of runs and a record of each deciding run |
