@@ -418,7 +418,7 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
        0.72 ns before the fe_clk pad.
      - blocks the grade
      - Capture registers on sg13g2_sdfbbp_1 (0.08 ns less setup), the capture leaf as late as the limit allows, and
-       the scan inputs' setup excepted where the scan enable is held (C38). The trim is not taken: of the 0.72 ns,
+       a second cycle for the scan inputs' setup where the scan enable is held (C38). The trim is not taken: of the 0.72 ns,
        0.22 ns is the board's drive into the core_clk pad and 0.14 ns the pad, and 0.26 ns is the buf_16 tap and
        1.6 mm of double-width wire to a pad that the grade keeps in place, over which a repeater costs more than it
        saves. The remainder is listed as the grade's best period.
@@ -477,9 +477,11 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
    * - C38
      - With the 100 MHz grade's setup exception on the chain heads' scan inputs in the flow's constraints, repair
        hung each SCD behind a buf_1 on a long wire, and the 87.5 MHz grade, which times those paths, missed setup
-       by 0.449 ns (run 027).
+       by 0.449 ns (run 027). As a false path at sign-off, the four pins then counted as asynchronous inputs in the
+       crossing check (run 028).
      - blocks sign-off
      - Sign-off reads flow/constraints_100/scan_inputs.tcl after the mode's SDC; the flow keeps the four paths timed
-       (commit cd1a690). The own check scan_enable_held proves the scan enable held at 0 in func and bist, and
-       fails in shift mode.
+       (commit cd1a690). The exception is a multicycle path of two cycles for setup, with hold at the launching
+       edge, so the paths stay timed against fe_clk. The own check scan_enable_held proves the scan enable held at
+       0 in func and bist, and fails in shift mode.
      - The release run at both grades.

@@ -980,10 +980,10 @@ the 3.5 ns insertion limit. The layout therefore:
   0.37 ns for sg13g2_sdfrbpq_1;
 - aims the capture leaf at 2.45 ns after the fe_clk pad input in the tree stage's estimate, with its buf_16 head,
   the latest aim that keeps the capture registers under the limit (a buf_8 head read 3.564 ns in run 027);
-- excepts at 100 MHz the setup of the four chain heads' scan inputs, which the capture pins also drive, in func
-  and bist, where scan_enable (test_mode and capture_strobe) is held at 0 (flow/constraints_100/scan_inputs.tcl,
-  read by sign-off alone; the own check scan_enable_held proves the enable constant). The 87.5 MHz grade times
-  these paths and meets them.
+- gives the four chain heads' scan inputs, which the capture pins also drive, a second cycle for setup at 100 MHz
+  in func and bist, where scan_enable (test_mode and capture_strobe) is held at 0, with hold kept at the launching
+  edge (flow/constraints_100/scan_inputs.tcl, read by sign-off alone; the own check scan_enable_held proves the
+  enable constant). The 87.5 MHz grade times these paths in one cycle and meets them.
 
 The sample outputs take the output leaves at 1.05 ns after the fe_clk pad input (was 1.33 ns), with the floor of
 0.41 ns at fast kept for hold, and the shift-mode hold buffers on an output register's Q stand beside the register.

@@ -71,8 +71,10 @@ flops), against 34,380 for release 1.4.
 
 The data inputs gained 0.09 ns (capture_data[13] -0.2086 ns), but the four chain heads' scan inputs, which the
 same pads drive, have 0.34 ns of setup on this cell and became the worst. Their scan enable is held at 0 in func
-and bist, so these paths are false there: flow/constraints_100/scan_inputs.tcl makes them so for setup, and the own
-check scan_enable_held proves the enable constant in both modes (it fails in shift mode).
+and bist, so their value is never taken there: flow/constraints_100/scan_inputs.tcl first made them false for setup
+and, after run 028's crossing check took the untimed pins for asynchronous inputs, gives them a second cycle for
+setup with hold at the launching edge. The own check scan_enable_held proves the enable constant in both modes (it
+fails in shift mode).
 
 Run 026: capture aim 2.47 ns, output hold buffers beside their registers
 ------------------------------------------------------------------------

@@ -74,7 +74,7 @@ own-check-routes:
 	set -o pipefail; ODB=$(CHECK_DB) REPORT=$(CHECK_OUT)/clock_routes.txt \
 	  $(CHECK_OPENROAD) scripts/clock_routes.tcl 2>&1 | tee $(CHECK_OUT)/clock_routes.log
 
-# The proof behind the 100 MHz grade's false path to the chain heads' scan inputs, in both modes that it serves.
+# The proof behind the 100 MHz grade's multicycle path to the chain heads' scan inputs, in both modes that it serves.
 own-check-scan_enable:
 	@mkdir -p $(CHECK_OUT)
 	set -o pipefail; for mode in func bist; do \

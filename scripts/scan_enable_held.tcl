@@ -1,4 +1,4 @@
-# Proof behind the 100 MHz grade's false path to the chain heads' scan inputs (flow/constraints_100/scan_inputs.tcl):
+# Proof behind the 100 MHz grade's multicycle path to the chain heads' scan inputs (flow/constraints_100/scan_inputs.tcl):
 # under the mode's case analysis every scan flop's SCE is the constant 0, so no SCD is ever selected.
 # ODB, MODE and REPORT; CONSTRAINTS names the grade's folder. MODE=shift is the bad input: there the enable is free.
 source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
