@@ -39,7 +39,7 @@ STAGE = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
 MODES = func bist shift
 
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-CONSTRAINT_FILES := $(wildcard flow/constraints/* $(FLOW_CONSTRAINTS)/*)
+CONSTRAINT_FILES := $(wildcard flow/constraints/* $(FLOW_CONSTRAINTS)/*.sdc)
 STAGE_COMMON := flow/scripts/setup.tcl flow/scripts/rc.tcl $(CONSTRAINT_FILES)
 
 .PHONY: synth floorplan macros scan grid place timing check-floorplan probe early picture flow-ci clean-flow ci rtl-signoff FORCE

@@ -990,6 +990,15 @@ The sample outputs take the output leaves at 1.05 ns after the fe_clk pad input 
 The SRAMs run 0.95 ns ahead of the logic (was 0.75 ns), for the envelope reads, while their inputs keep over 4 ns
 of setup at 10 ns.
 
+On release 1.5's layout (run 029 on run 028's database) every path meets 10 ns but the capture window's, which
+misses setup at slow by 0.223 ns in func and bist. The 100 MHz grade is therefore not closed, and its best period
+is 10.223 ns (97.8 MHz). Hold is met in every mode (+0.060 ns at fast), and the same layout meets every limit of
+the 87.5 MHz grade. Runs 024 to 027 (runs/024) record the attempts and the rest of the window, none of which the
+layout can change: the board's 6.5 ns, 4.38 ns in the fe_clk pad into 10 pF, 0.80 ns in the input pad, the port
+drive, the 5% OCV and the 0.35 ns uncertainty. Closing the grade needs a change to the chip, such as capture
+registers clocked from fe_clk returned through a bidirectional pad (section I/O and clock budgets), which needs
+its own review.
+
 Power grid, IR drop and electromigration
 ----------------------------------------
 

@@ -118,3 +118,11 @@ Runs
      - working tree of d2b5a18
      - fe_clk tapped beside the trunk in the placement estimate, scan-input exception in the flow, capture aim 2.50 ns (runs/024)
      - 100 MHz: capture -0.149 ns alone, but capture registers at 3.564 ns over the 3.5 ns limit; 87.5 MHz: SCD paths -0.449 ns
+   * - 028
+     - cd1a690
+     - release run for 1.5: ``make signoff NUM_CORES=8 SIGNOFF_CORES=7`` on a clean clone with an empty build folder; layout built for 100 MHz in 48 minutes (runs/028)
+     - layout final; 100 MHz sign-off FAIL on crossings (false path on the chain heads' scan inputs), 87.5 MHz sign-off killed for memory after routing
+   * - 029
+     - 64778b2
+     - sign-off of run 028's final database at both grades, ``make signoff-grade`` on a clean clone (runs/028)
+     - 87.5 MHz: V87SHORT; 100 MHz: SIGNOFF OPEN on top_layer and the capture window's slack row (-0.223 ns, best period 10.223 ns)
