@@ -81,12 +81,11 @@ its only feed. The east side has no core supply pads. Each side has one IOVDD an
 eight in all. Every supply pad must be bonded. The IR-drop and electromigration limits in the specification assume
 all twelve core pads, and the grid is not signed off for fewer.
 
-The peak core draw is the LMS pass, 54.97 mW without the pads (69.08 mW in all), against 25.01 mW in
-playback with capture (56.37 mW with the pads), from the sign-off power check of run 023 at the typical corner.
-That is about 46 mA from VDD, 57 mA at the 1.25 margin of the specification, or about 9.5 mA a VDD pad.
-Release 1.4's clock tree draws 6.55 mW in playback against release 1.3's 10.7 mW (specification, Release 1.4,
-power recovery). The pad cells account for 14.1 mW in the pass and 31.36 mW in playback in the same check, most
-of it the outputs into their 10 pF loads.
+The peak core draw is the LMS pass. At 87.5 MHz it takes 54.74 mW without the pads (68.85 mW in all), against
+24.87 mW in playback with capture (56.23 mW with the pads), from the sign-off power checks of run 029 at the typical
+corner. At the 100 MHz grade the same windows take 62.64 mW (78.75 mW) and 28.43 mW (64.34 mW). The 100 MHz LMS pass
+is about 52 mA from VDD, 65 mA at the 1.25 margin of the specification, or about 11 mA a VDD pad. The pad cells
+account for 14.1 mW in the pass and 31.36 mW in playback at 87.5 MHz, most of it the outputs into their 10 pF loads.
 
 Board loads
 -----------

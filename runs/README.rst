@@ -125,4 +125,4 @@ Runs
    * - 029
      - 64778b2
      - sign-off of run 028's final database at both grades, ``make signoff-grade`` on a clean clone (runs/028)
-     - 87.5 MHz: V87SHORT; 100 MHz: SIGNOFF OPEN on top_layer and the capture window's slack row (-0.223 ns, best period 10.223 ns)
+     - 87.5 MHz: SIGNOFF OPEN on the routing 'tool:' row alone; 100 MHz: SIGNOFF OPEN on top_layer and the capture window's slack row (-0.223 ns, best period 10.223 ns)

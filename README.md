@@ -3,33 +3,45 @@
 Velvetleaf-PTX is an eight-channel pulse synthesizer for MRI parallel transmit. It plays complex drive envelopes
 from on-chip memory through an 8x8 complex decoupling matrix onto a 16-bit sample bus at 87.5 MHz, captures the
 forward and reflected waves that the front end returns, and re-estimates the matrix between pulses with an LMS
-pass. The chip is flat, in IHP SG13G2, with a 70-pad ring, ten SRAM macros and 34,378 standard cells at one MAC
-lane after synthesis (buffers left out), 49,796 on the final layout with the clock tree, repair, ties, antenna
-diodes and 101 groups of spare cells for metal-only changes.
+pass. The chip is flat, in IHP SG13G2, with a 70-pad ring, ten SRAM macros and 34,464 standard cells at one MAC
+lane after synthesis (buffers left out), 49,416 on the final layout with the clock tree, repair, ties, antenna
+diodes and 101 groups of spare cells for metal-only changes. Release 1.5 builds the layout for a 100 MHz speed
+grade and signs it off at both grades; the 100 MHz grade misses its capture window by 0.22 ns.
 
 <img src="doc/images/routed.png" width="380" alt="Routed chip: SRAM columns at the sides, capture RAMs at both ends of the middle column">
 
-The picture is the routed chip of release 1.4 before fill (Metal2 blue, Metal3 red, Metal4 green, Metal5 orange,
-TopMetal1 and TopMetal2 grey), made by `flow/scripts/routed_picture.py` from run 023's GDS.
+The picture is the routed chip of release 1.5 before fill (Metal2 blue, Metal3 red, Metal4 green, Metal5 orange,
+TopMetal1 and TopMetal2 grey), made by `flow/scripts/routed_picture.py` from run 028's GDS.
 
 ## Status
 
-Release 1.4 comes from run 023 (runs/023-release-1.4.rst): `make signoff NUM_CORES=8 SIGNOFF_CORES=14` on a clean checkout of
-commit b655a07 with an empty build folder, 122 minutes. It is a new base, a full mask set, built for power: the
-clock tree's buffers are sized to their load, the balance chains are of buf_1, and the spare flops no longer spread
-the ungated register tree over the core. Core power in playback (the sign-off power check's power_mw less its
-pad_power_mw, mode func, typical corner) falls from 29.03 mW in release 1.3 to 25.01 mW, 13.9% less, and in the
-LMS pass from 60.57 to 54.97 mW. The tool's verdict is
-`SIGNOFF OPEN velvetleaf (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`.
-Only SIGNOFF PASS is signed off, so the chip is not signed off. What is open is routing's top_layer item alone, on
-its 'tool:' row in tb/pending, as in every release: the item counts ports, and a padded chip's ports are its bond
-pads, whose own 70 um TopMetal2 squares it flags on all 50 signal pads. The own check scripts/top_layer.tcl stands in
-for it and passes (no signal or clock wire runs above Metal5). It was tried again in run 023 with the same result.
+Release 1.5 is one layout, built for 100 MHz from synthesis on and signed off at 87.5 MHz and at 100 MHz
+(runs/028-release-1.5.rst). Run 028, `make signoff NUM_CORES=8 SIGNOFF_CORES=7` on a clean checkout of commit
+cd1a690 with an empty build folder, built it in 48 minutes. Its two sign-offs gave no verdict: the 100 MHz one
+failed crossings on a false path that commit 64778b2 turned into a multicycle path, in a file that only sign-off
+reads, and the 87.5 MHz one was killed for memory when a third sign-off was started beside them. Run 029 signed run
+028's final database off at both grades with `make signoff-grade` on a clean checkout of 64778b2, whose flow files
+are those of cd1a690:
 
-STATUS.capture_short, release 1.3's metal-only change, is now an ordinary register of the RTL's netlist. It is
-scanned, so the four chains hold 1,040 flops each, and the nine spares that release 1.3 used are spare again. Its
-stuck-at faults are therefore reached by the scan patterns like any register's, which closes release 1.3's open
-item on them. Every figure below is run 023's unless a row says otherwise. Later commits change documents only.
+- 87.5 MHz: `SIGNOFF OPEN velvetleaf (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`
+- 100 MHz: `SIGNOFF OPEN velvetleaf_100 (not signed off): 27 passed; open: routing, slack; not applicable: frozen, rebuilt, levels, faults, record`
+
+Only SIGNOFF PASS is signed off, so the chip is not signed off. At 87.5 MHz what is open is routing's top_layer item
+alone, on its 'tool:' row in tb/pending, as in every release since 1.2: the item counts ports, and a padded chip's
+ports are its bond pads, whose own 70 um TopMetal2 squares it flags on all 50 signal pads. The own check
+scripts/top_layer.tcl stands in for it and passes (no signal or clock wire runs above Metal5). It was tried again
+in runs 028 and 029 with the same result.
+
+The 100 MHz grade is not closed. Every path of the core, the SRAMs, BIST, the sample and north outputs, the ring
+and the TAP meets 10 ns, and hold is met in every mode, but the capture window misses setup at slow by 0.223 ns
+(capture_data[13] to capture_word[13], 17 endpoints in func and bist). Its best period is 10.223 ns, 97.8 MHz. Zero
+slack asks the capture registers clocked about 3.53 ns after the core_clk pin, past the 3.5 ns insertion limit,
+and the rest of the window (the board's 6.5 ns, 4.38 ns in the fe_clk pad into 10 pF, 0.80 ns in the input pad,
+the port drive, OCV and uncertainty) is fixed. Four builds at 10 ns (runs/024) moved it from -0.421 ns on release
+1.4's layout to -0.304, -0.209 and -0.149 ns: the layout built at 10 ns with the capture leaf later, capture
+registers on sg13g2_sdfbbp_1 (0.08 ns less setup) and the scan inputs' setup given a second cycle where scan enable
+is held at 0, and the leaf pushed to a buf_8 head, which broke the insertion limit (3.564 ns). The release keeps
+the buf_16 head (latest capture pin 3.459 ns). The grade's rows in tb/pending say so.
 
 | Release | Commit | Run | Rebuilt by | Verdict |
 |---|---|---|---|---|
@@ -38,13 +50,65 @@ item on them. Every figure below is run 023's unless a row says otherwise. Later
 | 1.2 | bea715d (records after b9d4a6d) | 017 (clean checkout of b9d4a6d) | `make signoff` at b9d4a6d; its layout alone by `make eco-base BASE_COMMIT=b9d4a6d`, which matched runs/017-gds-layers.txt on every layer | SIGNOFF OPEN on the routing 'tool:' row alone |
 | 1.3 | b2789e2 (records and the bench's final test follow) | 019 (`make eco-signoff` on a clean checkout of b2789e2) | `make eco-signoff` at b2789e2, which rebuilds release 1.2's base from the netlist committed there | SIGNOFF OPEN on the routing 'tool:' row alone |
 | 1.4 | b655a07 | 023 (clean checkout of b655a07) | `make signoff` at b655a07 | SIGNOFF OPEN on the routing 'tool:' row alone |
+| 1.5 | 64778b2 (layout from cd1a690) | 028 (layout, clean checkout of cd1a690), 029 (sign-off at both grades, clean checkout of 64778b2) | `make signoff` at 64778b2 | 87.5 MHz: SIGNOFF OPEN on the routing 'tool:' row alone; 100 MHz: OPEN on top_layer and on the capture window's slack row (best period 10.223 ns) |
 
-Runs 021 and 022, whole `make signoff` runs on the way to release 1.4, failed on one item each: antenna (a buf_8
-repeater 420 um from envelope[2]'s BIST clock pin, commit 51a8371) and clock slew at typical (150.06 ps against
-150 ps on one leaf whose wire runs round an SRAM, commit b151fd5). Each fix is in the flow (design review C26 and
-C27), and run 023 has both.
+Every figure below is run 029's on run 028's database unless a row says otherwise. Later commits change documents
+only, but for commit ca0b973, which leaves scan_inputs.tcl (read by sign-off alone) out of the flow's stage hashes.
 
-### Where the power went
+### Targets
+
+| Target | Specification | Release 1.4 (run 023) | Release 1.5 at 87.5 MHz | Release 1.5 at 100 MHz | State |
+|---|---|---|---|---|---|
+| Setup slack, func and bist, slow | 0 or better | +0.078 ns | +0.238 ns | -0.223 ns (capture window; best period 10.223 ns) | met at 87.5 MHz, open at 100 MHz |
+| Hold slack, func and bist, fast | 0 or better | +0.034 ns | +0.060 ns | +0.060 ns | met |
+| Hold slack, shift, fast (20 MHz) | 0 or better | +0.034 ns | +0.060 ns | +0.060 ns | met |
+| Setup slack, shift, slow | 0 or better | +7.093 ns (release 1.3) | +4.520 ns | +3.092 ns | met |
+| Capture registers, setup at slow and hold at fast (own clock report) | met | +0.078 ns, +0.776 ns | +0.238 ns, +0.663 ns (3.340 to 3.459 ns) | -0.262 ns (SCD path; sign-off -0.223 ns on D), +0.663 ns | met at 87.5 MHz, open at 100 MHz |
+| Output registers, setup at slow and hold at fast (own clock report) | met | +0.358 ns, +0.297 ns | +0.585 ns, +0.234 ns (2.010 to 2.635 ns) | +0.086 ns, +0.234 ns (2.010 to 2.635 ns) | met |
+| Clock insertion, slow, on sign-off's extraction | at most 3.5 ns (aim 3.35 ns) | 3.292 ns | 3.459 ns (capture leaf) | 3.459 ns | met |
+| fe_clk at its pad, slow | at most 1.1 ns | 0.722 ns | 0.720 ns | 0.720 ns | met |
+| Clock slew at the registers, typical | at most 150 ps | 100.9 ps | 95.8 ps | 95.8 ps | met |
+| Core power in playback (power_mw less pad_power_mw, func, typical) | at most 26.13 mW at 87.5 MHz | 25.01 mW | 24.87 mW | 28.43 mW | met at 87.5 MHz |
+| Core power in the LMS pass | at most 60.57 mW at 87.5 MHz | 54.97 mW | 54.74 mW | 62.64 mW | met |
+| Power in playback, pads in |  | 56.37 mW | 56.23 mW | 64.34 mW |  |
+| Clock network in playback (the check's clock part) |  | 6.55 mW | 6.49 mW | 7.41 mW |  |
+| IR drop at 1.25 times the power, own check | at most 2% | 0.325% playback, 0.761% LMS pass | 0.328% playback, 0.756% LMS pass | 0.375% playback, 0.865% LMS pass | met |
+| EM at 1.25 times the currents, own check | under 0.42 of each LEF DC limit | 46.1% of the bar in playback, 69.2% in the LMS pass | 46.0% of the bar in playback, 68.7% in the LMS pass | 52.7% of the bar in playback, 78.7% in the LMS pass | met |
+| Cycles per drive vector | at most 64 at one lane | 64 | 64 | 64 (bench at 9.98 ns) | met |
+| Trigger latency, worst phase | at most 32 cycles | 20 | 20 | 20 | met |
+| Bench, all runs (bench held as released) | all pass | 17 of 17 | 17 of 17 items | 17 of 17 at 9.98 ns | met |
+| Line and branch coverage | 90% | 3 of 3 items | 3 of 3 items (97.6% lines, 94.3% branches) | 3 of 3 items (97.6% lines, 94.3% branches) | met |
+| Mutants caught, all modules | 26 of 30 | 26 of 30 | 26 of 30 (86.7%), control 17 of 20 (85%) | 26 of 30 (86.7%), control 18 of 20 (90%) | met |
+| Gate-level bench, synthesized and final netlist | all pass | 24 of 24 | 24 of 24 items | 24 of 24 items | met |
+| Equivalence and rtl | pass | equiv 6 of 6, rtl 6 of 6 | equiv 6 of 6 items, rtl 6 of 6 items | equiv 6 of 6, rtl 6 of 6 | met |
+| Cells at synthesis | about 30,000 planned | 34,378 | 34,464 (4,178 flops, 18 clock gates) | same netlist | see the specification |
+| Die | frozen at RTL freeze | 3310 x 3130 um | 3310 x 3130 um, core 2549.76 x 2362.5 um | same | met |
+| Utilization of the final core, spares in | 53% within 0.5 points | 52.95% | 52.85% | same | met |
+| Spare cells | about 1.5 to 2%, every register within about 250 um | 1.83% of 49,796, within 227 um | 909 in 101 groups, 1.84% of 49,416, within 224 um | same | met |
+| Scan shift through all four chains, final netlist | pass | 1040 x 4 | 1045, 1044, 1044, 1044 | same | met |
+| Slew, capacitance, fanout, antenna, DRC, LVS | none over, clean | pass | electrical 28 of 28 items, antenna, DRC 3 of 3 items, LVS 27 of 27 items | electrical 28 of 28, antenna, DRC, LVS pass | met |
+| Full sign-off | SIGNOFF PASS | OPEN on the top_layer 'tool:' row alone | SIGNOFF OPEN on the routing 'tool:' row alone | OPEN: top_layer and the capture window | open |
+
+Closed at 87.5 MHz: every limit of release 1.4 is held on the 100 MHz layout: the function (bench, coverage,
+mutants, gate-level bench on both netlists, equiv, rtl), setup and hold in every mode at both corners, clocks,
+electrical, antenna, parasitics, DRC, LVS, crossings, structure, power and IR, and every own check, with core power
+in playback and in the LMS pass inside the power job's bounds.
+
+Open:
+
+- routing top_layer ('tool:' rows in tb/pending, both grades): the item counts ports, and a padded chip's ports are
+  its bond pads, whose own 70 um TopMetal2 squares it flags on all 50 signal pads. It cannot serve a chip whose
+  routing stops at Metal5. The own check scripts/top_layer.tcl stands in for it and passes.
+- the 100 MHz grade's capture window (tb/pending velvetleaf_100:slack, and the own clock report at 100 MHz): -0.223
+  ns at slow, best period 10.223 ns, after the attempts above.
+- the bench reaches its ring and capture_short phase cases only through drift between core_clk and its 50 ns ring
+  clock, so the 100 MHz grade's design file runs it at 9.98 ns; at exactly 10.000 ns the ring and triggers runs
+  fail (tb/pending bench_clock_drift). The bench is held as released.
+- clock estimates (own row in tb/pending): the tree stage's placement estimate reads the branches early against
+  sign-off's extraction, against about 0.05 ns asked (runs/012), not measured again on this release.
+- the bench's test of triggers ignored during a pulse runs at one ring-clock phase only (seed 1).
+
+### Release 1.4's power breakdown
 
 scripts/power_breakdown.py sums the sign-off power check's own instance table by part and walks the clock network
 back from every clock pin (runs/020 for release 1.3, runs/023-release-1.4.rst for release 1.4; reports in doc/reports).
@@ -102,54 +166,9 @@ Open:
 - the bench's test of triggers ignored during a pulse runs at one ring-clock phase only (seed 1). The bench is held
   as released, so this stays listed.
 
-| Target | Specification | Release 1.3 (run 019) | Release 1.4 (run 023) | State |
-|---|---|---|---|---|
-| Core power in playback (power_mw less pad_power_mw, func, typical) | at least 10% below release 1.3, so at most 26.13 mW | 29.03 mW | 25.01 mW (13.9% less) | met |
-| Core power in the LMS pass | at most release 1.3's | 60.57 mW (run 020 on run 019's database) | 54.97 mW | met |
-| Power in playback with capture, pads in (peak case of the requirements) |  | 60.39 mW | 56.37 mW |  |
-| Power in the LMS pass, pads in |  | 74.68 mW | 69.08 mW |  |
-| Clock network in playback (the check's clock part) |  | 10.685 mW | 6.55 mW |  |
-| Cycles per drive vector | at most 64 at one lane | 64 | 64 | met |
-| Trigger latency, worst phase | at most 32 cycles | 20 | 20 | met |
-| Bench runs | at most 12 (locked) | 12 | 12 | met |
-| Bench, all runs (bench held as released) | all pass | 17 of 17 | 17 of 17 items (tb/velvetleaf_tb.sv as released, lock 3 of 3) | met |
-| Line and branch coverage | 90% | 3 of 3 items | 3 of 3 items | met |
-| Mutants caught, all modules | 26 of 30 | 26 of 30 | 26 of 30 (86.7%) | met |
-| Gate-level bench, synthesized and final netlist | all pass | 24 of 24 | 24 of 24 items | met |
-| Equivalence, final netlist against the resynthesised RTL, and against the RTL | pass | equiv 6 of 6, rtl 6 of 6 | equiv 6 of 6, rtl 6 of 6 | met |
-| Cells at synthesis | about 30,000 planned | 34,378 for the RTL (release 1.2's 34,085 in the layout) | 34,378 (4,161 flops, 18 clock gates) | see the specification |
-| Die | frozen at RTL freeze | 3310 x 3130 um | 3310 x 3130 um, 10,360,300 um2, core 2550 x 2362.5 um | met (goal 10,350,000 to 10,360,300 um2) |
-| Utilization of the final core, spares in | 53% within 0.5 points | 53.26% | 52.95% | met |
-| Spare cells | about 1.5 to 2% of the standard cells, every register within about 250 um | 909 in 101 groups, 1.84%, 9 used | 909 in 101 groups, 1.83% of 49,796, none used; every register and clock gate within 227 um of a group | met |
-| Setup slack, func and bist, slow | 0 or better | +0.061 ns | +0.078 ns (capture_data to capture_word) | met |
-| Hold slack, func and bist, fast | 0 or better | +0.048 ns | +0.034 ns | met |
-| Hold slack, shift, fast | 0 or better | +0.030 ns | +0.034 ns | met |
-| Slew, capacitance, fanout | none over | 28 of 28 items | none (28 of 28 items) | met |
-| Antenna ratio | at most 200 | no net over | no net over, 1 of 1 item | met |
-| Clock slew at the registers, typical | at most 150 ps | 61.5 ps | 100.9 ps | met |
-| Clock insertion, slow, on sign-off's extraction | at most 3.5 ns (aim 3.35 ns) | 3.327 ns | 3.292 ns, latest capture_word (capture leaf) | met |
-| fe_clk at its pad, slow | at most 1.1 ns | 0.724 ns | 0.722 ns | met |
-| Capture registers, slow and fast | setup and hold met | setup +0.061 ns, hold +0.779 ns | setup +0.078 ns at slow, hold +0.776 ns at fast | met |
-| Output registers, slow and fast | setup and hold met | setup +0.331 ns, hold +0.295 ns | setup +0.358 ns at slow, hold +0.297 ns at fast | met |
-| Clock route widths, own check | double width | pass | pass | met |
-| Detailed route | no violation | 0 violations | 0 violations | met |
-| IR drop at 1.25 times the power, own check | at most 2% | 0.356% playback (run 017), 0.793% LMS pass (run 017) | 0.325% playback, 0.761% LMS pass | met |
-| EM at 1.25 times the currents, own check | under the bar, 0.42 of each LEF DC limit | 69.3% of the bar in playback, 68.9% in the LMS pass (run 017) | 46.1% of the bar in playback, 69.2% in the LMS pass | met |
-| Scan shift through all four chains, final netlist | pass | 1040, 1040, 1040 and 1039 flops; capture_short not scanned | pass, chains of 1040, 1040, 1040 and 1040 flops; capture_short scanned, 101 spare flops not | met |
-| BIST finds a stuck cell in each SRAM, own check | every RAM | every RAM | every RAM | met |
-| DRC with seal ring and fill | no marker | 3 of 3 items | pass, 3 of 3 items | met |
-| LVS | pass | 27 of 27 items | 27 of 27 items | met |
-| Full sign-off | SIGNOFF PASS | OPEN: routing's top_layer 'tool:' row alone | SIGNOFF OPEN on the routing 'tool:' row alone | open |
-
-The clock report, the IR and EM excerpts of both windows and the power breakdowns are in doc/reports
-(run023_clocks.txt, run023_ir_em_playback.txt, run023_ir_em_pass.txt, run023_power_breakdown.txt and
-run023_power_breakdown_lms.txt), from run 023's build with the committed generators, as are the drop maps in
-doc/images. The pinout (doc/pinout.rst) is run 017's: no pad moved. The LMS pass draws more than playback, because
-both capture RAMs and one or two envelope RAMs are read in every stream cycle. Release 1.3's metal-only change, its
-edit list, close-up and checks are in runs/018 and runs/019 and in the integration notes' worked example.
-
-The BIST defect check (scripts/bist_defects.py) puts a stuck cell into the SRAM model, which the sign-off bench must
-not do, so it runs among the own checks and not in the bench, and its catches do not count towards the mutant bar.
+The clock reports, the IR and EM excerpts and the power breakdowns of both grades are in doc/reports (run029_*),
+from run 029's build with the committed generators. The path classes at 10 ns, before and after, are in
+runs/024-path-classes.txt.
 
 ## Building and testing
 
@@ -161,8 +180,8 @@ It runs the RTL's sign-off groups (`signoff run signoff/velvetleaf.toml --only l
 then `signoff run signoff/velvetleaf_100.toml --only lock,design,bench` for the 100 MHz grade) and, beside them,
 from an empty build folder, synthesis, floorplan, macro placement, scan flop replacement, the power grid and
 placement at 10 ns, the placed timing of each mode (which fails below its floor, 5% of the period, or on an
-unconstrained endpoint), the early sign-off of the placed database, and the floorplan and scan check. It took 6.2 minutes on a clean clone of commit 19f68b1 (placed setup -0.411 ns against the
--0.57 ns floor).
+unconstrained endpoint), the early sign-off of the placed database, and the floorplan and scan check. It took 11.3 minutes on a clean clone of commit ca0b973, beside a sign-off run (placed setup -0.234 ns against the
+-0.50 ns floor, the capture window in the placement estimate).
 
 Single stages: `make synth`, `make floorplan`, `make macros`, `make scan`, `make grid`, `make place`, `make timing`,
 `make early`, `make check-floorplan`, `make picture`, `make probe` (a global route of the placed database with its
@@ -213,7 +232,7 @@ scan_enable_held, the proof behind the 100 MHz grade's scan-input exception), th
 window (`make power-breakdown`) and the LMS pass (`make power-lms`: `signoff run ... --only power,ir -D
 power_test=lms -D power_from=lms_pass_start_ns -D power_to=lms_pass_end_ns` into build/velvetleaf/signoff_lms, its
 IR and EM own checks and its breakdown), each with the grade's suffix. It is not part of CI. It is a full rebuild, a new base rather than a
-metal-only change, so its configuration has no [frozen]. Run 023 took 122 minutes. `make own-checks-selftest` runs each
+metal-only change, so its configuration has no [frozen]. Run 028 built the layout in 48 minutes; each sign-off holds about 15 GB at its peak, so the two side by side fit the machine's 47 GB but a third run beside them does not (run 028's 87.5 MHz sign-off was killed for memory so). `make own-checks-selftest` runs each
 own check once on a broken input, which it must fail; with CHECK_BASE_DEF set to a base's final DEF it also moves one
 Metal5 strap for the supply-wire check and lengthens the held wires at a scratch route's markers. `make views`
 writes the GDS, LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF for each corner and the
