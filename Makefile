@@ -280,8 +280,9 @@ views: $(BUILD)/final/6_final.gds
 	done
 
 # SIGN-OFF
-# Parallel jobs of one sign-off run. make signoff runs two side by side, one for each grade (WHOLE RUN below).
-SIGNOFF_CORES ?= 7
+# Parallel jobs of one sign-off run. make signoff runs one grade after the other (WHOLE RUN below); run 023's
+# sign-off ran alone at 14 jobs within the machine's memory.
+SIGNOFF_CORES ?= 14
 # The spare-cell table of the integration notes, from a final database: make spare-table SPARE_RUN="run 016"
 SPARE_RUN ?= the release run
 SPARE_EDITS ?=
@@ -385,9 +386,10 @@ signoff-grade:
 	  $(MAKE) --no-print-directory power-lms || status=1; exit $$status
 
 # WHOLE RUN
-# The layout is built once, for the 100 MHz grade, and signed off at both grades side by side. Each sign-off records
-# its figures in runs/signoff.csv at its end, so the 100 MHz one starts ten minutes later to keep the two writes
-# apart.
+# The layout is built once, for the 100 MHz grade, and signed off at 87.5 MHz, then at 100 MHz. Each sign-off
+# holds about 15 GB, and with its DRC, simulator and compiler jobs two side by side went past the machine's 47 GB
+# (run 030's 100 MHz sign-off was killed for memory with nothing else running), so the grades run one after the
+# other, each with SIGNOFF_CORES jobs.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory clean-flow
@@ -395,10 +397,8 @@ signoff:
 	$(MAKE) --no-print-directory gds views
 	mkdir -p $(BUILD)/logs
 	status=0; \
-	  $(MAKE) --no-print-directory signoff-grade GRADE= > $(BUILD)/logs/signoff_grade.log 2>&1 & first=$$!; \
-	  sleep 600; \
-	  $(MAKE) --no-print-directory signoff-grade GRADE=_100 > $(BUILD)/logs/signoff_grade_100.log 2>&1 & second=$$!; \
-	  wait $$first || status=1; wait $$second || status=1; \
+	  $(MAKE) --no-print-directory signoff-grade GRADE= > $(BUILD)/logs/signoff_grade.log 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=_100 > $(BUILD)/logs/signoff_grade_100.log 2>&1 || status=1; \
 	  for grade in "" _100; do \
 	    echo "== velvetleaf$$grade"; grep -h "^SIGNOFF" $(BUILD)/logs/signoff$$grade.log; \
 	    cat $(BUILD)/own_checks$$grade/summary.txt; tail -n 1 $(BUILD)/reports/power_breakdown$$grade.txt \

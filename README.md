@@ -221,9 +221,8 @@ pin_order, outline, base_layers and clock_tree, and lists TopVia1, TopMetal1, To
 that must stay as they were. A metal-only change on this chip leaves them, since they carry the power grid and no
 signal. The grid's own wiring on Metal1 to Metal5 is the supply-wire check's.
 
-`make signoff` rebuilds everything from a clean build folder to the GDS and signs the one layout off at both grades
-side by side (`make signoff-grade GRADE=` and `GRADE=_100`, the second ten minutes after the first so that their
-writes to runs/signoff.csv do not meet). Each runs every sign-off check (`signoff run signoff/velvetleaf.toml
+`make signoff` rebuilds everything from a clean build folder to the GDS and signs the one layout off at 87.5 MHz,
+then at 100 MHz (`make signoff-grade GRADE=`, then `GRADE=_100`). Each runs every sign-off check (`signoff run signoff/velvetleaf.toml
 --record` or `signoff/velvetleaf_100.toml`, modes func, shift and bist at the slow, typical and fast corners,
 into build/velvetleaf/signoff or signoff_100), and then the own checks (`make own-checks`: scan shift through every chain, four-state
 reset, BIST defects, utilization, the clock budget on sign-off's extraction against the grade's constraints, IR drop
@@ -232,7 +231,7 @@ scan_enable_held, the proof behind the 100 MHz grade's scan-input exception), th
 window (`make power-breakdown`) and the LMS pass (`make power-lms`: `signoff run ... --only power,ir -D
 power_test=lms -D power_from=lms_pass_start_ns -D power_to=lms_pass_end_ns` into build/velvetleaf/signoff_lms, its
 IR and EM own checks and its breakdown), each with the grade's suffix. It is not part of CI. It is a full rebuild, a new base rather than a
-metal-only change, so its configuration has no [frozen]. Run 028 built the layout in 48 minutes; each sign-off holds about 15 GB at its peak, so the two side by side fit the machine's 47 GB but a third run beside them does not (run 028's 87.5 MHz sign-off was killed for memory so). `make own-checks-selftest` runs each
+metal-only change, so its configuration has no [frozen]. Run 028 built the layout in 48 minutes. Each sign-off holds about 15 GB, and its DRC, simulator and compiler jobs add to it: two side by side went past the machine's 47 GB (run 030's 100 MHz sign-off was killed for memory so, with nothing else running), so the grades run one after the other at SIGNOFF_CORES = 14 jobs each, as run 023's sign-off ran alone. `make own-checks-selftest` runs each
 own check once on a broken input, which it must fail; with CHECK_BASE_DEF set to a base's final DEF it also moves one
 Metal5 strap for the supply-wire check and lengthens the held wires at a scratch route's markers. `make views`
 writes the GDS, LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF for each corner and the
