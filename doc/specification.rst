@@ -990,7 +990,7 @@ The sample outputs take the output leaves at 1.05 ns after the fe_clk pad input 
 The SRAMs run 0.95 ns ahead of the logic (was 0.75 ns), for the envelope reads, while their inputs keep over 4 ns
 of setup at 10 ns.
 
-On release 1.5's layout (run 029 on run 028's database) every path meets 10 ns but the capture window's, which
+On release 1.5's layout (run 031, as in run 029) every path meets 10 ns but the capture window's, which
 misses setup at slow by 0.223 ns in func and bist. The 100 MHz grade is therefore not closed, and its best period
 is 10.223 ns (97.8 MHz). Hold is met in every mode (+0.060 ns at fast), and the same layout meets every limit of
 the 87.5 MHz grade. Runs 024 to 027 (runs/024) record the attempts and the rest of the window, none of which the

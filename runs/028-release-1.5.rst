@@ -107,3 +107,4 @@ sign-off was killed; the layout is the same. The GDS layers are in runs/028-gds-
 
 Not done in this run: ``make own-checks-selftest`` on the release build (the scan_enable_held check was seen to fail
 in shift mode by hand on run 025's database), and a whole ``make signoff`` at commit 64778b2 from an empty folder.
+Both were done later, in run 031 at commit 7b1f0c7 (runs/031-release-1.5.rst).

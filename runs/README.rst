@@ -126,3 +126,11 @@ Runs
      - 64778b2
      - sign-off of run 028's final database at both grades, ``make signoff-grade`` on a clean clone (runs/028)
      - 87.5 MHz: SIGNOFF OPEN on the routing 'tool:' row alone; 100 MHz: SIGNOFF OPEN on top_layer and the capture window's slack row (-0.223 ns, best period 10.223 ns)
+   * - 030
+     - df26c0d
+     - ``make signoff NUM_CORES=8 SIGNOFF_CORES=7`` on a clean clone with an empty build folder, the grades side by side (runs/031)
+     - layout equal to run 028's (DEF, netlist, every GDS layer); the 100 MHz sign-off killed for memory at 09:32 with nothing else running, the 87.5 MHz one stopped; ``make signoff`` then runs the grades in turn (7b1f0c7)
+   * - 031
+     - 7b1f0c7
+     - release run for 1.5: ``make signoff NUM_CORES=8 SIGNOFF_CORES=14`` on a clean clone with an empty build folder, the grades one after the other (runs/031)
+     - 87.5 MHz: SIGNOFF OPEN on the routing 'tool:' row alone; 100 MHz: SIGNOFF OPEN on top_layer and the capture window's slack row (-0.223 ns, best period 10.223 ns); layout equal to run 028's; 3 h 40 min

@@ -11,17 +11,15 @@ grade and signs it off at both grades; the 100 MHz grade misses its capture wind
 <img src="doc/images/routed.png" width="380" alt="Routed chip: SRAM columns at the sides, capture RAMs at both ends of the middle column">
 
 The picture is the routed chip of release 1.5 before fill (Metal2 blue, Metal3 red, Metal4 green, Metal5 orange,
-TopMetal1 and TopMetal2 grey), made by `flow/scripts/routed_picture.py` from run 028's GDS.
+TopMetal1 and TopMetal2 grey), made by `flow/scripts/routed_picture.py` from run 031's GDS.
 
 ## Status
 
-Release 1.5 is one layout, built for 100 MHz from synthesis on and signed off at 87.5 MHz and at 100 MHz
-(runs/028-release-1.5.rst). Run 028, `make signoff NUM_CORES=8 SIGNOFF_CORES=7` on a clean checkout of commit
-cd1a690 with an empty build folder, built it in 48 minutes. Its two sign-offs gave no verdict: the 100 MHz one
-failed crossings on a false path that commit 64778b2 turned into a multicycle path, in a file that only sign-off
-reads, and the 87.5 MHz one was killed for memory when a third sign-off was started beside them. Run 029 signed run
-028's final database off at both grades with `make signoff-grade` on a clean checkout of 64778b2, whose flow files
-are those of cd1a690:
+Release 1.5 is one layout, built for 100 MHz from synthesis on and signed off at 87.5 MHz and at 100 MHz by one
+whole run (runs/031-release-1.5.rst): run 031, `make signoff NUM_CORES=8 SIGNOFF_CORES=14` on a clean checkout of
+commit 7b1f0c7 with an empty build folder, 3 hours 40 minutes in all (flow 48 minutes, then each grade's sign-off, own checks
+and LMS pass in turn). Its layout is run 028's, to the checksum of the final DEF and netlist and on every GDS layer.
+Its verdict lines:
 
 - 87.5 MHz: `SIGNOFF OPEN velvetleaf (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`
 - 100 MHz: `SIGNOFF OPEN velvetleaf_100 (not signed off): 27 passed; open: routing, slack; not applicable: frozen, rebuilt, levels, faults, record`
@@ -30,7 +28,7 @@ Only SIGNOFF PASS is signed off, so the chip is not signed off. At 87.5 MHz what
 alone, on its 'tool:' row in tb/pending, as in every release since 1.2: the item counts ports, and a padded chip's
 ports are its bond pads, whose own 70 um TopMetal2 squares it flags on all 50 signal pads. The own check
 scripts/top_layer.tcl stands in for it and passes (no signal or clock wire runs above Metal5). It was tried again
-in runs 028 and 029 with the same result.
+in runs 028, 029 and 031 with the same result.
 
 The 100 MHz grade is not closed. Every path of the core, the SRAMs, BIST, the sample and north outputs, the ring
 and the TAP meets 10 ns, and hold is met in every mode, but the capture window misses setup at slow by 0.223 ns
@@ -50,10 +48,10 @@ the buf_16 head (latest capture pin 3.459 ns). The grade's rows in tb/pending sa
 | 1.2 | bea715d (records after b9d4a6d) | 017 (clean checkout of b9d4a6d) | `make signoff` at b9d4a6d; its layout alone by `make eco-base BASE_COMMIT=b9d4a6d`, which matched runs/017-gds-layers.txt on every layer | SIGNOFF OPEN on the routing 'tool:' row alone |
 | 1.3 | b2789e2 (records and the bench's final test follow) | 019 (`make eco-signoff` on a clean checkout of b2789e2) | `make eco-signoff` at b2789e2, which rebuilds release 1.2's base from the netlist committed there | SIGNOFF OPEN on the routing 'tool:' row alone |
 | 1.4 | b655a07 | 023 (clean checkout of b655a07) | `make signoff` at b655a07 | SIGNOFF OPEN on the routing 'tool:' row alone |
-| 1.5 | 64778b2 (layout from cd1a690) | 028 (layout, clean checkout of cd1a690), 029 (sign-off at both grades, clean checkout of 64778b2) | `make signoff` at 64778b2 | 87.5 MHz: SIGNOFF OPEN on the routing 'tool:' row alone; 100 MHz: OPEN on top_layer and on the capture window's slack row (best period 10.223 ns) |
+| 1.5 | 7b1f0c7 | 031 (clean checkout of 7b1f0c7; layout first built in run 028 at cd1a690) | `make signoff` at 7b1f0c7 | 87.5 MHz: SIGNOFF OPEN on the routing 'tool:' row alone; 100 MHz: OPEN on top_layer and on the capture window's slack row (best period 10.223 ns) |
 
-Every figure below is run 029's on run 028's database unless a row says otherwise. Later commits change documents
-only, but for commit ca0b973, which leaves scan_inputs.tcl (read by sign-off alone) out of the flow's stage hashes.
+Every figure below is run 031's unless a row says otherwise; each equals run 029's on run 028's database. Later
+commits change documents only.
 
 ### Targets
 
@@ -105,7 +103,10 @@ Open:
   clock, so the 100 MHz grade's design file runs it at 9.98 ns; at exactly 10.000 ns the ring and triggers runs
   fail (tb/pending bench_clock_drift). The bench is held as released.
 - clock estimates (own row in tb/pending): the tree stage's placement estimate reads the branches early against
-  sign-off's extraction, against about 0.05 ns asked (runs/012), not measured again on this release.
+  sign-off's extraction, against about 0.05 ns asked (runs/012). On run 031's final database the 45 gate and
+  read-gate branches read 0.05 to 0.21 ns early on their means and the ordinary registers 0.318 ns early at their
+  latest pin, the largest gap; the test clock muxes read 0.04 and 0.11 ns late (flow/scripts/clock_compare.tcl,
+  runs/031-clock-compare.txt). Release 1.4's tree read 0.05 to 0.23 ns early (largest gap 0.265 ns).
 - the bench's test of triggers ignored during a pulse runs at one ring-clock phase only (seed 1).
 
 ### Release 1.4's power breakdown
@@ -166,8 +167,8 @@ Open:
 - the bench's test of triggers ignored during a pulse runs at one ring-clock phase only (seed 1). The bench is held
   as released, so this stays listed.
 
-The clock reports, the IR and EM excerpts and the power breakdowns of both grades are in doc/reports (run029_*),
-from run 029's build with the committed generators. The path classes at 10 ns, before and after, are in
+The clock reports, the IR and EM excerpts and the power breakdowns of both grades are in doc/reports (run031_*),
+from run 031's build with the committed generators. The path classes at 10 ns, before and after, are in
 runs/024-path-classes.txt.
 
 ## Building and testing
@@ -231,7 +232,7 @@ scan_enable_held, the proof behind the 100 MHz grade's scan-input exception), th
 window (`make power-breakdown`) and the LMS pass (`make power-lms`: `signoff run ... --only power,ir -D
 power_test=lms -D power_from=lms_pass_start_ns -D power_to=lms_pass_end_ns` into build/velvetleaf/signoff_lms, its
 IR and EM own checks and its breakdown), each with the grade's suffix. It is not part of CI. It is a full rebuild, a new base rather than a
-metal-only change, so its configuration has no [frozen]. Run 028 built the layout in 48 minutes. Each sign-off holds about 15 GB, and its DRC, simulator and compiler jobs add to it: two side by side went past the machine's 47 GB (run 030's 100 MHz sign-off was killed for memory so, with nothing else running), so the grades run one after the other at SIGNOFF_CORES = 14 jobs each, as run 023's sign-off ran alone. `make own-checks-selftest` runs each
+metal-only change, so its configuration has no [frozen]. Run 031 built the layout in 48 minutes. Each sign-off holds about 15 GB, and its DRC, simulator and compiler jobs add to it: two side by side went past the machine's 47 GB (run 030's 100 MHz sign-off was killed for memory so, with nothing else running), so the grades run one after the other at SIGNOFF_CORES = 14 jobs each, as run 023's sign-off ran alone. `make own-checks-selftest` runs each
 own check once on a broken input, which it must fail; with CHECK_BASE_DEF set to a base's final DEF it also moves one
 Metal5 strap for the supply-wire check and lengthens the held wires at a scratch route's markers. `make views`
 writes the GDS, LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF for each corner and the
