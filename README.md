@@ -181,8 +181,8 @@ It runs the RTL's sign-off groups (`signoff run signoff/velvetleaf.toml --only l
 then `signoff run signoff/velvetleaf_100.toml --only lock,design,bench` for the 100 MHz grade) and, beside them,
 from an empty build folder, synthesis, floorplan, macro placement, scan flop replacement, the power grid and
 placement at 10 ns, the placed timing of each mode (which fails below its floor, 5% of the period, or on an
-unconstrained endpoint), the early sign-off of the placed database, and the floorplan and scan check. It took 11.3 minutes on a clean clone of commit ca0b973, beside a sign-off run (placed setup -0.234 ns against the
--0.50 ns floor, the capture window in the placement estimate).
+unconstrained endpoint), the early sign-off of the placed database, and the floorplan and scan check. It took 8.4 minutes on a clean clone of commit 9e390ab, with HOME empty and nothing else running (placed setup
+-0.234 ns against the -0.50 ns floor, the capture window in the placement estimate).
 
 Single stages: `make synth`, `make floorplan`, `make macros`, `make scan`, `make grid`, `make place`, `make timing`,
 `make early`, `make check-floorplan`, `make picture`, `make probe` (a global route of the placed database with its
