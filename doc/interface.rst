@@ -754,3 +754,58 @@ test_mode is static. While it is high:
 - The ring and TAP flops are clocked by core_clk, and every reset synchronizer is bypassed by rst_n.
 - The boundary-scan output muxes pass the functional or scan value, and neither Test-Logic-Reset nor the soft reset
   acts.
+
+Velvetleaf-PTX-1K
+-----------------
+
+Velvetleaf-PTX-1K is the short-pulse derivative. It has the same ports, pads, clocks, modes, registers and
+behaviour as Velvetleaf-PTX, with four envelope RAMs of 1024 vectors (RM_IHPSG13_1P_1024x64_c2_bm_bist) in place of
+2048, so that a pulse window holds up to 1024 vectors, 0.749 ms at 64 cycles a vector and 87.5 MHz. Its top cell is
+velvetleaf_1k. The envelope depth D is one setting of the RTL (``ENV_DEPTH``, 2048 on Velvetleaf-PTX and 1024 on
+the derivative), and every field and address below follows it. Everything not listed here is as stated above with
+D = 2048 read as D = 1024.
+
+.. list-table:: What follows the envelope depth
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Velvetleaf-PTX (D = 2048)
+     - Velvetleaf-PTX-1K (D = 1024)
+   * - ENV_START (0x0003)
+     - [10:0], first envelope address of the window
+     - [9:0]. Bit 10 reads 0 and ignores writes, as every bit not listed does.
+   * - ENV_LENGTH (0x0004)
+     - [11:0], vectors in the window, 1 to 2048. 0 reads back as 0 and plays 2048.
+     - [10:0], vectors in the window, 1 to 1024. 0 reads back as 0 and plays 1024. Bit 11 reads 0 and ignores
+       writes.
+   * - ENV_LENGTH above D
+     - 2049 to 4095 play ``ENV_LENGTH mod 2048`` vectors
+     - 1025 to 2047 play ``ENV_LENGTH mod 1024`` vectors (the field read back is as written). The host keeps the
+       length within 1 to D.
+   * - Window addresses
+     - ENV_START to ENV_START+ENV_LENGTH-1, wrapping at 2048
+     - wrapping at 1024: a window from 1000 of 100 vectors plays addresses 1000 to 1023 and then 0 to 75
+   * - LMS play addresses
+     - ``ENV_START + (p_n mod ENV_LENGTH)``, wrapping at 2048
+     - wrapping at 1024
+   * - Envelope memory window
+     - 0x4000 to 0x7FFF, ``0x4000 + a*8 + i`` for vector a below 2048
+     - 0x4000 to 0x5FFF for vector a below 1024. 0x6000 to 0x7FFF is unmapped: a read returns 0 with status
+       error (0x05) and a write is ignored with status error, so a host that writes a vector beyond the depth is
+       told so and no stored vector changes.
+   * - Pulse length
+     - ``16 * ENV_LENGTH * (REPEAT+1)`` words, an ENV_LENGTH of 0 counted as 2048
+     - the same, an ENV_LENGTH of 0 counted as 1024
+   * - BIST sweep
+     - 2048 rows when the mask holds an envelope RAM
+     - 1024 rows when the mask holds an envelope RAM, else 512, else 64. The march and its timing per row are the
+       same; a defect in the last word of an envelope RAM (row 1023) sets its fail bit.
+   * - ID (0x0000) and IDCODE
+     - 0x564C_0101 and 0x1565_0001
+     - the same. A host tells the parts apart by writing ENV_START with 0x7FF and reading it back: 0x7FF on
+       Velvetleaf-PTX, 0x3FF on the derivative.
+
+CAPTURE_FIRST and CAPTURE_STRIDE count play indices, not addresses, and keep their widths. The swap rule's bound
+``ENV_LENGTH * (REPEAT+1)`` uses the window length as played. The trigger latency, the vector rate, the pass length
+(LMS_CYCLES) and every port budget are those of Velvetleaf-PTX.

@@ -999,6 +999,91 @@ drive, the 5% OCV and the 0.35 ns uncertainty. Closing the grade needs a change 
 registers clocked from fe_clk returned through a bidirectional pad (section I/O and clock budgets), which needs
 its own review.
 
+Velvetleaf-PTX-1K, the short-pulse derivative
+---------------------------------------------
+
+Velvetleaf-PTX-1K is a lower-cost part for short pulses. It is built from the same RTL with the envelope depth
+``ENV_DEPTH`` set to 1024 in its design file (design_1k.json), so its four envelope RAMs are
+RM_IHPSG13_1P_1024x64_c2_bm_bist and a pulse window holds up to 1024 vectors, 0.749 ms at 64 cycles a vector and
+87.5 MHz. Its top cell is velvetleaf_1k. The function, the lane count, the coefficient and capture RAMs, the 70 pads
+on the same sides in the same order, the clocks, modes and I/O budgets, scan, BIST, the power, IR and EM limits and
+the double-width trunks are the chip's. It is built and signed off at 87.5 MHz only, with the chip's constraints
+(flow/constraints). The register fields and addresses that follow the depth, and what a host sees beyond it, are in
+the interface document (section Velvetleaf-PTX-1K).
+
+.. list-table:: Envelope macros
+   :header-rows: 1
+
+   * - Macro
+     - Size
+     - Clock to output at slow (Liberty)
+   * - RM_IHPSG13_1P_2048x64_c2_bm_bist (chip)
+     - 784.48 x 626.70 um
+     - 8.99 to 9.13 ns
+   * - RM_IHPSG13_1P_1024x64_c2_bm_bist (derivative)
+     - 784.48 x 336.46 um
+     - 7.27 to 7.41 ns
+
+The read path of the 1024x64 is 1.7 ns shorter, so the envelope read registers have that much more margin at the
+same SRAM clock lead.
+
+Plan
+~~~~
+
+The derivative keeps the chip's three columns, since its macros are the chip's but for the envelope RAMs' height,
+and its data flow is the chip's. The figures below are the plan, computed before its first layout run *(estimate)*.
+
+.. list-table:: Outline of the derivative
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Term
+     - Value
+   * - Cells on the final layout, the chip's rule on its netlist (484,757 um2, 4,178 flops, 1.33 for repair)
+     - about 728,000 um2
+   * - Macros (4 x 1024x64, 4 x 64x64, 2 x 512x64)
+     - 1,557,943 um2
+   * - Core height, ``(cells + macros) / (0.53 * 2550 um)`` in whole rows of 3.78 um
+     - 1,693.44 um
+   * - Core
+     - 2,550 x 1,693.44 um = 4.318 mm2
+   * - Die, 380 um on each side, height rounded up to 10 um
+     - 3,310 x 2,460 um = 8,142,600 um2 (goal at most 8.5 mm2; the chip 10.36 mm2)
+
+The core keeps the chip's width, which the three 784.48 um columns and their 78 um gaps set, and is 669 um shorter.
+The floorplan stage freezes the outline from the derivative's own netlist and stops when that netlist lies outside
+53% within half a point, as it does for the chip.
+
+- Each side column stacks, from the bottom, the 110 um south strip, a 1024x64 (MX), channel C (140 um), a 64x64
+  (MX), channel B, a 64x64 (R0), channel A (140 um), a 1024x64 (R0) and a 20 um margin. Channel B is about 482 um
+  high (570 um on the chip). It holds the lane, its coefficient read registers along the four coefficient strips,
+  the LMS datapath and the sequencer, between the envelope and coefficient RAMs of both columns.
+- The middle column holds capture_ram1 (MX) on the south strip, between the capture pads and the LMS engine, and
+  capture_ram0 (R0) under the 80 um north strip. Stacked over one shared channel, the two capture RAMs left a
+  pocket whose wires ran up to four times their placed length on the chip (run 006), so capture_ram0 stays at the
+  north end. On the shorter core its pins lie about 560 um from the centre of channel B, against 890 um.
+- Channels A and C (140 um) carry the envelope RAMs' pin and read registers as on the chip, with the same mouths
+  and fences. The serializer's output registers stand at the east end of channel B in front of the sample pads.
+- North and south keep the chip's pad positions, since the die has the chip's width. East (20 pads) and west (15)
+  are 669 um shorter. At the 90 um pitch the east cluster, centred on channel B as on the chip, would reach past
+  the north-east corner, so it is shifted to lie inside its row at the same pitch. fe_clk and its two I/O supply
+  pads stay at the north end of the east side.
+- The grid (Metal5, TopMetal1, TopMetal2), its pitches, and the 12 core supply pads at the ends of north, south and
+  west are the chip's.
+
+Clock plan:
+
+- The core_clk pad is at the chip's position in the middle of the north side. The trunk runs past capture_ram0 to
+  the root at the centre of channel B, about 0.87 mm against 1.2 mm on the chip, so the root comes about 0.1 ns
+  earlier *(estimate)*.
+- fe_clk is tapped beside the trunk buffer and runs along the core's north edge to its pad, about 1.5 mm of
+  double-width wire against 1.6 mm, so it reaches its pad input at about 0.70 ns at slow, as on the chip
+  (0.720 ns).
+- The branches are built by the chip's tree stage. The capture leaf aims 2.45 ns after the fe_clk pad input and
+  the output leaves 1.05 ns after it, the SRAM clock pins lead the logic by 0.95 ns, and the registers aim at the
+  chip's insertion. The capture window at 87.5 MHz then has the chip's margin (+0.238 ns of setup at slow in run
+  031), and the latest capture pin lands at about 3.3 to 3.45 ns, inside the 3.5 ns limit.
+
 Power grid, IR drop and electromigration
 ----------------------------------------
 
