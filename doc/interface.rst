@@ -796,7 +796,7 @@ D = 2048 read as D = 1024.
        told so and no stored vector changes.
    * - Pulse length
      - ``16 * ENV_LENGTH * (REPEAT+1)`` words, an ENV_LENGTH of 0 counted as 2048
-     - the same, an ENV_LENGTH of 0 counted as 1024
+     - the same, with ENV_LENGTH counted as played: 0 counts as 1024, and 1025 to 2047 count modulo 1024
    * - BIST sweep
      - 2048 rows when the mask holds an envelope RAM
      - 1024 rows when the mask holds an envelope RAM, else 512, else 64. The march and its timing per row are the

@@ -1061,12 +1061,13 @@ The floorplan stage freezes the outline from the derivative's own netlist and st
 - The middle column holds capture_ram1 (MX) on the south strip, between the capture pads and the LMS engine, and
   capture_ram0 (R0) under the 80 um north strip. Stacked over one shared channel, the two capture RAMs left a
   pocket whose wires ran up to four times their placed length on the chip (run 006), so capture_ram0 stays at the
-  north end. On the shorter core its pins lie about 560 um from the centre of channel B, against 890 um.
+  north end. On the shorter core its pins lie about 530 um from the centre of channel B, against 865 um.
 - Channels A and C (140 um) carry the envelope RAMs' pin and read registers as on the chip, with the same mouths
   and fences. The serializer's output registers stand at the east end of channel B in front of the sample pads.
 - North and south keep the chip's pad positions, since the die has the chip's width. East (20 pads) and west (15)
   are 669 um shorter. At the 90 um pitch the east cluster, centred on channel B as on the chip, would reach past
-  the north-east corner, so it is shifted to lie inside its row at the same pitch. fe_clk and its two I/O supply
+  the north-east corner, so it is shifted to lie inside its row at the same pitch. The west side's 11 signal and
+  I/O supply pads fit centred on channel B, and its four core supply pads stay at its ends. fe_clk and its two I/O supply
   pads stay at the north end of the east side.
 - The grid (Metal5, TopMetal1, TopMetal2), its pitches, and the 12 core supply pads at the ends of north, south and
   west are the chip's.
@@ -1079,10 +1080,53 @@ Clock plan:
 - fe_clk is tapped beside the trunk buffer and runs along the core's north edge to its pad, about 1.5 mm of
   double-width wire against 1.6 mm, so it reaches its pad input at about 0.70 ns at slow, as on the chip
   (0.720 ns).
-- The branches are built by the chip's tree stage. The capture leaf aims 2.45 ns after the fe_clk pad input and
-  the output leaves 1.05 ns after it, the SRAM clock pins lead the logic by 0.95 ns, and the registers aim at the
-  chip's insertion. The capture window at 87.5 MHz then has the chip's margin (+0.238 ns of setup at slow in run
-  031), and the latest capture pin lands at about 3.3 to 3.45 ns, inside the 3.5 ns limit.
+- The branches are built by the chip's tree stage with its aims, which are stated on the stage's placement
+  estimate. That estimate reads the capture and output leaves early against sign-off's extraction (section
+  Release 1.5 and the clock_estimates row of tb/pending), so each aim is given below with what sign-off read on the
+  chip at 87.5 MHz (run 031).
+
+.. list-table:: Leaves of the derivative's tree
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Leaf
+     - Aim on the placement estimate
+     - Chip at 87.5 MHz, sign-off's extraction (run 031)
+   * - Capture registers
+     - 2.45 ns after the fe_clk pad input
+     - 3.340 to 3.459 ns after the core_clk pin (2.62 to 2.74 ns after the pad input at 0.720 ns), setup +0.238 ns
+       at slow, hold +0.663 ns at fast
+   * - Sample and status output registers
+     - 1.05 ns after the pad input at slow, at least 0.41 ns at fast
+     - 2.010 to 2.635 ns, setup +0.585 ns at slow, hold +0.234 ns at fast
+   * - SRAM clock pins
+     - 0.95 ns ahead of the logic's branch means
+     - every SRAM read and macro input met at 87.5 and 100 MHz (design review C33)
+
+The capture window at 87.5 MHz is 0.5 ns wider than at 100 MHz, and the chip's tree at these aims met it with
++0.238 ns while its latest capture pin stayed at 3.459 ns, under the 3.5 ns limit. With fe_clk reaching its pad at
+about the chip's time, the derivative keeps the chip's aims and the stage that builds both. The output aim of
+1.05 ns and the SRAM lead of 0.95 ns are release 1.5's, set for the 100 MHz grade (section Release 1.5). The
+faster 1024x64 would allow a smaller lead, but the derivative keeps the stage's one value, which the chip met at
+87.5 MHz with margin on every macro input.
+
+What the plan leaves to the first runs, to be read at global route and on sign-off's extraction:
+
+- Channel A's mouths end about 65 um below capture_ram0's halo and channel C's about 125 um above capture_ram1's
+  (about 375 and 435 um on the chip), so the middle column's ends carry the envelope RAMs' nets beside the capture
+  pin registers in less room. Overflow and detoured nets there are read at global route.
+- The east row needs 1,800 um for its 20 pads at the 90 um pitch and has 1,820 um. The floorplan stage stops if a
+  side's pads do not fit at that pitch. The lowest sample pads lie about 690 um below the centre of channel B
+  (about 615 um on the chip).
+- The cells added by the tree, repair and spares set the final utilization, which the chip's rule puts at 52.94%.
+  The spare grid's channel points put groups inside channels A and C, as on the chip.
+- IR drop and EM are solved on the derivative's own power in playback and in the LMS pass. Its envelope RAMs draw
+  about 75% of the 2048x64's energy an access, but each is crossed by about half as many Metal5 straps, so the
+  vias on their supply pins may carry more current than on the chip.
+
+capture_ram0 stays at the north end because the south end has no room for it. Below channel B only the band from
+301 to 651 um above the core's bottom is free, and channel C's mouths take 446 to 586 um of it, so a second
+capture RAM there would push the envelope RAMs' nets into the 78 um gaps beside the middle column.
 
 Power grid, IR drop and electromigration
 ----------------------------------------
