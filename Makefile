@@ -4,7 +4,6 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-BUILD ?= build/velvetleaf
 OPENROAD ?= openroad
 PYTHON ?= python3
 
@@ -22,25 +21,38 @@ endif
 endif
 LANES := $(RTL_LANES)
 
+# DESIGN
+# Each design's die, macros, constraints and grades are set in flow/designs/$(DESIGN).mk, and the stages read
+# them from the environment.
+DESIGN ?= velvetleaf
+ifeq ($(wildcard flow/designs/$(DESIGN).mk),)
+$(error no settings for DESIGN=$(DESIGN) in flow/designs)
+endif
+include flow/designs/$(DESIGN).mk
+BUILD ?= build/$(DESIGN_NAME)
+DESIGN_SETTINGS = flow/designs/$(DESIGN).mk
+
 export FLOW_HOME NUM_CORES LANES
+export DESIGN DESIGN_NAME DESIGN_JSON ENVELOPE_RAM COEFFICIENT_RAM CAPTURE_RAM SRAMS BUILD
+export CORE_WIDTH FROZEN_CORE_HEIGHT FROZEN_DIE
 export BUILD_DIR := $(abspath $(BUILD))
 # SPEED GRADE
-# The layout is built for the 100 MHz grade, whose constraints are those of the 87.5 MHz grade with CORE_CLK at
-# 10.0 ns; sign-off then judges the one layout at both grades. Every stage reads its modes from this folder.
-FLOW_CONSTRAINTS ?= flow/constraints_100
+# The chip's layout is built for the 100 MHz grade, whose constraints are those of the 87.5 MHz grade with
+# CORE_CLK at 10.0 ns; sign-off then judges the one layout at both grades. Every stage reads its modes from the
+# design's FLOW_CONSTRAINTS folder.
 export CONSTRAINTS := $(abspath $(FLOW_CONSTRAINTS))
 export PROJECT_ROOT := $(CURDIR)
 export TMPDIR ?= /tmp
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD_DIR)/orfs FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
-ORFS_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/velvetleaf/base
+ORFS_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN_NAME)/base
 STAGE = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
 MODES = func bist shift
 
-RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 CONSTRAINT_FILES := $(wildcard flow/constraints/* $(FLOW_CONSTRAINTS)/*.sdc)
-STAGE_COMMON := flow/scripts/setup.tcl flow/scripts/rc.tcl $(CONSTRAINT_FILES)
+STAGE_COMMON := $(DESIGN_SETTINGS) flow/scripts/setup.tcl flow/scripts/rc.tcl $(CONSTRAINT_FILES)
 
 .PHONY: synth floorplan macros scan grid place timing check-floorplan probe early picture flow-ci clean-flow ci rtl-signoff FORCE
 
@@ -66,7 +78,8 @@ endef
 $(HASHES)/synth.sha: FORCE
 	@defaults="$$(sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' $(RTL) | sort -u)"; \
 	  if [ "$$defaults" != "$(LANES)" ]; then echo "LANES defaults in the RTL disagree: $$defaults"; exit 1; fi
-	$(call hash_inputs,LANES=$(LANES),design.json $(RTL) flow/config.mk flow/constraints/func.sdc $(FLOW_CONSTRAINTS)/func.sdc)
+	$(call hash_inputs,LANES=$(LANES),$(DESIGN_JSON) $(DESIGN_SETTINGS) $(RTL) flow/config.mk \
+	  $(sort flow/constraints/func.sdc $(SYNTH_SDC)))
 $(HASHES)/floorplan.sha: $(BUILD)/synth/1_2_yosys.v FORCE
 	$(call hash_inputs,,$< $(STAGE_COMMON) flow/scripts/floorplan.tcl)
 $(HASHES)/macros.sha: $(BUILD)/2_floorplan.odb FORCE
@@ -85,7 +98,7 @@ $(BUILD)/synth/1_2_yosys.v: $(HASHES)/synth.sha
 	rm -f $(ORFS_RESULTS)/1_*
 	$(ORFS) synth
 	mkdir -p $(@D)
-	cp $(BUILD)/orfs/reports/ihp-sg13g2/velvetleaf/base/synth_stat.txt $(@D)/
+	cp $(BUILD)/orfs/reports/ihp-sg13g2/$(DESIGN_NAME)/base/synth_stat.txt $(@D)/
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 # STAGES
@@ -122,7 +135,7 @@ probe: $(BUILD)/placed.odb
 	$(STAGE) flow/scripts/probe.tcl 2>&1 | tee $(BUILD)/logs/probe.log
 
 early: $(BUILD)/placed.odb
-	signoff run signoff/velvetleaf.toml --early $(BUILD)/placed.odb --out $(BUILD)/early 2>&1 | tee $(BUILD)/logs/early.log
+	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/placed.odb --out $(BUILD)/early 2>&1 | tee $(BUILD)/logs/early.log
 
 PYTHON_EXE ?= python3
 $(BUILD)/reports/placed.png: $(BUILD)/placed.odb flow/scripts/picture.tcl flow/scripts/picture.py
@@ -131,8 +144,9 @@ $(BUILD)/reports/placed.png: $(BUILD)/placed.odb flow/scripts/picture.tcl flow/s
 	test -s $@
 
 # CI
-# The RTL's sign-off groups, and beside them placement, its timing in every mode, the early sign-off and the
-# floorplan check, from a clean build. The two share nothing but the build folder, and both verdicts count.
+# The RTL's sign-off groups for the chip at both grades and for the derivative, and beside them placement, its
+# timing in every mode, the early sign-off and the floorplan check, from a clean build. The two share nothing but
+# the build folder, and both verdicts count.
 ci:
 	mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory rtl-signoff > $(BUILD)/ci_rtl.log 2>&1 & rtl=$$!; \
@@ -146,6 +160,8 @@ rtl-signoff:
 	  2>&1 | tee $(BUILD)/signoff_rtl.log
 	signoff run signoff/velvetleaf_100.toml --only lock,design,bench --out $(BUILD)/signoff_rtl_100 \
 	  2>&1 | tee $(BUILD)/signoff_rtl_100.log
+	signoff run signoff/velvetleaf_1k.toml --only lock,design,bench --out $(BUILD)/signoff_rtl_1k \
+	  2>&1 | tee $(BUILD)/signoff_rtl_1k.log
 
 flow-ci:
 	$(MAKE) --no-print-directory clean-flow
@@ -212,7 +228,7 @@ $(BUILD)/eco.odb:
 	for round in 1 2 3; do \
 	  export ECO_INPUT=eco_round$$((round - 1)) ECO_OUTPUT=eco_round$$round ECO_ROUND=$$round; \
 	  $(STAGE) flow/scripts/eco_names.tcl 2>&1 | tee $(BUILD)/logs/eco_names_$$round.log || exit 1; \
-	  signoff run signoff/velvetleaf.toml --only parasitics --out $(BUILD)/eco_parasitics \
+	  signoff run signoff/$(DESIGN_NAME).toml --only parasitics --out $(BUILD)/eco_parasitics \
 	    -D odb=$(BUILD)/eco_input.odb 2>&1 | tee $(BUILD)/logs/eco_parasitics_$$round.log || exit 1; \
 	  test -s $(BUILD)/eco_parasitics/parasitics/slow_1p08V_125C.spef || exit 1; \
 	  test -s $(BUILD)/eco_parasitics/parasitics/fast_1p32V_m40C.spef || exit 1; \
@@ -267,7 +283,7 @@ $(BUILD)/final/6_final.gds: $(HASHES)/gds.sha
 
 # The routed chip before fill, for the README.
 routed-picture: $(BUILD)/final/6_final.gds flow/scripts/routed_picture.py
-	$(PYTHON_EXE) flow/scripts/routed_picture.py $(BUILD)/final/gds/velvetleaf_unfilled.gds $(BUILD)/reports/routed.png
+	$(PYTHON_EXE) flow/scripts/routed_picture.py $(BUILD)/final/gds/$(DESIGN_NAME)_unfilled.gds $(BUILD)/reports/routed.png
 	test -s $(BUILD)/reports/routed.png
 
 # HAND-OFF VIEWS
@@ -342,7 +358,7 @@ eco-signoff:
 	    --report $(BUILD)/reports/metal_eco_markers_gds.txt || status=1; \
 	  $(if $(ECO_REFERENCE),$(PYTHON_EXE) scripts/gds_layers.py $(BUILD)/final/6_final.gds \
 	    --report $(BUILD)/reports/gds_layers_reference.txt --against $(ECO_REFERENCE) || status=1;) \
-	  signoff run signoff/velvetleaf_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff \
+	  signoff run signoff/$(DESIGN_NAME)_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff \
 	  -D synth=$(BUILD)/synth/1_2_yosys.v -D odb=$(BUILD)/final/6_final.odb -D gds=$(BUILD)/final/6_final.gds \
 	  -D frozen_start=$(ECO_BASE)/final/6_final.odb 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
 	  $(MAKE) --no-print-directory eco-paths || status=1; \
@@ -354,7 +370,6 @@ eco-signoff:
 # playback window of a grade's sign-off and for the LMS pass, whose power, IR drop and own supply checks run in a
 # sign-off folder of their own. GRADE is empty for the 87.5 MHz grade and _100 for the 100 MHz grade.
 GRADE ?=
-GRADE_CONSTRAINTS = $(if $(GRADE),flow/constraints$(GRADE),flow/constraints)
 .PHONY: power-breakdown power-lms
 power-breakdown:
 	mkdir -p $(BUILD)/reports
@@ -363,7 +378,7 @@ power-breakdown:
 
 power-lms:
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	signoff run signoff/velvetleaf$(GRADE).toml -j $(SIGNOFF_CORES) --only power,ir --out $(BUILD)/signoff_lms$(GRADE) \
+	signoff run signoff/$(DESIGN_NAME)$(GRADE).toml -j $(SIGNOFF_CORES) --only power,ir --out $(BUILD)/signoff_lms$(GRADE) \
 	  -D power_test=lms -D power_from=lms_pass_start_ns -D power_to=lms_pass_end_ns \
 	  -D synth=$(BUILD)/synth/1_2_yosys.v -D odb=$(BUILD)/final/6_final.odb -D gds=$(BUILD)/final/6_final.gds 2>&1 \
 	  | tee $(BUILD)/logs/signoff_lms$(GRADE).log
@@ -377,30 +392,36 @@ power-lms:
 .PHONY: signoff-grade
 signoff-grade:
 	mkdir -p $(BUILD)/logs
-	status=0; signoff run signoff/velvetleaf$(GRADE).toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff$(GRADE) \
+	status=0; signoff run signoff/$(DESIGN_NAME)$(GRADE).toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff$(GRADE) \
 	  -D synth=$(BUILD)/synth/1_2_yosys.v -D odb=$(BUILD)/final/6_final.odb -D gds=$(BUILD)/final/6_final.gds 2>&1 \
 	  | tee $(BUILD)/logs/signoff$(GRADE).log || status=1; \
 	  $(MAKE) --no-print-directory own-checks CHECK_SIGNOFF=$(BUILD)/signoff$(GRADE) \
-	    CHECK_OUT=$(BUILD)/own_checks$(GRADE) CHECK_SDC=$(GRADE_CONSTRAINTS)/func.sdc || status=1; \
+	    CHECK_OUT=$(BUILD)/own_checks$(GRADE) CHECK_CONFIG=signoff/$(DESIGN_NAME)$(GRADE).toml || status=1; \
 	  $(MAKE) --no-print-directory power-breakdown || status=1; \
 	  $(MAKE) --no-print-directory power-lms || status=1; exit $$status
 
 # WHOLE RUN
-# The layout is built once, for the 100 MHz grade, and signed off at 87.5 MHz, then at 100 MHz. Each sign-off
-# holds about 15 GB, and with its DRC, simulator and compiler jobs two side by side went past the machine's 47 GB
-# (run 030's 100 MHz sign-off was killed for memory with nothing else running), so the grades run one after the
-# other, each with SIGNOFF_CORES jobs.
-.PHONY: signoff
+# The layout is built once and signed off at each of the design's SIGNOFF_GRADES in turn: the chip at 87.5 MHz,
+# then at 100 MHz, and the derivative at 87.5 MHz. Each sign-off holds about 15 GB, and with its DRC, simulator
+# and compiler jobs two side by side went past the machine's 47 GB (run 030's 100 MHz sign-off was killed for
+# memory with nothing else running), so the grades run one after the other, each with SIGNOFF_CORES jobs.
+.PHONY: signoff signoff-1k
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	rm -rf $(BUILD)/final $(BUILD)/*.odb $(BUILD)/eco_parasitics
 	$(MAKE) --no-print-directory gds views
 	mkdir -p $(BUILD)/logs
 	status=0; \
-	  $(MAKE) --no-print-directory signoff-grade GRADE= > $(BUILD)/logs/signoff_grade.log 2>&1 || status=1; \
-	  $(MAKE) --no-print-directory signoff-grade GRADE=_100 > $(BUILD)/logs/signoff_grade_100.log 2>&1 || status=1; \
-	  for grade in "" _100; do \
-	    echo "== velvetleaf$$grade"; grep -h "^SIGNOFF" $(BUILD)/logs/signoff$$grade.log; \
+	  for grade in $(SIGNOFF_GRADES); do \
+	    $(MAKE) --no-print-directory signoff-grade GRADE=$$grade > $(BUILD)/logs/signoff_grade$$grade.log 2>&1 || status=1; \
+	  done; \
+	  for grade in $(SIGNOFF_GRADES); do \
+	    echo "== $(DESIGN_NAME)$$grade"; grep -h "^SIGNOFF" $(BUILD)/logs/signoff$$grade.log; \
 	    cat $(BUILD)/own_checks$$grade/summary.txt; tail -n 1 $(BUILD)/reports/power_breakdown$$grade.txt \
 	      $(BUILD)/reports/power_breakdown_lms$$grade.txt; \
 	  done; exit $$status
+
+# The build folder exported here belongs to this design, so the derivative's run starts without it unless BUILD
+# is given on the command line.
+signoff-1k:
+	env -u BUILD -u BUILD_DIR $(MAKE) --no-print-directory signoff DESIGN=velvetleaf_1k

@@ -1,20 +1,28 @@
 # SYNTHESIS
 # Only synthesis runs in ORFS. The stages after it are the Tcl scripts beside this file.
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DESIGN ?= velvetleaf
+include $(PROJECT_ROOT)/flow/designs/$(DESIGN).mk
 
-export DESIGN_NAME = velvetleaf
+export DESIGN_NAME
 export PLATFORM = ihp-sg13g2
 
-RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))")
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/$(DESIGN_JSON)'))['files']))")
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES)) $(EXTRA_VERILOG_FILES)
 export SYNTH_HDL_FRONTEND = slang
 
-# Synthesis maps for the 100 MHz grade, for which the layout is built.
-export SDC_FILE = $(PROJECT_ROOT)/flow/constraints_100/func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 10000
+# The design file's defines, such as the derivative's envelope depth and top module name, go to slang as -D.
+DEFINES := $(shell python3 -c "import json; defines = json.load(open('$(PROJECT_ROOT)/$(DESIGN_JSON)')).get('defines', {}); \
+  print(' '.join(f'-D {name}={value}' for name, value in defines.items()))")
+ifneq ($(DEFINES),)
+export VERILOG_DEFINES = $(DEFINES)
+endif
+
+# Synthesis maps for the grade that the layout is built for.
+export SDC_FILE = $(PROJECT_ROOT)/$(SYNTH_SDC)
+export ABC_CLOCK_PERIOD_IN_PS
 
 # MACROS AND PADS
-SRAMS = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 
 export ADDITIONAL_LEFS = $(foreach ram,$(SRAMS),$(KIT)/lef/$(ram).lef) $(KIT)/lef/sg13g2_io.lef $(KIT)/lef/bondpad_70x70.lef

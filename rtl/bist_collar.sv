@@ -1,6 +1,7 @@
 // Memory BIST collar that drives one SRAM's BIST port and checks its read register.
 module bist_collar #(
-  parameter int ADDR_WIDTH = 11
+  parameter int ADDR_WIDTH = 11,
+  parameter int SWEEP_WIDTH = 11
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -8,14 +9,14 @@ module bist_collar #(
   input  logic            bist_enable,
   input  logic            access,
   input  logic            write,
-  input  logic [10:0]     address,
+  input  logic [SWEEP_WIDTH-1:0] address,
   input  logic            data,
   input  logic            clear,
   output logic            ram_bist_en,
   output logic            ram_bist_men,
   output logic            ram_bist_wen,
   output logic            ram_bist_ren,
-  output logic [10:0]     ram_bist_addr,
+  output logic [SWEEP_WIDTH-1:0] ram_bist_addr,
   output logic [63:0]     ram_bist_din,
   output logic [63:0]     ram_bist_bm,
   input  logic [63:0]     ram_read_data,
@@ -24,10 +25,9 @@ module bist_collar #(
 
   logic in_range;
   logic data_pin;
-
   // Addresses beyond this macro's depth are skipped, so one sweep serves every size.
-  if (ADDR_WIDTH < 11) begin : narrow
-    assign in_range = address[10:ADDR_WIDTH] == '0;
+  if (ADDR_WIDTH < SWEEP_WIDTH) begin : narrow
+    assign in_range = address[SWEEP_WIDTH-1:ADDR_WIDTH] == '0;
   end else begin : full
     assign in_range = 1'b1;
   end
@@ -39,7 +39,7 @@ module bist_collar #(
       ram_bist_men <= 1'b0;
       ram_bist_wen <= 1'b0;
       ram_bist_ren <= 1'b0;
-      ram_bist_addr <= 11'd0;
+      ram_bist_addr <= '0;
       data_pin <= 1'b0;
     end else begin
       ram_bist_en <= selected & bist_enable;

@@ -1,5 +1,6 @@
 // Core side of the ring: register map, memory windows and update bookkeeping.
 module control_registers #(
+  parameter int ENV_DEPTH = 2048,
   parameter int LANES = 1
 ) (
   input  logic          clk,
@@ -7,7 +8,6 @@ module control_registers #(
   input  logic          test_mode,
   input  logic          scan_enable,
   input  logic          bist_busy,
-
   input  logic          core_req,
   input  logic          core_write,
   input  logic [15:0]   core_addr,
@@ -15,12 +15,11 @@ module control_registers #(
   output logic          core_ack,
   output logic [31:0]   core_rdata,
   output logic [1:0]    core_status,
-
   output logic          capture_enable,
   output logic          update_enable,
   output logic [1:0]    matrix_select,
-  output logic [10:0]   env_start,
-  output logic [11:0]   env_length,
+  output logic [$clog2(ENV_DEPTH)-1:0] env_start,
+  output logic [$clog2(ENV_DEPTH):0]   env_length,
   output logic [15:0]   repeat_count,
   output logic [23:0]   capture_first,
   output logic [15:0]   capture_stride,
@@ -29,7 +28,6 @@ module control_registers #(
   output logic [5:0]    soft_reset,       // sequencer, lanes, capture, LMS, envelope RAMs, coefficient RAMs
   output logic [3:0]    active_copy,
   output logic [3:0]    swap_pending,     // copies that an acceptance in this cycle flips
-
   input  logic          accept,
   input  logic          trigger_ignored,
   input  logic          trigger_in_bist,
@@ -52,10 +50,9 @@ module control_registers #(
   output logic          clear_error_count,
   output logic          clear_coefficient_count,
   output logic          alarm,
-
   output logic [9:0]    ram_request,
   output logic          ram_write,
-  output logic [10:0]   ram_address,
+  output logic [$clog2(ENV_DEPTH)-1:0] ram_address,
   output logic [63:0]   ram_data,
   output logic [63:0]   ram_mask,
   input  logic [9:0]    ram_grant,
@@ -63,6 +60,9 @@ module control_registers #(
 );
 
   localparam logic [31:0] IDENTITY = 32'h564c_0100 | 32'(LANES);
+
+  localparam int ADDRESS_WIDTH = $clog2(ENV_DEPTH);
+  localparam logic [15:0] ENVELOPE_BASE = 16'h4000;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -85,7 +85,7 @@ module control_registers #(
   logic         loop_write;
   logic         memory_write;
   logic [3:0]   ram_index;
-  logic [10:0]  ram_row;
+  logic [ADDRESS_WIDTH-1:0] ram_row;
   logic         coefficient_bank;
   logic [1:0]   coefficient_matrix;
   logic [31:0]  register_data;
@@ -125,7 +125,7 @@ module control_registers #(
   assign is_loop = core_addr[15:3] == 13'h0002;
   assign is_coefficient = core_addr[15:9] == 7'h08;
   assign is_capture = core_addr[15:11] == 5'h04;
-  assign is_envelope = core_addr[15:14] == 2'b01;
+  assign is_envelope = core_addr[15:ADDRESS_WIDTH+3] == ENVELOPE_BASE[15:ADDRESS_WIDTH+3];
   assign is_memory = is_coefficient | is_capture | is_envelope;
   assign mapped = (is_register & (core_addr[3:0] != 4'hf)) | is_loop | is_memory;
 
@@ -143,13 +143,13 @@ module control_registers #(
     ram_row = '0;
     if (is_coefficient) begin
       ram_index = 4'd4 + {2'b0, coefficient_bank, core_addr[1]};
-      ram_row = {5'b0, core_addr[7:3], core_addr[2]};
+      ram_row = ADDRESS_WIDTH'({core_addr[7:3], core_addr[2]});
     end else if (is_capture) begin
       ram_index = 4'd8 + {3'b0, core_addr[3]};
-      ram_row = {2'b0, core_addr[10:4], core_addr[2:1]};
+      ram_row = ADDRESS_WIDTH'({core_addr[10:4], core_addr[2:1]});
     end else begin
       ram_index = {2'b0, core_addr[2:1]};
-      ram_row = core_addr[13:3];
+      ram_row = core_addr[ADDRESS_WIDTH+2:3];
     end
   end
 
@@ -161,8 +161,8 @@ module control_registers #(
       4'h1: register_data = {26'b0, matrix_select, 2'b0, update_enable, capture_enable};
       4'h2: register_data = {8'b0, capture_short, sticky, 4'b0, active_copy, update_pending, 1'b0, bist_busy, lms_busy,
                              pulse_active};
-      4'h3: register_data = {21'b0, env_start};
-      4'h4: register_data = {20'b0, env_length};
+      4'h3: register_data = 32'(env_start);
+      4'h4: register_data = 32'(env_length);
       4'h5: register_data = {16'b0, repeat_count};
       4'h6: register_data = {8'b0, capture_first};
       4'h7: register_data = {16'b0, capture_stride};
@@ -297,8 +297,8 @@ module control_registers #(
           update_enable <= core_wdata[1];
           matrix_select <= core_wdata[5:4];
         end
-        4'h3: env_start <= core_wdata[10:0];
-        4'h4: env_length <= core_wdata[11:0];
+        4'h3: env_start <= core_wdata[ADDRESS_WIDTH-1:0];
+        4'h4: env_length <= core_wdata[ADDRESS_WIDTH:0];
         4'h5: repeat_count <= core_wdata[15:0];
         4'h6: capture_first <= core_wdata[23:0];
         4'h7: capture_stride <= core_wdata[15:0];

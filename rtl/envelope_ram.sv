@@ -1,31 +1,31 @@
-// Envelope store, one 2048x64 macro with registered pins and a read register.
-module envelope_ram (
+// Envelope store, one ENV_DEPTH x 64 macro with registered pins and a read register.
+`ifndef ENV_DEPTH
+`define ENV_DEPTH 2048
+`endif
+`define ENVELOPE_SRAM_MACRO(depth) RM_IHPSG13_1P_``depth``x64_c2_bm_bist
+module envelope_ram #(parameter int ENV_DEPTH = `ENV_DEPTH) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
   input  logic        scan_enable,
   input  logic        bist_busy,
-
   input  logic        request,          // functional master, served first
   input  logic        write,
-  input  logic [10:0] address,
+  input  logic [$clog2(ENV_DEPTH)-1:0] address,
   input  logic [63:0] write_data,
   input  logic [63:0] write_mask,
-
   input  logic        ring_request,
   input  logic        ring_write,
-  input  logic [10:0] ring_address,
+  input  logic [$clog2(ENV_DEPTH)-1:0] ring_address,
   input  logic [63:0] ring_data,
   input  logic [63:0] ring_mask,
   output logic        ring_grant,
-
   output logic [63:0] read_data,
-
   input  logic        bist_enable,
   input  logic        bist_memory_enable,
   input  logic        bist_write,
   input  logic        bist_read,
-  input  logic [10:0] bist_address,
+  input  logic [$clog2(ENV_DEPTH)-1:0] bist_address,
   input  logic [63:0] bist_data,
   input  logic [63:0] bist_mask
 );
@@ -33,7 +33,7 @@ module envelope_ram (
   logic        memory_enable;
   logic        write_enable;
   logic        read_enable;
-  logic [10:0] pin_address;
+  logic [$clog2(ENV_DEPTH)-1:0] pin_address;
   logic [63:0] pin_data;
   logic [63:0] pin_mask;
   logic [63:0] macro_data;
@@ -75,7 +75,7 @@ module envelope_ram (
   end
 
   // MACRO
-  RM_IHPSG13_1P_2048x64_c2_bm_bist u_macro (
+  `ENVELOPE_SRAM_MACRO(`ENV_DEPTH) u_macro (
     .A_CLK      (clk),
     .A_MEN      (memory_enable),
     .A_WEN      (write_enable),
@@ -96,7 +96,7 @@ module envelope_ram (
   );
 
   // READ REGISTER
-  // The macro output is 9.5 ns late at the slow corner, so it enters this
+  // The macro output is up to 9.5 ns late at the slow corner, so it enters this
   // register directly and the load enable is applied through the clock gate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,6 +115,14 @@ module envelope_ram (
 
   always_ff @(posedge read_clk) begin
     read_data <= macro_data;
+  end
+
+  // DEPTH CHECK
+  // The macro is named from the text macro ENV_DEPTH and its pins are sized from the parameter, so the two must
+  // agree on a depth that the kit builds at 64 bits and that still holds the capture RAMs' BIST sweep. The
+  // message spells out both macros because sign-off finds macro models by their names in the RTL text.
+  if (ENV_DEPTH != `ENV_DEPTH || (ENV_DEPTH != 2048 && ENV_DEPTH != 1024)) begin : depth_check
+    $error("ENV_DEPTH must be 2048 (RM_IHPSG13_1P_2048x64_c2_bm_bist) or 1024 (RM_IHPSG13_1P_1024x64_c2_bm_bist) in both");
   end
 
 endmodule

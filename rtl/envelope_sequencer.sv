@@ -1,5 +1,6 @@
 // Starts pulses on the trigger and plays the envelope window into the lanes.
 module envelope_sequencer #(
+  parameter int ENV_DEPTH = 2048,
   parameter int LANES = 1
 ) (
   input  logic         clk,
@@ -8,8 +9,8 @@ module envelope_sequencer #(
   input  logic         bist_busy,
   input  logic         trigger,            // pad, asynchronous
 
-  input  logic [10:0]  env_start,
-  input  logic [11:0]  env_length,
+  input  logic [$clog2(ENV_DEPTH)-1:0] env_start,
+  input  logic [$clog2(ENV_DEPTH):0]   env_length,
   input  logic [15:0]  repeat_count,
   input  logic [1:0]   matrix_select,
   input  logic [3:0]   active_copy,
@@ -23,7 +24,7 @@ module envelope_sequencer #(
   output logic         rf_unblank,
 
   output logic         envelope_request,
-  output logic [10:0]  envelope_address,
+  output logic [$clog2(ENV_DEPTH)-1:0] envelope_address,
   input  logic [255:0] envelope_read_data,
 
   output logic         coefficient_request,
@@ -39,23 +40,22 @@ module envelope_sequencer #(
 
   localparam int GROUPS = (8 + LANES - 1) / LANES;
   localparam int VECTOR_CYCLES = 8 * GROUPS;
+  localparam int ADDRESS_WIDTH = $clog2(ENV_DEPTH);
 
   logic         trigger_sync;
   logic         trigger_last;
   logic         trigger_event;
   logic         settling;
   logic [1:0]   matrix;
-
   logic         issuing;
   logic [5:0]   issue_count;
-  logic [10:0]  position;
+  logic [ADDRESS_WIDTH-1:0] position;
   logic [15:0]  repeat_index;
-  logic [10:0]  address;
-  logic [10:0]  length_m1;
+  logic [ADDRESS_WIDTH-1:0] address;
+  logic [ADDRESS_WIDTH-1:0] length_m1;
   logic         position_last;
   logic         repeat_last;
   logic         vector_final;
-
   logic [2:0]   requested;
   logic [2:0]   requested_final;
   logic [255:0] vector;
@@ -114,11 +114,11 @@ module envelope_sequencer #(
   end
 
   // ENVELOPE READS
-  // Length 0 plays 2048 vectors, which the 11-bit wrap of length - 1 gives.
+  // Length 0 plays ENV_DEPTH vectors, which the wrap of length - 1 to the address width gives.
   // An acceptance restarts the window at position 0 of repeat 0. It only selects
   // between results formed for both cases, so that it stays off the compares
   // and increments.
-  assign length_m1 = 11'(env_length - 12'd1);
+  assign length_m1 = ADDRESS_WIDTH'(env_length - 1'b1);
   assign envelope_address = accept ? env_start : address;
   assign position_last = accept ? (length_m1 == '0) : (position == length_m1);
   assign repeat_last = accept ? (repeat_count == '0) : (repeat_index == repeat_count);
@@ -150,9 +150,9 @@ module envelope_sequencer #(
           repeat_index <= accept ? 16'd1 : repeat_index + 16'd1;
           address <= env_start;
         end else begin
-          position <= accept ? 11'd1 : position + 11'd1;
+          position <= accept ? ADDRESS_WIDTH'(1) : position + ADDRESS_WIDTH'(1);
           repeat_index <= accept ? 16'd0 : repeat_index;
-          address <= accept ? env_start + 11'd1 : address + 11'd1;
+          address <= accept ? env_start + ADDRESS_WIDTH'(1) : address + ADDRESS_WIDTH'(1);
         end
       end
     end

@@ -1,5 +1,6 @@
 // Block LMS re-estimation of the played matrix into its other copy, using the lanes.
 module lms_engine #(
+  parameter int ENV_DEPTH = 2048,
   parameter int LANES = 1
 ) (
   input  logic                 clk,
@@ -14,8 +15,8 @@ module lms_engine #(
   input  logic                 playing,
   input  logic [7:0]           capture_count,
 
-  input  logic [10:0]          env_start,
-  input  logic [11:0]          env_length,
+  input  logic [$clog2(ENV_DEPTH)-1:0] env_start,
+  input  logic [$clog2(ENV_DEPTH):0]   env_length,
   input  logic [15:0]          repeat_count,
   input  logic [23:0]          capture_first,
   input  logic [15:0]          capture_stride,
@@ -36,7 +37,7 @@ module lms_engine #(
   input  logic [LANES*40-1:0]  accumulator_q,
 
   output logic [3:0]           envelope_request,   // one bit an envelope RAM
-  output logic [10:0]          envelope_address,
+  output logic [$clog2(ENV_DEPTH)-1:0] envelope_address,
   output logic                 capture_request,
   output logic [8:0]           capture_row,
   output logic                 coefficient_request,
@@ -63,6 +64,7 @@ module lms_engine #(
 );
 
   localparam int GROUPS = (8 + LANES - 1) / LANES;
+  localparam int ADDRESS_WIDTH = $clog2(ENV_DEPTH);
 
   typedef enum logic [2:0] {
     IDLE,
@@ -84,26 +86,24 @@ module lms_engine #(
 
   logic [3:0]   slot;
   logic         slot_free;
-  logic [10:0]  length_m1;
-  logic [11:0]  length;
+  logic [ADDRESS_WIDTH-1:0] length_m1;
+  logic [ADDRESS_WIDTH:0]   length;
   logic [15:0]  stride;
   logic [24:0]  last_index;
-
   logic [1:0]   divide_phase;
   logic [4:0]   divide_count;
   logic [24:0]  divide_work;
-  logic [10:0]  divide_remainder;
-  logic [11:0]  divide_partial;
+  logic [ADDRESS_WIDTH-1:0] divide_remainder;
+  logic [ADDRESS_WIDTH:0]   divide_partial;
   logic         divide_fits;
-  logic [10:0]  first_offset;
-  logic [10:0]  stride_offset;
-
+  logic [ADDRESS_WIDTH-1:0] first_offset;
+  logic [ADDRESS_WIDTH-1:0] stride_offset;
   logic [2:0]   row;
   logic [2:0]   pipeline_row;
   logic [2:0]   group;
   logic [7:0]   sample;
-  logic [10:0]  position;
-  logic [11:0]  position_sum;
+  logic [ADDRESS_WIDTH-1:0] position;
+  logic [ADDRESS_WIDTH:0]   position_sum;
   logic         issue;
   logic [3:0]   envelope_select;
   logic [3:0]   drain_count;
@@ -182,8 +182,8 @@ module lms_engine #(
   assign arm = accept & capture_enable & update_enable;
   assign pass_start = (state == WAIT) & ~playing & capture_count[7] & ~bist_busy & ~accept & ~clear;
   assign slot_free = slot != 4'd15;
-  assign length_m1 = 11'(env_length - 12'd1);
-  assign length = 12'(length_m1) + 12'd1;
+  assign length_m1 = ADDRESS_WIDTH'(env_length - 1'b1);
+  assign length = (ADDRESS_WIDTH + 1)'(length_m1) + 1'b1;
   assign stride = (capture_stride == '0) ? 16'd1 : capture_stride;
   assign last_index = 25'(capture_first) + {2'b0, stride, 7'b0} - 25'(stride);
 
@@ -205,7 +205,7 @@ module lms_engine #(
   assign divide_fits = divide_partial >= length;
 
   // PASS SEQUENCE
-  assign position_sum = 12'(position) + 12'(stride_offset);
+  assign position_sum = (ADDRESS_WIDTH + 1)'(position) + (ADDRESS_WIDTH + 1)'(stride_offset);
   assign issue = (state == STREAM) & slot_free;
 
   always_ff @(posedge lms_clk or negedge rst_n) begin
@@ -378,17 +378,17 @@ module lms_engine #(
     end else begin
       if (state == DIVIDE) begin
         divide_work <= {divide_work[23:0], divide_fits};
-        divide_remainder <= divide_fits ? 11'(divide_partial - length) : divide_partial[10:0];
+        divide_remainder <= divide_fits ? ADDRESS_WIDTH'(divide_partial - length) : divide_partial[ADDRESS_WIDTH-1:0];
         divide_count <= divide_count + 5'd1;
         if (divide_count == 5'd24) begin
           divide_count <= '0;
           divide_remainder <= '0;
           divide_phase <= divide_phase + 2'd1;
           if (divide_phase == 2'd0) begin
-            first_offset <= divide_fits ? 11'(divide_partial - length) : divide_partial[10:0];
+            first_offset <= divide_fits ? ADDRESS_WIDTH'(divide_partial - length) : divide_partial[ADDRESS_WIDTH-1:0];
             divide_work <= 25'(stride);
           end else if (divide_phase == 2'd1) begin
-            stride_offset <= divide_fits ? 11'(divide_partial - length) : divide_partial[10:0];
+            stride_offset <= divide_fits ? ADDRESS_WIDTH'(divide_partial - length) : divide_partial[ADDRESS_WIDTH-1:0];
             divide_work <= last_index;
           end
         end
@@ -408,7 +408,7 @@ module lms_engine #(
       if (state != STREAM) begin
         position <= first_offset;
       end else if (slot_free) begin
-        position <= position_sum >= length ? 11'(position_sum - length) : position_sum[10:0];
+        position <= position_sum >= length ? ADDRESS_WIDTH'(position_sum - length) : position_sum[ADDRESS_WIDTH-1:0];
       end
     end
   end

@@ -1,5 +1,5 @@
 // March C- memory BIST controller for the ten SRAMs, run at speed on core_clk.
-module memory_bist (
+module memory_bist #(parameter int ENV_DEPTH = 2048) (
   input  logic          core_clk,
   input  logic          core_rst_n,
   input  logic          scan_enable,
@@ -12,7 +12,7 @@ module memory_bist (
   output logic [9:0]    ram_bist_men,
   output logic [9:0]    ram_bist_wen,
   output logic [9:0]    ram_bist_ren,
-  output logic [109:0]  ram_bist_addr,
+  output logic [10*$clog2(ENV_DEPTH)-1:0] ram_bist_addr,
   output logic [639:0]  ram_bist_din,
   output logic [639:0]  ram_bist_bm,
   input  logic [639:0]  ram_read_data
@@ -22,9 +22,10 @@ module memory_bist (
   localparam logic [9:0] ENVELOPE_RAMS = 10'b00_0000_1111;
   localparam logic [9:0] CAPTURE_RAMS = 10'b11_0000_0000;
 
-  localparam logic [10:0] ENVELOPE_LAST = 11'd2047;
-  localparam logic [10:0] CAPTURE_LAST = 11'd511;
-  localparam logic [10:0] COEFFICIENT_LAST = 11'd63;
+  localparam int ADDRESS_WIDTH = $clog2(ENV_DEPTH);   // sweep address bits, set by the envelope RAMs
+  localparam logic [ADDRESS_WIDTH-1:0] ENVELOPE_LAST = ADDRESS_WIDTH'(ENV_DEPTH - 1);
+  localparam logic [ADDRESS_WIDTH-1:0] CAPTURE_LAST = ADDRESS_WIDTH'(511);
+  localparam logic [ADDRESS_WIDTH-1:0] COEFFICIENT_LAST = ADDRESS_WIDTH'(63);
 
   // Enable switching waits, in core cycles.
   localparam logic [2:0] SETTLE_CYCLES = 3'd3;
@@ -71,13 +72,12 @@ module memory_bist (
   logic        background;
   logic [2:0]  element;
   logic        write_phase;
-  logic [10:0] address;
-  logic [10:0] last_address;
+  logic [ADDRESS_WIDTH-1:0] address;
+  logic [ADDRESS_WIDTH-1:0] last_address;
   logic        bist_enable;
   logic        access;
   logic        write;
   logic        data;
-
   logic        element_reads;
   logic        element_writes;
   logic        element_down;
@@ -94,7 +94,7 @@ module memory_bist (
   assign write_value = background ^ ((element == 3'd1) | (element == 3'd3));
 
   assign address_done = ~element_writes | write_phase | ~element_reads;
-  assign element_done = address_done & (element_down ? (address == 11'd0) : (address == last_address));
+  assign element_done = address_done & (element_down ? (address == '0) : (address == last_address));
 
   always_ff @(posedge bist_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -106,7 +106,7 @@ module memory_bist (
       background <= 1'b0;
       element <= 3'd0;
       write_phase <= 1'b0;
-      address <= 11'd0;
+      address <= '0;
       bist_busy <= 1'b0;
       bist_done <= 1'b0;
       bist_enable <= 1'b0;
@@ -158,7 +158,7 @@ module memory_bist (
             background <= 1'b0;
             element <= 3'd0;
             write_phase <= 1'b0;
-            address <= 11'd0;
+            address <= '0;
             access <= 1'b1;
             write <= 1'b1;
             data <= 1'b0;
@@ -185,7 +185,7 @@ module memory_bist (
               data <= write_value;
             end else if (!element_done) begin
               write_phase <= 1'b0;
-              address <= element_down ? address - 11'd1 : address + 11'd1;
+              address <= element_down ? address - ADDRESS_WIDTH'(1) : address + ADDRESS_WIDTH'(1);
               write <= ~element_reads;
               data <= element_reads ? read_value : write_value;
             end else begin
@@ -193,12 +193,12 @@ module memory_bist (
               if (element == 3'd5) begin
                 background <= 1'b1;
                 element <= 3'd0;
-                address <= 11'd0;
+                address <= '0;
                 write <= 1'b1;
                 data <= 1'b1;
               end else begin
                 element <= element + 3'd1;
-                address <= (element == 3'd2 || element == 3'd3) ? last_address : 11'd0;
+                address <= (element == 3'd2 || element == 3'd3) ? last_address : '0;
                 write <= 1'b0;
                 data <= background ^ ((element == 3'd1) | (element == 3'd3));
               end
@@ -249,9 +249,9 @@ module memory_bist (
   // Address widths by RAM: four envelope, four coefficient and two capture RAMs. A conditional stands in for
   // an unpacked array parameter, which Icarus Verilog 13 does not accept.
   for (genvar r = 0; r < 10; r++) begin : collar
-    localparam int ADDR_WIDTH = r < 4 ? 11 : r < 8 ? 6 : 9;
+    localparam int ADDR_WIDTH = r < 4 ? ADDRESS_WIDTH : r < 8 ? 6 : 9;
 
-    bist_collar #(.ADDR_WIDTH(ADDR_WIDTH)) u_collar (
+    bist_collar #(.ADDR_WIDTH(ADDR_WIDTH), .SWEEP_WIDTH(ADDRESS_WIDTH)) u_collar (
       .clk          (bist_clk),
       .rst_n        (core_rst_n),
       .selected     (selected[r]),
@@ -265,7 +265,7 @@ module memory_bist (
       .ram_bist_men (ram_bist_men[r]),
       .ram_bist_wen (ram_bist_wen[r]),
       .ram_bist_ren (ram_bist_ren[r]),
-      .ram_bist_addr(ram_bist_addr[11*r+10:11*r]),
+      .ram_bist_addr(ram_bist_addr[ADDRESS_WIDTH*r +: ADDRESS_WIDTH]),
       .ram_bist_din (ram_bist_din[64*r+63:64*r]),
       .ram_bist_bm  (ram_bist_bm[64*r+63:64*r]),
       .ram_read_data(ram_read_data[64*r+63:64*r]),

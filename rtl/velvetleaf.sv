@@ -1,5 +1,9 @@
-// Velvetleaf-PTX chip top with its pad ring, TAP, boundary scan and test muxes.
+`ifndef VELVETLEAF_TOP  // Velvetleaf-PTX chip top with its pad ring, TAP, boundary scan and test muxes.
 module velvetleaf #(
+`else  // The chip's name stays literal on line 2, because its netlist records the top's source position.
+module `VELVETLEAF_TOP #(
+`endif
+  parameter int ENV_DEPTH = `ifdef ENV_DEPTH `ENV_DEPTH `else 2048 `endif,
   parameter int LANES = 1
 ) (
   // north
@@ -9,16 +13,13 @@ module velvetleaf #(
   output wire        pulse_active,
   output wire        alarm,
   output wire        rf_unblank,
-
   // east
   output wire [15:0] sample_data,
   output wire        sample_strobe,
   output wire        fe_clk,
-
   // south
   input  wire [15:0] capture_data,
   input  wire        capture_strobe,
-
   // west
   input  wire        ring_clk,
   input  wire        ring_frame,
@@ -44,7 +45,6 @@ module velvetleaf #(
   logic        tms_in;
   logic        tdi_in;
   logic        test_mode_in;
-
   logic        pulse_active_out;
   logic        alarm_out;
   logic        rf_unblank_out;
@@ -172,7 +172,7 @@ module velvetleaf #(
   logic        core_sample_strobe;
   logic        core_ring_dout;
 
-  velvetleaf_core #(.LANES(LANES)) u_core (
+  velvetleaf_core #(.ENV_DEPTH(ENV_DEPTH), .LANES(LANES)) u_core (
     .core_clk      (core_clk_in),
     .ring_clk      (ring_clock),
     .rst_n         (rst_n_in),

@@ -1,5 +1,6 @@
 // Pulse synthesizer core with playback, capture, re-estimation, ring registers and memories.
 module velvetleaf_core #(
+  parameter int ENV_DEPTH = 2048,
   parameter int LANES = 1
 ) (
   input  logic        core_clk,
@@ -24,6 +25,8 @@ module velvetleaf_core #(
   output logic        bist_done,
   output logic [9:0]  bist_fail
 );
+
+  localparam int ADDRESS_WIDTH = $clog2(ENV_DEPTH);
 
   // RESET
   logic         core_rst_n;
@@ -52,12 +55,11 @@ module velvetleaf_core #(
   logic         core_ack;
   logic [31:0]  core_rdata;
   logic [1:0]   core_status;
-
   logic         capture_enable;
   logic         update_enable;
   logic [1:0]   matrix_select;
-  logic [10:0]  env_start;
-  logic [11:0]  env_length;
+  logic [ADDRESS_WIDTH-1:0] env_start;
+  logic [ADDRESS_WIDTH:0]   env_length;
   logic [15:0]  repeat_count;
   logic [23:0]  capture_first;
   logic [15:0]  capture_stride;
@@ -69,15 +71,13 @@ module velvetleaf_core #(
   logic         pending_cancelled;
   logic         clear_error_count;
   logic         clear_coefficient_count;
-
   logic [9:0]   ring_request;
   logic         ring_write;
-  logic [10:0]  ring_address;
+  logic [ADDRESS_WIDTH-1:0] ring_address;
   logic [63:0]  ring_data;
   logic [63:0]  ring_mask;
   logic [9:0]   ring_grant;
   logic [639:0] read_data;
-
   logic         accept;
   logic         trigger_ignored;
   logic         trigger_in_bist;
@@ -114,7 +114,7 @@ module velvetleaf_core #(
     .core_status(core_status)
   );
 
-  control_registers #(.LANES(LANES)) u_registers (
+  control_registers #(.ENV_DEPTH(ENV_DEPTH), .LANES(LANES)) u_registers (
     .clk                    (core_clk),
     .rst_n                  (core_rst_n),
     .test_mode              (test_mode),
@@ -181,10 +181,10 @@ module velvetleaf_core #(
 
   // The coefficient and capture macros take the low address bits.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [109:0] bist_address;
+  logic [10*ADDRESS_WIDTH-1:0] bist_address;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  memory_bist u_memory_bist (
+  memory_bist #(.ENV_DEPTH(ENV_DEPTH)) u_memory_bist (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .scan_enable  (scan_enable),
@@ -205,7 +205,7 @@ module velvetleaf_core #(
 
   // SEQUENCER
   logic         sequencer_envelope_request;
-  logic [10:0]  sequencer_envelope_address;
+  logic [ADDRESS_WIDTH-1:0] sequencer_envelope_address;
   logic         sequencer_coefficient_request;
   logic [5:0]   sequencer_coefficient_row;
   logic         sequencer_copy;
@@ -226,7 +226,7 @@ module velvetleaf_core #(
   logic         chain_final [LANES+1];
   logic [31:0]  chain_sample [LANES+1];
 
-  envelope_sequencer #(.LANES(LANES)) u_sequencer (
+  envelope_sequencer #(.ENV_DEPTH(ENV_DEPTH), .LANES(LANES)) u_sequencer (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .clear              (sequencer_clear),
@@ -387,7 +387,7 @@ module velvetleaf_core #(
 
   // RE-ESTIMATION
   logic [3:0]   lms_envelope_request;
-  logic [10:0]  lms_envelope_address;
+  logic [ADDRESS_WIDTH-1:0] lms_envelope_address;
   logic         lms_capture_request;
   logic [8:0]   lms_capture_row;
   logic         lms_coefficient_request;
@@ -397,7 +397,7 @@ module velvetleaf_core #(
   logic [63:0]  lms_coefficient_data;
   logic [63:0]  lms_coefficient_mask;
 
-  lms_engine #(.LANES(LANES)) u_lms (
+  lms_engine #(.ENV_DEPTH(ENV_DEPTH), .LANES(LANES)) u_lms (
     .clk                    (core_clk),
     .rst_n                  (core_rst_n),
     .clear                  (soft_reset[3]),
@@ -453,13 +453,13 @@ module velvetleaf_core #(
 
   // ENVELOPE MEMORIES
   logic [3:0]   envelope_request;
-  logic [10:0]  envelope_address;
+  logic [ADDRESS_WIDTH-1:0] envelope_address;
 
   assign envelope_request = {4{sequencer_envelope_request}} | lms_envelope_request;
   assign envelope_address = sequencer_envelope_request ? sequencer_envelope_address : lms_envelope_address;
 
   for (genvar k = 0; k < 4; k++) begin : g_envelope
-    envelope_ram u_ram (
+    envelope_ram #(.ENV_DEPTH(ENV_DEPTH)) u_ram (
       .clk               (core_clk),
       .rst_n             (core_rst_n),
       .clear             (soft_reset[4]),
@@ -481,7 +481,7 @@ module velvetleaf_core #(
       .bist_memory_enable(bist_memory_enable[k]),
       .bist_write        (bist_write[k]),
       .bist_read         (bist_read[k]),
-      .bist_address      (bist_address[11*k +: 11]),
+      .bist_address      (bist_address[ADDRESS_WIDTH*k +: ADDRESS_WIDTH]),
       .bist_data         (bist_data[64*k +: 64]),
       .bist_mask         (bist_bit_mask[64*k +: 64])
     );
@@ -517,7 +517,7 @@ module velvetleaf_core #(
       .bist_memory_enable(bist_memory_enable[4+c]),
       .bist_write        (bist_write[4+c]),
       .bist_read         (bist_read[4+c]),
-      .bist_address      (bist_address[11*(4+c) +: 6]),
+      .bist_address      (bist_address[ADDRESS_WIDTH*(4+c) +: 6]),
       .bist_data         (bist_data[64*(4+c) +: 64]),
       .bist_mask         (bist_bit_mask[64*(4+c) +: 64])
     );
@@ -551,7 +551,7 @@ module velvetleaf_core #(
       .bist_memory_enable(bist_memory_enable[8+c]),
       .bist_write        (bist_write[8+c]),
       .bist_read         (bist_read[8+c]),
-      .bist_address      (bist_address[11*(8+c) +: 9]),
+      .bist_address      (bist_address[ADDRESS_WIDTH*(8+c) +: 9]),
       .bist_data         (bist_data[64*(8+c) +: 64]),
       .bist_mask         (bist_bit_mask[64*(8+c) +: 64])
     );

@@ -1,5 +1,12 @@
 # Run as: openroad -exit scripts/check_floorplan.tcl, with PLACED_DB naming the database (default: the placed one).
-set database build/velvetleaf/placed.odb
+set build build/velvetleaf
+if {[info exists ::env(DESIGN_NAME)]} {
+  set build build/$::env(DESIGN_NAME)
+}
+if {[info exists ::env(BUILD)]} {
+  set build $::env(BUILD)
+}
+set database $build/placed.odb
 if {[info exists ::env(PLACED_DB)]} {
   set database $::env(PLACED_DB)
 }
@@ -19,13 +26,17 @@ proc microns {value} {
 }
 
 # CORE AND UTILIZATION
-# The core is 2550 um wide and sized for 53% at the freeze. The tree and the hold repair still add cells,
-# so placement must come in at 53% or below, and above 45%, or the core was sized too large.
+# The core has the design's CORE_WIDTH and is sized for 53% at the freeze. The tree and the hold repair still add
+# cells, so placement must come in at 53% or below, and above 45%, or the core was sized too large.
+set expected_width 2550.0
+if {[info exists ::env(CORE_WIDTH)]} {
+  set expected_width $::env(CORE_WIDTH)
+}
 set core [$block getCoreArea]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
-if {abs($core_width - 2550.0) > 1.0} {
-  fail "core width [format %.2f $core_width] um, 2550 expected"
+if {abs($core_width - $expected_width) > 1.0} {
+  fail "core width [format %.2f $core_width] um, $expected_width expected"
 }
 set cell_area 0.0
 set macro_area 0.0

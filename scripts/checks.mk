@@ -4,8 +4,17 @@
 # NET.current.csv and NET.voltage.csv (make signoff writes $(BUILD)/signoff). A database before the clock tree
 # needs PRE_CTS=1, or the clock check fails. Placement runs below the final window of the utilization check, so
 # UTIL_MIN can lower it there.
-BUILD ?= build/velvetleaf
+# DESIGN_NAME is the top module, DESIGN_JSON its design file, and SRAMS its macros (by default those of the design
+# file). The clock report reads the func mode of the grade's sign-off configuration, CHECK_CONFIG, unless CHECK_SDC
+# lists the constraint files to read instead.
 PYTHON ?= python3
+DESIGN_NAME ?= velvetleaf
+DESIGN_JSON ?= design.json
+ifeq ($(origin SRAMS),undefined)
+SRAMS := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['macros']))")
+endif
+BUILD ?= build/$(DESIGN_NAME)
+GRADE ?=
 OPENROAD ?= openroad
 CHECK_DB ?= $(BUILD)/final/6_final.odb
 CHECK_NETLIST ?= $(BUILD)/final/6_final.v
@@ -13,7 +22,8 @@ CHECK_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 CHECK_SIGNOFF ?= $(BUILD)/signoff
 CHECK_OUT ?= $(BUILD)/own_checks
 CHECK_THREADS ?= 4
-CHECK_SDC ?= flow/constraints/func.sdc
+CHECK_CONFIG ?= signoff/$(DESIGN_NAME)$(GRADE).toml
+CHECK_SDC ?=
 PRE_CTS ?= 0
 UTIL_MIN ?=
 UTIL_MAX ?=
@@ -31,12 +41,14 @@ CHECK_LOGS = scan_shift four_state_reset bist_defects utilization clock_report i
 own-check-scan:
 	@mkdir -p $(CHECK_OUT)
 	set -o pipefail; $(PYTHON) scripts/scan_shift.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
-	  --work $(CHECK_OUT)/work/scan_shift --report $(CHECK_OUT)/scan_shift.txt 2>&1 | tee $(CHECK_OUT)/scan_shift.log
+	  --design-file $(DESIGN_JSON) --work $(CHECK_OUT)/work/scan_shift --report $(CHECK_OUT)/scan_shift.txt 2>&1 \
+	  | tee $(CHECK_OUT)/scan_shift.log
 
 own-check-reset:
 	@mkdir -p $(CHECK_OUT)
-	set -o pipefail; $(PYTHON) scripts/four_state_reset.py --work $(CHECK_OUT)/work/four_state_reset \
-	  --report $(CHECK_OUT)/four_state_reset.txt 2>&1 | tee $(CHECK_OUT)/four_state_reset.log
+	set -o pipefail; $(PYTHON) scripts/four_state_reset.py --design-file $(DESIGN_JSON) \
+	  --work $(CHECK_OUT)/work/four_state_reset --report $(CHECK_OUT)/four_state_reset.txt 2>&1 \
+	  | tee $(CHECK_OUT)/four_state_reset.log
 
 own-check-utilization:
 	@mkdir -p $(CHECK_OUT)
@@ -48,8 +60,8 @@ CHECK_SPEF ?= $(wildcard $(CHECK_SIGNOFF)/parasitics)
 
 own-check-clocks:
 	@mkdir -p $(CHECK_OUT)
-	set -o pipefail; ODB=$(CHECK_DB) PRE_CTS=$(PRE_CTS) SPEF_DIR=$(CHECK_SPEF) SDC=$(CHECK_SDC) \
-	  REPORT=$(CHECK_OUT)/clock_report.txt \
+	set -o pipefail; ODB=$(CHECK_DB) PRE_CTS=$(PRE_CTS) SPEF_DIR=$(CHECK_SPEF) CONFIG=$(CHECK_CONFIG) \
+	  SDC="$(CHECK_SDC)" SRAMS="$(SRAMS)" REPORT=$(CHECK_OUT)/clock_report.txt \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(CHECK_OUT)/clock_report.log
 
 # Both read the sign-off IR solve, and both verdicts are kept. Their reports give every path relative to BUILD.
@@ -66,8 +78,8 @@ own-check-power:
 # reaches inside the SRAM model.
 own-check-bist:
 	@mkdir -p $(CHECK_OUT)
-	set -o pipefail; $(PYTHON) scripts/bist_defects.py --threads $(CHECK_THREADS) --work $(CHECK_OUT)/work/bist_defects \
-	  --report $(CHECK_OUT)/bist_defects.txt 2>&1 | tee $(CHECK_OUT)/bist_defects.log
+	set -o pipefail; $(PYTHON) scripts/bist_defects.py --threads $(CHECK_THREADS) --design-file $(DESIGN_JSON) \
+	  --work $(CHECK_OUT)/work/bist_defects --report $(CHECK_OUT)/bist_defects.txt 2>&1 | tee $(CHECK_OUT)/bist_defects.log
 
 own-check-routes:
 	@mkdir -p $(CHECK_OUT)
@@ -75,11 +87,14 @@ own-check-routes:
 	  $(CHECK_OPENROAD) scripts/clock_routes.tcl 2>&1 | tee $(CHECK_OUT)/clock_routes.log
 
 # The proof behind the 100 MHz grade's multicycle path to the chain heads' scan inputs, in both modes that it serves.
+# The flow's setup writes its macro views under BUILD_DIR, which is pointed into CHECK_OUT to leave the build as it is.
+CHECK_VIEWS = $(abspath $(CHECK_OUT)/work/views)
+
 own-check-scan_enable:
 	@mkdir -p $(CHECK_OUT)
 	set -o pipefail; for mode in func bist; do \
-	  ODB=$(CHECK_DB) MODE=$$mode REPORT=$(CHECK_OUT)/scan_enable_held_$$mode.txt \
-	    $(CHECK_OPENROAD) scripts/scan_enable_held.tcl || exit 1; \
+	  ODB=$(CHECK_DB) MODE=$$mode REPORT=$(CHECK_OUT)/scan_enable_held_$$mode.txt BUILD_DIR=$(CHECK_VIEWS) \
+	    SRAMS="$(SRAMS)" $(CHECK_OPENROAD) scripts/scan_enable_held.tcl || exit 1; \
 	done 2>&1 | tee $(CHECK_OUT)/scan_enable_held.log
 
 own-check-top_layer:
@@ -128,13 +143,15 @@ own-checks:
 # scratch route's markers measured with the held wires lengthened by half their width.
 own-checks-selftest:
 	@mkdir -p $(CHECK_OUT)/selftest; failed=""; \
-	$(PYTHON) scripts/scan_shift.py $(CHECK_NETLIST) --selftest --work $(CHECK_OUT)/work/scan_shift \
-	  --report $(CHECK_OUT)/selftest/scan_shift.txt || failed="$$failed scan"; \
-	$(PYTHON) scripts/four_state_reset.py --selftest --work $(CHECK_OUT)/work/four_state_reset \
-	  --report $(CHECK_OUT)/selftest/four_state_reset.txt || failed="$$failed reset"; \
+	$(PYTHON) scripts/scan_shift.py $(CHECK_NETLIST) --selftest --design-file $(DESIGN_JSON) \
+	  --work $(CHECK_OUT)/work/scan_shift --report $(CHECK_OUT)/selftest/scan_shift.txt || failed="$$failed scan"; \
+	$(PYTHON) scripts/four_state_reset.py --selftest --design-file $(DESIGN_JSON) \
+	  --work $(CHECK_OUT)/work/four_state_reset --report $(CHECK_OUT)/selftest/four_state_reset.txt \
+	  || failed="$$failed reset"; \
 	SELFTEST=1 ODB=$(CHECK_DB) REPORT=$(CHECK_OUT)/selftest/utilization.txt \
 	  $(CHECK_OPENROAD) scripts/utilization.tcl || failed="$$failed utilization"; \
-	SELFTEST=1 ODB=$(CHECK_DB) REPORT=$(CHECK_OUT)/selftest/clock_report.txt \
+	SELFTEST=1 ODB=$(CHECK_DB) CONFIG=$(CHECK_CONFIG) SDC="$(CHECK_SDC)" SRAMS="$(SRAMS)" \
+	  REPORT=$(CHECK_OUT)/selftest/clock_report.txt \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl || failed="$$failed clocks"; \
 	$(PYTHON) scripts/ir_drop.py --selftest --build $(BUILD) --signoff $(CHECK_SIGNOFF) \
 	  --work $(CHECK_OUT)/work/ir_drop_selftest --report $(CHECK_OUT)/selftest/ir_drop.txt || failed="$$failed ir_drop"; \
@@ -142,8 +159,8 @@ own-checks-selftest:
 	  --work $(CHECK_OUT)/work/em_selftest --report $(CHECK_OUT)/selftest/em_check.txt || failed="$$failed em"; \
 	SELFTEST=1 ODB=$(CHECK_DB) REPORT=$(CHECK_OUT)/selftest/clock_routes.txt \
 	  $(CHECK_OPENROAD) scripts/clock_routes.tcl || failed="$$failed routes"; \
-	ODB=$(CHECK_DB) MODE=shift REPORT=$(CHECK_OUT)/selftest/scan_enable_held.txt \
-	  $(CHECK_OPENROAD) scripts/scan_enable_held.tcl && failed="$$failed scan_enable"; \
+	ODB=$(CHECK_DB) MODE=shift REPORT=$(CHECK_OUT)/selftest/scan_enable_held.txt BUILD_DIR=$(CHECK_VIEWS) \
+	  SRAMS="$(SRAMS)" $(CHECK_OPENROAD) scripts/scan_enable_held.tcl && failed="$$failed scan_enable"; \
 	SELFTEST=1 ODB=$(CHECK_DB) REPORT=$(CHECK_OUT)/selftest/top_layer.txt \
 	  $(CHECK_OPENROAD) scripts/top_layer.tcl || failed="$$failed top_layer"; \
 	printf '.. spare table begin\n.. spare table end\n' > $(CHECK_OUT)/selftest/spare_table.rst; \

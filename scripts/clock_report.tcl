@@ -6,7 +6,6 @@ set corners {
   fast {fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 }
 set clocks {core_clk ring_clk tck}
-set macros {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -38,11 +37,50 @@ proc fail {message} {
   finish 1
 }
 
-set odb_file [setting ODB build/velvetleaf/final/6_final.odb]
+set design_name [setting DESIGN_NAME velvetleaf]
+set build [setting BUILD build/$design_name]
+set odb_file [setting ODB $build/final/6_final.odb]
 set spef_folder [setting SPEF_DIR ""]
-set sdc_file [setting SDC flow/constraints/func.sdc]
 set selftest [expr {[setting SELFTEST 0] eq "1"}]
 set pre_cts [expr {[setting PRE_CTS 0] eq "1"}]
+
+# MACROS
+set python [setting PYTHON python3]
+set design_file [setting DESIGN_JSON design.json]
+if {[setting SRAMS ""] ne ""} {
+  set macros $::env(SRAMS)
+} elseif {[catch {exec $python -c {import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))} \
+    $design_file} macros] || [llength $macros] == 0} {
+  fail "no SRAMS given and no macros read from $design_file: [lindex [split $macros \n] end]"
+}
+
+# CONSTRAINTS
+# SDC lists the files to read, in order. Without it the func mode of the sign-off configuration CONFIG is read,
+# so that the report times the paths with sign-off's own exceptions, such as the 100 MHz grade's multicycle path on
+# the chain heads' scan inputs. A configuration without modes is followed through its include.
+set config_file [setting CONFIG signoff/$design_name.toml]
+set mode_script {
+import sys, tomllib
+path = sys.argv[1]
+for _ in range(8):
+    with open(path, "rb") as source:
+        config = tomllib.load(source)
+    modes = [mode for mode in config.get("mode", []) if mode.get("name") == "func"]
+    if modes or "include" not in config:
+        break
+    path = config["include"]
+if len(modes) != 1 or not modes[0].get("sdc"):
+    sys.exit(f"{path} has no single func mode with an sdc list")
+print(" ".join(modes[0]["sdc"]))
+}
+if {[setting SDC ""] ne ""} {
+  set sdc_files $::env(SDC)
+  set constraints "SDC [join $sdc_files { }]"
+} elseif {[catch {exec $python -c $mode_script $config_file 2>@1} sdc_files]} {
+  fail "cannot read the func mode of $config_file: [lindex [split $sdc_files \n] 0]"
+} else {
+  set constraints "func mode of $config_file: [join $sdc_files { }]"
+}
 
 # CORNERS
 # Each corner is timed in a session of its own, since a generated clock's latency mixes corners when several
@@ -115,7 +153,8 @@ if {![info exists ::env(CLOCK_CORNER)]} {
         [dict get $results $corner $clock skew]]
     }
   }
-  set summary "insertion/skew [join $figures {, }] \[$odb_file, parasitics [dict get $slow parasitics]\]"
+  set summary "insertion/skew [join $figures {, }] \[$odb_file, parasitics [dict get $slow parasitics],\
+    $constraints\]"
   if {$selftest} {
     if {[llength $problems] == 0} {
       fail "selftest: the check passed with 1 ns more in front of the core_clk pin; $summary"
@@ -142,7 +181,7 @@ set libraries [list $platform/lib/sg13g2_stdcell_$cell_corner.lib $platform/lib/
 foreach macro $macros {
   lappend libraries $platform/lib/${macro}_$macro_corner.lib
 }
-foreach path [concat $libraries [list $odb_file $sdc_file]] {
+foreach path [concat $libraries [list $odb_file] $sdc_files] {
   if {![file isfile $path]} {
     fail "missing $path"
   }
@@ -204,7 +243,9 @@ if {$spef_folder ne ""} {
   set parasitics "estimated from placement"
 }
 
-read_sdc $sdc_file
+foreach sdc_file $sdc_files {
+  read_sdc $sdc_file
+}
 set_propagated_clock [all_clocks]
 
 # SELF-TEST

@@ -29,7 +29,8 @@ proc fail {message} {
   finish 1
 }
 
-set odb_file [setting ODB build/velvetleaf/final/6_final.odb]
+set build [setting BUILD build/[setting DESIGN_NAME velvetleaf]]
+set odb_file [setting ODB $build/final/6_final.odb]
 set selftest [expr {[setting SELFTEST 0] eq "1"}]
 set list_only [expr {[setting LIST_ONLY 0] eq "1"}]
 set tolerance 0.001   ;# um

@@ -10,7 +10,15 @@ set names {
 lassign [dict get $names $corner] cells pads ram_suffix spef side
 read_liberty $platform/lib/$cells.lib
 read_liberty $platform/lib/$pads.lib
-foreach ram {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+
+# SRAMS from the Makefile, or else the macros of the design file
+if {[info exists ::env(SRAMS)] && $::env(SRAMS) ne ""} {
+  set rams $::env(SRAMS)
+} else {
+  set design_file [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+  set rams [exec python3 -c {import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))} $design_file]
+}
+foreach ram $rams {
   set view $::env(BUILD_DIR)/lib/$ram$ram_suffix.lib
   if {![file exists $view]} {
     error "eco_paths: no $view"

@@ -10,7 +10,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 NAME = "em_check"
-BUILD = ROOT / "build" / "velvetleaf"
+DEFAULT_BUILD = os.environ.get("BUILD", f"build/{os.environ.get('DESIGN_NAME', 'velvetleaf')}")
+BUILD = ROOT / DEFAULT_BUILD
 
 # LIMITS
 WORKLOAD_SCALE = 1.25
@@ -527,16 +528,16 @@ def narrow_strap(items):
 
 def main():
     parser = argparse.ArgumentParser(description="Supply electromigration on the sign-off IR solve.")
-    parser.add_argument("--build", default="build/velvetleaf",
+    parser.add_argument("--build", default=DEFAULT_BUILD,
                         help="build folder that holds final/ and signoff/; printed paths are relative to it")
-    parser.add_argument("--signoff", default="build/velvetleaf/signoff",
+    parser.add_argument("--signoff", default=f"{DEFAULT_BUILD}/signoff",
                         help="sign-off output folder that holds ir/NET.current.csv, in amperes")
-    parser.add_argument("--odb", default="build/velvetleaf/final/6_final.odb")
+    parser.add_argument("--odb", default=f"{DEFAULT_BUILD}/final/6_final.odb")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
-    parser.add_argument("--report", default="build/velvetleaf/own_checks/em_check.txt")
-    parser.add_argument("--work", default="build/velvetleaf/own_checks/work/em")
+    parser.add_argument("--report", default=f"{DEFAULT_BUILD}/own_checks/em_check.txt")
+    parser.add_argument("--work", default=f"{DEFAULT_BUILD}/own_checks/work/em")
     parser.add_argument("--selftest", action="store_true",
                         help="judge again with the most loaded strap at its layer's minimum width, and pass only if "
                              "the check then fails")

@@ -82,6 +82,18 @@ def cell_models(work, design, delayed):
     return [copy] + models
 
 
+def project_path(value):
+    path = Path(value)
+    return path if path.is_absolute() else ROOT / path
+
+
+def read_design(arguments):
+    path = project_path(arguments.design_file)
+    if not path.is_file():
+        fail(f"missing design file {path}")
+    return json.loads(path.read_text())
+
+
 # RTL ELABORATION
 # Icarus rejects an unpacked array parameter (boundary_scan) and a conditional between enum values
 # (jtag_tap). The RTL is therefore elaborated by slang in Yosys and written back as plain Verilog, with its
@@ -97,8 +109,9 @@ def elaborate_rtl(design, sources, work):
     netlist = work / "rtl_elaborated.v"
     if netlist.exists():
         netlist.unlink()
+    defines = "".join(f"-D {name}={value} " for name, value in design.get("defines", {}).items())
     script = (f"read_liberty -lib {' '.join(map(str, libraries))}; "
-              f"read_slang --top {design['top']} {' '.join(map(str, sources))}; "
+              f"read_slang {defines}--top {design['top']} {' '.join(map(str, sources))}; "
               f"hierarchy -top {design['top']}; write_verilog -noattr {netlist}")
     result = run(["yosys", "-q", "-p", script], work / "elaborate.log", 600)
     if result.returncode != 0 or not netlist.is_file():
@@ -107,11 +120,7 @@ def elaborate_rtl(design, sources, work):
 
 
 def check(arguments):
-    def project_path(value):
-        path = Path(value)
-        return path if path.is_absolute() else ROOT / path
-
-    design = json.loads((ROOT / "design.json").read_text())
+    design = read_design(arguments)
     if not TESTBENCH.is_file():
         fail(f"missing testbench {TESTBENCH}")
     work = project_path(arguments.work)
@@ -143,8 +152,10 @@ def check(arguments):
     program = work / "four_state_reset.vvp"
     if program.exists():
         program.unlink()
-    command = ["iverilog", "-g2012", "-o", str(program), "-s", "four_state_reset_tb",
-               str(TESTBENCH)] + [str(path) for path in design_files + models]
+    defines = {**design.get("defines", {}), "DESIGN_TOP": design["top"]}
+    command = ["iverilog", "-g2012", "-o", str(program), "-s", "four_state_reset_tb"]
+    command += [f"-D{name}={value}" for name, value in defines.items()]
+    command += [str(TESTBENCH)] + [str(path) for path in design_files + models]
     result = run(command, work / "compile.log", 900)
     if result.returncode != 0 or not program.is_file():
         fail(f"Icarus could not compile the {source}, see {work / 'compile.log'}\n{useful_lines(result.stdout)}")
@@ -179,7 +190,7 @@ def check(arguments):
         say(f"note: unknown while rst_n was low: {', '.join(in_reset)}")
     unknown = [name for name in CONTROL_OUTPUTS if outputs[name][0] > 0]
     figures = (f"{samples} samples every 0.5 ns from the release of rst_n at {start:.0f} ns to {end:.0f} ns, "
-               f"all registers unknown at time 0 [{source}]")
+               f"all registers unknown at time 0 [{source}, {arguments.design_file}]")
     if unknown:
         fail(f"{len(unknown)} of {len(CONTROL_OUTPUTS)} control outputs unknown after reset "
              f"({', '.join(unknown)}); {figures}")
@@ -191,7 +202,7 @@ def check(arguments):
 # A copy of the RTL loses the TAP's power-on reset (the case of review finding R7): the TAP's reset
 # synchronizer is fed a constant 1, so the instruction register keeps its unknown start and the check must fail.
 def selftest(arguments):
-    design = json.loads((ROOT / "design.json").read_text())
+    design = read_design(arguments)
     work = Path(arguments.work)
     work = (work if work.is_absolute() else ROOT / work) / "selftest"
     copy = work / "rtl"
@@ -207,7 +218,8 @@ def selftest(arguments):
         fail("selftest could not find the reset input of u_tck_reset in rtl/jtag_tap.sv")
     tap.write_text(text)
 
-    command = [sys.executable, str(Path(__file__).resolve()), "--rtl-folder", str(copy), "--work", str(work / "run")]
+    command = [sys.executable, str(Path(__file__).resolve()), "--design-file", arguments.design_file,
+               "--rtl-folder", str(copy), "--work", str(work / "run")]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     for line in result.stdout.rstrip().splitlines():
         REPORT_LINES.append(line.removeprefix(f"{NAME}: "))
@@ -224,8 +236,11 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of the chip in Icarus.")
     parser.add_argument("--netlist", help="simulate this gate-level Verilog instead of the RTL")
     parser.add_argument("--direct", action="store_true", help="compile the RTL files in Icarus as written")
-    parser.add_argument("--rtl-folder", help="folder that holds the files of design.json (default: the project)")
-    parser.add_argument("--work", default="build/velvetleaf/own_checks/four_state_reset")
+    parser.add_argument("--design-file", default=os.environ.get("DESIGN_JSON", "design.json"),
+                        help="design file of the top, its files and defines (default DESIGN_JSON or design.json)")
+    parser.add_argument("--rtl-folder", help="folder that holds the files of the design file (default: the project)")
+    build = os.environ.get("BUILD", f"build/{os.environ.get('DESIGN_NAME', 'velvetleaf')}")
+    parser.add_argument("--work", default=f"{build}/own_checks/four_state_reset")
     parser.add_argument("--report", help="report file")
     parser.add_argument("--selftest", action="store_true",
                         help="remove the TAP's power-on reset in a copy of the RTL and expect the check to fail")

@@ -30,7 +30,8 @@ module four_state_reset_tb;
   wire         ring_dout;
   wire         tdo;
 
-  velvetleaf dut (
+  // DESIGN_TOP is the design file's top module, given by scripts/four_state_reset.py.
+  `DESIGN_TOP dut (
     .core_clk      (core_clk),
     .rst_n         (rst_n),
     .trigger       (trigger),

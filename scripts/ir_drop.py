@@ -12,7 +12,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 NAME = "ir_drop"
-BUILD = ROOT / "build" / "velvetleaf"
+DEFAULT_BUILD = os.environ.get("BUILD", f"build/{os.environ.get('DESIGN_NAME', 'velvetleaf')}")
+BUILD = ROOT / DEFAULT_BUILD
 
 # LIMITS
 WORKLOAD_SCALE = 1.25
@@ -265,14 +266,14 @@ def selftest(folder, nets, work, report_lines):
 
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop from the sign-off IR solve.")
-    parser.add_argument("--build", default="build/velvetleaf",
+    parser.add_argument("--build", default=DEFAULT_BUILD,
                         help="build folder that holds final/ and signoff/; printed paths are relative to it")
-    parser.add_argument("--signoff", default="build/velvetleaf/signoff",
+    parser.add_argument("--signoff", default=f"{DEFAULT_BUILD}/signoff",
                         help="sign-off output folder that holds ir/NET.voltage.csv")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
-    parser.add_argument("--report", default="build/velvetleaf/own_checks/ir_drop.txt")
+    parser.add_argument("--report", default=f"{DEFAULT_BUILD}/own_checks/ir_drop.txt")
     parser.add_argument("--images", default="", help="folder for a drop map of each net (PNG)")
-    parser.add_argument("--work", default="build/velvetleaf/own_checks/work/ir_drop")
+    parser.add_argument("--work", default=f"{DEFAULT_BUILD}/own_checks/work/ir_drop")
     parser.add_argument("--selftest", action="store_true")
     arguments = parser.parse_args()
 

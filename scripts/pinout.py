@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import os
 import re
 import sys
 from pathlib import Path
@@ -25,9 +26,10 @@ def fail(message):
     sys.exit(1)
 
 
+build = os.environ.get("BUILD", f"build/{os.environ.get('DESIGN_NAME', 'velvetleaf')}")
 parser = argparse.ArgumentParser(description="The pinout table, from the views and the reset check.")
-parser.add_argument("--pinout", default="build/velvetleaf/final/views/pinout.csv")
-parser.add_argument("--reset", default="build/velvetleaf/own_checks/four_state_reset.txt")
+parser.add_argument("--pinout", default=f"{build}/final/views/pinout.csv")
+parser.add_argument("--reset", default=f"{build}/own_checks/four_state_reset.txt")
 parser.add_argument("--output", default="doc/pinout.rst")
 arguments = parser.parse_args()
 

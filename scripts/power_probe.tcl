@@ -23,7 +23,15 @@ foreach file [list $::env(PROBE_DB) $signoff/activity/activity.tcl $signoff/powe
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-foreach ram {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+
+# SRAMS from the Makefile, or else the macros of the design file
+if {[info exists ::env(SRAMS)] && $::env(SRAMS) ne ""} {
+  set rams $::env(SRAMS)
+} else {
+  set design_file [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+  set rams [exec python3 -c {import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))} $design_file]
+}
+foreach ram $rams {
   read_liberty $platform/lib/${ram}_typ_1p20V_25C.lib
 }
 read_db $::env(PROBE_DB)

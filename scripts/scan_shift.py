@@ -314,9 +314,21 @@ def netlist_of(design_path, work):
     return netlist
 
 
+def project_path(value):
+    path = Path(value)
+    return path if path.is_absolute() else ROOT / path
+
+
+def read_design(arguments):
+    path = project_path(arguments.design_file)
+    if not path.is_file():
+        fail(f"missing design file {path}")
+    return json.loads(path.read_text())
+
+
 # SIMULATION
 # Icarus is four-state, and no register or latch is initialized, so the chains start unknown.
-def simulate(netlist, models, work, stimulus):
+def simulate(netlist, top, models, work, stimulus):
     stimulus_file = work / "stimulus.hex"
     response_file = work / "response.txt"
     stimulus_file.write_text("".join(f"{word:x}\n" for word in stimulus))
@@ -326,7 +338,8 @@ def simulate(netlist, models, work, stimulus):
     program = work / "scan_shift.vvp"
     if program.exists():
         program.unlink()
-    command = ["iverilog", "-g2012", "-o", str(program), "-s", "scan_shift_tb", str(TESTBENCH), str(netlist)]
+    command = ["iverilog", "-g2012", "-o", str(program), "-s", "scan_shift_tb", f"-DDESIGN_TOP={top}", str(TESTBENCH),
+               str(netlist)]
     command += [str(model) for model in models]
     result = run(command, work / "compile.log", 1800)
     if result.returncode != 0 or not program.is_file():
@@ -344,11 +357,7 @@ def simulate(netlist, models, work, stimulus):
 
 
 def check(arguments):
-    def project_path(value):
-        path = Path(value)
-        return path if path.is_absolute() else ROOT / path
-
-    design = json.loads((ROOT / "design.json").read_text())
+    design = read_design(arguments)
     design_path = project_path(arguments.design)
     if not design_path.is_file():
         fail(f"missing design {design_path}")
@@ -398,7 +407,7 @@ def check(arguments):
     pattern = [generator.randrange(16) for _ in range(2 * longest + 32)]
     stimulus = zeros + ones + pattern
     cycles = len(stimulus)
-    responses = simulate(netlist, models, work, stimulus)
+    responses = simulate(netlist, design["top"], models, work, stimulus)
 
     # CHECK
     # Before the first edge every scan output must be unknown, which shows that the start was unknown. From
@@ -445,7 +454,7 @@ def selftest(arguments):
     if not design.is_file():
         fail(f"missing design {design}")
     netlist = netlist_of(design, work)
-    design_data = json.loads((ROOT / "design.json").read_text())
+    design_data = read_design(arguments)
     outputs = model_outputs(cell_models(work, design_data))
     flops, _ = trace_chains(read_netlist(netlist, design_data["top"]), outputs)[2]
     victim = flops[len(flops) // 2]
@@ -456,8 +465,8 @@ def selftest(arguments):
         fail(f"selftest could not find the scan enable of {victim}")
     bad = work / "scan_enable_tied_low.v"
     bad.write_text(broken)
-    command = [sys.executable, str(Path(__file__).resolve()), str(bad), "--work", str(work / "run"),
-               "--seed", str(arguments.seed)]
+    command = [sys.executable, str(Path(__file__).resolve()), str(bad), "--design-file", arguments.design_file,
+               "--work", str(work / "run"), "--seed", str(arguments.seed)]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     for line in result.stdout.rstrip().splitlines():
         REPORT_LINES.append(line.removeprefix(f"{NAME}: "))
@@ -477,8 +486,8 @@ def selftest(arguments):
         fail(f"selftest could not find the instance {victim}")
     bad = work / "spare_on_chain.v"
     bad.write_text(renamed)
-    command = [sys.executable, str(Path(__file__).resolve()), str(bad), "--work", str(work / "run_spare"),
-               "--seed", str(arguments.seed)]
+    command = [sys.executable, str(Path(__file__).resolve()), str(bad), "--design-file", arguments.design_file,
+               "--work", str(work / "run_spare"), "--seed", str(arguments.seed)]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     for line in result.stdout.rstrip().splitlines():
         REPORT_LINES.append(line.removeprefix(f"{NAME}: "))
@@ -494,10 +503,13 @@ def selftest(arguments):
 def main():
     global REPORT
     parser = argparse.ArgumentParser(description="Scan shift simulation through every chain.")
-    parser.add_argument("design", nargs="?", default="build/velvetleaf/final/6_final.v",
+    build = os.environ.get("BUILD", f"build/{os.environ.get('DESIGN_NAME', 'velvetleaf')}")
+    parser.add_argument("design", nargs="?", default=f"{build}/final/6_final.v",
                         help="gate-level Verilog (.v) or a scan-stitched database (.odb)")
+    parser.add_argument("--design-file", default=os.environ.get("DESIGN_JSON", "design.json"),
+                        help="design file of the top module and its macros (default DESIGN_JSON or design.json)")
     parser.add_argument("--chains", help="chain report of the flow, lines of 'CHAIN INSTANCE' in shift order")
-    parser.add_argument("--work", default="build/velvetleaf/own_checks/scan_shift")
+    parser.add_argument("--work", default=f"{build}/own_checks/scan_shift")
     parser.add_argument("--report", help="report file")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--selftest", action="store_true",

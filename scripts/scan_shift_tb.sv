@@ -18,7 +18,7 @@ module scan_shift_tb;
   wire         tdo;
 
   // The ring and TAP clocks are replaced by core_clk in test mode, so their pins stay low.
-  velvetleaf dut (
+  `DESIGN_TOP dut (
     .core_clk      (core_clk),
     .rst_n         (1'b1),
     .trigger       (1'b0),

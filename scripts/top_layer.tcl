@@ -29,7 +29,8 @@ proc fail {message} {
   finish 1
 }
 
-set odb_file [setting ODB build/velvetleaf/final/6_final.odb]
+set build [setting BUILD build/[setting DESIGN_NAME velvetleaf]]
+set odb_file [setting ODB $build/final/6_final.odb]
 set top_name [setting TOP_LAYER Metal5]
 set selftest [expr {[setting SELFTEST 0] eq "1"}]
 

@@ -32,7 +32,14 @@ proc fail {message} {
 }
 
 # DATABASE
-set odb_file build/velvetleaf/final/6_final.odb
+set build build/velvetleaf
+if {[info exists ::env(DESIGN_NAME)]} {
+  set build build/$::env(DESIGN_NAME)
+}
+if {[info exists ::env(BUILD)]} {
+  set build $::env(BUILD)
+}
+set odb_file $build/final/6_final.odb
 if {[info exists ::env(ODB)]} {
   set odb_file $::env(ODB)
 }

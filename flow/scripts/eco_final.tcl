@@ -3,8 +3,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/backend.tcl
 set work $::env(ECO_WORK)
 read_lef $platform/lef/sg13g2_tech.lef
-foreach name {sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-  RM_IHPSG13_1P_512x64_c2_bm_bist} {
+foreach name [list sg13g2_stdcell sg13g2_io bondpad_70x70 {*}$rams] {
   read_lef $platform/lef/$name.lef
 }
 read_def $work/spliced.def

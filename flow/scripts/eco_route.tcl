@@ -4,8 +4,7 @@
 set work $::env(ECO_WORK)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
-foreach name {sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-  RM_IHPSG13_1P_512x64_c2_bm_bist} {
+foreach name [list sg13g2_stdcell sg13g2_io bondpad_70x70 {*}$::env(SRAMS)] {
   read_lef $platform/lef/$name.lef
 }
 read_def $work/edited.def

@@ -10,7 +10,7 @@ read_lef $platform/lef/sg13g2_io.lef
 read_lef $platform/lef/bondpad_70x70.lef
 
 read_verilog $build/synth/1_2_yosys.v
-link_design velvetleaf
+link_design $::env(DESIGN_NAME)
 prepare_design
 read_mode func
 
@@ -49,9 +49,9 @@ puts "synthesized logic: $logic_cells cells ($flops flops, $clock_gates clock ga
 # CORE SIZE
 # Scan flops add about 15 um2 to each flop. The tree, timing repair, hold buffers, ties and antenna diodes grew
 # the one-lane logic by 31.5% up to detailed routing (run 007), and 33% allows for repair in every mode.
-# The core is 2550 um wide and tall enough for 53% utilization, but never shorter than the macro stack
-# with a 450 um channel B.
-set core_width 2550.0
+# The core is CORE_WIDTH wide and tall enough for 53% utilization, but never shorter than the side column's
+# stack of the macro stage with a 450 um channel B.
+set core_width $::env(CORE_WIDTH)
 set macro_area 0.0
 foreach inst [sram_instances] {
   set master [$inst getMaster]
@@ -59,7 +59,12 @@ foreach inst [sram_instances] {
 }
 set final_logic_area [expr {($logic_area + 15.0 * $flops) * 1.33}]
 set core_height [expr {($macro_area + $final_logic_area) / (0.53 * $core_width)}]
-set stack_height [expr {1792.12 + 450.0}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set envelope_height [expr {[[[ord::get_db] findMaster $::env(ENVELOPE_RAM)] getHeight] / double($dbu)}]
+set coefficient_height [expr {[[[ord::get_db] findMaster $::env(COEFFICIENT_RAM)] getHeight] / double($dbu)}]
+# south strip, two envelope and two coefficient RAMs, channels A and C, top margin and channel B
+set stack_height [expr {110.0 + 2 * ($envelope_height + 140.0 + $coefficient_height) + 20.0 + 450.0}]
 if {$core_height < $stack_height} {
   set core_height $stack_height
 }
@@ -77,8 +82,8 @@ set die_height [expr {ceil(($core_height + 2 * $ring_margin) / 10.0) * 10.0}]
 # The outline was derived from the netlist at RTL freeze and no longer moves. The stage prints the outline that
 # this netlist would give, and the utilization that it has in the frozen core. A netlist outside the final
 # utilization window (53% within half a point) stops the stage, so that a drift is seen and not absorbed.
-set frozen_core_height 2362.50
-set frozen_die [list 3310.0 3130.0]
+set frozen_core_height $::env(FROZEN_CORE_HEIGHT)
+set frozen_die $::env(FROZEN_DIE)
 set frozen_utilization [expr {100.0 * ($macro_area + $final_logic_area) / ($core_width * $frozen_core_height)}]
 puts [format "floorplan: this netlist gives a core of %.1f x %.2f um and a die of %.1f x %.1f um at 53%%;\
   the frozen core of %.1f x %.2f um and die of %s um hold it at %.3f%%" $core_width $core_height \
@@ -189,7 +194,9 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site I
 
 # Signal pads stand together at pad pitch around the logic that they serve: east and west around channel B,
 # north around the middle column and south around the core's centre. The two VDD and VSS pairs of a side
-# stand at its ends. The centre of channel B follows from the macro stack of the macro stage.
+# stand at its ends. The centre of channel B follows from the macro stack of the macro stage. On a short die a
+# centred cluster can reach past the end pads or into a corner, and it is then moved along its row until it
+# lies between them, still at pad pitch.
 set pad_pitch 90.0
 set row_start 320.0
 set channel_b_centre [expr {$core_bottom + ($core_height + 90.0) / 2}]
@@ -220,7 +227,26 @@ foreach {row entries} [list IO_NORTH $north IO_EAST $east IO_SOUTH $south IO_WES
     place_pad -row $row -location $offset $pad
     set offset [expr {$offset + $pad_pitch}]
   }
+  set lowest $row_start
+  if {[llength $leading]} {
+    set lowest [expr {$row_start + 100.0 + $pad_pitch * [llength $leading]}]
+  }
+  if {[llength $trailing]} {
+    set highest [expr {$row_end - 100.0 - $pad_pitch * ([llength $trailing] + [llength $cluster])}]
+  } else {
+    set last_width [expr {[[[$block findInst [lindex $cluster end]] getMaster] getWidth] / double($dbu)}]
+    set highest [expr {$row_end - $pad_pitch * ([llength $cluster] - 1) - $last_width}]
+  }
+  if {$highest < $lowest} {
+    error [format "%s: %d pads do not fit at %.0f um pitch, the first would start between %.1f and %.1f um" \
+      $row [llength $cluster] $pad_pitch $lowest $highest]
+  }
   set offset [expr {[dict get $centres $row] - $pad_pitch * [llength $cluster] / 2.0}]
+  if {$offset < $lowest} {
+    set offset $lowest
+  } elseif {$offset > $highest} {
+    set offset $highest
+  }
   foreach pad $cluster {
     place_pad -row $row -location $offset $pad
     set offset [expr {$offset + $pad_pitch}]
@@ -241,6 +267,32 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 remove_io_rows
+
+# RING CHECK
+# No two pads or bond pads overlap, and every pad lies between the corners of its side.
+set die [$block getDieArea]
+set inner [expr {round($row_start * $dbu)}]
+set ring_boxes {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_IOPad* $master] && $master ne "bondpad_70x70"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set along_x [expr {[$box xMin] >= [$die xMin] + $inner && [$box xMax] <= [$die xMax] - $inner}]
+  set along_y [expr {[$box yMin] >= [$die yMin] + $inner && [$box yMax] <= [$die yMax] - $inner}]
+  if {[string match sg13g2_IOPad* $master] && !$along_x && !$along_y} {
+    error "pad [$inst getName] reaches past the corners of its side"
+  }
+  foreach {other other_box} $ring_boxes {
+    lassign $other_box x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      error "[$inst getName] overlaps $other"
+    }
+  }
+  lappend ring_boxes [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+puts "pad ring: [expr {[llength $ring_boxes] / 2}] pads and bond pads, none overlapping, every pad between the corners"
 
 set pad_count 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -6,8 +6,8 @@ import sys
 
 import klayout.db as db
 
-DESIGN = "velvetleaf"
-RAMS = ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
+DESIGN = os.environ["DESIGN_NAME"]
+RAMS = os.environ["SRAMS"].split()
 
 # The SRAM views hold these bit-cell helpers as empty cells.
 ALLOWED_EMPTY = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")

@@ -2,10 +2,10 @@ source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 read_stage 2_floorplan
 
 # COLUMNS
-# Three columns of macros with their pins facing the logic channels. Every macro is 784.48 um wide, and
-# offsets are in um from the core's lower left corner. From the bottom of each side column: the south
-# strip (110 um), a 2048x64 (MX), channel C (140 um), a 64x64 (MX), channel B, a 64x64 (R0), channel A
-# (140 um), a 2048x64 (R0) and a 20 um margin to the core edge.
+# Three columns of macros with their pins facing the logic channels. Offsets are in um from the core's lower
+# left corner, and macro sizes come from their LEF masters. From the bottom of each side column: the south
+# strip (110 um), an envelope RAM (MX), channel C (140 um), a 64x64 (MX), channel B, a 64x64 (R0), channel A
+# (140 um), an envelope RAM (R0) and a 20 um margin to the core edge.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,17 +14,21 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 
-set ram_width 784.48
-set envelope_height 626.7
-set coefficient_height 64.36
-set capture_height 191.34
+set envelope_master [[ord::get_db] findMaster $::env(ENVELOPE_RAM)]
+set coefficient_master [[ord::get_db] findMaster $::env(COEFFICIENT_RAM)]
+set capture_master [[ord::get_db] findMaster $::env(CAPTURE_RAM)]
+set ram_width [expr {[$envelope_master getWidth] / double($dbu)}]
+set envelope_height [expr {[$envelope_master getHeight] / double($dbu)}]
+set coefficient_height [expr {[$coefficient_master getHeight] / double($dbu)}]
+set capture_width [expr {[$capture_master getWidth] / double($dbu)}]
+set capture_height [expr {[$capture_master getHeight] / double($dbu)}]
 set south_strip 110.0
 set side_channel 140.0
 set edge_margin 20.0
 
 set west_x $edge_margin
 set east_x [expr {$core_width - $edge_margin - $ram_width}]
-set middle_x [expr {($core_width - $ram_width) / 2}]
+set middle_x [expr {($core_width - $capture_width) / 2}]
 
 set lower_envelope_y $south_strip
 set lower_coefficient_y [expr {$lower_envelope_y + $envelope_height + $side_channel}]
@@ -60,7 +64,7 @@ set plan [dict create \
 # INSTANCES
 # Each SRAM is found by its master and by the memory kind in its instance name; within a kind the
 # instance names sort in RAM index order.
-set kinds {envelope RM_IHPSG13_1P_2048x64_c2_bm_bist 4 coefficient RM_IHPSG13_1P_64x64_c2_bm_bist 4 capture RM_IHPSG13_1P_512x64_c2_bm_bist 2}
+set kinds [list envelope $::env(ENVELOPE_RAM) 4 coefficient $::env(COEFFICIENT_RAM) 4 capture $::env(CAPTURE_RAM) 2]
 set site_width 0.48
 set row_height 3.78
 foreach {kind master count} $kinds {

@@ -1,3 +1,4 @@
+import os
 import sys
 
 import klayout.db as db
@@ -8,7 +9,7 @@ boxes, picture = sys.argv[1], sys.argv[2]
 # LAYOUT
 layout = db.Layout()
 layout.dbu = 0.001
-top = layout.create_cell("velvetleaf")
+top = layout.create_cell(os.environ["DESIGN_NAME"])
 colours = {"die": 0x303030, "core": 0x808080, "pad": 0xd0a040, "macro": 0x4080d0, "cell": 0x50a050,
            "flop": 0xc04040, "buffer": 0xffffff}
 layers = {kind: layout.layer(number, 0) for number, kind in enumerate(colours, start=1)}

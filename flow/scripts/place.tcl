@@ -97,7 +97,7 @@ set macros [sram_instances]
 set regions {}
 foreach macro $macros {
   set master [[$macro getMaster] getName]
-  if {![string match *2048x64* $master]} {
+  if {$master ne $::env(ENVELOPE_RAM)} {
     continue
   }
   set box [$macro getBBox]

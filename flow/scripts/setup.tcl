@@ -1,6 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build $::env(BUILD_DIR)
-set rams {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set rams $::env(SRAMS)
 
 # LIBRARIES
 # A report on sign-off's slow extraction alone sets SLOW_ONLY, since with both corners loaded fe_clk's latency mixes

@@ -15,7 +15,7 @@ set names {
 lassign [dict get $names $corner] cells pads ram_suffix spef
 read_liberty $platform/lib/$cells.lib
 read_liberty $platform/lib/$pads.lib
-foreach ram {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+foreach ram $::env(SRAMS) {
   set view $build/lib/$ram$ram_suffix.lib
   if {![file exists $view]} {
     set view $platform/lib/$ram$ram_suffix.lib
@@ -29,12 +29,13 @@ read_spef $final/spef/$spef.spef
 set_propagated_clock [all_clocks]
 
 # TIMING VIEW
-write_timing_model -library_name velvetleaf_$corner $final/views/velvetleaf_$corner.lib
+set design $::env(DESIGN_NAME)
+write_timing_model -library_name ${design}_$corner $final/views/${design}_$corner.lib
 
 # ABSTRACT AND PINOUT
 # Written once, with the slow session.
 if {$corner eq "slow"} {
-  write_abstract_lef $final/views/velvetleaf.lef
+  write_abstract_lef $final/views/$design.lef
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set pinout [open $final/views/pinout.csv w]
