@@ -1,6 +1,6 @@
 """Bit-exact reference model of the Velvetleaf-PTX datapath."""
 
-ADDRESS_SPACE = 2048
+DEPTH = 2048                 # envelope vectors, 1024 on Velvetleaf-PTX-1K
 CHANNELS = 8
 
 
@@ -59,14 +59,16 @@ def handoff_order(lanes):
 
 # PLAYBACK
 
-def effective_length(env_length):
-    env_length &= 0xFFF
-    return ADDRESS_SPACE if env_length == 0 else env_length
+def effective_length(env_length, depth=DEPTH):
+    """Vectors that a window plays. The field is one bit wider than the depth needs, a length
+    above the depth plays modulo the depth, and 0 plays the whole depth."""
+    length = (env_length & (2 * depth - 1)) % depth
+    return length if length else depth
 
 
-def play_addresses(start, env_length, repeat):
-    length = effective_length(env_length)
-    return [(start + p % length) % ADDRESS_SPACE for p in range(length * (repeat + 1))]
+def play_addresses(start, env_length, repeat, depth=DEPTH):
+    length = effective_length(env_length, depth)
+    return [(start + p % length) % depth for p in range(length * (repeat + 1))]
 
 
 def multiply_vector(x, matrix, lanes=1):
@@ -135,20 +137,20 @@ def error_vector(x, forward, reflected, correction):
 
 
 def lms_pass(envelope, matrix, correction, forward, reflected, start, env_length, repeat,
-             first, stride, step, samples=128):
+             first, stride, step, samples=128, depth=DEPTH):
     """One block LMS pass over the captures of a pulse.
 
     Returns a dict with the new matrix, the error and coefficient clip counts, whether a
     capture index fell outside the pulse, and whether the update may be swapped in.
     """
-    length = effective_length(env_length)
+    length = effective_length(env_length, depth)
     played = length * (repeat + 1)
     indices = [capture_index(first, stride, n) for n in range(samples)]
     if any(p >= played for p in indices):
         return {"index_range": True, "matrix": None, "error_saturations": 0,
                 "coefficient_saturations": 0, "accepted": False}
 
-    vectors = [envelope[(start + p % length) % ADDRESS_SPACE] for p in indices]
+    vectors = [envelope[(start + p % length) % depth] for p in indices]
     errors = []
     error_saturations = 0
     for n in range(samples):
@@ -257,6 +259,10 @@ def self_check():
     assert clipped == 8
     assert play_addresses(2046, 4, 1) == [2046, 2047, 0, 1] * 2
     assert len(play_addresses(5, 0, 0)) == 2048
+    assert play_addresses(1000, 100, 0, 1024) == list(range(1000, 1024)) + list(range(76))
+    assert len(play_addresses(5, 0, 0, 1024)) == 1024
+    assert [effective_length(n, 1024) for n in (1, 1023, 1024, 1025, 2047, 2048)] == [1, 1023, 1024, 1, 1023, 1024]
+    assert [effective_length(n) for n in (2048, 2049, 4095, 4096)] == [2048, 1, 2047, 2048]
 
 
 if __name__ == "__main__":

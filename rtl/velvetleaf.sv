@@ -1,7 +1,7 @@
 `ifndef VELVETLEAF_TOP  // Velvetleaf-PTX chip top with its pad ring, TAP, boundary scan and test muxes.
 module velvetleaf #(
-`else  // The chip's name stays literal on line 2, because its netlist records the top's source position.
-module `VELVETLEAF_TOP #(
+`else  // Both names are literal: the chip's netlist records line 2, and sign-off finds a top by its written name.
+module velvetleaf_1k #(
 `endif
   parameter int ENV_DEPTH = `ifdef ENV_DEPTH `ENV_DEPTH `else 2048 `endif,
   parameter int LANES = 1

@@ -1,3 +1,10 @@
+`ifndef ENV_DEPTH
+`define ENV_DEPTH 2048
+`endif
+`ifndef VELVETLEAF_TOP
+`define VELVETLEAF_TOP velvetleaf
+`endif
+
 module velvetleaf_tb;
 
   // PINS
@@ -22,7 +29,7 @@ module velvetleaf_tb;
   wire         ring_dout;
   wire         tdo;
 
-  velvetleaf dut (
+  `VELVETLEAF_TOP dut (
     .core_clk      (core_clk),
     .rst_n         (rst_n),
     .trigger       (trigger),
@@ -78,6 +85,11 @@ module velvetleaf_tb;
   localparam logic [31:0] IDCODE_VALUE = 32'h1565_0001;
 
   localparam real RESET_NS = 250.0;   // shortest rst_n the chip is specified for
+
+  // ENVELOPE DEPTH
+  localparam int          DEPTH = `ENV_DEPTH;                    // 1024 on Velvetleaf-PTX-1K
+  localparam logic [15:0] ENVELOPE_END = 16'(32'h4000 + 8 * DEPTH); // first word past the envelopes
+  localparam string       CASES = DEPTH == 2048 ? "tests/cases" : "tests/cases_1k";
 
   // RUN CONTROL
   string test_name;
@@ -160,7 +172,7 @@ module velvetleaf_tb;
   logic [31:0] capture_list [0:8191];
 
   function automatic string case_file(string name, string kind);
-    return $sformatf("tests/cases/%s.%s.hex", name, kind);
+    return $sformatf("%s/%s.%s.hex", CASES, name, kind);
   endfunction
 
   task automatic read_case(string name);
@@ -681,6 +693,11 @@ module velvetleaf_tb;
     apply_load("playback4");
     play_case("playback4");
     apply_check("playback4");
+    if (DEPTH < 2048) begin
+      apply_load("playback5");
+      play_case("playback5");
+      apply_check("playback5");
+    end
   endtask
 
   // RUN: RE-ESTIMATION
@@ -760,6 +777,26 @@ module velvetleaf_tb;
     expect_read(address, 32'h0);
   endtask
 
+  // Past the depth the envelope window is unmapped. Each word of the ring case is written at
+  // its place one depth further up, which must fail and leave the stored word for the final
+  // check of run_ring.
+  task automatic envelope_beyond_depth();
+    logic [15:0] edges [4] = '{ENVELOPE_END, ENVELOPE_END + 16'h7, 16'h7FF8, 16'h7FFF};
+    logic [15:0] address;
+    logic [31:0] data;
+    foreach (edges[k]) begin
+      ring_read(edges[k], data, ERROR);
+      ring_write(edges[k], 32'hDEAD_BEEF, ERROR);
+    end
+    read_case("ring");
+    for (int k = 1; k <= int'(load_list[0]); k++) begin
+      address = load_list[k][47:32];
+      if (address < 16'h4000 || address >= ENVELOPE_END) continue;
+      ring_write(address + 16'(8 * DEPTH), ~load_list[k][31:0], ERROR);
+      ring_read(address + 16'(8 * DEPTH), data, ERROR);
+    end
+  endtask
+
   task automatic run_ring();
     logic [15:0] unmapped [12] = '{16'h000F, 16'h0018, 16'h001F, 16'h0100, 16'h0FFF, 16'h1200,
                                    16'h1FFF, 16'h2800, 16'h3FFF, 16'h8000, 16'hC000, 16'hFFFF};
@@ -780,8 +817,8 @@ module velvetleaf_tb;
     expect_read(CONTROL, 32'h12);
     ring_write(CONTROL, 32'h0);
     expect_read(CONTROL, 32'h0);
-    register_pattern(ENV_START, 32'h7FF);
-    register_pattern(ENV_LENGTH, 32'hFFF);
+    register_pattern(ENV_START, 32'(DEPTH - 1));
+    register_pattern(ENV_LENGTH, 32'(2 * DEPTH - 1));
     register_pattern(REPEAT, 32'hFFFF);
     register_pattern(CAPTURE_FIRST, 32'hFF_FFFF);
     register_pattern(CAPTURE_STRIDE, 32'hFFFF);
@@ -815,6 +852,8 @@ module velvetleaf_tb;
       ring_write(unmapped[k], 32'hDEAD_BEEF, ERROR);
     end
 
+    if (DEPTH < 2048) envelope_beyond_depth();
+
     // commands other than read and write
     foreach (unmapped[k]) begin
       logic [7:0] command;
@@ -835,7 +874,7 @@ module velvetleaf_tb;
     end
 
     // nothing above reached a mapped word
-    expect_read(ENV_START, 32'h5A5);
+    expect_read(ENV_START, 32'h5A5 & 32'(DEPTH - 1));
     for (int i = 0; i < 8; i++) expect_read(LOOP_CORR + 16'(i), corrections[i]);
     apply_check("ring");
   endtask
@@ -886,7 +925,7 @@ module velvetleaf_tb;
 
   task automatic run_resets();
     // words outside the pulse's capture rows, in the other coefficient copy and in the envelopes
-    logic [15:0] kept [6] = '{16'h2640, 16'h27FF, 16'h1100, 16'h11FF, 16'h4000, 16'h7FFF};
+    logic [15:0] kept [6] = '{16'h2640, 16'h27FF, 16'h1100, 16'h11FF, 16'h4000, ENVELOPE_END - 16'h1};
     logic [31:0] data;
     logic [63:0] captured;
     logic unused;
@@ -1219,7 +1258,7 @@ module velvetleaf_tb;
     tap_instruction(BIST_STATUS);
     bist_status(bist);
     if (bist[1:0] !== 2'b00) fail($sformatf("BIST status %03h after rst_n", bist));
-    set_defect(0, 11'd2047, 63, 1'b0);
+    set_defect(0, 11'(DEPTH - 1), 63, 1'b0);
     bist_full_pass('1, defect_fail(0));
 
     // Test-Logic-Reset in mid-March, then a full pass
@@ -1242,9 +1281,9 @@ module velvetleaf_tb;
     expect_read(STATUS, 32'h0, 32'h00FF_0FF7);
 
     // a stuck cell in each other RAM sets its own fail bit alone
-    // An envelope RAM in the mask makes every RAM sweep 2048 words, so the smaller RAMs are
-    // tested without them.
-    set_defect(2, 11'd1234, 17, 1'b1);
+    // An envelope RAM in the mask makes every RAM sweep the envelope depth, so the smaller RAMs
+    // are tested without them.
+    set_defect(2, 11'(1234 % DEPTH), 17, 1'b1);
     bist_full_pass('1, defect_fail(2));
     set_defect(3, 11'd777, 40, 1'b0);
     bist_full_pass('1, defect_fail(3));
@@ -1323,6 +1362,39 @@ module velvetleaf_tb;
         else if (real'(rows[k]) > zeros_above) expect_read(address, 32'h0);
         else fail($sformatf("row %0d lies in the open band", rows[k]));
       end
+    end
+    if (DEPTH < 2048) bist_envelope_stop();
+  endtask
+
+  // The same stop on envelope_ram0 alone, whose sweep is the depth, so that the band moves by
+  // DEPTH cycles. A sweep of 2048 rows would still be in the first element there.
+  localparam real BIST_ENVELOPE_STOP_CYCLES = real'(DEPTH) + 272.5;
+
+  task automatic bist_envelope_stop();
+    int rows [20] = '{0, 1, 2, 3, 64, 127, 128, 129, 131, 132, 200, 255, 256, 257, 385, 511, 512, 700,
+                      DEPTH - 2, DEPTH - 1};
+    real ones_below;
+    real zeros_above;
+    logic [11:0] bist;
+
+    ones_below = (BIST_ENVELOPE_STOP_CYCLES - real'(DEPTH) - 14.0) / 2.0;
+    zeros_above = (BIST_ENVELOPE_STOP_CYCLES - real'(DEPTH) - 12.0) / 2.0;
+    tap_reset();
+    bist_start(10'h001);
+    #(BIST_ENVELOPE_STOP_CYCLES * core_period);
+    pulse_reset();
+    fork
+      ring_after_reset();
+      tap_after_reset();
+    join
+    tap_instruction(BIST_STATUS);
+    bist_status(bist);
+    if (bist[1:0] !== 2'b00) fail($sformatf("BIST status %03h after rst_n on envelope_ram0", bist));
+
+    foreach (rows[k]) begin
+      if (real'(rows[k]) < ones_below) expect_read(envelope_word(rows[k], k % 2), 32'hFFFF_FFFF);
+      else if (real'(rows[k]) > zeros_above) expect_read(envelope_word(rows[k], k % 2), 32'h0);
+      else fail($sformatf("envelope row %0d lies in the open band", rows[k]));
     end
   endtask
 
@@ -1817,6 +1889,7 @@ module velvetleaf_tb;
   localparam int  PHASE_SWEEP = 16;           // the ring's slot comes once in this many cycles
   localparam real RING_PERIOD = 50.0;
   localparam int  PHASE_CASES = 8;
+  localparam int  SPARE_VECTOR = 1500 % DEPTH;  // two vectors outside the pulse's window
   localparam int  ENVELOPE_READ = 0;
   localparam int  ENVELOPE_WRITE = 1;
   localparam int  PLAY_COEFFICIENT_READ = 2;
@@ -1992,7 +2065,7 @@ module velvetleaf_tb;
           phase_memory[int'(address)] = data;
         end
     for (int w = 0; w < 16; w++) begin
-      address = envelope_word(1500 + w / 8, w % 8);
+      address = envelope_word(SPARE_VECTOR + w / 8, w % 8);
       data = $urandom;
       ring_write(address, data);
       phase_memory[int'(address)] = data;
@@ -2052,7 +2125,7 @@ module velvetleaf_tb;
 
         address = envelope_word(600 + (q + 3 * s) % 8, (q + 5 * s) % 8);
         phase_access(ENVELOPE_READ, address, expected_word(address), reference, residue, latest_ns, phase_span);
-        address = envelope_word(1500 + s, (q + 2 + 3 * s) % 8);
+        address = envelope_word(SPARE_VECTOR + s, (q + 2 + 3 * s) % 8);
         phase_access(ENVELOPE_WRITE, address, $urandom, reference, residue, latest_ns, phase_span);
         written.push_back(address);
 
