@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 requirements and the plan. They worked concrete cases through it and reported only faults they could show. Findings
 R1 to R12 come from that review, S1 to S5 from a second review of the fixed plan, R13 from our own loop study
 of the LMS step, and L1 to L4 from a review of the change to one lane, read from the RTL and the documents. B1 was
-found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock tree's rebuild for release 1.1, C12 to C15 from a review of its budget and plan that hunted failures at mode changes, at the fast corner and against the budget. C16 to C18 come with the spare cells of release 1.2, C19 is release 1.3's metal-only change, C20 to C25 come from a review of release 1.4's clock power plan by a reviewer who had no part in it and read the requirements and the plan before the flow ran, C26 and C27 from release 1.4's whole runs, C28 to C37 from a review of the 100 MHz grade's timing plan by a reviewer who had no part in it and read the requirements and the plan before the flow changed, and C38 from the runs at 10 ns. Each fix is in the specification or the interface document. Bench runs are named by their plusarg (``+test=NAME``).
+found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock tree's rebuild for release 1.1, C12 to C15 from a review of its budget and plan that hunted failures at mode changes, at the fast corner and against the budget. C16 to C18 come with the spare cells of release 1.2, C19 is release 1.3's metal-only change, C20 to C25 come from a review of release 1.4's clock power plan by a reviewer who had no part in it and read the requirements and the plan before the flow ran, C26 and C27 from release 1.4's whole runs, C28 to C37 from a review of the 100 MHz grade's timing plan by a reviewer who had no part in it and read the requirements and the plan before the flow changed, and C38 from the runs at 10 ns. C39 to C49 come from a review of the Velvetleaf-PTX-1K derivative's floorplan and clock plan by a reviewer who had no part in it and read the requirements and the plan before the derivative's first layout run, and C50 and C51 from its first runs. Each fix is in the specification or the interface document. Bench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -485,3 +485,98 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
        edge, so the paths stay timed against fe_clk. The own check scan_enable_held proves the scan enable held at
        0 in func and bist, and fails in shift mode.
      - The release run at both grades.
+   * - C39
+     - The derivative's clock plan gave the capture aim (2.45 ns after the fe_clk pad), a latest capture pin of 3.3
+       to 3.45 ns and +0.238 ns of setup without saying which timing each figure was read on, and by the budget's
+       run 011 relation the aim alone would leave about 0.08 ns.
+     - risk
+     - The plan gives each leaf's aim on the tree stage's placement estimate beside what sign-off read on the
+       chip's extraction at 87.5 MHz (run 031: capture pins 3.340 to 3.459 ns, 2.62 to 2.74 ns after the pad,
+       setup +0.238 ns); the estimate reads these leaves early (clock_estimates in tb/pending).
+     - The derivative's release run: capture setup and hold and insertion on sign-off's extraction (own clock
+       report, slack).
+   * - C40
+     - The output leaf aim of 1.05 ns lies below the 1.33 ns of the chip's budget section, which runs 011 and 023
+       extrapolate to about 0.11 ns of hold at fast.
+     - risk
+     - 1.05 ns is release 1.5's aim, set for the 100 MHz grade; on the chip at 87.5 MHz it gave +0.585 ns of setup
+       and +0.234 ns of hold at fast (run 031). The plan says so.
+     - The derivative's release run: output window, hold at fast in every mode.
+   * - C41
+     - The plan gave the SRAM lead as 0.95 ns and spoke of the chip's lead, which the budget section gives as
+       0.75 ns; the faster 1024x64 needs less.
+     - degrades the record
+     - The lead is release 1.5's 0.95 ns (C33), one value of the stage for both designs; the plan says why.
+     - The derivative's release run: SRAM reads and macro inputs in the slack check.
+   * - C42
+     - The derivative had no power, IR or EM figure of its own, and the chip's 9.5 mA a VDD pad at 1.25 times
+       69.08 mW did not add up.
+     - risk
+     - No fault in the chip's figure: 9.5 mA is 1.25 times the 54.97 mW of core power in the LMS pass over 1.2 V
+       and six VDD pads; the 69.08 mW include the pads' own 14.1 mW on the I/O supply. The derivative's IR and EM
+       are solved on its own power in playback and in the LMS pass.
+     - The derivative's release run: power, ir and the own checks ir_drop and em_check in both windows.
+   * - C43
+     - Each 1024x64 is crossed by about half as many Metal5 straps as a 2048x64 at 75% of its energy an access, so
+       the vias on its supply pins may carry 1.4 times the current.
+     - risk
+     - Measured, not assumed: the own EM check reads every via of the grid against its derated limit.
+     - The derivative's release run: em_check in the LMS pass.
+   * - C44
+     - Channel A's mouths end about 65 um below capture_ram0's halo and channel C's about 125 um above
+       capture_ram1's, so the middle column's ends carry the envelope RAMs' nets in less room.
+     - risk
+     - Read at global route before detailed routing.
+     - Run 032: global route with no overflow on any layer (Metal2 24.3%, Metal3 29.2% of the resource).
+   * - C45
+     - capture_ram0 stands at the north end, where the requirement asks the capture RAMs between the south capture
+       pads and the LMS engine.
+     - deviation
+     - The south end has room for one capture RAM: below channel B only 301 to 651 um is free and channel C's
+       mouths take 446 to 586 um of it. capture_ram1 stands there, between the capture pads and the LMS engine, and
+       capture_ram0 keeps the chip's place at the north end (specification, Velvetleaf-PTX-1K).
+     - The derivative's release run: routing, slack.
+   * - C46
+     - The east side needs 1,800 um for 20 pads at 90 um and has 1,820 um on the planned die; the lowest sample pads
+       sit about 690 um below channel B.
+     - risk
+     - The floorplan stage keeps a cluster inside its row at the 90 um pitch and stops when it does not fit, or when
+       pads or bond pads overlap or pass the corners. On the 2,450 um die the east row has 1,810 um, and the
+       cluster was shifted 27.8 um down to end flush with the north-east corner.
+     - Run 032's floorplan stage; the derivative's release run: sample output setup, DRC.
+   * - C47
+     - With the chip's measured 31.5% of growth the final utilization would be 52.69%, near the 52.5% floor, and
+       the spares add about 0.3 points.
+     - risk
+     - The outline was frozen from the derivative's own netlist (52.987% by the chip's rule of 33%).
+     - The derivative's release run: own utilization check on the final database.
+   * - C48
+     - Spare groups must reach registers at the outer ends of the fenced channels A and C.
+     - risk
+     - The spare stage puts channel points along the centre line of channels A and C, as on the chip.
+     - The derivative's release run: the spare check's farthest register.
+   * - C49
+     - The pulse length at ENV_LENGTH 1025 to 2047 was not said to be counted as played, the west side's spacing
+       was not given, and two distances were off by about 30 um.
+     - degrades the record
+     - The interface counts ENV_LENGTH as played; the plan gives the west side and the corrected distances.
+     - The bench's playback run at depth 1024 (ENV_LENGTH 1027 plays 6 vectors with REPEAT 1).
+   * - C50
+     - At depth 1024 sign-off's mutants simulated the unmutated RTL, 0 of 30 caught: the top's name came from a
+       text macro, so sign-off did not find the top it replaces by the mutated netlist.
+     - blocks sign-off
+     - The derivative's top is written as a literal module name in the define's branch (commit b93f92d).
+     - Mutants at depth 1024: 26 of 30, control 17 of 20.
+   * - C51
+     - In the derivative's first whole run (run 033) the ECO's first round put a buf_1 between capture_data[0]'s pad
+       and all its loads, since the route stage's six diodes on the net's long branch to the boundary-scan logic
+       took its fanout over eight. The buffer drove 125 fF at 0.64 ns of slew, and capture_word[0], the chain head
+       beside the pad, missed setup at slow by 0.628 ns on SCD and 0.584 ns on D. The ECO's session, with both
+       corners loaded, mixes fe_clk's latency and read +0.130 ns; its slow-corner capture session reads D pins
+       alone.
+     - blocks sign-off
+     - After repair_design the ECO puts every capture register's D and SCD back on its pad's net when a buffer
+       fed by the pad stands between them, and the buffer keeps the other loads (flow/scripts/eco.tcl, CAPTURE
+       REGISTERS ON THEIR PADS). The chip's capture registers are on their pads' nets already, so its ECO does
+       not change.
+     - Run 035 (the ECO again on run 033's routed database) and run 036 (the chip's ECO again on run 034's).

@@ -1050,12 +1050,15 @@ and its data flow is the chip's. The figures below are the plan, computed before
    * - Die, 380 um on each side, height rounded up to 10 um
      - 3,310 x 2,460 um = 8,142,600 um2 (goal at most 8.5 mm2; the chip 10.36 mm2)
 
-The core keeps the chip's width, which the three 784.48 um columns and their 78 um gaps set, and is 669 um shorter.
+The derivative's first netlist (run 032: 34,171 cells, 4,163 flops, 482,732 um2) gave a core of 2,550 x 1,689.66
+um, which the floorplan stage froze with a die of 3,310 x 2,450 um = 8,109,500 um2, at 52.987% by the chip's rule.
+Its channel B is 478.0 um high. The core keeps the chip's width, which the three 784.48 um columns and their 78 um
+gaps set, and is 673 um shorter.
 The floorplan stage freezes the outline from the derivative's own netlist and stops when that netlist lies outside
 53% within half a point, as it does for the chip.
 
 - Each side column stacks, from the bottom, the 110 um south strip, a 1024x64 (MX), channel C (140 um), a 64x64
-  (MX), channel B, a 64x64 (R0), channel A (140 um), a 1024x64 (R0) and a 20 um margin. Channel B is about 482 um
+  (MX), channel B, a 64x64 (R0), channel A (140 um), a 1024x64 (R0) and a 20 um margin. Channel B is 478 um
   high (570 um on the chip). It holds the lane, its coefficient read registers along the four coefficient strips,
   the LMS datapath and the sequencer, between the envelope and coefficient RAMs of both columns.
 - The middle column holds capture_ram1 (MX) on the south strip, between the capture pads and the LMS engine, and
@@ -1065,7 +1068,7 @@ The floorplan stage freezes the outline from the derivative's own netlist and st
 - Channels A and C (140 um) carry the envelope RAMs' pin and read registers as on the chip, with the same mouths
   and fences. The serializer's output registers stand at the east end of channel B in front of the sample pads.
 - North and south keep the chip's pad positions, since the die has the chip's width. East (20 pads) and west (15)
-  are 669 um shorter. At the 90 um pitch the east cluster, centred on channel B as on the chip, would reach past
+  are 680 um shorter. At the 90 um pitch the east cluster, centred on channel B as on the chip, would reach past
   the north-east corner, so it is shifted to lie inside its row at the same pitch. The west side's 11 signal and
   I/O supply pads fit centred on channel B, and its four core supply pads stay at its ends. fe_clk and its two I/O supply
   pads stay at the north end of the east side.

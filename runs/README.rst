@@ -134,3 +134,23 @@ Runs
      - 7b1f0c7
      - release run for 1.5: ``make signoff NUM_CORES=8 SIGNOFF_CORES=14`` on a clean clone with an empty build folder, the grades one after the other (runs/031)
      - 87.5 MHz: SIGNOFF OPEN on the routing 'tool:' row alone; 100 MHz: SIGNOFF OPEN on top_layer and the capture window's slack row (-0.223 ns, best period 10.223 ns); layout equal to run 028's; 3 h 40 min
+   * - 032
+     - 138edca
+     - the derivative's first flow, ``make DESIGN=velvetleaf_1k gds NUM_CORES=8`` (runs/032), stopped in the detailed route for run 033
+     - outline 3,310 x 2,450 um frozen from its netlist (34,171 cells, 52.987%); tree estimate insertion 3.318 ns; global route without overflow
+   * - 033
+     - e551981
+     - the derivative's release target, ``make signoff-1k NUM_CORES=8 SIGNOFF_CORES=14`` on a clean clone with an empty build folder (runs/033)
+     - SIGNOFF FAIL on slack alone (capture_word[0] -0.628 ns at slow, a fanout buffer the ECO put behind capture_data[0]'s pad); routing OPEN on its 'tool:' row; every other check passes
+   * - 034
+     - e551981
+     - the chip, ``make gds NUM_CORES=8`` on a clean clone with an empty build folder, beside run 033's flow (runs/033)
+     - synthesized netlist, final DEF and netlist equal to release 1.5's (run 031)
+   * - 035
+     - e551981 and the ECO fix
+     - the ECO, final and GDS again on run 033's routed database with the capture registers put back on their pads, then sign-off's parasitics, slack and clocks (runs/033)
+     - slack 60 of 60 (setup +0.133 ns at slow, hold +0.033 ns at fast), clocks 21 of 21
+   * - 036
+     - e551981 and the ECO fix
+     - the chip's ECO, final and GDS again on run 034's routed database with the same fix (runs/033)
+     - see runs/033

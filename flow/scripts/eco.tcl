@@ -548,6 +548,42 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 
+# CAPTURE REGISTERS ON THEIR PADS
+# Each capture register stands in front of its pad and takes the pad's output directly. On run 033 repair_design
+# put a buf_1 between capture_data[0]'s pad and all its loads, for the fanout of the diodes on a long branch, and
+# its 0.64 ns slew cost capture_word[0] 0.63 ns of setup at slow on sign-off's extraction. This session mixes
+# fe_clk's latency over the corners and did not see it. The register's pins go back on the pad's net, and the
+# buffer keeps the other loads.
+set restored 0
+foreach inst [$block getInsts] {
+  if {![string match {u_core.capture_word*} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getName] ni {D SCD} || $net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set pad_net [[[$driver getInst] findITerm A] getNet]
+    if {$pad_net eq "NULL"} {
+      continue
+    }
+    set pad_driver [$pad_net getFirstOutput]
+    if {$pad_driver eq "NULL" || ![[[$pad_driver getInst] getMaster] isPad]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $pad_net
+    incr restored
+    puts "eco: [$inst getName]/[[$iterm getMTerm] getName] back on [$pad_net getName], off [[$driver getInst] getName]"
+  }
+}
+puts "eco: $restored capture register pins put back on their pads"
+
 # DRIVERS STILL OVER THE LIMITS
 # Once the incremental route has begun, repair_design judges a net on the global route's estimate, which put
 # three pins under the slew limit that sign-off's extraction read 0.04 ns over, in three rounds of a trial on
