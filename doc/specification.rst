@@ -1131,6 +1131,49 @@ capture_ram0 stays at the north end because the south end has no room for it. Be
 301 to 651 um above the core's bottom is free, and channel C's mouths take 446 to 586 um of it, so a second
 capture RAM there would push the envelope RAMs' nets into the 78 um gaps beside the middle column.
 
+Derivative as built
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's first whole run (run 033) and the ECO run again with the capture registers on their pads (run
+035) give these figures, beside release 1.5's at 87.5 MHz (run 031). The release run is still to come, so they are
+not a release's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chip (run 031)
+     - Derivative
+   * - Die and core
+     - 3,310 x 3,130 um, 2,549.76 x 2,362.50 um
+     - 3,310 x 2,450 um (8.11 mm2), 2,549.76 x 1,689.66 um
+   * - Utilization, spares in
+     - 52.85%
+     - 52.53%
+   * - Setup in func and bist at slow, hold at fast
+     - +0.238 ns, +0.060 ns
+     - +0.133 ns, +0.033 ns (run 035)
+   * - Capture registers after the core_clk pin, setup at slow and hold at fast
+     - 3.340 to 3.459 ns, +0.238 ns, +0.663 ns
+     - 3.374 to 3.427 ns, +0.144 ns, +0.703 ns (run 035)
+   * - fe_clk pad input at slow, clock slew at typical
+     - 0.720 ns, 95.8 ps
+     - 0.697 ns, 123.4 ps
+   * - Core power in playback and in the LMS pass (typical, 87.5 MHz)
+     - 24.87 mW, 54.74 mW
+     - 24.59 mW, 51.06 mW
+   * - IR drop and EM at 1.25 times, LMS pass
+     - 0.756%, 68.7% of the bar
+     - 0.695%, 89.5% of the bar
+
+The derivative draws 3.7 mW less in the LMS pass, all of it in the envelope RAMs (20.71 against 24.61 mW of macro
+power), and about the same in playback, where the envelope RAMs are read once a vector. Its worst supply wire in
+the LMS pass is a Metal1 VDD followpin in the middle column just above capture_ram1, where the derivative's logic is
+densest. The pad positions are in doc/pinout_1k.rst (from run 033's views). Pad centres on the east side run from 380 um
+(sample_data[0]) to 2,090 um (the I/O supply pad above fe_clk, with fe_clk at 2,000 um), and on the west side the
+signal and I/O supply pads from 813 to 1,713 um, between its core supply pads at 460 and 550 um and at 1,890 and
+1,980 um. North and south are the chip's.
+
 Power grid, IR drop and electromigration
 ----------------------------------------
 

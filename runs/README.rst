@@ -145,7 +145,7 @@ Runs
    * - 034
      - e551981
      - the chip, ``make gds NUM_CORES=8`` on a clean clone with an empty build folder, beside run 033's flow (runs/033)
-     - synthesized netlist, final DEF and netlist equal to release 1.5's (run 031)
+     - synthesized netlist, final DEF and netlist equal to release 1.5's (run 031); GDS 0 layers changed against runs/031-gds-layers.txt
    * - 035
      - e551981 and the ECO fix
      - the ECO, final and GDS again on run 033's routed database with the capture registers put back on their pads, then sign-off's parasitics, slack and clocks (runs/033)
@@ -153,4 +153,4 @@ Runs
    * - 036
      - e551981 and the ECO fix
      - the chip's ECO, final and GDS again on run 034's routed database with the same fix (runs/033)
-     - see runs/033
+     - 0 pins put back in every round; ECO database, final DEF and netlist equal release 1.5's; GDS 0 layers changed against runs/031-gds-layers.txt

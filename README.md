@@ -8,6 +8,10 @@ lane after synthesis (buffers left out), 49,416 on the final layout with the clo
 diodes and 101 groups of spare cells for metal-only changes. Release 1.5 builds the layout for a 100 MHz speed
 grade and signs it off at both grades; the 100 MHz grade misses its capture window by 0.22 ns.
 
+Velvetleaf-PTX-1K is its short-pulse derivative, built from the same sources with four 1024x64 envelope RAMs in
+place of the 2048x64 (a pulse window of up to 1024 vectors) on a smaller outline, 3,310 x 2,450 um against
+3,310 x 3,130 um. Its top cell is velvetleaf_1k. It is work in progress towards release 1.6 (see below).
+
 <img src="doc/images/routed.png" width="380" alt="Routed chip: SRAM columns at the sides, capture RAMs at both ends of the middle column">
 
 The picture is the routed chip of release 1.5 before fill (Metal2 blue, Metal3 red, Metal4 green, Metal5 orange,
@@ -51,7 +55,11 @@ the buf_16 head (latest capture pin 3.459 ns). The grade's rows in tb/pending sa
 | 1.5 | 7b1f0c7 | 031 (clean checkout of 7b1f0c7; layout first built in run 028 at cd1a690) | `make signoff` at 7b1f0c7 | 87.5 MHz: SIGNOFF OPEN on the routing 'tool:' row alone; 100 MHz: OPEN on top_layer and on the capture window's slack row (best period 10.223 ns) |
 
 Every figure below is run 031's unless a row says otherwise; each equals run 029's on run 028's database. Later
-commits change documents only.
+commits make the sources and the stages build the derivative as well. The chip rebuilt from them is release 1.5's:
+at commit e551981 (run 034) its synthesized netlist, final DEF and final netlist have release 1.5's checksums and
+its GDS equals runs/031-gds-layers.txt on every layer, and so does its ECO with the fix of commit 63c8391 (run 036).
+From 63c8391 the own clock report reads each grade's sign-off constraints, and at 100 MHz it reads the capture
+window at -0.223 ns, as sign-off does.
 
 ### Targets
 
@@ -61,7 +69,7 @@ commits change documents only.
 | Hold slack, func and bist, fast | 0 or better | +0.034 ns | +0.060 ns | +0.060 ns | met |
 | Hold slack, shift, fast (20 MHz) | 0 or better | +0.034 ns | +0.060 ns | +0.060 ns | met |
 | Setup slack, shift, slow | 0 or better | +7.093 ns (release 1.3) | +4.520 ns | +3.092 ns | met |
-| Capture registers, setup at slow and hold at fast (own clock report) | met | +0.078 ns, +0.776 ns | +0.238 ns, +0.663 ns (3.340 to 3.459 ns) | -0.262 ns (SCD path; sign-off -0.223 ns on D), +0.663 ns | met at 87.5 MHz, open at 100 MHz |
+| Capture registers, setup at slow and hold at fast (own clock report) | met | +0.078 ns, +0.776 ns | +0.238 ns, +0.663 ns (3.340 to 3.459 ns) | -0.262 ns in run 031 on an SCD pin, without sign-off's multicycle path; -0.223 ns, as sign-off, on run 031's extraction with the constraints of 63c8391; +0.663 ns | met at 87.5 MHz, open at 100 MHz |
 | Output registers, setup at slow and hold at fast (own clock report) | met | +0.358 ns, +0.297 ns | +0.585 ns, +0.234 ns (2.010 to 2.635 ns) | +0.086 ns, +0.234 ns (2.010 to 2.635 ns) | met |
 | Clock insertion, slow, on sign-off's extraction | at most 3.5 ns (aim 3.35 ns) | 3.292 ns | 3.459 ns (capture leaf) | 3.459 ns | met |
 | fe_clk at its pad, slow | at most 1.1 ns | 0.722 ns | 0.720 ns | 0.720 ns | met |
@@ -108,6 +116,56 @@ Open:
   latest pin, the largest gap; the test clock muxes read 0.04 and 0.11 ns late (flow/scripts/clock_compare.tcl,
   runs/031-clock-compare.txt). Release 1.4's tree read 0.05 to 0.23 ns early (largest gap 0.265 ns).
 - the bench's test of triggers ignored during a pulse runs at one ring-clock phase only (seed 1).
+
+### Velvetleaf-PTX-1K (release 1.6, in progress)
+
+The derivative is the chip with the envelope depth ``ENV_DEPTH`` set to 1024 in its design file (design_1k.json),
+built by the same stages with its own settings (flow/designs/velvetleaf_1k.mk) and signed off at 87.5 MHz by
+signoff/velvetleaf_1k.toml. The host-visible differences (ENV_START and ENV_LENGTH widths, the window's wrap at
+1024, the unmapped 0x6000 to 0x7FFF, the 1024-row BIST sweep) are in the interface document, section
+Velvetleaf-PTX-1K; its plan, outline and clock plan in the specification, section Velvetleaf-PTX-1K; its pinout
+in doc/pinout_1k.rst.
+
+<img src="doc/images/routed_1k.png" width="300" alt="Routed derivative: the chip's three columns on a core 673 um shorter">
+
+The picture is run 035's routed layout before fill, made by `flow/scripts/routed_picture.py`.
+
+Release 1.6 has no release run yet, so the derivative is not signed off. The first whole run of its release
+target (run 033, `make signoff-1k` on a clean clone of e551981, 2 hours 1 minute) ended
+`SIGNOFF FAIL velvetleaf_1k (not signed off): 27 passed; failed: slack; open: routing; ...`: one chain head
+beside its capture pad, capture_word[0], missed setup at slow by 0.628 ns behind a buf_1 that the ECO had put in
+front of the pad's loads for the fanout of six antenna diodes. Routing is open on the top_layer 'tool:' row, the
+chip's cause (the 50 signal pads' own TopMetal2 squares), and every other check passed. Commit 63c8391 puts the
+capture registers back on their pads' nets in the ECO. On run 033's routed database (run 035) sign-off's slack
+then passed 60 of 60 items (setup +0.133 ns at slow, hold +0.033 ns at fast) and clocks 21 of 21, and the same ECO
+left the chip's layout unchanged (run 036). The whole release run at 63c8391 or later is still to be made
+(runs/033-derivative-first-release-target.rst).
+
+| Target | Specification | Release 1.5 at 87.5 MHz (run 031) | Derivative (run 033; slack and clock report run 035) | State |
+|---|---|---|---|---|
+| Die area | at most 8,500,000 um2 (goal) | 10,360,300 um2 | 8,109,500 um2 (3,310 x 2,450 um) | met |
+| Utilization, spares in | 53% within 0.5 points | 52.85% | 52.53% | met |
+| Setup, func and bist, slow | 0 or better | +0.238 ns | -0.628 ns in run 033; +0.133 ns in run 035 | met in run 035, release run to come |
+| Hold, every mode, fast | 0 or better | +0.060 ns | +0.035 ns; +0.033 ns in run 035 | met |
+| Setup, shift, slow | 0 or better | +4.520 ns | +4.568 ns | met |
+| Capture window, setup at slow and hold at fast | met | +0.238 ns, +0.663 ns | +0.144 ns, +0.703 ns (run 035) | met in run 035 |
+| Output window | met | +0.585 ns, +0.234 ns | +0.303 ns, +0.247 ns (run 035) | met |
+| Clock insertion, slow | at most 3.5 ns | 3.459 ns | 3.427 ns | met |
+| fe_clk at its pad, slow | at most 1.1 ns | 0.720 ns | 0.697 ns | met |
+| Clock slew, typical | at most 150 ps | 95.8 ps | 123.4 ps | met |
+| Core power in playback | beside release 1.5 | 24.87 mW | 24.59 mW | measured |
+| Core power in the LMS pass | beside release 1.5 | 54.74 mW | 51.06 mW | measured |
+| IR drop at 1.25 times, playback and LMS pass | at most 2% | 0.328%, 0.756% | 0.326%, 0.695% | met |
+| EM at 1.25 times, playback and LMS pass | under 0.42 of the LEF limit | 46.0%, 68.7% of the bar | 60.0%, 89.5% of the bar | met |
+| Scan chains, final netlist | four balanced, pass | 1045, 1044, 1044, 1044 | 1041, 1041, 1040, 1040 | met |
+| Spare cells | 1.5 to 2%, within about 250 um | 1.84%, 224 um | 1.57%, 239 um | met |
+| Cells at synthesis | against the chip's | 34,464 | 34,169 (4,163 registers) | reported |
+| Bench, coverage, mutants | all pass, 90%, 26 of 30 | 17 of 17, pass, 26 of 30 | 17 of 17, pass (97.6% lines), 26 of 30, control 17 of 20 | met |
+| Trigger latency, cycles a vector | at most 32, 64 | 20, 64 | 20, 64 | met |
+| Electrical, antenna, DRC, LVS, gatesim | clean | pass | pass (LVS 27 of 27, gatesim 24 of 24) | met |
+| Full sign-off | SIGNOFF PASS | OPEN on the 'tool:' row | FAIL on slack in run 033, fixed in run 035 | open |
+
+Open for the derivative: its release run, and the top_layer 'tool:' row (tb/pending velvetleaf_1k:routing:top_layer).
 
 ### Release 1.4's power breakdown
 
@@ -178,11 +236,18 @@ The test command, which `.ci/run` calls on a clean checkout:
     make ci
 
 It runs the RTL's sign-off groups (`signoff run signoff/velvetleaf.toml --only lock,design,bench,coverage,mutants`,
-then `signoff run signoff/velvetleaf_100.toml --only lock,design,bench` for the 100 MHz grade) and, beside them,
+then `signoff run signoff/velvetleaf_100.toml --only lock,design,bench` for the 100 MHz grade and
+`signoff run signoff/velvetleaf_1k.toml --only lock,design,bench` for the derivative) and, beside them,
 from an empty build folder, synthesis, floorplan, macro placement, scan flop replacement, the power grid and
 placement at 10 ns, the placed timing of each mode (which fails below its floor, 5% of the period, or on an
 unconstrained endpoint), the early sign-off of the placed database, and the floorplan and scan check. It took 8.4 minutes on a clean clone of commit 9e390ab, with HOME empty and nothing else running (placed setup
 -0.234 ns against the -0.50 ns floor, the capture window in the placement estimate).
+
+Every target builds the chip unless `DESIGN=velvetleaf_1k` selects the derivative, whose settings (top module,
+design file, macros, outline, constraints and grades) are in flow/designs/velvetleaf_1k.mk, as the chip's are in
+flow/designs/velvetleaf.mk; its build folder is build/velvetleaf_1k. `make signoff-1k` is the derivative's whole
+run: `make signoff DESIGN=velvetleaf_1k`, from an empty build folder to its GDS and views, then every check of
+signoff/velvetleaf_1k.toml with `--record`, the own checks and both power windows.
 
 Single stages: `make synth`, `make floorplan`, `make macros`, `make scan`, `make grid`, `make place`, `make timing`,
 `make early`, `make check-floorplan`, `make picture`, `make probe` (a global route of the placed database with its
@@ -211,7 +276,7 @@ the edit list and the base's supply wiring (scripts/supply_wires.py). Release 1.
 netlist then committed, and it is rebuilt at its own commit (see Releases). `flow/scripts/eco_picture.py` draws a
 change's close-up.
 
-There are three sign-off configurations. signoff/velvetleaf.toml holds every setting of the 87.5 MHz grade and is what
+There are four sign-off configurations. signoff/velvetleaf_1k.toml, named velvetleaf_1k after its own locked limits, is the derivative's: the chip's 87.5 MHz settings with its design file (design_1k.json), its envelope macro and its build folder. signoff/velvetleaf.toml holds every setting of the 87.5 MHz grade and is what
 `make signoff` and `make ci` run. signoff/velvetleaf_100.toml, named velvetleaf_100 after its own locked limits, is
 the 100 MHz grade: the same settings with its design file (design_100.json, whose core_clk period of 9.98 ns the
 bench runs at) and the constraints of flow/constraints_100, which set core_period to 10.0 ns and source the 87.5 MHz
@@ -252,11 +317,12 @@ The chip is flat, so sign-off has one level and no flat-timing script is needed.
 
 | Folder | Contents |
 |---|---|
-| rtl/ | SystemVerilog, one module per file, top module velvetleaf |
+| rtl/ | SystemVerilog, one module per file, top module velvetleaf (velvetleaf_1k with the derivative's defines) |
 | tb/ | the self-checking top-level testbench, and tb/pending |
-| model/ | the bit-exact reference model and the generator of tests/cases |
-| tests/cases/ | expected data for the bench, generated by model/generate_cases.py |
+| model/ | the bit-exact reference model and the generator of tests/cases and tests/cases_1k |
+| tests/cases/, tests/cases_1k/ | expected data for the bench at depth 2048 and 1024, generated by model/generate_cases.py |
 | doc/ | specification, interface, integration notes and the design review table |
+| flow/designs/ | each design's settings: top, design file, macros, outline, constraints, grades |
 | flow/ | ORFS synthesis settings, constraints by mode (flow/constraints at 87.5 MHz, flow/constraints_100 at 100 MHz), and the Tcl stages after synthesis |
 | flow/eco/ | edit lists of metal-only changes |
 | scripts/ | the project's own checks, and reports such as the path classes at 10 ns and the power breakdown |
