@@ -493,7 +493,7 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
      - The plan gives each leaf's aim on the tree stage's placement estimate beside what sign-off read on the
        chip's extraction at 87.5 MHz (run 031: capture pins 3.340 to 3.459 ns, 2.62 to 2.74 ns after the pad,
        setup +0.238 ns); the estimate reads these leaves early (clock_estimates in tb/pending).
-     - The derivative's release run: capture setup and hold and insertion on sign-off's extraction (own clock
+     - Run 037, the derivative's release run: capture setup and hold and insertion on sign-off's extraction (own clock
        report, slack).
    * - C40
      - The output leaf aim of 1.05 ns lies below the 1.33 ns of the chip's budget section, which runs 011 and 023
@@ -501,13 +501,13 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
      - risk
      - 1.05 ns is release 1.5's aim, set for the 100 MHz grade; on the chip at 87.5 MHz it gave +0.585 ns of setup
        and +0.234 ns of hold at fast (run 031). The plan says so.
-     - The derivative's release run: output window, hold at fast in every mode.
+     - Run 037, the derivative's release run: output window, hold at fast in every mode.
    * - C41
      - The plan gave the SRAM lead as 0.95 ns and spoke of the chip's lead, which the budget section gives as
        0.75 ns; the faster 1024x64 needs less.
      - degrades the record
      - The lead is release 1.5's 0.95 ns (C33), one value of the stage for both designs; the plan says why.
-     - The derivative's release run: SRAM reads and macro inputs in the slack check.
+     - Run 037, the derivative's release run: SRAM reads and macro inputs in the slack check.
    * - C42
      - The derivative had no power, IR or EM figure of its own, and the chip's 9.5 mA a VDD pad at 1.25 times
        69.08 mW did not add up.
@@ -515,13 +515,13 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
      - No fault in the chip's figure: 9.5 mA is 1.25 times the 54.97 mW of core power in the LMS pass over 1.2 V
        and six VDD pads; the 69.08 mW include the pads' own 14.1 mW on the I/O supply. The derivative's IR and EM
        are solved on its own power in playback and in the LMS pass.
-     - The derivative's release run: power, ir and the own checks ir_drop and em_check in both windows.
+     - Run 037, the derivative's release run: power, ir and the own checks ir_drop and em_check in both windows.
    * - C43
      - Each 1024x64 is crossed by about half as many Metal5 straps as a 2048x64 at 75% of its energy an access, so
        the vias on its supply pins may carry 1.4 times the current.
      - risk
      - Measured, not assumed: the own EM check reads every via of the grid against its derated limit.
-     - The derivative's release run: em_check in the LMS pass.
+     - Run 037, the derivative's release run: em_check in the LMS pass.
    * - C44
      - Channel A's mouths end about 65 um below capture_ram0's halo and channel C's about 125 um above
        capture_ram1's, so the middle column's ends carry the envelope RAMs' nets in less room.
@@ -535,7 +535,7 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
      - The south end has room for one capture RAM: below channel B only 301 to 651 um is free and channel C's
        mouths take 446 to 586 um of it. capture_ram1 stands there, between the capture pads and the LMS engine, and
        capture_ram0 keeps the chip's place at the north end (specification, Velvetleaf-PTX-1K).
-     - The derivative's release run: routing, slack.
+     - Run 037, the derivative's release run: routing, slack.
    * - C46
      - The east side needs 1,800 um for 20 pads at 90 um and has 1,820 um on the planned die; the lowest sample pads
        sit about 690 um below channel B.
@@ -549,12 +549,12 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
        the spares add about 0.3 points.
      - risk
      - The outline was frozen from the derivative's own netlist (52.987% by the chip's rule of 33%).
-     - The derivative's release run: own utilization check on the final database.
+     - Run 037, the derivative's release run: own utilization check on the final database.
    * - C48
      - Spare groups must reach registers at the outer ends of the fenced channels A and C.
      - risk
      - The spare stage puts channel points along the centre line of channels A and C, as on the chip.
-     - The derivative's release run: the spare check's farthest register.
+     - Run 037, the derivative's release run: the spare check's farthest register.
    * - C49
      - The pulse length at ENV_LENGTH 1025 to 2047 was not said to be counted as played, the west side's spacing
        was not given, and two distances were off by about 30 um.

@@ -1104,7 +1104,8 @@ What was not checked
 - The SRAMs are the kit's black boxes in DRC and LVS, and their timing comes from the kit's Liberty views.
 - The pads' electrical behaviour beyond their Liberty tables (ESD, latch-up, simultaneous switching on the sample
   bus) was not simulated.
-- Velvetleaf-PTX-1K has the chip's pads, supplies, clocking and test (its pinout is doc/pinout_1k.rst), but no
-  release run yet: its first whole run failed sign-off on one capture path that the ECO now mends (runs/033), and
-  its spare-cell table is not in these notes.
+- Velvetleaf-PTX-1K (release 1.6) has the chip's pads, supplies, clocking and test (its pinout is
+  doc/pinout_1k.rst). It is not signed off either: its sign-off is open on the same top_layer item alone
+  (runs/037). Its spare-cell table is not in these notes; the own check's table is in its build
+  (own_checks/spare_table.rst).
 - No silicon exists. Every figure here comes from the layout and its sign-off runs.

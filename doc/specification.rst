@@ -1134,9 +1134,9 @@ capture RAM there would push the envelope RAMs' nets into the 78 um gaps beside 
 Derivative as built
 ~~~~~~~~~~~~~~~~~~~
 
-The derivative's first whole run (run 033) and the ECO run again with the capture registers on their pads (run
-035) give these figures, beside release 1.5's at 87.5 MHz (run 031). The release run is still to come, so they are
-not a release's.
+These are release 1.6's figures, from its release run (run 037), beside release 1.5's at 87.5 MHz (run 031). Run
+037 rebuilt the layout of run 035, the ECO run again on the first whole run's database with the capture registers
+on their pads.
 
 .. list-table::
    :header-rows: 1
@@ -1152,10 +1152,10 @@ not a release's.
      - 52.53%
    * - Setup in func and bist at slow, hold at fast
      - +0.238 ns, +0.060 ns
-     - +0.133 ns, +0.033 ns (run 035)
+     - +0.133 ns, +0.033 ns
    * - Capture registers after the core_clk pin, setup at slow and hold at fast
      - 3.340 to 3.459 ns, +0.238 ns, +0.663 ns
-     - 3.374 to 3.427 ns, +0.144 ns, +0.703 ns (run 035)
+     - 3.374 to 3.427 ns, +0.144 ns, +0.703 ns
    * - fe_clk pad input at slow, clock slew at typical
      - 0.720 ns, 95.8 ps
      - 0.697 ns, 123.4 ps

@@ -154,3 +154,11 @@ Runs
      - e551981 and the ECO fix
      - the chip's ECO, final and GDS again on run 034's routed database with the same fix (runs/033)
      - 0 pins put back in every round; ECO database, final DEF and netlist equal release 1.5's; GDS 0 layers changed against runs/031-gds-layers.txt
+   * - 037
+     - ad984de
+     - release run for 1.6: ``make signoff-1k NUM_CORES=8 SIGNOFF_CORES=14`` on a clean clone with an empty build folder (runs/037)
+     - SIGNOFF OPEN velvetleaf_1k on the routing 'tool:' row alone; layout equal to run 035's (DEF, netlist, every GDS layer)
+   * - 038
+     - ad984de
+     - the chip, ``make gds NUM_CORES=8`` on a clean clone with an empty build folder, beside run 037's flow (runs/037)
+     - synthesized netlist, final DEF and netlist equal to release 1.5's; GDS 0 layers changed against runs/031-gds-layers.txt

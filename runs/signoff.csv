@@ -42,3 +42,24 @@ velvetleaf_100,setup_slack_ns,-0.222515
 velvetleaf_100,synth_cells,43054
 velvetleaf_100,timed_endpoints,39563
 velvetleaf_100,wire_length_um,4.07094e+06
+velvetleaf_1k,bench_lms_cycles,10038
+velvetleaf_1k,bench_lms_pass_end_ns,3.06608e+06
+velvetleaf_1k,bench_lms_pass_start_ns,2.95136e+06
+velvetleaf_1k,bench_max_trigger_latency_cycles,20
+velvetleaf_1k,bench_playback_end_ns,1.36839e+06
+velvetleaf_1k,bench_playback_start_ns,1.26315e+06
+velvetleaf_1k,bench_trigger_latency_cycles,20
+velvetleaf_1k,bench_vector_cycles,64
+velvetleaf_1k,cell_area_um2,705314
+velvetleaf_1k,core_area_um2,4.30823e+06
+velvetleaf_1k,die_area_um2,8.1095e+06
+velvetleaf_1k,excepted_endpoints,6150
+velvetleaf_1k,exceptions,15
+velvetleaf_1k,hold_slack_ns,0.033016
+velvetleaf_1k,max_delays_ns,61.428
+velvetleaf_1k,period_ns,11.428
+velvetleaf_1k,power_mw,55.9712
+velvetleaf_1k,setup_slack_ns,0.13299
+velvetleaf_1k,synth_cells,42659
+velvetleaf_1k,timed_endpoints,39428
+velvetleaf_1k,wire_length_um,3.96249e+06

@@ -10,7 +10,7 @@ grade and signs it off at both grades; the 100 MHz grade misses its capture wind
 
 Velvetleaf-PTX-1K is its short-pulse derivative, built from the same sources with four 1024x64 envelope RAMs in
 place of the 2048x64 (a pulse window of up to 1024 vectors) on a smaller outline, 3,310 x 2,450 um against
-3,310 x 3,130 um. Its top cell is velvetleaf_1k. It is work in progress towards release 1.6 (see below).
+3,310 x 3,130 um. Its top cell is velvetleaf_1k. Release 1.6 adds it, signed off at 87.5 MHz with the chip's cause alone open (see below).
 
 <img src="doc/images/routed.png" width="380" alt="Routed chip: SRAM columns at the sides, capture RAMs at both ends of the middle column">
 
@@ -53,6 +53,7 @@ the buf_16 head (latest capture pin 3.459 ns). The grade's rows in tb/pending sa
 | 1.3 | b2789e2 (records and the bench's final test follow) | 019 (`make eco-signoff` on a clean checkout of b2789e2) | `make eco-signoff` at b2789e2, which rebuilds release 1.2's base from the netlist committed there | SIGNOFF OPEN on the routing 'tool:' row alone |
 | 1.4 | b655a07 | 023 (clean checkout of b655a07) | `make signoff` at b655a07 | SIGNOFF OPEN on the routing 'tool:' row alone |
 | 1.5 | 7b1f0c7 | 031 (clean checkout of 7b1f0c7; layout first built in run 028 at cd1a690) | `make signoff` at 7b1f0c7 | 87.5 MHz: SIGNOFF OPEN on the routing 'tool:' row alone; 100 MHz: OPEN on top_layer and on the capture window's slack row (best period 10.223 ns) |
+| 1.6 (Velvetleaf-PTX-1K) | ad984de | 037 (clean checkout of ad984de) | `make signoff-1k` at ad984de; the chip at the same commit by `make gds` (run 038, equal to release 1.5) | SIGNOFF OPEN velvetleaf_1k on the routing 'tool:' row alone |
 
 Every figure below is run 031's unless a row says otherwise; each equals run 029's on run 028's database. Later
 commits make the sources and the stages build the derivative as well. The chip rebuilt from them is release 1.5's:
@@ -117,7 +118,7 @@ Open:
   runs/031-clock-compare.txt). Release 1.4's tree read 0.05 to 0.23 ns early (largest gap 0.265 ns).
 - the bench's test of triggers ignored during a pulse runs at one ring-clock phase only (seed 1).
 
-### Velvetleaf-PTX-1K (release 1.6, in progress)
+### Velvetleaf-PTX-1K, release 1.6
 
 The derivative is the chip with the envelope depth ``ENV_DEPTH`` set to 1024 in its design file (design_1k.json),
 built by the same stages with its own settings (flow/designs/velvetleaf_1k.mk) and signed off at 87.5 MHz by
@@ -128,28 +129,31 @@ in doc/pinout_1k.rst.
 
 <img src="doc/images/routed_1k.png" width="300" alt="Routed derivative: the chip's three columns on a core 673 um shorter">
 
-The picture is run 035's routed layout before fill, made by `flow/scripts/routed_picture.py`.
+The picture is the derivative's routed layout before fill, made by `flow/scripts/routed_picture.py` from run 035's
+GDS, whose layers run 037's GDS equals.
 
-Release 1.6 has no release run yet, so the derivative is not signed off. The first whole run of its release
-target (run 033, `make signoff-1k` on a clean clone of e551981, 2 hours 1 minute) ended
-`SIGNOFF FAIL velvetleaf_1k (not signed off): 27 passed; failed: slack; open: routing; ...`: one chain head
-beside its capture pad, capture_word[0], missed setup at slow by 0.628 ns behind a buf_1 that the ECO had put in
-front of the pad's loads for the fanout of six antenna diodes. Routing is open on the top_layer 'tool:' row, the
-chip's cause (the 50 signal pads' own TopMetal2 squares), and every other check passed. Commit 63c8391 puts the
-capture registers back on their pads' nets in the ECO. On run 033's routed database (run 035) sign-off's slack
-then passed 60 of 60 items (setup +0.133 ns at slow, hold +0.033 ns at fast) and clocks 21 of 21, and the same ECO
-left the chip's layout unchanged (run 036). The whole release run at 63c8391 or later is still to be made
-(runs/033-derivative-first-release-target.rst).
+Release 1.6 is one whole run of the derivative's release target (runs/037-release-1.6.rst): run 037, `make
+signoff-1k NUM_CORES=8 SIGNOFF_CORES=14` on a clean checkout of commit ad984de with an empty build folder. Its
+verdict:
 
-| Target | Specification | Release 1.5 at 87.5 MHz (run 031) | Derivative (run 033; slack and clock report run 035) | State |
+- `SIGNOFF OPEN velvetleaf_1k (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`
+
+Only SIGNOFF PASS is signed off, so the derivative is not signed off. What is open is routing's top_layer item
+alone, on its 'tool:' row in tb/pending, the chip's cause: the 50 signal pads' own TopMetal2 squares. The own check
+top_layer passes. Run 038, the chip's `make gds` on a clean checkout of the same commit, gave release 1.5's
+synthesized netlist (c06ea240), final DEF and netlist, and its GDS equals runs/031-gds-layers.txt on every layer,
+so the chip stays as released. The first whole run of the target (run 033) had failed on one capture path behind a
+buffer that the ECO put in front of capture_data[0]'s pad; commit 63c8391 mends it (runs/033).
+
+| Target | Specification | Release 1.5 at 87.5 MHz (run 031) | Release 1.6, Velvetleaf-PTX-1K (run 037) | State |
 |---|---|---|---|---|
 | Die area | at most 8,500,000 um2 (goal) | 10,360,300 um2 | 8,109,500 um2 (3,310 x 2,450 um) | met |
 | Utilization, spares in | 53% within 0.5 points | 52.85% | 52.53% | met |
-| Setup, func and bist, slow | 0 or better | +0.238 ns | -0.628 ns in run 033; +0.133 ns in run 035 | met in run 035, release run to come |
-| Hold, every mode, fast | 0 or better | +0.060 ns | +0.035 ns; +0.033 ns in run 035 | met |
-| Setup, shift, slow | 0 or better | +4.520 ns | +4.568 ns | met |
-| Capture window, setup at slow and hold at fast | met | +0.238 ns, +0.663 ns | +0.144 ns, +0.703 ns (run 035) | met in run 035 |
-| Output window | met | +0.585 ns, +0.234 ns | +0.303 ns, +0.247 ns (run 035) | met |
+| Setup, func and bist, slow, typical, fast | 0 or better | +0.238 ns at slow | +0.133, +1.518, +2.153 ns | met |
+| Hold, func and bist, slow, typical, fast | 0 or better | +0.060 ns at fast | +0.185, +0.111, +0.033 ns | met |
+| Shift at 20 MHz, setup at slow and hold at fast | 0 or better | +4.520 ns, +0.060 ns | +4.572 ns, +0.033 ns | met |
+| Capture window, setup at slow and hold at fast (own clock report) | met | +0.238 ns, +0.663 ns | +0.144 ns, +0.703 ns (3.374 to 3.427 ns) | met |
+| Output window | met | +0.585 ns, +0.234 ns | +0.303 ns, +0.247 ns | met |
 | Clock insertion, slow | at most 3.5 ns | 3.459 ns | 3.427 ns | met |
 | fe_clk at its pad, slow | at most 1.1 ns | 0.720 ns | 0.697 ns | met |
 | Clock slew, typical | at most 150 ps | 95.8 ps | 123.4 ps | met |
@@ -160,12 +164,14 @@ left the chip's layout unchanged (run 036). The whole release run at 63c8391 or 
 | Scan chains, final netlist | four balanced, pass | 1045, 1044, 1044, 1044 | 1041, 1041, 1040, 1040 | met |
 | Spare cells | 1.5 to 2%, within about 250 um | 1.84%, 224 um | 1.57%, 239 um | met |
 | Cells at synthesis | against the chip's | 34,464 | 34,169 (4,163 registers) | reported |
-| Bench, coverage, mutants | all pass, 90%, 26 of 30 | 17 of 17, pass, 26 of 30 | 17 of 17, pass (97.6% lines), 26 of 30, control 17 of 20 | met |
+| Bench, coverage, mutants | all pass, 90%, 26 of 30 | 17 of 17, pass, 26 of 30 | 17 of 17, 97.6% lines and 94.3% branches, 26 of 30, control 17 of 20 | met |
 | Trigger latency, cycles a vector | at most 32, 64 | 20, 64 | 20, 64 | met |
-| Electrical, antenna, DRC, LVS, gatesim | clean | pass | pass (LVS 27 of 27, gatesim 24 of 24) | met |
-| Full sign-off | SIGNOFF PASS | OPEN on the 'tool:' row | FAIL on slack in run 033, fixed in run 035 | open |
+| Electrical, antenna, DRC, LVS, gatesim, equiv | clean | pass | pass (LVS 27 of 27, gatesim 24 of 24, DRC 3 of 3) | met |
+| Full sign-off | SIGNOFF PASS | OPEN on the 'tool:' row | OPEN on the 'tool:' row alone | open |
 
-Open for the derivative: its release run, and the top_layer 'tool:' row (tb/pending velvetleaf_1k:routing:top_layer).
+Open for the derivative: the top_layer 'tool:' row (tb/pending velvetleaf_1k:routing:top_layer). Its EM figure in
+the LMS pass, 89.5% of the bar on a Metal1 followpin above capture_ram1, is the highest of any release, and its
+utilization stands 0.03 points above the window's floor.
 
 ### Release 1.4's power breakdown
 
