@@ -169,7 +169,8 @@ Status outputs
   included.
 - **rf_unblank** is high from the cycle after a trigger is accepted up to the cycle of the last word of the pulse. It
   therefore rises before pulse_active and falls with it.
-- **alarm** is the OR of the sticky bits STATUS[23:16]. It stays high until the host clears them by writing ones.
+- **alarm** is the OR of the sticky bits STATUS[24:16]. It stays high until the host clears them by writing ones.
+  Release 1.6 and earlier have no bit 24 and OR STATUS[23:16].
 
 Trigger
 -------
@@ -184,6 +185,9 @@ The trigger pin passes a two-flop synchronizer, and a rising edge of the synchro
   leaves in cycle h, pulse_active is low from cycle h+1. An event from the pulse's acceptance up to cycle h+1 is
   ignored, and an event in cycle h+2 or later is accepted. The event's cycle is that of the synchronized edge.
 - An event during memory BIST is ignored and sets sticky STATUS.trigger_in_bist.
+- An event outside BIST and outside a pulse while a holdoff interval runs (section Trigger holdoff) is ignored and
+  sets sticky STATUS.trigger_holdoff. It starts no pulse, arms no capture, aborts no LMS pass and swaps in no pending
+  update.
 
 At acceptance the chip does the following, in this order:
 
@@ -199,6 +203,47 @@ At acceptance the chip does the following, in this order:
 
 The first word reaches the pins at most 32 core cycles after the trigger pin rises, at the worst phase of the trigger
 against core_clk.
+
+Trigger holdoff
+~~~~~~~~~~~~~~~
+
+From release 1.7 the chip can enforce a minimum interval from the end of one pulse to the next accepted trigger, so
+that a trigger line that fires too fast (stuck or chattering) cannot drive the RF chain beyond its duty cycle. The
+guard stands behind the scanner's own duty-cycle supervision, not in place of it.
+
+HOLDOFF (0x000F) sets the interval in steps of 256 core cycles: 2.926 us a step at 87.5 MHz and 2.56 us at 100 MHz,
+up to 65,535 steps (191.7 ms at 87.5 MHz, 167.8 ms at 100 MHz). HOLDOFF = 0 turns the guard off, and the chip then
+behaves cycle for cycle as release 1.6. With HOLDOFF = N above 0:
+
+- **Ends that start an interval.** Every end of an accepted pulse starts one, since the RF chain was driven up to
+  that end:
+
+  - the last word. If it leaves in cycle h, the interval covers cycles h+2 to h+1+256N. An event in cycle h+1 is
+    trigger_ignored, as in release 1.6; an event in cycles h+2 to h+1+256N is trigger_holdoff; an event in cycle
+    h+2+256N, the first cycle after the interval, is accepted.
+  - a soft reset that stops the pulse. If the soft reset's clear first finds the pulse playing in cycle s (any
+    cycle from the one after the acceptance up to cycle h), the interval covers cycles s+1 to s+256N.
+  - a BIST run that stops the pulse. If STATUS.bist_active first finds the pulse playing in cycle s, the interval
+    covers cycles s+1 to s+256N. Events during the run set trigger_in_bist, as before; events after it and inside
+    the interval set trigger_holdoff.
+
+- **A running interval** counts down in core cycles whatever else happens. A soft reset and a BIST run leave it
+  running, because the RF chain's duty cycle does not reset with the datapath; only rst_n ends it at once. An LMS
+  pass runs on through the interval, since the ignored events do not abort it.
+- **Writes of HOLDOFF.** A write of 0 ends a running interval, and one that starts in the cycle of the write: a host
+  that turns the guard off expects the next trigger to be accepted. A write of another value leaves a running
+  interval as it is and sets the length of the intervals that start after the write, as a write of CONTROL acts from
+  the next trigger. An event in the cycle of the write still finds the interval running. A write during BIST is
+  ignored with status busy, as every write is.
+- **HOLDOFF_LEFT** (0x0018, read-only) reads the steps left of the running interval: N from its first cycle for 256
+  cycles, then one less every 256 cycles, and 0 from the first cycle after it or when none runs. A read gives the
+  value in the cycle that the core samples it, so two reads a frame apart differ by the steps between them.
+- **trigger_holdoff** (STATUS[24], sticky) is set in the cycle of an event that the guard ignores. It follows the
+  rule of every sticky bit: writing 1 clears it, an event in the cycle of that write wins, and a soft reset clears
+  it with the other sticky bits. It raises alarm.
+
+The guard adds no cycle to an accepted trigger: the latency stays at most 32 core cycles at the worst phase (20 at
+one lane) and a vector takes 64 cycles.
 
 Capture bus
 -----------
@@ -325,7 +370,8 @@ read 0 and ignore writes.
    * - 0x0000
      - ID
      - RO
-     - 0x564C_01nn, where nn is LANES (0x564C_0101 at the one lane built)
+     - 0x564C_02nn, where nn is LANES (0x564C_0201 at the one lane built). Byte 1 is the revision: 02 has the
+       trigger holdoff; 01 (0x564C_0101, release 1.6 and earlier) has not.
    * - 0x0001
      - CONTROL
      - RW
@@ -382,10 +428,18 @@ read 0 and ignore writes.
      - LMS_STATUS
      - RO
      - Outcome of the last pass, see below
+   * - 0x000F
+     - HOLDOFF
+     - RW
+     - [15:0] trigger holdoff interval in steps of 256 core cycles, 0 off (section Trigger holdoff; release 1.7)
    * - 0x0010 to 0x0017
      - LOOP_CORR
      - RW
      - g[0] to g[7], complex Q2.14
+   * - 0x0018
+     - HOLDOFF_LEFT
+     - RO
+     - [15:0] steps left of the running holdoff interval, 0 when none (release 1.7)
    * - 0x1000 to 0x11FF
      - coefficients
      - RW
@@ -465,6 +519,9 @@ Complex words hold I in bits 31:16 and Q in bits 15:0.
      - sticky
    * - 23
      - capture_short, a trigger ended a capture of fewer than 128 samples (release 1.3)
+     - sticky
+   * - 24
+     - trigger_holdoff, an event came inside a holdoff interval (release 1.7)
      - sticky
 
 Writing 1 to a sticky bit clears it. Writes to the live bits have no effect. An event that sets a sticky bit in the
@@ -652,7 +709,8 @@ and Shift-DR is not defined.
      - bypass
      - 1
 
-IDCODE is 0x1565_0001: version 1, part number 0x5650, manufacturer field 0 (assigned at integration) and bit 0 set.
+IDCODE is 0x2565_0001: version 2, part number 0x5650, manufacturer field 0 (assigned at integration) and bit 0 set.
+Version 2 has the trigger holdoff; version 1 (0x1565_0001, release 1.6 and earlier) has not.
 
 .. list-table:: BIST_CTRL (loaded at Update-DR, captures its own value)
    :header-rows: 1
@@ -802,7 +860,7 @@ D = 2048 read as D = 1024.
      - 1024 rows when the mask holds an envelope RAM, else 512, else 64. The march and its timing per row are the
        same; a defect in the last word of an envelope RAM (row 1023) sets its fail bit.
    * - ID (0x0000) and IDCODE
-     - 0x564C_0101 and 0x1565_0001
+     - 0x564C_0201 and 0x2565_0001 (0x564C_0101 and 0x1565_0001 up to release 1.6)
      - the same. A host tells the parts apart by writing ENV_START with 0x7FF and reading it back: 0x7FF on
        Velvetleaf-PTX, 0x3FF on the derivative.
 

@@ -31,6 +31,10 @@ module control_registers #(
   input  logic          accept,
   input  logic          trigger_ignored,
   input  logic          trigger_in_bist,
+  input  logic          trigger_holdoff_event,
+  input  logic [15:0]   holdoff_left,
+  output logic [15:0]   holdoff,
+  output logic          holdoff_off,
   input  logic          output_saturated,
   input  logic          capture_overrun,
   input  logic          capture_short_end,
@@ -59,7 +63,8 @@ module control_registers #(
   input  logic [639:0]  ram_read_data
 );
 
-  localparam logic [31:0] IDENTITY = 32'h564c_0100 | 32'(LANES);
+  // Byte 1 is the revision: 02 from release 1.7, which has the trigger holdoff.
+  localparam logic [31:0] IDENTITY = 32'h564c_0200 | 32'(LANES);
 
   localparam int ADDRESS_WIDTH = $clog2(ENV_DEPTH);
   localparam logic [15:0] ENVELOPE_BASE = 16'h4000;
@@ -75,6 +80,10 @@ module control_registers #(
   logic         start;
   logic         is_register;
   logic         is_loop;
+  logic         is_holdoff_left;
+  logic         holdoff_write;
+  logic         trigger_holdoff;
+  logic         trigger_holdoff_next;
   logic         is_coefficient;
   logic         is_capture;
   logic         is_envelope;
@@ -127,7 +136,8 @@ module control_registers #(
   assign is_capture = core_addr[15:11] == 5'h04;
   assign is_envelope = core_addr[15:ADDRESS_WIDTH+3] == ENVELOPE_BASE[15:ADDRESS_WIDTH+3];
   assign is_memory = is_coefficient | is_capture | is_envelope;
-  assign mapped = (is_register & (core_addr[3:0] != 4'hf)) | is_loop | is_memory;
+  assign is_holdoff_left = core_addr == 16'h0018;
+  assign mapped = is_register | is_loop | is_holdoff_left | is_memory;
 
   assign register_write = start & core_write & ~bist_busy & is_register;
   assign config_write = register_write & ((core_addr[3:0] == 4'h1) | ((core_addr[3:0] >= 4'h3) & (core_addr[3:0] <= 4'h8)));
@@ -159,8 +169,8 @@ module control_registers #(
     case (core_addr[3:0])
       4'h0: register_data = IDENTITY;
       4'h1: register_data = {26'b0, matrix_select, 2'b0, update_enable, capture_enable};
-      4'h2: register_data = {8'b0, capture_short, sticky, 4'b0, active_copy, update_pending, 1'b0, bist_busy, lms_busy,
-                             pulse_active};
+      4'h2: register_data = {7'b0, trigger_holdoff, capture_short, sticky, 4'b0, active_copy, update_pending, 1'b0,
+                             bist_busy, lms_busy, pulse_active};
       4'h3: register_data = 32'(env_start);
       4'h4: register_data = 32'(env_length);
       4'h5: register_data = {16'b0, repeat_count};
@@ -173,10 +183,13 @@ module control_registers #(
       4'hc: register_data = {24'b0, capture_count};
       4'hd: register_data = {16'b0, lms_cycles};
       4'he: register_data = {27'b0, lms_status};
-      default: register_data = '0;
+      default: register_data = {16'b0, holdoff};
     endcase
     if (is_loop) begin
       register_data = loop_word[core_addr[2:0]];
+    end
+    if (is_holdoff_left) begin
+      register_data = {16'b0, holdoff_left};
     end
   end
 
@@ -325,6 +338,19 @@ module control_registers #(
     assign loop_correction[255 - 32 * i -: 32] = loop_word[i];
   end
 
+  // HOLDOFF
+  // On the ungated clock, as capture_short. A soft reset leaves it, as it leaves the other settings.
+  assign holdoff_write = register_write & (core_addr[3:0] == 4'hf);
+  assign holdoff_off = holdoff_write & (core_wdata[15:0] == 16'h0000);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holdoff <= '0;
+    end else if (holdoff_write) begin
+      holdoff <= core_wdata[15:0];
+    end
+  end
+
   // SOFT RESET
   // The pulse lasts four cycles and never acts in test mode, so scan shifting
   // cannot clear part of a chain. It comes from registers loaded with the next
@@ -407,8 +433,21 @@ module control_registers #(
     end
   end
 
-  assign status_enable = soft_reset_own | accept | (|sticky_events) | update_done | register_write
-                       | memory_write | (bist_busy & (|update_pending));
+  // STATUS.trigger_holdoff (bit 24) follows capture_short. Its event comes without accept, so it opens the status
+  // clock for alarm.
+  assign trigger_holdoff_next = ~soft_reset_own & (trigger_holdoff_event
+                              | (trigger_holdoff & ~(status_write & core_wdata[24])));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trigger_holdoff <= 1'b0;
+    end else begin
+      trigger_holdoff <= trigger_holdoff_next;
+    end
+  end
+
+  assign status_enable = soft_reset_own | accept | (|sticky_events) | trigger_holdoff_event | update_done
+                       | register_write | memory_write | (bist_busy & (|update_pending));
 
   clock_gate u_status_gate (
     .clk        (clk),
@@ -431,7 +470,7 @@ module control_registers #(
       alarm <= 1'b0;
     end else begin
       sticky <= sticky_next;
-      alarm <= (|sticky_next) | capture_short_next;
+      alarm <= (|sticky_next) | capture_short_next | trigger_holdoff_next;
 
       if (register_write && core_addr[3:0] == 4'h9) begin
         output_saturations <= '0;

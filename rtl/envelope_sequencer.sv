@@ -16,10 +16,14 @@ module envelope_sequencer #(
   input  logic [3:0]   active_copy,
   input  logic [3:0]   swap_pending,       // copies that an acceptance now flips
   input  logic         pulse_end,          // last word of the pulse is on the pins
+  input  logic [15:0]  holdoff,            // HOLDOFF, steps of 256 cycles
+  input  logic         holdoff_off,        // a write of 0 to HOLDOFF in this cycle
 
   output logic         accept,
   output logic         trigger_ignored,
   output logic         trigger_in_bist,
+  output logic         trigger_holdoff,
+  output logic [15:0]  holdoff_left,
   output logic         playing,
   output logic         rf_unblank,
 
@@ -69,6 +73,10 @@ module envelope_sequencer #(
 
   logic [5:0]   operand_count;
 
+  logic         holding;
+  logic [7:0]   holdoff_prescale;
+  logic         interval_start;
+
   // TRIGGER
   synchronizer #(.WIDTH(1)) u_trigger_sync (
     .clk  (clk),
@@ -85,11 +93,43 @@ module envelope_sequencer #(
     end
   end
 
-  // A trigger is taken again only once pulse_active has been low for a cycle.
+  // A trigger is taken again only once pulse_active has been low for a cycle, and
+  // the holdoff interval that the pulse's end started has run out.
   assign trigger_event = trigger_sync & ~trigger_last;
-  assign accept = trigger_event & ~bist_busy & ~playing & ~settling & ~clear;
+  assign accept = trigger_event & ~bist_busy & ~playing & ~settling & ~clear & ~holding;
   assign trigger_ignored = trigger_event & ~bist_busy & (playing | settling);
   assign trigger_in_bist = trigger_event & bist_busy;
+  assign trigger_holdoff = trigger_event & ~bist_busy & ~playing & ~settling & holding;
+
+  // TRIGGER HOLDOFF
+  // Every end of a pulse starts an interval of HOLDOFF steps of 256 cycles: the cycle
+  // after the last word (settling), or the cycle in which a soft reset or a BIST run
+  // stops a playing pulse. The interval is not cleared by clear: only rst_n and a
+  // write of 0 to HOLDOFF end it early. holding is a register, so the guard adds no
+  // logic depth in front of accept.
+  assign interval_start = settling | (clear & playing);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holding <= 1'b0;
+      holdoff_left <= '0;
+      holdoff_prescale <= '0;
+    end else if (holdoff_off) begin
+      holding <= 1'b0;
+      holdoff_left <= '0;
+      holdoff_prescale <= '0;
+    end else if (interval_start) begin
+      holding <= holdoff != '0;
+      holdoff_left <= holdoff;
+      holdoff_prescale <= '0;
+    end else if (holding) begin
+      holdoff_prescale <= holdoff_prescale + 8'd1;
+      if (holdoff_prescale == 8'hff) begin
+        holding <= holdoff_left != 16'd1;
+        holdoff_left <= holdoff_left - 16'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

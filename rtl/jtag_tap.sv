@@ -30,7 +30,7 @@ module jtag_tap (
   localparam logic [3:0] BIST_CTRL = 4'b1000;
   localparam logic [3:0] BIST_STATUS = 4'b1001;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1565_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2565_0001;  // version 2: the trigger holdoff (release 1.7)
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET,

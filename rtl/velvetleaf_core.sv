@@ -81,6 +81,10 @@ module velvetleaf_core #(
   logic         accept;
   logic         trigger_ignored;
   logic         trigger_in_bist;
+  logic         trigger_holdoff;
+  logic [15:0]  holdoff;
+  logic         holdoff_off;
+  logic [15:0]  holdoff_left;
   logic         playing;
   logic         output_saturated;
   logic         capture_overrun;
@@ -143,6 +147,10 @@ module velvetleaf_core #(
     .accept                 (accept),
     .trigger_ignored        (trigger_ignored),
     .trigger_in_bist        (trigger_in_bist),
+    .trigger_holdoff_event  (trigger_holdoff),
+    .holdoff_left           (holdoff_left),
+    .holdoff                (holdoff),
+    .holdoff_off            (holdoff_off),
     .output_saturated       (output_saturated),
     .capture_overrun        (capture_overrun),
     .capture_short_end      (capture_short_end),
@@ -239,9 +247,13 @@ module velvetleaf_core #(
     .active_copy        (active_copy),
     .swap_pending       (swap_pending),
     .pulse_end          (pulse_end),
+    .holdoff            (holdoff),
+    .holdoff_off        (holdoff_off),
     .accept             (accept),
     .trigger_ignored    (trigger_ignored),
     .trigger_in_bist    (trigger_in_bist),
+    .trigger_holdoff    (trigger_holdoff),
+    .holdoff_left       (holdoff_left),
     .playing            (playing),
     .rf_unblank         (rf_unblank),
     .envelope_request   (sequencer_envelope_request),
