@@ -206,7 +206,7 @@ $(BUILD)/cts.odb: $(HASHES)/cts.sha
 $(BUILD)/scan_hold.odb: $(HASHES)/scan_hold.sha
 $(BUILD)/routed.odb: $(HASHES)/route.sha
 $(BUILD)/eco.odb: $(HASHES)/eco.sha
-ifeq ($(EDITS),)
+ifeq ($(EDITS)$(PATCH),)
 $(BUILD)/final/6_final.odb: $(HASHES)/final.sha
 endif
 
@@ -249,7 +249,7 @@ $(BUILD)/eco.odb:
 # applied: spares' pins leave their ties, base pins move to new nets, and only the nets that the list touches
 # are routed again, around every other wire held as it was. Cells, fill, ties and diodes stay where they are.
 EDITS ?=
-ECO_BASE ?= build/base
+ECO_BASE ?= build/base_$(DESIGN_NAME)
 ECO_WORK = $(BUILD)/metal_eco
 ECO_SCRIPTS = flow/scripts/eco_edit.tcl flow/scripts/eco_patches.py flow/scripts/eco_route.tcl flow/scripts/eco_splice.py \
   flow/scripts/eco_final.tcl scripts/eco_markers.tcl
@@ -273,6 +273,54 @@ $(BUILD)/final/6_final.odb: $(HASHES)/metal_eco.sha
 	cp $(ECO_BASE)/reports/scan_chains.txt $(ECO_BASE)/reports/spare_points.txt $(BUILD)/reports/
 	cp $(ECO_WORK)/edits.txt $(BUILD)/reports/metal_eco_pins.txt
 	cp $(ECO_WORK)/routed_nets.txt $(BUILD)/reports/metal_eco_nets.txt
+	test -s $@
+endif
+
+# FUNCTIONAL CHANGE
+# With PATCH set to a design's patch (flow/eco/DESIGN.patch), the final database is the base's (ECO_BASE, made by
+# make eco-base) with the patch applied: new cells and registers go into free sites near their nets, changed roots
+# move to their new nets, dead cells go, and only the nets that the patch touches are routed again, around every
+# other wire held as it was. The patch is a generated file: the stage derives it again from this commit's netlist
+# against the base and stops where it differs from the committed one.
+PATCH ?=
+LOGIC_WORK = $(BUILD)/logic_eco
+LOGIC_SCRIPTS = flow/scripts/eco_patch.py flow/scripts/eco_logic.tcl flow/scripts/eco_patches.py flow/scripts/eco_route.tcl \
+  flow/scripts/eco_splice.py flow/scripts/eco_final.tcl
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PATCH_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach ram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(ram)_typ_1p20V_25C.lib)
+PATCH_COMMAND = $(PYTHON) flow/scripts/eco_patch.py --new $(BUILD)/synth/1_2_yosys.v --base-netlist $(ECO_BASE)/final/6_final.v \
+  --base-def $(ECO_BASE)/final/6_final.def $(foreach lib,$(PATCH_LIBERTY),--liberty $(lib))
+
+.PHONY: patch
+patch: $(BUILD)/synth/1_2_yosys.v
+	test -s $(ECO_BASE)/final/6_final.v || { echo "patch: no base in $(ECO_BASE); run make eco-base"; exit 1; }
+	mkdir -p $(BUILD)/reports
+	$(PATCH_COMMAND) --out flow/eco/$(DESIGN_NAME).patch --summary $(BUILD)/reports/eco_patch.txt
+
+ifneq ($(PATCH),)
+$(HASHES)/logic_eco.sha: $(ECO_BASE)/final/6_final.odb $(BUILD)/synth/1_2_yosys.v FORCE
+	$(call hash_inputs,,$(ECO_BASE)/final/6_final.odb $(BUILD)/synth/1_2_yosys.v $(PATCH) $(LOGIC_SCRIPTS) $(BACK_END_COMMON))
+$(BUILD)/final/6_final.odb: $(HASHES)/logic_eco.sha
+	rm -rf $(LOGIC_WORK) $(BUILD)/final
+	mkdir -p $(LOGIC_WORK) $(BUILD)/logs $(BUILD)/reports
+	$(PATCH_COMMAND) --out $(LOGIC_WORK)/patch.txt --summary $(BUILD)/reports/eco_patch.txt 2>&1 | tee $(BUILD)/logs/eco_patch.log
+	cmp $(LOGIC_WORK)/patch.txt $(PATCH) || { echo "eco: the patch derived here differs from $(PATCH)"; exit 1; }
+	ECO_BASE_DB=$(ECO_BASE)/final/6_final.odb ECO_PATCH=$(PATCH) ECO_WORK=$(LOGIC_WORK) \
+	  ECO_BASE_CHAINS=$(ECO_BASE)/reports/scan_chains.txt \
+	  $(STAGE) flow/scripts/eco_logic.tcl 2>&1 | tee $(BUILD)/logs/logic_eco_edit.log
+	$(PYTHON) flow/scripts/eco_patches.py $(LOGIC_WORK)/edited.def $(LOGIC_WORK)/patches.txt
+	ECO_WORK=$(LOGIC_WORK) $(STAGE) flow/scripts/eco_route.tcl 2>&1 | tee $(BUILD)/logs/logic_eco_route.log
+	$(PYTHON) flow/scripts/eco_splice.py $(LOGIC_WORK)/edited.def $(LOGIC_WORK)/routed.def $(LOGIC_WORK)/touched_nets.txt \
+	  $(LOGIC_WORK)/spliced.def 2>&1 | tee $(BUILD)/logs/logic_eco_splice.log
+	ECO_WORK=$(LOGIC_WORK) $(STAGE) flow/scripts/eco_final.tcl 2>&1 | tee $(BUILD)/logs/logic_eco_final.log
+	cp $(LOGIC_WORK)/route_drc.rpt $(BUILD)/reports/logic_eco_route_drc.rpt
+	ODB=$@ MARKERS=$(LOGIC_WORK)/route_drc.rpt REPORT=$(BUILD)/reports/logic_eco_markers.txt \
+	  $(STAGE) scripts/eco_markers.tcl 2>&1 | tee $(BUILD)/logs/logic_eco_markers.log
+	cp $(LOGIC_WORK)/scan_chains.txt $(BUILD)/reports/scan_chains.txt
+	cp $(ECO_BASE)/reports/spare_points.txt $(BUILD)/reports/
+	cp $(LOGIC_WORK)/edits.txt $(BUILD)/reports/logic_eco_edits.txt
+	cp $(LOGIC_WORK)/routed_nets.txt $(BUILD)/reports/logic_eco_nets.txt
 	test -s $@
 endif
 
@@ -327,7 +375,7 @@ eco-base:
 	rm -rf $(ECO_BASE)
 	mkdir -p $(ECO_BASE)/source
 	git archive $(BASE_COMMIT) | tar -x -C $(ECO_BASE)/source
-	$(MAKE) --no-print-directory -C $(ECO_BASE)/source gds BUILD=$(abspath $(ECO_BASE)) NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory -C $(ECO_BASE)/source gds DESIGN=$(DESIGN) BUILD=$(abspath $(ECO_BASE)) NUM_CORES=$(NUM_CORES)
 	$(PYTHON_EXE) scripts/gds_layers.py $(ECO_BASE)/final/6_final.gds --report $(ECO_BASE)/reports/gds_layers.txt \
 	  --against $(BASE_LAYERS)
 
@@ -370,6 +418,11 @@ eco-signoff:
 # playback window of a grade's sign-off and for the LMS pass, whose power, IR drop and own supply checks run in a
 # sign-off folder of their own. GRADE is empty for the 87.5 MHz grade and _100 for the 100 MHz grade.
 GRADE ?=
+# CONFIG_SUFFIX _eco selects a grade's sign-off of the functional change, whose [frozen] reads the base.
+CONFIG_SUFFIX ?=
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)$(GRADE)$(CONFIG_SUFFIX).toml
+SIGNOFF_DEFINES = -D synth=$(BUILD)/synth/1_2_yosys.v -D odb=$(BUILD)/final/6_final.odb -D gds=$(BUILD)/final/6_final.gds \
+  $(if $(CONFIG_SUFFIX),-D frozen_start=$(ECO_BASE)/final/6_final.odb)
 .PHONY: power-breakdown power-lms
 power-breakdown:
 	mkdir -p $(BUILD)/reports
@@ -378,9 +431,8 @@ power-breakdown:
 
 power-lms:
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	signoff run signoff/$(DESIGN_NAME)$(GRADE).toml -j $(SIGNOFF_CORES) --only power,ir --out $(BUILD)/signoff_lms$(GRADE) \
-	  -D power_test=lms -D power_from=lms_pass_start_ns -D power_to=lms_pass_end_ns \
-	  -D synth=$(BUILD)/synth/1_2_yosys.v -D odb=$(BUILD)/final/6_final.odb -D gds=$(BUILD)/final/6_final.gds 2>&1 \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only power,ir --out $(BUILD)/signoff_lms$(GRADE) \
+	  -D power_test=lms -D power_from=lms_pass_start_ns -D power_to=lms_pass_end_ns $(SIGNOFF_DEFINES) 2>&1 \
 	  | tee $(BUILD)/logs/signoff_lms$(GRADE).log
 	$(MAKE) --no-print-directory own-check-power CHECK_SIGNOFF=$(BUILD)/signoff_lms$(GRADE) \
 	  CHECK_OUT=$(BUILD)/own_checks_lms$(GRADE)
@@ -392,11 +444,11 @@ power-lms:
 .PHONY: signoff-grade
 signoff-grade:
 	mkdir -p $(BUILD)/logs
-	status=0; signoff run signoff/$(DESIGN_NAME)$(GRADE).toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff$(GRADE) \
-	  -D synth=$(BUILD)/synth/1_2_yosys.v -D odb=$(BUILD)/final/6_final.odb -D gds=$(BUILD)/final/6_final.gds 2>&1 \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff$(GRADE) $(SIGNOFF_DEFINES) 2>&1 \
 	  | tee $(BUILD)/logs/signoff$(GRADE).log || status=1; \
 	  $(MAKE) --no-print-directory own-checks CHECK_SIGNOFF=$(BUILD)/signoff$(GRADE) \
-	    CHECK_OUT=$(BUILD)/own_checks$(GRADE) CHECK_CONFIG=signoff/$(DESIGN_NAME)$(GRADE).toml || status=1; \
+	    CHECK_OUT=$(BUILD)/own_checks$(GRADE) CHECK_CONFIG=signoff/$(DESIGN_NAME)$(GRADE).toml \
+	    $(if $(CONFIG_SUFFIX),CHECK_BASE_DEF=$(ECO_BASE)/final/6_final.def CHECK_TOUCHED=$(LOGIC_WORK)/touched_nets.txt) || status=1; \
 	  $(MAKE) --no-print-directory power-breakdown || status=1; \
 	  $(MAKE) --no-print-directory power-lms || status=1; exit $$status
 
@@ -425,3 +477,39 @@ signoff:
 # is given on the command line.
 signoff-1k:
 	env -u BUILD -u BUILD_DIR $(MAKE) --no-print-directory signoff DESIGN=velvetleaf_1k
+
+# RELEASE OF A FUNCTIONAL CHANGE
+# On each released layout the base is rebuilt from its release commit (ECO_BASE_COMMIT) and must equal its record
+# on every layer (ECO_BASE_LAYERS, set for each design), the patch is applied, and every check of the design's ECO
+# configurations runs with --record, one grade after the other, with the own checks and both power windows. The
+# final GDS may differ from the base only on the masks that new cells and touched nets use: TopMetal1, TopMetal2
+# and their vias are held, and frozen checks them too.
+ECO_BASE_COMMIT ?= ad984de
+LOGIC_MASKS = Activ,GatPoly,Cont,nSD,pSD,NWell,SalBlock,DigiBnd,Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
+.PHONY: eco-release eco-release-1k
+eco-release:
+	test -n "$(ECO_BASE_LAYERS)" || { echo "eco-release: no ECO_BASE_LAYERS for $(DESIGN)"; exit 1; }
+	rm -rf $(BUILD)
+	$(MAKE) --no-print-directory eco-base BASE_COMMIT=$(ECO_BASE_COMMIT) BASE_LAYERS=$(ECO_BASE_LAYERS)
+	$(MAKE) --no-print-directory synth gds views PATCH=flow/eco/$(DESIGN_NAME).patch
+	mkdir -p $(BUILD)/logs
+	status=0; \
+	  $(PYTHON_EXE) scripts/gds_layers.py $(BUILD)/final/6_final.gds --report $(BUILD)/reports/gds_layers.txt \
+	    --against $(ECO_BASE)/reports/gds_layers.txt --masks $(LOGIC_MASKS) || status=1; \
+	  for grade in $(SIGNOFF_GRADES); do \
+	    $(MAKE) --no-print-directory signoff-grade GRADE=$$grade CONFIG_SUFFIX=_eco PATCH=flow/eco/$(DESIGN_NAME).patch \
+	      > $(BUILD)/logs/signoff_grade$$grade.log 2>&1 || status=1; \
+	  done; \
+	  for grade in $(SIGNOFF_GRADES); do \
+	    echo "== $(DESIGN_NAME)$$grade (functional change)"; grep -h "^SIGNOFF" $(BUILD)/logs/signoff$$grade.log; \
+	    cat $(BUILD)/own_checks$$grade/summary.txt; tail -n 1 $(BUILD)/reports/power_breakdown$$grade.txt \
+	      $(BUILD)/reports/power_breakdown_lms$$grade.txt; \
+	  done; exit $$status
+
+eco-release-1k:
+	env -u BUILD -u BUILD_DIR $(MAKE) --no-print-directory eco-release DESIGN=velvetleaf_1k
+
+# The sign-off configurations of the functional change, generated from the committed patch.
+.PHONY: eco-config
+eco-config:
+	$(PYTHON) flow/scripts/eco_config.py flow/eco/$(DESIGN_NAME).patch $(DESIGN_NAME) $(SIGNOFF_GRADES)

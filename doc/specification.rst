@@ -1174,6 +1174,51 @@ densest. The pad positions are in doc/pinout_1k.rst (from run 033's views). Pad 
 signal and I/O supply pads from 813 to 1,713 um, between its core supply pads at 460 and 550 um and at 1,890 and
 1,980 um. North and south are the chip's.
 
+Release 1.7, the trigger holdoff
+--------------------------------
+
+Release 1.7 adds a guard that keeps a stuck or chattering trigger line from driving the RF chain beyond its duty
+cycle (interface, section Trigger holdoff). It is one RTL change, built into both released layouts as a functional
+ECO. The scanner's own duty-cycle supervision stays the primary protection, and the guard stands behind it.
+
+Behaviour
+~~~~~~~~~
+
+HOLDOFF counts in steps of 256 core cycles with a 16-bit field. At 87.5 MHz a step is 2.926 us and the range is
+191.7 ms, and at 100 MHz 2.56 us and 167.8 ms, so both grades reach 150 ms in steps of at most 3 us. HOLDOFF = 0
+is the reset value and leaves the chip cycle for cycle as release 1.6, because the guard's only term in the
+acceptance is a register that then stays low.
+
+We chose the rules that a host would expect from a duty-cycle guard:
+
+- Every end of an accepted pulse starts the interval: the last word, a soft reset that stops the pulse and a BIST
+  run that stops it. The RF chain was driven up to each of them, so each must be followed by the rest time.
+- After the last word the interval follows the settling cycle of release 1.6, so a trigger in cycle h+1 is still
+  trigger_ignored and the interval covers cycles h+2 to h+1+256N. With N = 0 this is release 1.6's h+2 rule.
+- A running interval is not shortened by a soft reset or a BIST run. A soft reset restarts the datapath and says
+  nothing about how long the RF chain has rested. HOLDOFF itself is a setting like ENV_START and keeps its value
+  through a soft reset.
+- A write of 0 ends a running interval at once, since a host that turns the guard off expects the next trigger to
+  be accepted. A write of another value applies from the next interval, as a write of CONTROL applies from the next
+  trigger, so the host cannot cut a running interval short by writing a smaller value.
+- A trigger inside the interval does nothing but set the sticky trigger_holdoff bit. It does not abort an LMS pass,
+  so a pass can complete during the interval, and it swaps in no pending update.
+- HOLDOFF_LEFT lets the host see when the guard will release. A read is taken in one core cycle, so it can be
+  stale by the handshake time of the ring (below 0.5 us, less than a step).
+
+The ID register's revision byte (0x564C_0201) and the IDCODE version (0x2565_0001) change with the guard, so a host
+and a boundary-scan tester can tell a part with the guard from one without.
+
+RTL
+~~~
+
+The sequencer holds the interval: a 16-bit count of steps left, an 8-bit prescaler and a register, holding, that is
+set while the count is above zero. holding is the only new term of accept, and because it is a register the guard
+adds no logic depth ahead of the acceptance, whose latency stays at 20 cycles at one lane. The control block holds
+HOLDOFF and the sticky bit on the ungated core clock, as capture_short, and the sticky bit's event opens the status
+clock gate for alarm. The change adds 42 registers and synthesis gives 43,339 cells against 43,084 (synthesis
+buffers included, at commit f6c532f).
+
 Power grid, IR drop and electromigration
 ----------------------------------------
 

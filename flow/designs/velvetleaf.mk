@@ -24,3 +24,7 @@ FLOW_CONSTRAINTS ?= flow/constraints_100
 
 # SIGN-OFF
 SIGNOFF_GRADES = "" _100
+
+# FUNCTIONAL CHANGE
+# The released layout's GDS record, which the rebuilt base must equal before the patch goes on.
+ECO_BASE_LAYERS = runs/031-gds-layers.txt

@@ -25,3 +25,7 @@ FLOW_CONSTRAINTS ?= flow/constraints
 
 # SIGN-OFF
 SIGNOFF_GRADES = ""
+
+# FUNCTIONAL CHANGE
+# The released layout's GDS record, which the rebuilt base must equal before the patch goes on.
+ECO_BASE_LAYERS = runs/037-gds-layers.txt

@@ -57,7 +57,7 @@ foreach line [split [read $source] "\n"] {
         error "$patch:$number: a $kind line needs a name and a master"
       }
       lappend [expr {$kind eq "cell" ? "cells" : "registers"}] [lrange $fields 1 2]
-      dict set serves [lindex $fields 1] [lrange $fields 4 end]
+      dict set serves [db_name [lindex $fields 1]] [lrange $fields 4 end]
     }
     net {
       lappend new_nets [lindex $fields 1]
@@ -555,12 +555,27 @@ dict for {name kind} $touched {
 read_mode func
 set_propagated_clock [all_clocks]
 forward_ports_aside
+set new_net_names [dict filter $touched value new]
+# A base cell with a pin on a new net stays free, because the resizer will not buffer a net in front of a
+# dont_touch load. It keeps its master, which is checked after repair.
 foreach inst [$block getInsts] {
-  if {[dict exists $base_insts [$inst getName]]} {
+  if {![dict exists $base_insts [$inst getName]]} {
+    continue
+  }
+  set free 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $new_net_names [$net getName]]} {
+      set free 1
+      break
+    }
+  }
+  if {!$free} {
     $inst setDoNotTouch 1
   }
 }
-set new_net_names [dict filter $touched value new]
+# Base nets are all dont_touch, so the moves that reconnect a new cell's pins to them (pin swaps, gate clones)
+# are left out.
 foreach net [$block getNets] {
   if {![dict exists $new_net_names [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
     $net setDoNotTouch 1
@@ -571,9 +586,19 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.2 -skip_last_gasp
-repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin 0.2 -skip_last_gasp -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_gate_cloning
 set new_insts [lmap inst [$block getInsts] {expr {[is_new $inst] ? $inst : [continue]}}]
+# A base cell that repair sized (a free one, on a new net) gets its own master back: the base keeps its sizes.
+set reverted {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_insts $name] && [dict get $base_insts $name] ne [[$inst getMaster] getName]} {
+    lappend reverted "$name [[$inst getMaster] getName] -> [dict get $base_insts $name]"
+    $inst swapMaster [[ord::get_db] findMaster [dict get $base_insts $name]]
+  }
+}
+puts "eco_logic: [llength $reverted] base cells that repair sized got their masters back: [lrange $reverted 0 4]"
 place_new
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
