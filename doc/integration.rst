@@ -1099,8 +1099,6 @@ What was not checked
   it and passes. The README and tb/pending give the reason and the figures.
 - The 100 MHz grade is not closed: its capture window misses setup at slow by about 0.22 ns, so the chip is rated at
   87.5 MHz, and a board that runs it near 100 MHz does so outside its sign-off (specification, Release 1.5).
-- The bench runs the 100 MHz grade at 9.98 ns, since at exactly 10.000 ns two of its runs never reach their phase
-  cases against its ring clock.
 - The SRAMs are the kit's black boxes in DRC and LVS, and their timing comes from the kit's Liberty views.
 - The pads' electrical behaviour beyond their Liberty tables (ESD, latch-up, simultaneous switching on the sample
   bus) was not simulated.

@@ -947,11 +947,11 @@ and signoff/velvetleaf_100.toml), design file and constraint folder (flow/constr
 The front-end board of the 100 MHz grade must meet 65% of its period each way, 6.5 ns for its isolators and
 connector where the 87.5 MHz grade gives it 7.43 ns.
 
-The bench runs the 100 MHz grade at 9.98 ns (design_100.json). CORE_CLK and RING_CLK are asynchronous, and the
-bench's ring and triggers runs reach their phase cases only through the drift between its core clock and its 50 ns
-ring clock. At exactly 10.000 ns the two are phase-locked 5:1, and those runs fail (the ring run's watchdog expires
-with its phase cases unmet, and triggers stops at ``capture_short: no ring edge clear of the core edges``); at
-9.98 ns, faster than the grade, all 17 items pass. This is a weakness of the bench, which is held as released.
+The bench runs the 100 MHz grade at exactly 10.000 ns (design_100.json). CORE_CLK and RING_CLK are asynchronous,
+and at 10.000 ns the two are phase-locked 5:1, so drift alone never reaches the ring and capture_short phase cases.
+From release 1.7 the bench places the ring clock's edges against the core edges itself, stretching one low phase
+of the ring clock by a set fraction of a core cycle, and its triggers rise at set phases against both clocks. Up to
+release 1.6 it ran this grade at 9.98 ns, where the drift reached those cases.
 
 Timing at 10 ns
 ~~~~~~~~~~~~~~~

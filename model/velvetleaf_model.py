@@ -187,6 +187,102 @@ def lms_pass(envelope, matrix, correction, forward, reflected, start, env_length
             "accepted": error_saturations == 0 and coefficient_saturations == 0}
 
 
+# TRIGGER HOLDOFF
+
+HOLDOFF_STEP = 256           # core cycles a step of HOLDOFF
+
+LAST_WORD = "last word"
+SOFT_RESET = "soft reset"
+BIST_RUN = "BIST run"
+
+ACCEPTED = "accepted"
+TRIGGER_IGNORED = "trigger_ignored"
+TRIGGER_HOLDOFF = "trigger_holdoff"
+TRIGGER_IN_BIST = "trigger_in_bist"
+
+
+class HoldoffGuard:
+    """The trigger holdoff over a stretch of core cycles, from the events that the host and the
+    pins give it.
+
+    pulses holds (accepted, end, kind) for each accepted pulse: the cycle of its acceptance and
+    the cycle of its end, which is the cycle h of its last word, or the cycle s in which a soft
+    reset's clear or STATUS.bist_active first finds it playing. writes holds (cycle, value) for
+    each write of HOLDOFF that the core takes (writes during BIST are refused and left out),
+    bist (first, last) for each BIST run and resets the cycles in which rst_n falls.
+    """
+
+    def __init__(self, pulses=(), holdoff=0, writes=(), bist=(), resets=()):
+        self.pulses = sorted(pulses)
+        self.holdoff = holdoff
+        self.writes = sorted(writes)
+        self.bist = list(bist)
+        self.resets = sorted(resets)
+
+    def steps_before(self, cycle):
+        """HOLDOFF as the writes before cycle left it."""
+        steps = self.holdoff
+        changes = sorted(self.writes + [(reset, 0) for reset in self.resets])
+        for write, value in changes:
+            if write < cycle:
+                steps = value & 0xFFFF
+        return steps
+
+    def intervals(self):
+        """First and last cycle of every interval, after the writes of 0 and rst_n that end one."""
+        spans = []
+        for _, end, kind in self.pulses:
+            first = end + 2 if kind == LAST_WORD else end + 1
+            steps = self.steps_before(first)
+            if not steps:
+                continue
+            last = first + HOLDOFF_STEP * steps - 1
+            # a write of 0 ends the interval that runs or starts in its cycle, after that cycle
+            for write, value in self.writes:
+                if value & 0xFFFF == 0 and first <= write <= last:
+                    last = write
+                    break
+            for reset in self.resets:
+                if first <= reset <= last:
+                    last = reset - 1
+                    break
+            if last >= first:
+                spans.append((first, last))
+        return spans
+
+    def outcome(self, cycle):
+        """What a trigger event in cycle does: accepted, or the sticky bit that it sets."""
+        if any(first <= cycle <= last for first, last in self.bist):
+            return TRIGGER_IN_BIST
+        for accepted, end, kind in self.pulses:
+            if accepted < cycle <= (end + 1 if kind == LAST_WORD else end):
+                return TRIGGER_IGNORED
+        if any(first <= cycle <= last for first, last in self.intervals()):
+            return TRIGGER_HOLDOFF
+        return ACCEPTED
+
+    def left(self, cycle):
+        """HOLDOFF_LEFT as the core samples it in cycle."""
+        for first, last in self.intervals():
+            if first <= cycle <= last:
+                return self.steps_before(first) - (cycle - first) // HOLDOFF_STEP
+        return 0
+
+
+def sticky_bit(sets, clears, cycle, soft_resets=()):
+    """A sticky status bit after cycle: set by events, cleared by writes of 1 and soft resets.
+    An event in the cycle of a clearing write wins."""
+    value = False
+    for step in range(min(list(sets) + list(clears) + list(soft_resets) + [cycle]), cycle + 1):
+        if step in soft_resets:
+            value = False
+        elif step in sets:
+            value = True
+        elif step in clears:
+            value = False
+    return value
+
+
 # LOOP STUDY
 
 def convergence_study(phase_degrees=120.0, gain=0.4, passes=20, step=7, seed=5):
@@ -263,6 +359,44 @@ def self_check():
     assert len(play_addresses(5, 0, 0, 1024)) == 1024
     assert [effective_length(n, 1024) for n in (1, 1023, 1024, 1025, 2047, 2048)] == [1, 1023, 1024, 1, 1023, 1024]
     assert [effective_length(n) for n in (2048, 2049, 4095, 4096)] == [2048, 1, 2047, 2048]
+
+    # holdoff: the last word in cycle 1000, one step
+    guard = HoldoffGuard([(900, 1000, LAST_WORD)], holdoff=1)
+    assert guard.intervals() == [(1002, 1257)]
+    assert [guard.outcome(c) for c in (950, 1001, 1002, 1257, 1258)] == \
+        [TRIGGER_IGNORED, TRIGGER_IGNORED, TRIGGER_HOLDOFF, TRIGGER_HOLDOFF, ACCEPTED]
+    assert [guard.left(c) for c in (1001, 1002, 1257, 1258)] == [0, 1, 1, 0]
+    assert HoldoffGuard([(900, 1000, LAST_WORD)]).outcome(1002) == ACCEPTED
+    guard = HoldoffGuard([(900, 1000, LAST_WORD)], holdoff=3)
+    assert [guard.left(c) for c in (1002, 1257, 1258, 1513, 1514, 1769, 1770)] == [3, 3, 2, 2, 1, 1, 0]
+    for steps in (0xFFFF, 0x8000):
+        guard = HoldoffGuard([(0, 10, LAST_WORD)], holdoff=steps)
+        assert [guard.left(c) for c in (12, 267, 268)] == [steps, steps, steps - 1]
+    # soft reset and BIST ends, and a BIST run inside the interval
+    assert HoldoffGuard([(900, 950, SOFT_RESET)], holdoff=2).intervals() == [(951, 1462)]
+    guard = HoldoffGuard([(900, 950, BIST_RUN)], holdoff=2, bist=[(950, 1200)])
+    assert [guard.outcome(c) for c in (949, 950, 1200, 1201, 1462, 1463)] == \
+        [TRIGGER_IGNORED, TRIGGER_IN_BIST, TRIGGER_IN_BIST, TRIGGER_HOLDOFF, TRIGGER_HOLDOFF, ACCEPTED]
+    guard = HoldoffGuard([(900, 1000, LAST_WORD)], holdoff=2, bist=[(1100, 1300)])
+    assert [guard.outcome(c) for c in (1100, 1301, 1513, 1514)] == \
+        [TRIGGER_IN_BIST, TRIGGER_HOLDOFF, TRIGGER_HOLDOFF, ACCEPTED]
+    # writes: another value leaves the running interval, 0 ends it after its own cycle
+    guard = HoldoffGuard([(900, 1000, LAST_WORD), (1600, 1700, LAST_WORD)], holdoff=2,
+                         writes=[(1100, 5)])
+    assert guard.intervals() == [(1002, 1513), (1702, 1702 + 5 * 256 - 1)]
+    guard = HoldoffGuard([(900, 1000, LAST_WORD)], holdoff=5, writes=[(1100, 0)])
+    assert [guard.outcome(c) for c in (1100, 1101)] == [TRIGGER_HOLDOFF, ACCEPTED]
+    assert [guard.left(c) for c in (1100, 1101)] == [5, 0]
+    guard = HoldoffGuard([(900, 1000, LAST_WORD)], holdoff=5, writes=[(1002, 0)])
+    assert [guard.outcome(c) for c in (1002, 1003)] == [TRIGGER_HOLDOFF, ACCEPTED]
+    assert HoldoffGuard([(900, 1000, LAST_WORD)], holdoff=5, writes=[(1001, 0)]).intervals() == []
+    # rst_n ends it at once and clears HOLDOFF
+    guard = HoldoffGuard([(900, 1000, LAST_WORD), (2000, 2100, LAST_WORD)], holdoff=5,
+                         resets=[1200])
+    assert guard.intervals() == [(1002, 1199)] and guard.outcome(1200 + 1) == ACCEPTED
+    # the sticky bit: a clear in the cycle of an event loses
+    assert sticky_bit([10], [10], 10) and not sticky_bit([10], [11], 11)
+    assert sticky_bit([12], [11], 12) and not sticky_bit([10], [], 20, soft_resets=[15])
 
 
 if __name__ == "__main__":

@@ -68,7 +68,9 @@ module velvetleaf_tb;
   localparam logic [15:0] CAPTURE_COUNT  = 16'h000C;
   localparam logic [15:0] LMS_CYCLES     = 16'h000D;
   localparam logic [15:0] LMS_STATUS     = 16'h000E;
+  localparam logic [15:0] HOLDOFF        = 16'h000F;
   localparam logic [15:0] LOOP_CORR      = 16'h0010;
+  localparam logic [15:0] HOLDOFF_LEFT   = 16'h0018;
 
   localparam logic [7:0] READ = 8'h01;
   localparam logic [7:0] WRITE = 8'h02;
@@ -82,7 +84,7 @@ module velvetleaf_tb;
   localparam logic [3:0] BIST_CTRL = 4'b1000;
   localparam logic [3:0] BIST_STATUS = 4'b1001;
   localparam logic [3:0] BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1565_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2565_0001;
 
   localparam real RESET_NS = 250.0;   // shortest rst_n the chip is specified for
 
@@ -137,14 +139,28 @@ module velvetleaf_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // A run may lengthen one low phase of ring_clk (ring_stretch_ns) to place its rising edges
+  // against the core edges.
   real ring_phase;
+  real ring_stretch_ns = 0.0;
+  real ring_rise_ns = 0.0;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     random_state = seed * 7919 + 17;
     tap_random_state = seed * 104729 + 3;
     ring_phase = 1.0 + real'(random_below(4900)) / 100.0;
     #(ring_phase);
-    forever #25.0 ring_clk = ~ring_clk;
+    forever begin
+      #25.0;
+      if (ring_stretch_ns > 0.0) begin
+        #(ring_stretch_ns);
+        ring_stretch_ns = 0.0;
+      end
+      ring_clk = 1'b1;
+      ring_rise_ns = $realtime;
+      #25.0;
+      ring_clk = 1'b0;
+    end
   end
 
   initial begin
@@ -296,7 +312,7 @@ module velvetleaf_tb;
     ring_read(address, data);
     if ((data & mask) !== (expected & mask))
       fail($sformatf("read %04h: expected %08h, seen %08h (mask %08h)", address, expected & mask, data & mask, mask));
-    if (address == STATUS && alarm !== |data[23:16])
+    if (address == STATUS && alarm !== |data[24:16])
       fail($sformatf("alarm %b while STATUS is %08h", alarm, data));
   endtask
 
@@ -317,7 +333,7 @@ module velvetleaf_tb;
   task automatic read_id();
     logic [31:0] id;
     ring_read(ID, id);
-    if (id[31:8] !== 24'h564C01 || id[7:0] < 1 || id[7:0] > 3) begin
+    if (id[31:8] !== 24'h564C02 || id[7:0] < 1 || id[7:0] > 3) begin
       fail($sformatf("ID reads %08h", id));
     end else begin
       lanes = int'(id[7:0]);
@@ -655,7 +671,7 @@ module velvetleaf_tb;
 
   task automatic check_reset_values();
     expect_read(CONTROL, 32'h0);
-    expect_read(STATUS, 32'h0, 32'h00FF_0FF7);
+    expect_read(STATUS, 32'h0, 32'h01FF_0FF7);
     expect_read(ENV_START, 32'h0);
     expect_read(ENV_LENGTH, 32'h0);
     expect_read(REPEAT, 32'h0);
@@ -665,6 +681,8 @@ module velvetleaf_tb;
     expect_read(OUT_SAT_COUNT, 32'h0);
     expect_read(CAPTURE_COUNT, 32'h0);
     expect_read(LMS_STATUS, 32'h0);
+    expect_read(HOLDOFF, 32'h0);
+    expect_read(HOLDOFF_LEFT, 32'h0);
   endtask
 
   // RUN: WORKLOAD
@@ -798,7 +816,7 @@ module velvetleaf_tb;
   endtask
 
   task automatic run_ring();
-    logic [15:0] unmapped [12] = '{16'h000F, 16'h0018, 16'h001F, 16'h0100, 16'h0FFF, 16'h1200,
+    logic [15:0] unmapped [12] = '{16'h0019, 16'h0020, 16'h001F, 16'h0100, 16'h0FFF, 16'h1200,
                                    16'h1FFF, 16'h2800, 16'h3FFF, 16'h8000, 16'hC000, 16'hFFFF};
     logic [31:0] data;
     logic [31:0] result;
@@ -823,6 +841,7 @@ module velvetleaf_tb;
     register_pattern(CAPTURE_FIRST, 32'hFF_FFFF);
     register_pattern(CAPTURE_STRIDE, 32'hFFFF);
     register_pattern(LMS_STEP, 32'hF);
+    register_pattern(HOLDOFF, 32'hFFFF);
     for (int i = 0; i < 8; i++) register_pattern(LOOP_CORR + 16'(i), 32'hFFFF_FFFF);
     for (int i = 0; i < 8; i++) begin
       corrections[i] = $urandom;
@@ -838,9 +857,11 @@ module velvetleaf_tb;
     ring_write(CAPTURE_COUNT, 32'hFF);
     ring_write(LMS_CYCLES, 32'h1234);
     ring_write(LMS_STATUS, 32'h1F);
+    ring_write(HOLDOFF_LEFT, 32'hFFFF);
     expect_read(CAPTURE_COUNT, 32'h0);
     expect_read(LMS_CYCLES, 32'h0);
     expect_read(LMS_STATUS, 32'h0);
+    expect_read(HOLDOFF_LEFT, 32'h0);
 
     // every RAM, at addresses that set each address bit
     apply_load("ring");
@@ -893,7 +914,7 @@ module velvetleaf_tb;
     ring_gap_override = 1'b1;
     ring_transfer(frame(8'h00, READ, ID, 32'h0), response, cut);
     ring_gap_override = 1'b0;
-    if (response[31:0] !== 32'h0000_01FF || response[87:56] !== 32'h0156_4C01)
+    if (response[31:0] !== 32'h0000_01FF || response[87:56] !== 32'h0156_4C02)
       fail($sformatf("first frame after reset, sampled from edge %0d after rst_n rose, came back as %022h",
                      edge_of_first_bit, response));
   endtask
@@ -1642,10 +1663,15 @@ module velvetleaf_tb;
     end
 
     // a trigger aborts a running pass without a swap
+    // The guard's interval from the pulse's end covers the pass, and an event inside it leaves the
+    // pass running. A write of 0 then ends the interval for the aborting trigger.
     apply_load("abort1");
+    ring_write(HOLDOFF, 32'd64);
     play_case("abort1");
     ring_read(STATUS, status);
     if (status[1] !== 1'b1) fail("no pass running after the captures");
+    guard_ignores("event during a pass", 1'b1);
+    ring_write(HOLDOFF, 32'h0);
     play_case("abort2");
     $display("FIGURE trigger_latency_cycles %0d", latency);
     apply_check("abort2");
@@ -1785,7 +1811,9 @@ module velvetleaf_tb;
     string name;
 
     // calibration, with no trigger near the end
+    // Its pulse starts a holdoff interval that outlasts the pass and the checks after it.
     apply_load("pass_end");
+    ring_write(HOLDOFF, 32'd80);
     arm_pulse("pass_end");
     fork
       capture_stream();
@@ -1800,6 +1828,14 @@ module velvetleaf_tb;
     span = pulse_end_cycle - first + longint'(length);
     $display("pass end: last word %0d cycles after the trigger, LMS_CYCLES %0d, span %0d",
              pulse_end_cycle - first, length, span);
+
+    // an event that the guard ignores swaps nothing in, and a write of 0 ends the interval
+    guard_ignores("event with an update pending", 1'b0);
+    expect_read(STATUS, 32'h0000_0020, 32'h0000_0FF7);
+    ring_read(HOLDOFF_LEFT, status);
+    if (status == 32'h0 || status > 32'd80) fail($sformatf("HOLDOFF_LEFT %0d after the pass", status));
+    ring_write(HOLDOFF, 32'h0);
+    expect_read(HOLDOFF_LEFT, 32'h0);
 
     // a later trigger swaps the pending update in
     arm_chain(1, 1'b1);
@@ -1960,6 +1996,38 @@ module velvetleaf_tb;
     return phase_edges + longint'($floor(position));
   endfunction
 
+  // Lengthens one low phase of ring_clk so that its rising edges fall fraction of a core cycle
+  // after a core_clk rising edge, and returns on the first of them. With core_clk at exactly
+  // 10 ns the two clocks are locked 5:1, so this sets the place of every ring edge that follows.
+  task automatic align_ring_clock(input real fraction);
+    real stretch;
+    @(posedge ring_clk);
+    stretch = phase_rise_ns + fraction * core_period - ($realtime + RING_PERIOD);
+    stretch = stretch - core_period * $floor(stretch / core_period);
+    ring_stretch_ns = stretch;
+    @(posedge ring_clk);
+  endtask
+
+  // Places of a trigger against the two clocks, by case: where its pin rises in the core cycle,
+  // and where the ring edges fall in the core cycle before it.
+  function automatic real core_fraction(input int phase);
+    case (phase % 4)
+      0:       return 0.05;
+      1:       return 0.35;
+      2:       return 0.65;
+      default: return 0.95;
+    endcase
+  endfunction
+
+  function automatic real ring_fraction(input int phase);
+    case ((phase + phase / 4) % 4)
+      0:       return 0.3;
+      1:       return 0.8;
+      2:       return 0.55;
+      default: return 0.1;
+    endcase
+  endfunction
+
   // One access from the next falling edge of ring_clk. A read must return data, and a write
   // stores data as the word's new value.
   task automatic phase_frame(input int which, input logic [15:0] address, input logic [31:0] data,
@@ -2091,6 +2159,7 @@ module velvetleaf_tb;
     for (int q = 0; q < 2 * PHASE_SWEEP; q++) begin
       k = q / 2;
       abort = q % 2;
+      align_ring_clock(0.1 + 0.05 * real'(q % PHASE_SWEEP));
 
       // references for the matrix words read below, from the copy that the trigger makes active
       for (int r = 0; r < 3; r++) begin
@@ -2231,7 +2300,7 @@ module velvetleaf_tb;
   // Each pulse plays vector 300 of the triggers case once, and the capture words follow the
   // pulse, while capture stays armed. The pulses for the ignored triggers repeat the vector and
   // take capture words while they play.
-  localparam logic [31:0] STICKY = 32'h00FF_0000;
+  localparam logic [31:0] STICKY = 32'h01FF_0000;
   localparam logic [31:0] TRIGGER_IGNORED = 32'h0001_0000;
   localparam logic [31:0] CAPTURE_OVERRUN = 32'h0020_0000;
   localparam logic [31:0] UPDATE_ABORTED = 32'h0040_0000;
@@ -2281,10 +2350,10 @@ module velvetleaf_tb;
     logic [31:0] status;
     ring_read(STATUS, status);
     if ((status & STICKY) !== expected)
-      fail($sformatf("capture_short: %s: STATUS[23:16] %02h, expected %02h (capture_short %b, expected %b)",
-                     label, status[23:16], expected[23:16], status[23], expected[23]));
-    if (alarm !== |status[23:16])
-      fail($sformatf("capture_short: %s: alarm %b with STATUS[23:16] %02h", label, alarm, status[23:16]));
+      fail($sformatf("capture_short: %s: STATUS[24:16] %03h, expected %03h (capture_short %b, expected %b)",
+                     label, status[24:16], expected[24:16], status[23], expected[23]));
+    if (alarm !== |status[24:16])
+      fail($sformatf("capture_short: %s: alarm %b with STATUS[24:16] %03h", label, alarm, status[24:16]));
   endtask
 
   // Vector 300 played repeats+1 times, with every word checked, so that ring accesses and capture
@@ -2315,14 +2384,18 @@ module velvetleaf_tb;
 
   // The pin rises only while pulse_active is high, and pulse_active must still be high 8 cycles
   // later, past the synchronizer and edge detect, so the event falls inside the ignored window.
-  // trigger_cycle stays that of the pulse's own trigger.
-  task automatic ignored_trigger(input string label, input bit alarm_before);
-    @(posedge core_clk);
-    #0.5;
+  // trigger_cycle stays that of the pulse's own trigger. Each call places the pin's rise at its
+  // own phase against core_clk and ring_clk.
+  task automatic ignored_trigger(input string label, input bit alarm_before, input int phase);
+    align_ring_clock(ring_fraction(phase));
+    repeat (1 + phase % 3) @(posedge core_clk);
+    #(core_fraction(phase) * core_period);
     if (pulse_active !== 1'b1) fail($sformatf("capture_short: %s: no pulse playing for the ignored trigger", label));
     if (alarm !== alarm_before)
       fail($sformatf("capture_short: %s: alarm %b before the ignored trigger, expected %b", label, alarm, alarm_before));
     trigger = 1'b1;
+    $display("capture_short: %s: pin rises %0.2f into a core cycle, %0.1f ns after a ring edge", label,
+             ($realtime - phase_rise_ns) / core_period, $realtime - ring_rise_ns);
     repeat (4) @(posedge core_clk);
     #0.5;
     trigger = 1'b0;
@@ -2373,31 +2446,19 @@ module velvetleaf_tb;
     check_sticky({label, ", after the ending trigger"}, expected);
   endtask
 
-  // A write of 1 to bit 23 while capture_short is set and capture is armed with no sample,
-  // against a trigger raised just after the core edge offset cycles from the one that samples
-  // the write's bit 79. Alarm is sampled in every cycle from the frame's start. The write makes
-  // it fall and the event makes it rise through the same bit, so the two delays to alarm place
-  // the acceptance against the write. Delays are -1 where alarm shows no such edge.
-  task automatic clear_meets_trigger(input int offset, output int outcome, output int low_cycles,
-                                     output longint write_delay, output longint trigger_delay);
+  // The ring edge for a clearing write: bit 79 sampled 0.52 to 0.6 of a core cycle after a core
+  // edge, and every later ring edge of the frame 0.02 core cycles or more from one, so that the
+  // write lands the same number of cycles after its bit 79 edge every time. The search starts
+  // first_edges ring edges ahead.
+  task automatic clear_write_edge(input string label, input int first_edges, output int edges,
+                                  output longint predicted, output real fraction);
     real start_ns;
-    real fraction;
     real edge_fraction;
-    longint predicted;
-    longint first_cycle;
-    logic [31:0] status;
-    bit history [ALARM_WINDOW];
     bit clear;
-    int edges;
-    int falls;
-
-    // The edge that samples bit 79 falls 0.52 to 0.6 of a core cycle after a core edge, and every
-    // later ring edge of the frame 0.02 core cycles or more from one, so that the write lands the
-    // same number of cycles after its bit 79 edge at every step.
     @(negedge ring_clk);
     clear = 1'b0;
-    edges = 9;
-    while (!clear && edges < 2000) begin
+    edges = first_edges - 1;
+    while (!clear && edges < first_edges + 2000) begin
       edges++;
       start_ns = $realtime + RING_PERIOD * edges;
       predicted = request_cycle(start_ns, 79, fraction);
@@ -2407,15 +2468,42 @@ module velvetleaf_tb;
         if (edge_fraction < 0.02 || edge_fraction > 0.98) clear = 1'b0;
       end
     end
-    if (!clear) fail("capture_short: no ring edge clear of the core edges for the write");
+    if (!clear) fail($sformatf("%s: no ring edge clear of the core edges for the write", label));
+  endtask
 
-    arm_pulse("triggers");
-    play_total = 16;
-    play_listed = 16;
+  // A write of 1 to a sticky bit while it is set, against a trigger event raised just after the
+  // core edge offset cycles from the one that samples the write's bit 79. For capture_short the
+  // event is an accepted trigger on a capture armed with no sample, and for trigger_holdoff an
+  // event inside a running holdoff interval, which plays nothing. Alarm is sampled in every
+  // cycle from the frame's start. The write makes it fall and the event makes it rise through
+  // the same bit, so the two delays to alarm place the event against the write. Delays are -1
+  // where alarm shows no such edge.
+  task automatic clear_meets_trigger(input string label, input logic [31:0] bit_mask, input bit accepted,
+                                     input int offset, output int outcome, output int low_cycles,
+                                     output longint write_delay, output longint trigger_delay);
+    real fraction;
+    longint predicted;
+    longint first_cycle;
+    logic [31:0] status;
+    bit history [ALARM_WINDOW];
+    bit set;
+    int edges;
+    int falls;
+
+    align_ring_clock(0.56);
+    clear_write_edge(label, 10, edges, predicted, fraction);
+
+    if (accepted) begin
+      arm_pulse("triggers");
+      play_total = 16;
+      play_listed = 16;
+    end else begin
+      disarm_pulse();
+    end
     fork
       begin
         repeat (edges - 1) @(negedge ring_clk);
-        ring_write(STATUS, CAPTURE_SHORT);
+        ring_write(STATUS, bit_mask);
       end
       trigger_at(predicted + longint'(offset));
       begin
@@ -2428,9 +2516,10 @@ module velvetleaf_tb;
       end
     join
     if (write_request != predicted)
-      fail($sformatf("capture_short: write's bit 79 sampled in cycle %0d, predicted %0d", write_request, predicted));
-    wait_pulse_done();
+      fail($sformatf("%s: write's bit 79 sampled in cycle %0d, predicted %0d", label, write_request, predicted));
+    if (accepted) wait_pulse_done();
     ring_read(STATUS, status);
+    set = (status & bit_mask) != 32'h0;
 
     falls = 0;
     low_cycles = 0;
@@ -2444,30 +2533,94 @@ module velvetleaf_tb;
       end
       if (history[c - 1] !== 1'b1 && history[c] === 1'b1) trigger_delay = first_cycle + c - trigger_cycle;
     end
-    if (history[0] !== 1'b1 || (status & STICKY & ~CAPTURE_SHORT) !== 32'h0 || alarm !== status[23])
+    if (history[0] !== 1'b1 || (status & STICKY & ~bit_mask) !== 32'h0 || alarm !== set)
       outcome = UNEXPECTED;
-    else if (status[23] === 1'b0 && falls == 1 && history[ALARM_WINDOW - 1] === 1'b0)
+    else if (!set && falls == 1 && history[ALARM_WINDOW - 1] === 1'b0)
       outcome = CLEARED;
-    else if (status[23] === 1'b1 && falls == 0)
+    else if (set && falls == 0)
       outcome = KEPT;
-    else if (status[23] === 1'b1 && falls == 1 && history[ALARM_WINDOW - 1] === 1'b1)
+    else if (set && falls == 1 && history[ALARM_WINDOW - 1] === 1'b1)
       outcome = SET_AGAIN;
     else
       outcome = UNEXPECTED;
-    $display("capture_short: trigger at offset %0d: %s (STATUS %08h, alarm low for %0d cycles, bit 79 edge at %0.2f)",
-             offset, outcome_name(outcome), status, low_cycles, fraction);
+    $display("%s: trigger at offset %0d: %s (STATUS %08h, alarm low for %0d cycles, bit 79 edge at %0.2f)",
+             label, offset, outcome_name(outcome), status, low_cycles, fraction);
     if (outcome == UNEXPECTED)
-      fail($sformatf("capture_short: trigger at offset %0d from a write of 1 to bit 23: STATUS %08h, alarm %0d falls, %0d low",
-                     offset, status, falls, low_cycles));
+      fail($sformatf("%s: trigger at offset %0d from a write of 1 to bit %0d: STATUS %08h, alarm %0d falls, %0d low",
+                     label, offset, $clog2(bit_mask), status, falls, low_cycles));
   endtask
 
-  task automatic run_capture_short();
+  // SAME CYCLE AS THE CLEARING WRITE
+  // The pins don't show the core cycle in which the write lands, so the trigger is swept over
+  // it one core cycle a step, with every other sticky bit clear. Alarm gives both the write's
+  // delay from its bit 79 edge and the trigger's from its pin, which are the same at every
+  // step, and their difference is the offset of the event in the write's cycle: offset 9 at
+  // 11.428 ns and 10 at 10 ns, so the sweep reaches the same-cycle case itself. The bit must be
+  // set when the sweep starts.
+  task automatic same_cycle_sweep(input string label, input logic [31:0] bit_mask, input bit accepted,
+                                  output int same_offset);
     int outcome [SWEEP_STEPS];
     int low [SWEEP_STEPS];
     longint write_delays [SWEEP_STEPS];
     longint trigger_delays [SWEEP_STEPS];
     longint write_delay;
     longint trigger_delay;
+    int bit_index;
+
+    bit_index = $clog2(bit_mask);
+    for (int k = 0; k < SWEEP_STEPS; k++) begin
+      clear_meets_trigger(label, bit_mask, accepted, SWEEP_FIRST + k, outcome[k], low[k], write_delays[k],
+                          trigger_delays[k]);
+      // a cleared bit is set again, by a trigger on the armed capture or an event in the interval
+      if (outcome[k] != KEPT && outcome[k] != SET_AGAIN) begin
+        if (accepted) single_vector_pulse("sweep, trigger that sets the bit again", 1'b1);
+        else holdoff_event(cycle + 3, 0);
+      end
+    end
+
+    // delays and outcomes over the sweep
+    write_delay = -1;
+    trigger_delay = -1;
+    for (int k = 0; k < SWEEP_STEPS; k++) begin
+      if (outcome[k] == UNEXPECTED) continue;
+      if (write_delays[k] >= 0) begin
+        if (write_delay >= 0 && write_delays[k] != write_delay)
+          fail($sformatf("%s: alarm fell %0d cycles after the write's bit 79 edge at offset %0d, %0d before",
+                         label, write_delays[k], SWEEP_FIRST + k, write_delay));
+        write_delay = write_delays[k];
+      end
+      if (outcome[k] == SET_AGAIN) begin
+        if (trigger_delay >= 0 && trigger_delays[k] != trigger_delay)
+          fail($sformatf("%s: alarm rose %0d cycles after the trigger at offset %0d, %0d before",
+                         label, trigger_delays[k], SWEEP_FIRST + k, trigger_delay));
+        trigger_delay = trigger_delays[k];
+      end
+    end
+    same_offset = int'(write_delay - trigger_delay);
+    if (write_delay < 0 || trigger_delay < 0 || same_offset <= SWEEP_FIRST ||
+        same_offset >= SWEEP_FIRST + SWEEP_STEPS - 1) begin
+      fail($sformatf("%s: sweep from offset %0d to %0d misses the write (alarm %0d after the write, %0d after the trigger)",
+                     label, SWEEP_FIRST, SWEEP_FIRST + SWEEP_STEPS - 1, write_delay, trigger_delay));
+      same_offset = -1;
+    end else begin
+      $display("%s: the trigger at offset %0d is %s in the cycle of the write of 1 to bit %0d", label, same_offset,
+               accepted ? "accepted" : "held off", bit_index);
+      for (int k = 0; k < SWEEP_STEPS; k++) begin
+        int after;
+        int expected;
+        after = SWEEP_FIRST + k - same_offset;
+        expected = after < 0 ? CLEARED : after == 0 ? KEPT : SET_AGAIN;
+        if (after == 0 && outcome[k] != KEPT)
+          fail($sformatf("%s: trigger %s in the cycle of the write of 1 to bit %0d (offset %0d): %s", label,
+                         accepted ? "accepted" : "held off", bit_index, SWEEP_FIRST + k, outcome_name(outcome[k])));
+        else if (outcome[k] != expected || (expected == SET_AGAIN && low[k] != after))
+          fail($sformatf("%s: trigger %0d cycles from the write (offset %0d): %s, alarm low %0d cycles, expected %s",
+                         label, after, SWEEP_FIRST + k, outcome_name(outcome[k]), low[k], outcome_name(expected)));
+      end
+    end
+  endtask
+
+  task automatic run_capture_short();
     int same_offset;
     int end_offset;
 
@@ -2550,59 +2703,10 @@ module velvetleaf_tb;
     check_sticky("first trigger after a BIST run", 32'h0);
 
     // SAME CYCLE AS THE CLEARING WRITE
-    // The pins don't show the core cycle in which the write lands, so the trigger is swept over
-    // it one core cycle a step, with every other sticky bit clear. Alarm gives both the write's
-    // delay from its bit 79 edge and the trigger's from its pin, which are the same at every
-    // step, and their difference is the offset of the trigger accepted in the write's cycle. At
-    // the bench's clock periods that is offset 9, so the sweep reaches the same-cycle case itself.
     ring_write(CONTROL, 32'h21);
     single_vector_pulse("sweep, arming trigger", 1'b0);
     single_vector_pulse("sweep, trigger that sets the bit", 1'b1);
-    for (int k = 0; k < SWEEP_STEPS; k++) begin
-      clear_meets_trigger(SWEEP_FIRST + k, outcome[k], low[k], write_delays[k], trigger_delays[k]);
-      // a cleared bit is set again by a trigger on the armed capture
-      if (outcome[k] != KEPT && outcome[k] != SET_AGAIN)
-        single_vector_pulse("sweep, trigger that sets the bit again", 1'b1);
-    end
-
-    // delays and outcomes over the sweep
-    write_delay = -1;
-    trigger_delay = -1;
-    for (int k = 0; k < SWEEP_STEPS; k++) begin
-      if (outcome[k] == UNEXPECTED) continue;
-      if (write_delays[k] >= 0) begin
-        if (write_delay >= 0 && write_delays[k] != write_delay)
-          fail($sformatf("capture_short: alarm fell %0d cycles after the write's bit 79 edge at offset %0d, %0d before",
-                         write_delays[k], SWEEP_FIRST + k, write_delay));
-        write_delay = write_delays[k];
-      end
-      if (outcome[k] == SET_AGAIN) begin
-        if (trigger_delay >= 0 && trigger_delays[k] != trigger_delay)
-          fail($sformatf("capture_short: alarm rose %0d cycles after the trigger at offset %0d, %0d before",
-                         trigger_delays[k], SWEEP_FIRST + k, trigger_delay));
-        trigger_delay = trigger_delays[k];
-      end
-    end
-    same_offset = int'(write_delay - trigger_delay);
-    if (write_delay < 0 || trigger_delay < 0 || same_offset <= SWEEP_FIRST ||
-        same_offset >= SWEEP_FIRST + SWEEP_STEPS - 1) begin
-      fail($sformatf("capture_short: sweep from offset %0d to %0d misses the write (alarm %0d after the write, %0d after the trigger)",
-                     SWEEP_FIRST, SWEEP_FIRST + SWEEP_STEPS - 1, write_delay, trigger_delay));
-    end else begin
-      $display("capture_short: the trigger at offset %0d is accepted in the cycle of the write of 1 to bit 23", same_offset);
-      for (int k = 0; k < SWEEP_STEPS; k++) begin
-        int after;
-        int expected;
-        after = SWEEP_FIRST + k - same_offset;
-        expected = after < 0 ? CLEARED : after == 0 ? KEPT : SET_AGAIN;
-        if (after == 0 && outcome[k] != KEPT)
-          fail($sformatf("capture_short: trigger accepted in the cycle of the write of 1 to bit 23 (offset %0d): %s",
-                         SWEEP_FIRST + k, outcome_name(outcome[k])));
-        else if (outcome[k] != expected || (expected == SET_AGAIN && low[k] != after))
-          fail($sformatf("capture_short: trigger %0d cycles from the write (offset %0d): %s, alarm low %0d cycles, expected %s",
-                         after, SWEEP_FIRST + k, outcome_name(outcome[k]), low[k], outcome_name(expected)));
-      end
-    end
+    same_cycle_sweep("capture_short", CAPTURE_SHORT, 1'b1, same_offset);
     ring_write(STATUS, CAPTURE_SHORT);
     check_sticky("end of the sweep, after a write of 1 to bit 23", 32'h0);
 
@@ -2613,15 +2717,15 @@ module velvetleaf_tb;
     ring_write(CONTROL, 32'h21);
     start_long_pulse("ignored trigger, capture_short set, arming trigger", SET_REPEAT, 1'b1);
     check_sticky("ignored trigger, capture_short set by the arming trigger", CAPTURE_SHORT);
-    ignored_trigger("capture_short set, no sample", 1'b1);
+    ignored_trigger("capture_short set, no sample", 1'b1, 0);
     check_sticky("capture_short set, ignored trigger with no sample", CAPTURE_SHORT | TRIGGER_IGNORED);
     send_capture_words(2 * 32 + 16);
-    ignored_trigger("capture_short set, two samples and 16 words", 1'b1);
+    ignored_trigger("capture_short set, two samples and 16 words", 1'b1, 1);
     check_sticky("capture_short set, ignored trigger with two samples and 16 words", CAPTURE_SHORT | TRIGGER_IGNORED);
     ring_write(STATUS, CAPTURE_SHORT | TRIGGER_IGNORED);
     check_sticky("ignored trigger, after a write of 1 to bits 23 and 16", 32'h0);
     send_capture_words(16);
-    ignored_trigger("capture_short cleared, three samples", 1'b0);
+    ignored_trigger("capture_short cleared, three samples", 1'b0, 2);
     check_sticky("capture_short cleared, ignored trigger with three samples", TRIGGER_IGNORED);
     check_capture_count("capture_short cleared, after the ignored trigger with three samples", 3);
     end_long_pulse();
@@ -2642,19 +2746,19 @@ module velvetleaf_tb;
     ring_write(CONTROL, 32'h21);
     start_long_pulse("ignored trigger, capture_short clear, arming trigger", CLEAR_REPEAT, 1'b0);
     check_sticky("ignored trigger, capture_short clear, after the arming trigger", 32'h0);
-    ignored_trigger("capture_short clear, no sample", 1'b0);
+    ignored_trigger("capture_short clear, no sample", 1'b0, 3);
     check_sticky("capture_short clear, ignored trigger with no sample", TRIGGER_IGNORED);
     check_capture_count("capture_short clear, after the ignored trigger with no sample", 0);
     ring_write(STATUS, CAPTURE_SHORT | TRIGGER_IGNORED);
     send_capture_words(5 * 32 + 16);
-    ignored_trigger("capture_short clear, five samples and 16 words", 1'b0);
+    ignored_trigger("capture_short clear, five samples and 16 words", 1'b0, 4);
     send_capture_words(16);
     check_sticky("capture_short clear, ignored trigger with five samples and 16 words", TRIGGER_IGNORED);
     check_capture_count("capture_short clear, after the ignored trigger with five samples and 16 words", 6);
     ring_write(STATUS, CAPTURE_SHORT | TRIGGER_IGNORED);
     send_capture_words(122 * 32);
     check_capture_count("capture_short clear, before the ignored trigger with 128 samples", 128);
-    ignored_trigger("capture_short clear, 128 samples", 1'b0);
+    ignored_trigger("capture_short clear, 128 samples", 1'b0, 5);
     check_sticky("capture_short clear, ignored trigger with 128 samples", TRIGGER_IGNORED);
     check_capture_count("capture_short clear, after the ignored trigger with 128 samples", 128);
     end_long_pulse();
@@ -2682,6 +2786,500 @@ module velvetleaf_tb;
     check_sticky("after the late triggers, after a write of 1 to bit 23", 32'h0);
   endtask
 
+  // RUN: TRIGGER HOLDOFF
+  // Pulses play one vector of the triggers case from a trigger at the worst phase, and each
+  // starts an interval from its last word in cycle h. A pin raised just after edge m makes an
+  // event in cycle m + 2, as run_triggers times it at the end of a pulse, so every event below
+  // falls in a chosen core cycle. holdoff_free is the first cycle that the bench's own account
+  // leaves outside an interval.
+  localparam logic [31:0] TRIGGER_IN_BIST = 32'h0002_0000;
+  localparam logic [31:0] TRIGGER_HOLDOFF = 32'h0100_0000;
+  localparam int  STEP = 256;                   // core cycles a step of HOLDOFF
+  localparam int  READ_LATENCY = 40;            // a read samples its register within this many cycles of bit 31
+  localparam int  SOFT_RESET_LATE = 32;         // a soft reset's clear within this many cycles of bit 79
+  localparam int  BIST_START_LATE = 16;         // bist_active within this many cycles of the Update-DR edge
+  localparam int  BIST_STEPS = 64;              // an interval longer than a BIST run of the capture RAMs
+  localparam int  LONG_REPEAT = 40;             // a pulse that a soft reset or a BIST run stops
+  localparam int  EVENT_ACCEPTED = 0;
+  localparam int  EVENT_IGNORED = 1;
+  localparam int  EVENT_HOLDOFF = 2;
+  localparam int  EVENT_IN_BIST = 3;
+
+  int     holdoff_steps = 0;
+  longint holdoff_free = 0;
+  longint single_end_offset = 0;                // trigger edge to last word of a one-vector pulse
+
+  function automatic string event_name(input int kind);
+    case (kind)
+      EVENT_ACCEPTED: return "accepted";
+      EVENT_IGNORED:  return "trigger_ignored";
+      EVENT_HOLDOFF:  return "trigger_holdoff";
+      default:        return "trigger_in_bist";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] event_bit(input int kind);
+    case (kind)
+      EVENT_ACCEPTED: return 32'h0;
+      EVENT_IGNORED:  return TRIGGER_IGNORED;
+      EVENT_HOLDOFF:  return TRIGGER_HOLDOFF;
+      default:        return TRIGGER_IN_BIST;
+    endcase
+  endfunction
+
+  // HOLDOFF_LEFT offset cycles after the interval's first cycle.
+  function automatic int steps_left(input longint offset, input int steps);
+    if (offset < 0 || offset >= longint'(STEP) * longint'(steps)) return 0;
+    return steps - int'(offset / STEP);
+  endfunction
+
+  task automatic write_holdoff(input int steps);
+    ring_write(HOLDOFF, 32'(steps));
+    holdoff_steps = steps;
+    if (steps == 0) holdoff_free = cycle;
+  endtask
+
+  // The pin rises core_fraction(phase) of a cycle after edge event_cycle - 2 and stays high for
+  // high_cycles edges.
+  task automatic holdoff_event(input longint event_cycle, input int phase, input int high_cycles = 4);
+    do begin
+      @(posedge core_clk);
+      #0.5;
+    end while (cycle < event_cycle - 2);
+    if (cycle != event_cycle - 2)
+      fail($sformatf("holdoff: event due in cycle %0d, pin raised for cycle %0d", event_cycle, cycle + 2));
+    if (core_fraction(phase) * core_period > 0.5) #(core_fraction(phase) * core_period - 0.5);
+    trigger = 1'b1;
+    repeat (high_cycles) @(posedge core_clk);
+    #0.5;
+    trigger = 1'b0;
+  endtask
+
+  task automatic expect_sticky(input string label, input logic [31:0] expected);
+    logic [31:0] status;
+    ring_read(STATUS, status);
+    if ((status & STICKY) !== expected)
+      fail($sformatf("holdoff: %s: STATUS[24:16] %03h, expected %03h", label, status[24:16], expected[24:16]));
+    if (alarm !== |status[24:16])
+      fail($sformatf("holdoff: %s: alarm %b with STATUS[24:16] %03h", label, alarm, status[24:16]));
+    if (expected != 32'h0) ring_write(STATUS, expected);
+  endtask
+
+  task automatic arm_single();
+    arm_pulse("triggers");
+    play_total = 16;
+    play_listed = 16;
+  endtask
+
+  // A one-vector pulse that the guard must accept, once the bench's interval has run out.
+  task automatic holdoff_pulse();
+    while (cycle + 2 < holdoff_free) @(posedge core_clk);
+    arm_single();
+    raise_trigger();
+    wait_pulse_done();
+    holdoff_free = pulse_end_cycle + 2 + longint'(STEP) * longint'(holdoff_steps);
+  endtask
+
+  // A pulse and one event offset cycles from its last word, which must do what expected says. An
+  // accepted event plays a pulse of its own, which the receiver follows and which starts the
+  // next interval. The ring clock takes the case's place against core_clk first.
+  task automatic holdoff_case(input string label, input int offset, input int expected, input int phase,
+                              input bit check = 1'b1);
+    longint h;
+    align_ring_clock(ring_fraction(phase));
+    while (cycle + 2 < holdoff_free) @(posedge core_clk);
+    arm_single();
+    raise_trigger();
+    h = trigger_cycle + single_end_offset;
+    fork
+      holdoff_event(h + offset, phase);
+      begin
+        wait_pulse_done();
+        if (pulse_end_cycle != h)
+          fail($sformatf("holdoff: %s: last word %0d cycles after the trigger, %0d before", label,
+                         pulse_end_cycle - trigger_cycle, single_end_offset));
+        if (expected == EVENT_ACCEPTED) begin
+          arm_single();
+          trigger_cycle = h + offset - 2;
+        end
+      end
+    join
+    if (expected == EVENT_ACCEPTED) begin
+      wait_pulse_done();
+      holdoff_free = pulse_end_cycle + 2 + longint'(STEP) * longint'(holdoff_steps);
+    end else begin
+      holdoff_free = h + 2 + longint'(STEP) * longint'(holdoff_steps);
+    end
+    $display("holdoff: %s: HOLDOFF %0d, event in h + %0d, pin %0.2f into a core cycle: %s", label, holdoff_steps,
+             offset, core_fraction(phase), event_name(expected));
+    if (check) expect_sticky(label, event_bit(expected));
+  endtask
+
+  // One event in a cycle still ahead. An accepted one plays a pulse, and the ending of its interval
+  // is the bench's to track.
+  task automatic timed_event(input string label, input longint event_cycle, input int expected, input int phase,
+                             input int high_cycles = 4);
+    if (expected == EVENT_ACCEPTED) begin
+      arm_single();
+      trigger_cycle = event_cycle - 2;
+    end
+    holdoff_event(event_cycle, phase, high_cycles);
+    if (expected == EVENT_ACCEPTED) begin
+      wait_pulse_done();
+      holdoff_free = pulse_end_cycle + 2 + longint'(STEP) * longint'(holdoff_steps);
+    end else begin
+      repeat (8) @(posedge core_clk);
+    end
+    $display("holdoff: %s: event in cycle %0d: %s", label, event_cycle, event_name(expected));
+  endtask
+
+  // The end of an interval: a one-cycle event in cycle last, which must be held off, and one in
+  // cycle after, which must be accepted. The pulse that it plays is waited for when it is short.
+  task automatic interval_end(input string label, input longint last, input longint after, input int phase,
+                              input int vectors = 1);
+    holdoff_event(last, phase, 1);
+    arm_pulse("triggers");
+    play_total = 16 * vectors;
+    play_listed = play_total;
+    for (int k = 16; k < play_total; k++) play_list[k + 2] = play_list[k % 16 + 2];
+    trigger_cycle = after - 2;
+    holdoff_event(after, phase);
+    $display("holdoff: %s: event in cycle %0d held off, in cycle %0d accepted", label, last, after);
+    if (vectors == 1) begin
+      wait_pulse_done();
+      holdoff_free = pulse_end_cycle + 2 + longint'(STEP) * longint'(holdoff_steps);
+    end
+  endtask
+
+  // One event now, inside an interval that a pulse before has started: it sets bit 24 alone,
+  // plays nothing and leaves an LMS pass as it was.
+  task automatic guard_ignores(input string label, input bit pass_running);
+    logic [31:0] status;
+    holdoff_event(cycle + 3, 0);
+    repeat (40) @(posedge core_clk);
+    ring_read(STATUS, status);
+    if ((status & 32'h01C3_0000) !== TRIGGER_HOLDOFF)
+      fail($sformatf("holdoff: %s: STATUS %08h, expected trigger_holdoff alone of bits 24, 23, 22, 17 and 16",
+                     label, status));
+    if (status[1] !== pass_running) fail($sformatf("holdoff: %s: lms_busy %b", label, status[1]));
+    ring_write(STATUS, TRIGGER_HOLDOFF);
+  endtask
+
+  // Reads HOLDOFF_LEFT from the first ring edge whose request lies in earliest..latest and leaves
+  // one value possible: the interval's first cycle lies in first_lo..first_hi, and the core
+  // samples the register within READ_LATENCY cycles of the request.
+  task automatic expect_left(input string label, input longint first_lo, input longint first_hi, input int steps,
+                             input longint earliest, input longint latest);
+    real fraction;
+    longint predicted;
+    logic [31:0] data;
+    int late;
+    int early;
+    for (int edges = 0; edges < 100000; edges++) begin
+      @(negedge ring_clk);
+      predicted = request_cycle($realtime + RING_PERIOD, 31, fraction);
+      if (predicted > latest) break;
+      late = steps_left(predicted + READ_LATENCY - first_lo, steps);
+      early = steps_left(predicted - first_hi, steps);
+      if (ring_low_cycles >= 7 && fraction > 0.02 && fraction < 0.98 && predicted >= earliest && late == early) begin
+        ring_read(HOLDOFF_LEFT, data);
+        if (read_request != predicted)
+          fail($sformatf("holdoff: %s: read request in cycle %0d, predicted %0d", label, read_request, predicted));
+        if (data !== 32'(early))
+          fail($sformatf("holdoff: %s: HOLDOFF_LEFT %0d, expected %0d (request %0d to %0d cycles into the interval)",
+                         label, data, early, predicted - first_hi, predicted - first_lo));
+        else
+          $display("holdoff: %s: HOLDOFF_LEFT %0d, request %0d cycles into the interval", label, data,
+                   predicted - first_lo);
+        return;
+      end
+    end
+    fail($sformatf("holdoff: %s: no ring edge for the HOLDOFF_LEFT read in cycles %0d to %0d", label, earliest, latest));
+  endtask
+
+  // HOLDOFF_LEFT in one step of an interval, and optionally in a later one, from a pulse played
+  // while the reads wait for their ring edges.
+  task automatic holdoff_reads(input int steps, input int first_step, input int second_step);
+    longint first;
+    while (cycle + 2 < holdoff_free) @(posedge core_clk);
+    arm_single();
+    raise_trigger();
+    first = trigger_cycle + single_end_offset + 2;
+    fork
+      wait_pulse_done();
+      begin
+        expect_left($sformatf("%0d steps, step %0d", steps, first_step), first, first, steps,
+                    first + STEP * first_step, first + STEP * (first_step + 1) - READ_LATENCY - 1);
+        if (second_step >= 0)
+          expect_left($sformatf("%0d steps, step %0d", steps, second_step), first, first, steps,
+                      first + STEP * second_step, first + STEP * (second_step + 1) - READ_LATENCY - 1);
+      end
+    join
+    if (pulse_end_cycle + 2 != first) fail("holdoff: HOLDOFF_LEFT pulse ended off its cycle");
+    holdoff_free = first + longint'(STEP) * longint'(steps);
+  endtask
+
+  // A write of 0 to HOLDOFF against an event after cycles from the one in which the write lands.
+  // Every register write lands the same number of cycles after its bit 79 edge, so the sweep of
+  // bit 24 has placed it: same_offset is the pin's offset from that edge for an event in the
+  // write's cycle. With starts set, the interval is the one that the pulse's last word starts in
+  // the write's own cycle; otherwise one that runs from a pulse before.
+  task automatic write_zero_meets_event(input int same_offset, input int after, input bit starts, input int phase);
+    longint predicted;
+    longint landing;
+    real fraction;
+    int edges;
+    int expected;
+    string label;
+
+    if (starts) label = $sformatf("write of 0 as the interval starts, event %0d cycles from its cycle", after);
+    else label = $sformatf("write of 0 in a running interval, event %0d cycles from its cycle", after);
+    expected = after <= 0 ? EVENT_HOLDOFF : EVENT_ACCEPTED;
+    write_holdoff(4);
+    if (!starts) holdoff_pulse();
+    align_ring_clock(0.56);
+    clear_write_edge("holdoff", 10, edges, predicted, fraction);
+    landing = predicted + longint'(same_offset) + 2;
+    if (!starts && expected == EVENT_ACCEPTED) begin
+      arm_single();
+      trigger_cycle = landing + longint'(after) - 2;
+    end
+    fork
+      begin
+        repeat (edges - 1) @(negedge ring_clk);
+        ring_write(HOLDOFF, 32'h0);
+        holdoff_steps = 0;
+      end
+      begin
+        if (starts) begin
+          arm_single();
+          trigger_at(landing - 2 - single_end_offset);
+        end
+        holdoff_event(landing + longint'(after), phase, 1);
+      end
+      if (starts) begin
+        wait (pulse_started);
+        wait_pulse_done();
+        if (pulse_end_cycle + 2 != landing) fail($sformatf("holdoff: %s: interval starts off the write's cycle", label));
+        if (expected == EVENT_ACCEPTED) begin
+          arm_single();
+          trigger_cycle = landing + longint'(after) - 2;
+        end
+      end
+    join
+    if (write_request != predicted)
+      fail($sformatf("holdoff: %s: write's bit 79 sampled in cycle %0d, predicted %0d", label, write_request, predicted));
+    if (expected == EVENT_ACCEPTED) wait_pulse_done();
+    else repeat (8) @(posedge core_clk);
+    holdoff_free = cycle;
+    $display("holdoff: %s: %s", label, event_name(expected));
+    expect_sticky(label, event_bit(expected));
+    expect_read(HOLDOFF_LEFT, 32'h0);
+  endtask
+
+  task automatic bist_stop_run(output logic [11:0] bist);
+    logic [63:0] scan;
+    bist_wait_done(10us, bist);
+    if (bist[11:2] !== 10'h0) fail($sformatf("holdoff: BIST fail bits %03h", bist[11:2]));
+    tap_instruction(BIST_CTRL);
+    tap_data(64'h0, 11, scan);
+    repeat (10) @(posedge core_clk);
+  endtask
+
+  task automatic run_holdoff();
+    longint h;
+    longint first;
+    longint edge_cycle;
+    logic [31:0] data;
+    logic [11:0] bist;
+    int same_offset;
+    int phase;
+
+    // setup: one vector a pulse, capture off, and a soft reset for a capture or pass left armed
+    apply_load("triggers");
+    ring_write(ENV_LENGTH, 32'h1);
+    ring_write(REPEAT, 32'h0);
+    ring_write(CONTROL, 32'h120);
+    expect_read(HOLDOFF, 32'h0);
+    expect_read(HOLDOFF_LEFT, 32'h0);
+    holdoff_steps = 0;
+    holdoff_free = 0;
+    holdoff_pulse();
+    single_end_offset = pulse_end_cycle - trigger_cycle;
+    expect_sticky("after the first pulse", 32'h0);
+    phase = 0;
+
+    // HOLDOFF 0 after another value, as release 1.6: h + 1 ignored, h + 2 accepted back to back
+    write_holdoff(3);
+    expect_read(HOLDOFF, 32'd3);
+    write_holdoff(0);
+    holdoff_case("guard off", 1, EVENT_IGNORED, phase++);
+    holdoff_case("guard off, back to back", 2, EVENT_ACCEPTED, phase++);
+    expect_read(HOLDOFF_LEFT, 32'h0);
+
+    // one step and two: h + 1 ignored, h + 2 to h + 1 + 256N held off, h + 2 + 256N accepted
+    for (int steps = 1; steps <= 2; steps++) begin
+      write_holdoff(steps);
+      holdoff_case("h + 1", 1, EVENT_IGNORED, phase++);
+      holdoff_case("first cycle of the interval", 2, EVENT_HOLDOFF, phase++);
+      holdoff_case("last cycle of the interval", 1 + STEP * steps, EVENT_HOLDOFF, phase++);
+      holdoff_case("first cycle after the interval", 2 + STEP * steps, EVENT_ACCEPTED, phase++);
+    end
+
+    // HOLDOFF_LEFT: N from the first cycle for 256 cycles, then one less every 256, then 0
+    write_holdoff(3);
+    holdoff_reads(3, 0, 2);
+    holdoff_reads(3, 1, 3);
+
+    // a write of another value leaves the running interval and sets the next one
+    write_holdoff(2);
+    holdoff_pulse();
+    h = pulse_end_cycle;
+    write_holdoff(5);
+    if (write_request + SOFT_RESET_LATE >= h + 2 + 2 * STEP) fail("holdoff: the write of 5 came after the interval");
+    timed_event("two steps, a write of 5 inside", h + 2 + 2 * STEP, EVENT_ACCEPTED, phase++);
+    expect_sticky("two steps, a write of 5 inside", 32'h0);
+    h = pulse_end_cycle;
+    timed_event("five steps, last cycle", h + 1 + 5 * STEP, EVENT_HOLDOFF, phase++);
+    expect_sticky("five steps, last cycle", TRIGGER_HOLDOFF);
+    holdoff_case("five steps, first cycle after", 2 + 5 * STEP, EVENT_ACCEPTED, phase++);
+
+    // a write of 0 ends the running interval
+    holdoff_case("five steps, before a write of 0", 2, EVENT_HOLDOFF, phase++, 1'b0);
+    write_holdoff(0);
+    timed_event("five steps, after a write of 0", cycle + 4, EVENT_ACCEPTED, phase++);
+    expect_read(HOLDOFF_LEFT, 32'h0);
+
+    // the sticky bit: writes of 0 leave it, a write of 1 clears it, alarm from bit 24 alone
+    ring_write(STATUS, 32'h0);
+    ring_write(STATUS, 32'hFEFF_FFFF);
+    if (alarm !== 1'b1) fail("holdoff: alarm low with trigger_holdoff set");
+    expect_sticky("after writes of 0 to bit 24", TRIGGER_HOLDOFF);
+    expect_sticky("after a write of 1 to bit 24", 32'h0);
+
+    // An ignored event arms no capture and restarts no word count. The capture that it leaves
+    // armed ends short at the next accepted trigger, which the soft reset below clears.
+    write_holdoff(4);
+    holdoff_pulse();
+    ring_write(CONTROL, 32'h21);
+    timed_event("capture disarmed", cycle + 4, EVENT_HOLDOFF, phase++);
+    send_capture_words(32);
+    expect_read(CAPTURE_COUNT, 32'h0);
+    expect_sticky("capture disarmed", TRIGGER_HOLDOFF);
+    holdoff_pulse();
+    send_capture_words(3 * 32);
+    expect_read(CAPTURE_COUNT, 32'd3);
+    timed_event("armed capture of three samples", cycle + 4, EVENT_HOLDOFF, phase++);
+    send_capture_words(2 * 32);
+    expect_read(CAPTURE_COUNT, 32'd5);
+    expect_sticky("armed capture of three samples", TRIGGER_HOLDOFF);
+    ring_write(CONTROL, 32'h20);
+
+    // A soft reset in a running interval leaves it running and clears the bit. The end is then
+    // checked with a one-cycle event in the last cycle and another two cycles later.
+    write_holdoff(10);
+    holdoff_case("ten steps, before a soft reset", 2, EVENT_HOLDOFF, phase++, 1'b0);
+    h = pulse_end_cycle;
+    ring_write(CONTROL, 32'h120);
+    expect_sticky("soft reset in an interval", 32'h0);
+    expect_left("ten steps, after a soft reset", h + 2, h + 2, 10, cycle, h + 2 + 10 * STEP - 2 * READ_LATENCY);
+    expect_read(HOLDOFF, 32'd10);
+    interval_end("ten steps and a soft reset", h + 1 + 10 * STEP, h + 3 + 10 * STEP, phase++);
+    expect_sticky("eight steps and a soft reset", TRIGGER_HOLDOFF);
+
+    // a soft reset that stops a pulse starts an interval from its clear
+    write_holdoff(3);
+    while (cycle + 2 < holdoff_free) @(posedge core_clk);
+    start_long_pulse("holdoff, pulse that a soft reset stops", LONG_REPEAT, 1'b0);
+    wait (seen_words >= 32);
+    monitor_on = 1'b0;
+    ring_write(CONTROL, 32'h120);
+    edge_cycle = write_request;
+    resume_monitor();
+    ring_write(REPEAT, 32'h0);
+    interval_end("soft reset's interval", edge_cycle + 3 * STEP, edge_cycle + SOFT_RESET_LATE + 3 * STEP + 2, phase++);
+    expect_sticky("soft reset's interval", TRIGGER_HOLDOFF);
+
+    // A BIST run in a running interval leaves it running. An event during the run is in BIST,
+    // and a write of HOLDOFF is refused.
+    write_holdoff(BIST_STEPS);
+    tap_reset();
+    while (cycle + 2 < holdoff_free) @(posedge core_clk);
+    holdoff_pulse();
+    h = pulse_end_cycle;
+    ring_write(REPEAT, 32'(LONG_REPEAT));
+    bist_start(10'h300);
+    bist_wait_running();
+    ring_write(HOLDOFF, 32'd7, BUSY);
+    timed_event("BIST in an interval, during the run", cycle + 4, EVENT_IN_BIST, phase++);
+    bist_stop_run(bist);
+    expect_sticky("BIST in an interval, event during the run", TRIGGER_IN_BIST);
+    timed_event("BIST in an interval, after the run", cycle + 4, EVENT_HOLDOFF, phase++);
+    expect_sticky("BIST in an interval, event after the run", TRIGGER_HOLDOFF);
+    interval_end("BIST in an interval", h + 1 + BIST_STEPS * STEP, h + 3 + BIST_STEPS * STEP, phase++,
+                 LONG_REPEAT + 1);
+
+    // a BIST run that stops that pulse starts an interval from the run
+    wait (seen_words >= 32);
+    monitor_on = 1'b0;
+    bist_start(10'h300);
+    edge_cycle = cycle;
+    bist_wait_running();
+    timed_event("BIST's interval, during the run", cycle + 4, EVENT_IN_BIST, phase++);
+    bist_stop_run(bist);
+    resume_monitor();
+    ring_write(REPEAT, 32'h0);
+    expect_read(HOLDOFF, 32'(BIST_STEPS));
+    expect_sticky("BIST's interval, the last cycle before and an event during the run", TRIGGER_IN_BIST | TRIGGER_HOLDOFF);
+    timed_event("BIST's interval, after the run", cycle + 4, EVENT_HOLDOFF, phase++);
+    expect_sticky("BIST's interval, event after the run", TRIGGER_HOLDOFF);
+    expect_left("BIST's interval", edge_cycle + 1, edge_cycle + 1 + BIST_START_LATE, BIST_STEPS, cycle,
+                edge_cycle + BIST_STEPS * STEP - 2 * READ_LATENCY);
+    interval_end("BIST's interval", edge_cycle + BIST_STEPS * STEP, edge_cycle + BIST_START_LATE + BIST_STEPS * STEP + 2,
+                 phase++);
+    expect_sticky("BIST's interval", TRIGGER_HOLDOFF);
+
+    // the largest HOLDOFF: the count's upper bits without running it out, then a write of 0
+    write_holdoff(0);
+    write_holdoff(16'hFFFF);
+    expect_read(HOLDOFF, 32'hFFFF);
+    holdoff_reads(16'hFFFF, 0, 2);
+    write_holdoff(0);
+    expect_read(HOLDOFF_LEFT, 32'h0);
+    write_holdoff(16'hFFFF);
+    holdoff_reads(16'hFFFF, 1, -1);
+
+    // the clearing write of bit 24 against an event in the interval, which runs on
+    timed_event("bit 24 for the sweep", cycle + 4, EVENT_HOLDOFF, phase++);
+    same_cycle_sweep("holdoff", TRIGGER_HOLDOFF, 1'b0, same_offset);
+    ring_write(STATUS, TRIGGER_HOLDOFF);
+    expect_sticky("end of the sweep, after a write of 1 to bit 24", 32'h0);
+    write_holdoff(0);
+    timed_event("after a write of 0 to the largest HOLDOFF", cycle + 4, EVENT_ACCEPTED, phase++);
+    expect_read(HOLDOFF_LEFT, 32'h0);
+
+    // a write of 0 and an event in its cycle, the one before and the one after
+    if (same_offset >= 0) begin
+      for (int after = -1; after <= 1; after++) write_zero_meets_event(same_offset, after, 1'b0, phase++);
+      for (int after = 0; after <= 1; after++) write_zero_meets_event(same_offset, after, 1'b1, phase++);
+    end
+
+    // 0x8000 borrows through every bit
+    write_holdoff(16'h8000);
+    holdoff_reads(16'h8000, 0, 2);
+    write_holdoff(0);
+    write_holdoff(16'h8000);
+    holdoff_reads(16'h8000, 1, -1);
+  endtask
+
+  // rst_n ends a running interval at once and clears HOLDOFF.
+  task automatic holdoff_after_reset();
+    expect_read(HOLDOFF, 32'h0);
+    expect_read(HOLDOFF_LEFT, 32'h0);
+    holdoff_steps = 0;
+    holdoff_free = 0;
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2697,10 +3295,11 @@ module velvetleaf_tb;
       "bist":       begin run_bist(); run_bist_abort(); end
       "bist_abort": run_bist_abort();
       "tap":        run_tap();
-      "triggers":   begin run_triggers(); power_up(); run_capture_short(); end
+      "triggers":   begin run_triggers(); run_holdoff(); power_up(); holdoff_after_reset(); run_capture_short(); end
       "review":     run_review();
       "pass_end":   run_pass_end();
       "capture_short": run_capture_short();
+      "holdoff":    run_holdoff();
       default:      fail({"unknown run ", test_name});
     endcase
     repeat (100) @(negedge core_clk);
