@@ -284,8 +284,8 @@ endif
 # against the base and stops where it differs from the committed one.
 PATCH ?=
 LOGIC_WORK = $(BUILD)/logic_eco
-LOGIC_SCRIPTS = flow/scripts/eco_patch.py flow/scripts/eco_logic.tcl flow/scripts/eco_patches.py flow/scripts/eco_route.tcl \
-  flow/scripts/eco_splice.py flow/scripts/eco_final.tcl
+LOGIC_SCRIPTS = flow/scripts/eco_patch.py flow/scripts/eco_logic.tcl flow/scripts/eco_logic_repair.tcl flow/scripts/eco_patches.py \
+  flow/scripts/eco_route.tcl flow/scripts/eco_splice.py flow/scripts/eco_final.tcl scripts/eco_markers.tcl
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PATCH_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(foreach ram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(ram)_typ_1p20V_25C.lib)
@@ -298,6 +298,24 @@ patch: $(BUILD)/synth/1_2_yosys.v
 	mkdir -p $(BUILD)/reports
 	$(PATCH_COMMAND) --out flow/eco/$(DESIGN_NAME).patch --summary $(BUILD)/reports/eco_patch.txt
 
+# The patch's route needs more of the router's iterations than a metal fix (run t3: 145 markers left after 10).
+LOGIC_ROUTE_ITERATIONS ?= 30
+# Each route takes the nets of edited.def that have lost their wires, holds every other wire, and splices the
+# result into the final database (eco_final.tcl). The markers of each route are measured again in that database.
+define logic_route
+	$(PYTHON) flow/scripts/eco_patches.py $(LOGIC_WORK)/edited.def $(LOGIC_WORK)/patches.txt
+	ECO_WORK=$(LOGIC_WORK) ECO_ROUTE_ITERATIONS=$(LOGIC_ROUTE_ITERATIONS) \
+	  $(STAGE) flow/scripts/eco_route.tcl 2>&1 | tee $(BUILD)/logs/logic_eco_route_$(1).log
+	$(PYTHON) flow/scripts/eco_splice.py $(LOGIC_WORK)/edited.def $(LOGIC_WORK)/routed.def $(LOGIC_WORK)/touched_nets.txt \
+	  $(LOGIC_WORK)/spliced.def 2>&1 | tee $(BUILD)/logs/logic_eco_splice_$(1).log
+	ECO_WORK=$(LOGIC_WORK) $(STAGE) flow/scripts/eco_final.tcl 2>&1 | tee $(BUILD)/logs/logic_eco_final_$(1).log
+	cp $(LOGIC_WORK)/route_drc.rpt $(BUILD)/reports/logic_eco_route_drc_$(1).rpt
+	ODB=$(BUILD)/final/6_final.odb MARKERS=$(LOGIC_WORK)/route_drc.rpt REPORT=$(BUILD)/reports/logic_eco_markers_$(1).txt \
+	  $(STAGE) scripts/eco_markers.tcl 2>&1 | tee $(BUILD)/logs/logic_eco_markers_$(1).log
+endef
+
+# After the patch's own route, up to two rounds repair the new paths on sign-off's extraction, functional mode
+# first and then shift's hold, each routed like the patch. A round that changes nothing ends them.
 ifneq ($(PATCH),)
 $(HASHES)/logic_eco.sha: $(ECO_BASE)/final/6_final.odb $(BUILD)/synth/1_2_yosys.v FORCE
 	$(call hash_inputs,,$(ECO_BASE)/final/6_final.odb $(BUILD)/synth/1_2_yosys.v $(PATCH) $(LOGIC_SCRIPTS) $(BACK_END_COMMON))
@@ -309,19 +327,33 @@ $(BUILD)/final/6_final.odb: $(HASHES)/logic_eco.sha
 	ECO_BASE_DB=$(ECO_BASE)/final/6_final.odb ECO_PATCH=$(PATCH) ECO_WORK=$(LOGIC_WORK) \
 	  ECO_BASE_CHAINS=$(ECO_BASE)/reports/scan_chains.txt \
 	  $(STAGE) flow/scripts/eco_logic.tcl 2>&1 | tee $(BUILD)/logs/logic_eco_edit.log
-	$(PYTHON) flow/scripts/eco_patches.py $(LOGIC_WORK)/edited.def $(LOGIC_WORK)/patches.txt
-	ECO_WORK=$(LOGIC_WORK) $(STAGE) flow/scripts/eco_route.tcl 2>&1 | tee $(BUILD)/logs/logic_eco_route.log
-	$(PYTHON) flow/scripts/eco_splice.py $(LOGIC_WORK)/edited.def $(LOGIC_WORK)/routed.def $(LOGIC_WORK)/touched_nets.txt \
-	  $(LOGIC_WORK)/spliced.def 2>&1 | tee $(BUILD)/logs/logic_eco_splice.log
-	ECO_WORK=$(LOGIC_WORK) $(STAGE) flow/scripts/eco_final.tcl 2>&1 | tee $(BUILD)/logs/logic_eco_final.log
-	cp $(LOGIC_WORK)/route_drc.rpt $(BUILD)/reports/logic_eco_route_drc.rpt
-	ODB=$@ MARKERS=$(LOGIC_WORK)/route_drc.rpt REPORT=$(BUILD)/reports/logic_eco_markers.txt \
-	  $(STAGE) scripts/eco_markers.tcl 2>&1 | tee $(BUILD)/logs/logic_eco_markers.log
+	cp $(LOGIC_WORK)/touched_nets.txt $(BUILD)/reports/logic_eco_touched.txt
+	$(call logic_route,patch)
+	cp $(LOGIC_WORK)/routed_nets.txt $(BUILD)/reports/logic_eco_nets.txt
+	for round in 1 2; do \
+	  changed=0; \
+	  for mode in func shift; do \
+	    signoff run signoff/$(DESIGN_NAME).toml --only parasitics --out $(LOGIC_WORK)/parasitics \
+	      -D odb=$(BUILD)/final/6_final.odb 2>&1 | tee $(BUILD)/logs/logic_eco_parasitics_$${round}_$$mode.log || exit 1; \
+	    cp $(BUILD)/final/6_final.odb $(LOGIC_WORK)/round_input.odb; \
+	    ECO_INPUT=$(LOGIC_WORK)/round_input.odb ECO_MODE=$$mode ECO_WORK=$(LOGIC_WORK) \
+	      ECO_SPEF=$(LOGIC_WORK)/parasitics/parasitics \
+	      $(STAGE) flow/scripts/eco_logic_repair.tcl 2>&1 | tee $(BUILD)/logs/logic_eco_repair_$${round}_$$mode.log || exit 1; \
+	    cat $(LOGIC_WORK)/repair_$$mode.txt >> $(BUILD)/reports/logic_eco_rounds.txt; \
+	    if [ -s $(LOGIC_WORK)/touched_nets.txt ]; then \
+	      $(MAKE) --no-print-directory logic-route ROUTE_NAME=$${round}_$$mode PATCH=$(PATCH) || exit 1; changed=1; \
+	    fi; \
+	  done; \
+	  if [ $$changed = 0 ]; then break; fi; \
+	done
 	cp $(LOGIC_WORK)/scan_chains.txt $(BUILD)/reports/scan_chains.txt
 	cp $(ECO_BASE)/reports/spare_points.txt $(BUILD)/reports/
 	cp $(LOGIC_WORK)/edits.txt $(BUILD)/reports/logic_eco_edits.txt
-	cp $(LOGIC_WORK)/routed_nets.txt $(BUILD)/reports/logic_eco_nets.txt
 	test -s $@
+
+.PHONY: logic-route
+logic-route:
+	$(call logic_route,$(ROUTE_NAME))
 endif
 
 # The kit's seal ring and metal fill go into the top cell of the streamed layout.
@@ -360,12 +392,14 @@ spare-table:
 # The base is the released layout, rebuilt from its own commit (BASE_COMMIT) into ECO_BASE by make eco-base, and
 # its GDS layers must equal the release's record (BASE_LAYERS). make eco-signoff then applies the edit list
 # (RELEASE_EDITS) on the base's final database, with the resynthesised RTL of this commit as the reference
-# netlist, and runs every check of signoff/velvetleaf_eco.toml, which adds [frozen] against the base, and the
-# own checks with the edit list's spares and the base's supply wiring. ECO_REFERENCE, an earlier run's GDS layer
-# list of the same change, must then match every layer of the final GDS.
+# netlist, and runs every check of METAL_CONFIG, a configuration that adds [frozen] with base_layers against the
+# base, and the own checks with the edit list's spares and the base's supply wiring. ECO_REFERENCE, an earlier
+# run's GDS layer list of the same change, must then match every layer of the final GDS. Release 1.3's own
+# configuration lives at its commit, b2789e2, where make eco-signoff rebuilds it.
 BASE_COMMIT ?=
 BASE_LAYERS ?=
 RELEASE_EDITS ?=
+METAL_CONFIG ?=
 ECO_MASKS = Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
 ECO_REFERENCE ?=
 .PHONY: eco-base
@@ -395,6 +429,7 @@ eco-paths:
 .PHONY: eco-signoff
 eco-signoff:
 	test -n "$(RELEASE_EDITS)" || { echo "eco-signoff: set RELEASE_EDITS to the change's edit list"; exit 1; }
+	test -s "$(METAL_CONFIG)" || { echo "eco-signoff: set METAL_CONFIG to the change's sign-off configuration"; exit 1; }
 	test -s $(ECO_BASE)/reports/gds_layers.txt || { echo "eco-signoff: no base in $(ECO_BASE); run make eco-base"; exit 1; }
 	rm -rf $(BUILD)
 	$(MAKE) --no-print-directory synth gds views EDITS=$(RELEASE_EDITS)
@@ -406,7 +441,7 @@ eco-signoff:
 	    --report $(BUILD)/reports/metal_eco_markers_gds.txt || status=1; \
 	  $(if $(ECO_REFERENCE),$(PYTHON_EXE) scripts/gds_layers.py $(BUILD)/final/6_final.gds \
 	    --report $(BUILD)/reports/gds_layers_reference.txt --against $(ECO_REFERENCE) || status=1;) \
-	  signoff run signoff/$(DESIGN_NAME)_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff \
+	  signoff run $(METAL_CONFIG) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff \
 	  -D synth=$(BUILD)/synth/1_2_yosys.v -D odb=$(BUILD)/final/6_final.odb -D gds=$(BUILD)/final/6_final.gds \
 	  -D frozen_start=$(ECO_BASE)/final/6_final.odb 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
 	  $(MAKE) --no-print-directory eco-paths || status=1; \

@@ -47,8 +47,10 @@ for grade in grades:
         'layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]',
         "except = [",
     ]
+    reasons = {"drives-nothing": "drives nothing once the patch is in",
+               "diode-of-removed-net": "antenna diode of a removed cell's net"}
     for cell, reason in removed:
-        lines.append(f'  "{cell}",  # removed: {reason}')
+        lines.append(f'  "{cell}",  # removed: {reasons.get(reason, reason)}')
     for register in registers:
         lines.append(f'  "{register}",  # new register, a new sink of its clock')
     lines += [

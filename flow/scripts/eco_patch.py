@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import heapq
 import random
 import re
 import sys
@@ -589,6 +590,9 @@ def truth_table(master, pin):
 
 
 def gate_tables(netlist):
+    cached = getattr(netlist, "gates", None)
+    if cached is not None:
+        return cached
     gates = {}
     tables = {}
     for name, pins in netlist.pins.items():
@@ -603,6 +607,7 @@ def gate_tables(netlist):
                 tables[key] = truth_table(master, pin)
             inputs = tuple(pins.get(input_pin, "1'b0") for input_pin in master.inputs)
             gates[pins[pin]] = (tables[key], inputs)
+    netlist.gates = gates
     return gates
 
 
@@ -763,6 +768,8 @@ class Vectors:
         self.known = defaultdict(int)
         self.values = defaultdict(int)
         self.cache = {}
+        self.columns = []
+        self.tags = []
 
     @property
     def width(self):
@@ -784,7 +791,9 @@ class Vectors:
         mask = (1 << self.width) - 1
         return lambda key: (mask if self.held[key] else 0) if key in self.held else self(key)
 
-    def add_column(self, bits):
+    def add_column(self, bits, tag=None):
+        self.columns.append(dict(bits))
+        self.tags.append(tag)
         column = 1 << self.directed
         for key, bit in bits.items():
             self.known[key] |= column
@@ -826,7 +835,8 @@ def refine(netlists, vectors, threshold=4, rounds=6, log=None):
                     given_up[index].add(net)
                 else:
                     leaf_keys = keys[index]
-                    vectors.add_column({leaf_keys[leaf]: bit for leaf, bit in assigned.items() if leaf in leaf_keys})
+                    vectors.add_column({leaf_keys[leaf]: bit for leaf, bit in assigned.items() if leaf in leaf_keys},
+                                       (index, net))
                     added += 1
         if log:
             log(f"justify round {round_number + 1}: {added} columns, width {vectors.width}, "
@@ -1004,41 +1014,63 @@ def leaf_roots(netlist, name):
 
 
 class Prover:
-    """Searches for leaf values on which a net of the new netlist and a net of the base differ."""
+    """Searches for leaf values on which a net of the new netlist and a net of the base differ. The leaf values
+    of every difference found are kept, to become a further column."""
 
     XOR = 0b0110
+    XNOR = 0b1001
 
     def __init__(self, new, base, seed, limit=2000, held=None):
         self.sides = [(gate_tables(new), dict(new.leaves)), (gate_tables(base), dict(base.leaves))]
         self.seed = seed
         self.limit = limit
         self.fixed = {"k:" + key: bit for key, bit in (held or {}).items()}
+        self.counterexamples = []
 
-    def differ(self, new_net, base_net):
+    def cone(self, side, root, gates):
+        prefix = ("n:", "b:")[side]
+        source, keys = self.sides[side]
+
+        def rename(net):
+            if net in CONSTANT_NETS:
+                return net
+            if net in keys:
+                return "k:" + keys[net]
+            return prefix + net
+
+        stack = [root]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen or net in keys or net in CONSTANT_NETS or net not in source:
+                continue
+            seen.add(net)
+            table, inputs = source[net]
+            gates[prefix + net] = (table, tuple(rename(item) for item in inputs))
+            stack.extend(inputs)
+        return rename(root)
+
+    def solve(self, gates, name, variant):
+        justifier = Justifier(gates, f"{self.seed}:miter:{name}{variant}", limit=self.limit,
+                              cone_limit=2 * len(gates) + 2, fixed=self.fixed)
+        verdict, assigned = justifier.solve("miter", 1)
+        if verdict == "sat":
+            self.counterexamples.append({net[2:]: bit for net, bit in assigned.items() if net.startswith("k:")})
+        return verdict
+
+    def differ(self, new_net, base_net, inverted=False, variant=""):
         gates = {}
-        ends = []
-        for prefix, (source, keys), root in zip(("n:", "b:"), self.sides, (new_net, base_net)):
-            def rename(net):
-                if net in CONSTANT_NETS:
-                    return net
-                if net in keys:
-                    return "k:" + keys[net]
-                return prefix + net
-            ends.append(rename(root))
-            stack = [root]
-            seen = set()
-            while stack:
-                net = stack.pop()
-                if net in seen or net in keys or net in CONSTANT_NETS or net not in source:
-                    continue
-                seen.add(net)
-                table, inputs = source[net]
-                gates[prefix + net] = (table, tuple(rename(item) for item in inputs))
-                stack.extend(inputs)
-        gates["miter"] = (self.XOR, tuple(ends))
-        justifier = Justifier(gates, f"{self.seed}:miter:{new_net}", limit=self.limit, cone_limit=2 * len(gates) + 2,
-                              fixed=self.fixed)
-        return justifier.solve("miter", 1)[0]
+        ends = (self.cone(0, new_net, gates), self.cone(1, base_net, gates))
+        gates["miter"] = (self.XNOR if inverted else self.XOR, ends)
+        return self.solve(gates, new_net, variant)
+
+    def differ_gate(self, new_net, table, inputs):
+        """The same search against a gate of the given truth table over nets of either side, (side, net)."""
+        gates = {}
+        end = self.cone(0, new_net, gates)
+        gates["patch"] = (table, tuple(self.cone(side, net, gates) for side, net in inputs))
+        gates["miter"] = (self.XOR, (end, "patch"))
+        return self.solve(gates, new_net, ":gate")
 
 
 def compare_roots(new, base, new_signature, base_signature, new_support, base_support, prover, only=None):
@@ -1071,6 +1103,387 @@ def compare_roots(new, base, new_signature, base_signature, new_support, base_su
         if only is None and base_signature.get(port) != new_signature[port]:
             changed.append(("", port, ""))
     return changed, added, tally
+
+
+# RECTIFICATION
+# With every new register held at its reset value, the new logic is the base's again but for the changes that
+# need no new register (constants, decode). A new net whose function no base net has, but whose function with the
+# registers held is that of a base net, is the new version of that net. The base net is corrected there: its loads,
+# all or some, move to one gate on the old net or to a copy of the new logic, and the logic downstream stays the
+# base's own.
+
+def reset_values(new, added):
+    values = {}
+    for name in sorted(added):
+        master = master_of(new, name)
+        if "RESET_B" in master.inputs:
+            value = 0
+        elif "SET_B" in master.inputs:
+            value = 1
+        else:
+            continue
+        for pin in master.outputs:
+            if pin in new.pins[name]:
+                values[f"pin:{name}/{pin}"] = 1 - value if pin.endswith("_N") else value
+    return values
+
+
+def is_buffer(master, pin):
+    return (master is not None and master.kind == "combinational" and len(master.inputs) == 1
+            and master.functions.get(pin) == "A")
+
+
+class Forward:
+    """Signatures of a netlist evaluated again, in topological order, from nets whose signatures are replaced and
+    from cell inputs that see another value than their net (overrides: evaluator -> {input position: value})."""
+
+    def __init__(self, netlist):
+        self.evaluators = netlist.evaluators
+        self.fanout = defaultdict(list)
+        self.output_index = {}
+        for index, (_, inputs, output) in enumerate(self.evaluators):
+            self.output_index[output] = index
+            for net in dict.fromkeys(inputs):
+                self.fanout[net].append(index)
+
+    def changes(self, signatures, mask, replaced=None, overrides=None, seeds=()):
+        replaced = replaced or {}
+        overrides = overrides or {}
+        delta = dict(replaced)
+        pending = sorted(set(seeds) | {index for net in replaced for index in self.fanout.get(net, ())})
+        done = set()
+        while pending:
+            index = heapq.heappop(pending)
+            if index in done:
+                continue
+            done.add(index)
+            function, inputs, output = self.evaluators[index]
+            if output in replaced:
+                continue
+            values = [delta.get(net, signatures[net]) for net in inputs]
+            for position, value in overrides.get(index, {}).items():
+                values[position] = value
+            value = function(mask, *values)
+            if value != signatures[output]:
+                delta[output] = value
+                for following in self.fanout.get(output, ()):
+                    heapq.heappush(pending, following)
+        return delta
+
+    def cone(self, nets):
+        reached = set(nets)
+        stack = sorted(nets)
+        while stack:
+            net = stack.pop()
+            for index in self.fanout.get(net, ()):
+                output = self.evaluators[index][2]
+                if output not in reached:
+                    reached.add(output)
+                    stack.append(output)
+        return reached
+
+
+def root_table(new, base):
+    roots = []
+    for name in sorted(new.instances):
+        if not is_leaf(master_of(new, name)):
+            continue
+        for pin in leaf_roots(new, name):
+            for image in base.images.get(name, []):
+                base_net = base.pins[image].get(pin)
+                if base_net is not None:
+                    roots.append((image, pin, new.pins[name][pin], base_net))
+    return roots
+
+
+def correctable(base, net):
+    """A base net that can take a new driver: driven by a logic cell, read by cells only, and of no reserved
+    class."""
+    name, _ = base.driver.get(net, ("", ""))
+    if not name or name.startswith("spare_") or net in base.excluded:
+        return False
+    master = master_of(base, name)
+    if master is None or master.kind != "combinational" or is_tie(master):
+        return False
+    loads = base.functional.get(net, [])
+    return bool(loads) and all(load for load, _ in loads)
+
+
+def follows(base, net, group):
+    """True for the output of a buffer or an inverter whose input is in group, which follows its input."""
+    name, _ = base.driver.get(net, ("", ""))
+    master = master_of(base, name) if name else None
+    if master is None or master.kind != "combinational" or len(master.inputs) != 1:
+        return False
+    return base.pins[name].get(master.inputs[0]) in group
+
+
+REGISTER_NAME = re.compile(r"^pin:(.*?)(\$_[A-Z0-9_]+)?/(\w+)$")
+
+# Truth tables over rows (old value << 1) | register value.
+RELATIONS = {0b1110: "{n} | {r}", 0b1101: "{n} | ~{r}", 0b1000: "{n} & {r}", 0b0100: "{n} & ~{r}",
+             0b0110: "{n} ^ {r}", 0b1001: "~({n} ^ {r})", 0b0010: "~{n} & {r}", 0b0001: "~({n} | {r})",
+             0b0111: "~({n} & {r})", 0b1011: "~{n} | {r}", 0b1010: "{r}", 0b0101: "~{r}"}
+
+
+def relation(base_net, old, new_value, register_keys, register_signatures, mask):
+    """The new function of a corrected net in terms of its old function and one new register, where one register
+    decides it; otherwise the new registers that it reads."""
+    names = [register_name(key) for key in register_keys]
+    if len(register_keys) == 1:
+        register = register_signatures[0]
+        table = 0
+        for row in range(4):
+            columns = (old if row & 2 else old ^ mask) & (register if row & 1 else register ^ mask)
+            if not columns:
+                continue
+            bits = new_value & columns
+            if bits and bits != columns:
+                break
+            if bits:
+                table |= 1 << row
+        else:
+            if table in RELATIONS:
+                return RELATIONS[table].format(n=base_net, r=names[0])
+    return f"{base_net} with " + ", ".join(names)
+
+
+class Rectifier:
+    """Finds the rectification points: base nets whose loads, all or some, take the new function of a net of the
+    new netlist. A move of load pins is kept only where it makes roots match and breaks none, on the held
+    signatures; the new netlist's topological order makes the earliest points win."""
+
+    ACTIVATION = 4
+    OVERLAID = 256
+
+    def __init__(self, new, base, comparison, added, log):
+        self.new, self.base, self.comparison, self.log = new, base, comparison, log
+        self.reset = reset_values(new, added)
+        self.forward = Forward(base)
+        self.roots = root_table(new, base)
+        self.root_at = {(image, pin): index for index, (image, pin, _, _) in enumerate(self.roots)}
+        self.by_net = defaultdict(list)
+        for index, root in enumerate(self.roots):
+            self.by_net[root[3]].append(index)
+        self.register_keys = {net: key for net, key in new.leaves if key in self.reset and key.endswith("/Q")}
+        self.activated = set()
+        self.new_forward = Forward(new)
+
+    def slots(self, cell, pin):
+        master = master_of(self.base, cell)
+        pins = self.base.pins[cell]
+        position = master.inputs.index(pin)
+        return [(self.forward.output_index[pins[output]], position) for output in master.outputs
+                if pins.get(output) in self.forward.output_index]
+
+    def movable(self, cell, pin):
+        master = master_of(self.base, cell)
+        if is_leaf(master):
+            return (cell, pin) in self.root_at
+        return master is not None and master.kind == "combinational" and pin in master.inputs
+
+    def run(self):
+        """Passes until the points found are all activated. Each pass adds columns on which a found point's new
+        function differs from the base net's old one, alone and laid over the justified columns of nets that the
+        point reaches, so that the next pass sees a root that the point reaches only through a rare condition."""
+        vectors = self.comparison.vectors
+        for number in range(1, 3):
+            points, wrong = self.search()
+            fresh = [point for point in points if (point["new"], point["target"]) not in self.activated]
+            self.log(f"rectification pass {number}: {len(points)} points, {len(wrong)} roots left to cones")
+            if not fresh:
+                break
+            prover = Prover(self.new, self.base, self.comparison.seed, 64, held=self.comparison.held)
+            tags = defaultdict(list)
+            for column, tag in enumerate(vectors.tags):
+                if tag is not None:
+                    tags[tag].append(column)
+            added = 0
+            for point in fresh:
+                self.activated.add((point["new"], point["target"]))
+                first = len(prover.counterexamples)
+                for variant in range(self.ACTIVATION):
+                    prover.differ(point["new"], point["target"], point["polarity"] < 0, f":{variant}")
+                activations = prover.counterexamples[first:first + 2]
+                reached = [(1, net) for net in sorted(self.forward.cone([point["target"]]))]
+                reached += [(0, net) for net in sorted(self.new_forward.cone([point["new"]]))]
+                columns = sorted({column for tag in reached for column in tags.get(tag, ())})
+                step = max(1, len(columns) // self.OVERLAID)
+                for activation in activations:
+                    for column in columns[::step][:self.OVERLAID]:
+                        vectors.add_column({**vectors.columns[column], **activation})
+                        added += 1
+            for assignment in prover.counterexamples:
+                vectors.add_column(assignment)
+            self.log(f"rectification: {len(prover.counterexamples)} activation columns, {added} laid over justified "
+                     f"ones")
+            self.comparison.simulate()
+        return points, self.forward.cone([point["target"] for point in points])
+
+    def search(self):
+        comparison, new, base = self.comparison, self.new, self.base
+        free_new, free_base = comparison.free
+        held_new, held_base = comparison.holding
+        vectors = comparison.vectors
+        width = vectors.width
+        mask = (1 << width) - 1
+        reset = self.reset
+        cofactor = simulate(new, lambda key: (mask if reset[key] else 0) if key in reset else vectors(key), width)
+        known = set()
+        by_signature = defaultdict(list)
+        for net in sorted(free_base):
+            if net in CONSTANT_NETS:
+                continue
+            known.add(free_base[net])
+            if correctable(base, net):
+                by_signature[free_base[net]].append(net)
+        candidates = []
+        for _, _, net in new.evaluators:
+            signature, old = free_new[net], cofactor[net]
+            if signature in known or old in (0, mask) or old == signature:
+                continue
+            if old in by_signature or old ^ mask in by_signature:
+                candidates.append(net)
+
+        roots = self.roots
+        want = [held_new[new_net] for _, _, new_net, _ in roots]
+        current = dict(held_base)
+        overrides = {}
+        root_values = {}
+        moved = set()
+        wrong = {index for index, (_, _, _, base_net) in enumerate(roots) if current[base_net] != want[index]}
+
+        def trial(moves):
+            trial_overrides = {index: dict(slots) for index, slots in overrides.items()}
+            trial_roots = {}
+            seeds = set()
+            for cell, pin, value in moves:
+                if (cell, pin) in self.root_at:
+                    trial_roots[self.root_at[(cell, pin)]] = value
+                    continue
+                for index, position in self.slots(cell, pin):
+                    trial_overrides.setdefault(index, {})[position] = value
+                    seeds.add(index)
+            delta = self.forward.changes(current, mask, overrides=trial_overrides, seeds=seeds)
+            touched = {index for net in delta for index in self.by_net.get(net, ())} | set(trial_roots)
+
+            def value(index):
+                if index in trial_roots:
+                    return trial_roots[index]
+                if index in root_values:
+                    return root_values[index]
+                return delta.get(roots[index][3], current[roots[index][3]])
+
+            fixed = {index for index in touched & wrong if value(index) == want[index]}
+            broken = {index for index in touched - wrong if value(index) != want[index]}
+            return (delta, trial_overrides, trial_roots), fixed, broken
+
+        # Safeguards as for reuse: the prover, with the new registers held, must find no difference, and where it
+        # gives up the supports must be equal and the signature balanced.
+        hidden_support = Supports(new, comparison.index, reset)
+        base_support = comparison.supports[1]
+        prover = Prover(new, base, comparison.seed, 64, held=reset)
+        tally = defaultdict(int)
+        checked = {}
+        verdicts = {}
+
+        def proven(net, target, polarity):
+            if (net, target) not in checked:
+                verdict = prover.differ(net, target, inverted=polarity < 0)
+                tally[verdict] += 1
+                verdicts[(net, target)] = verdict
+                ones = bin(cofactor[net]).count("1")
+                checked[(net, target)] = verdict == "unsat" or (
+                    verdict == "abort" and hidden_support(net) == base_support(target)
+                    and min(ones, width - ones) * 16 >= width)
+            return checked[(net, target)]
+
+        found = {}
+        dropped = 0
+
+        def keep(state, fixed, moves, net, polarities):
+            delta, trial_overrides, trial_roots = state
+            current.update(delta)
+            overrides.clear()
+            overrides.update(trial_overrides)
+            root_values.update(trial_roots)
+            wrong.difference_update(fixed)
+            for cell, pin, _ in moves:
+                moved.add((cell, pin))
+                target = base.pins[cell][pin]
+                point = found.setdefault((net, target), {"new": net, "target": target,
+                                                         "polarity": polarities[target], "pins": [], "roots": set()})
+                point["pins"].append((cell, pin))
+                point["roots"] |= {roots[index][0] for index in fixed}
+
+        for net in candidates:
+            old = cofactor[net]
+            plus = by_signature.get(old, [])
+            minus = by_signature.get(old ^ mask, [])
+            group = set(plus) | set(minus)
+            heads = [(target, 1) for target in plus if not follows(base, target, group)]
+            heads += [(target, -1) for target in minus if not follows(base, target, group)]
+            groups = []
+            for target, polarity in heads:
+                wanted = held_new[net] if polarity > 0 else held_new[net] ^ mask
+                if current[target] == wanted:
+                    continue
+                pins = [(cell, pin) for cell, pin in sorted(base.functional[target])
+                        if (cell, pin) not in moved and self.movable(cell, pin)]
+                if pins:
+                    groups.append((target, polarity, [(cell, pin, wanted) for cell, pin in pins]))
+            if not groups:
+                continue
+            polarities = {target: polarity for target, polarity, _ in groups}
+
+            # Every load of every head together, then each head, then each load pin on its own.
+            tries = [[move for _, _, moves in groups for move in moves]]
+            if len(groups) > 1:
+                tries += [moves for _, _, moves in groups]
+            tries += [[move] for _, _, moves in groups for move in moves if len(moves) > 1]
+            kept = False
+            for moves in tries:
+                if any((cell, pin) in moved for cell, pin, _ in moves):
+                    continue
+                state, fixed, broken = trial(moves)
+                if not fixed and moves is tries[0]:
+                    break
+                if not fixed or broken:
+                    continue
+                targets = sorted({base.pins[cell][pin] for cell, pin, _ in moves})
+                if not all(proven(net, target, polarities[target]) for target in targets):
+                    continue
+                keep(state, fixed, moves, net, polarities)
+                kept = True
+            if not kept:
+                dropped += 1
+
+        points = [found[key] for key in found]
+        for point in points:
+            point["proof"] = verdicts.get((point["new"], point["target"]), "")
+            point["roots"] = sorted(point["roots"])
+            point["pins"].sort()
+        self.log(f"rectification: {len(candidates)} candidates, {len(points)} points kept, {dropped} dropped; "
+                 f"points {tally_text(tally, 'left undecided, kept only when balanced')}")
+        return points, wrong
+
+
+def register_name(key):
+    match = REGISTER_NAME.match(key)
+    if not match:
+        return key
+    return match.group(1) + ("" if match.group(3) == "Q" else "/" + match.group(3))
+
+
+def describe(point, comparison, register_keys):
+    free_new, free_base = comparison.free
+    mask = (1 << comparison.vectors.width) - 1
+    support = comparison.supports[0](point["new"])
+    readers = [(key, leaf) for leaf, key in sorted(register_keys.items(), key=lambda item: item[1])
+               if key in comparison.index and support >> comparison.index[key] & 1]
+    value = free_new[point["new"]] ^ (0 if point["polarity"] > 0 else mask)
+    return relation(point["target"], free_base[point["target"]], value, [key for key, _ in readers],
+                    [free_new[leaf] for _, leaf in readers], mask)
 
 
 # PATCH
@@ -1110,8 +1523,11 @@ def serves_text(roots, shown=3):
 
 
 class Builder:
+    """New logic built backwards from nets of the new netlist. A base net in forbidden (the nets that a correction
+    changes) is never reused, since its signature no longer holds and reading it could close a loop."""
+
     def __init__(self, new, base, new_signature, base_signature, supports, prover, constant, added, locations,
-                 width):
+                 width, forbidden=frozenset()):
         self.new = new
         self.base = base
         self.new_signature = new_signature
@@ -1127,7 +1543,7 @@ class Builder:
         self.candidates = defaultdict(list)
         self.clock_candidates = defaultdict(list)
         for net, signature in base_signature.items():
-            if net in CONSTANT_NETS:
+            if net in CONSTANT_NETS or net in forbidden:
                 continue
             if net not in base.excluded:
                 self.candidates[signature].append(net)
@@ -1136,6 +1552,7 @@ class Builder:
         self.sources = {}
         self.nodes = {}
         self.order = []
+        self.costs = {}
 
     def leaf_source(self, net):
         """An existing leaf's output is read from its own base net, even where that net only feeds the scan chain."""
@@ -1170,23 +1587,124 @@ class Builder:
             found = ("constant", 1 if signature == self.mask else 0)
         elif signature not in (0, self.mask) and self.reusable(net, signature):
             found = ("signature", net)
-        elif master.kind == "combinational" and len(master.inputs) == 1 and master.functions[driver[1]] == "A":
+        elif is_buffer(master, driver[1]):
             found = self.source(self.new.pins[driver[0]][master.inputs[0]])
         else:
             node = f"cell:{driver[0]}"
             found = ("node", node)
             self.sources[net] = found
-            self.nodes[node] = {"master": master.name, "pin": driver[1], "inputs": []}
-            self.order.append(node)
-            for pin in master.inputs:
-                input_net = self.new.pins[driver[0]].get(pin)
-                if input_net is None:
-                    continue
-                self.nodes[node]["inputs"].append((pin, self.source(input_net)))
+            self.add_node(node, master.name, driver[1], self.new.pins[driver[0]], master.inputs)
         if found is None:
             fail(f"no source for net {net} of the new netlist")
         self.sources[net] = found
         return found
+
+    def add_node(self, node, master_name, pin, pins, input_pins):
+        self.nodes[node] = {"master": master_name, "pin": pin, "inputs": []}
+        self.order.append(node)
+        for input_pin in input_pins:
+            if input_pin in pins:
+                self.nodes[node]["inputs"].append((input_pin, self.source(pins[input_pin])))
+        return ("node", node)
+
+    def drive(self, net, polarity, tag):
+        """A cell of its own that gives the new function (inverted for polarity -1) to the loads of one corrected
+        base net, so that each corrected net keeps its own driver and no more loads than it had."""
+        name, pin = self.new.driver[net]
+        master = master_of(self.new, name)
+        while is_buffer(master, pin):
+            net = self.new.pins[name][master.inputs[0]]
+            name, pin = self.new.driver.get(net, ("", ""))
+            master = master_of(self.new, name) if name else None
+        if master is None or master.kind != "combinational":
+            fail(f"rectification point {net} is not driven by a logic cell")
+        node = f"drive:{tag}"
+        if polarity > 0:
+            return self.add_node(node, master.name, pin, self.new.pins[name], master.inputs)
+        twin = complement(self.new.masters, master, pin)
+        if twin:
+            return self.add_node(node, twin[0], twin[1], self.new.pins[name], master.inputs)
+        self.nodes[node] = {"master": INVERTER, "pin": "Y", "inputs": []}
+        self.order.append(node)
+        self.nodes[node]["inputs"].append(("A", self.source(net)))
+        return ("node", node)
+
+    def cost(self, net):
+        """New cells that source(net) would build, counted without the prover."""
+        memo = self.costs
+        if net in memo:
+            return memo[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            name, pin = self.new.driver.get(current, ("", ""))
+            master = master_of(self.new, name) if name else None
+            signature = self.new_signature.get(current)
+            if (current in self.sources or master is None or master.kind != "combinational"
+                    or current in self.constant or signature in (0, self.mask) or signature in self.candidates):
+                memo[current] = 0
+                stack.pop()
+                continue
+            inputs = [self.new.pins[name][input_pin] for input_pin in master.inputs if input_pin in self.new.pins[name]]
+            pending = [item for item in inputs if item not in memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            memo[current] = (0 if is_buffer(master, pin) else 1) + sum(memo[item] for item in dict.fromkeys(inputs))
+            stack.pop()
+        return memo[net]
+
+    def cone_nets(self, net):
+        nets = []
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen or current in CONSTANT_NETS:
+                continue
+            seen.add(current)
+            nets.append(current)
+            name, _ = self.new.driver.get(current, ("", ""))
+            master = master_of(self.new, name) if name else None
+            if master is not None and master.kind == "combinational":
+                stack.extend(self.new.pins[name][pin] for pin in master.inputs if pin in self.new.pins[name])
+        return sorted(nets)
+
+    def correction(self, point, old, prover, gates):
+        """One gate that makes the new function of a rectification point from the corrected net's old value and
+        one net of the new logic, where that is cheaper than a copy of the new logic and the prover finds no
+        difference; the corrected net's old driver then stays."""
+        net, target, polarity = point["new"], point["target"], point["polarity"]
+        wanted = self.new_signature[net] ^ (0 if polarity > 0 else self.mask)
+        budget = self.cost(net)
+        options = []
+        for other in self.cone_nets(net):
+            if other == net or self.cost(other) + 1 >= budget:
+                continue
+            value = self.new_signature[other]
+            for rank, (master, output, pins, function, table) in enumerate(gates):
+                for first, second in (("target", "other"), ("other", "target")):
+                    values = {"target": old, "other": value}
+                    if function(self.mask, values[first], values[second]) == wanted:
+                        options.append((self.cost(other), rank, other, master, output, pins, table,
+                                        (first, second)))
+        rows = 0b1111
+        for cost, _, other, master, output, pins, table, order in sorted(options)[:4]:
+            sides = {"target": (1, target), "other": (0, other)}
+            verdict = prover.differ_gate(net, table if polarity > 0 else table ^ rows,
+                                         [sides[order[0]], sides[order[1]]])
+            if verdict == "unsat":
+                sources = {"target": ("net", target), "other": self.source(other)}
+                node = f"correct:{target}"
+                self.nodes[node] = {"master": master, "pin": output,
+                                    "inputs": [(pins[0], sources[order[0]]), (pins[1], sources[order[1]])]}
+                self.order.append(node)
+                point["gate"] = (master, other)
+                return ("node", node)
+        return None
 
     def reusable(self, net, signature):
         """Base nets of the same signature and leaf support that the prover cannot tell apart from the new net.
@@ -1220,187 +1738,347 @@ class Builder:
                 node["inputs"].append((pin, ("clock", self.new_signature[net])))
             else:
                 node["inputs"].append((pin, self.source(net)))
-        if is_scan_flop(self.new.masters.get(scan_twin(master.name))):
+        if is_scan_flop(self.new.masters.get(scan_twin(master.name))) and not FALLING_EDGE.search(name):
             node["inputs"].append(("SCE", ("scan_enable",)))
         return node
+
+
+INVERTER = "sg13g2_inv_1"
+BUFFER = "sg13g2_buf_1"
+COMPLEMENTS = {}
+
+
+def two_input_gates(masters):
+    """Two-input logic masters of drive 1, as (master, output, inputs, function, truth table)."""
+    gates = []
+    for name in sorted(masters):
+        master = masters[name]
+        if (name.startswith("$") or master.kind != "combinational" or len(master.inputs) != 2
+                or len(master.outputs) != 1 or not name.endswith("_1")):
+            continue
+        output = master.outputs[0]
+        if output not in master.functions:
+            continue
+        gates.append((name, output, tuple(master.inputs), compile_function(master.functions[output], master.inputs),
+                      truth_table(master, output)))
+    return gates
+
+
+def complement(masters, master, pin):
+    """The master with the same inputs whose output is the inverse of master's, preferring the same drive."""
+    key = (master.name, pin)
+    if key not in COMPLEMENTS:
+        rows = (1 << (1 << len(master.inputs))) - 1
+        table = truth_table(master, pin) ^ rows
+        drive = master.name.rsplit("_", 1)[-1]
+        choices = []
+        for other in masters.values():
+            if (other.name.startswith("$") or other.kind != "combinational" or other.inputs != master.inputs
+                    or len(other.outputs) != 1 or other.outputs[0] not in other.functions):
+                continue
+            if truth_table(other, other.outputs[0]) == table:
+                choices.append((other.name.rsplit("_", 1)[-1] != drive, len(other.name), other.name,
+                                other.outputs[0]))
+        COMPLEMENTS[key] = min(choices)[2:] if choices else None
+    return COMPLEMENTS[key]
 
 
 def scan_twin(master_name):
     return master_name.replace("sg13g2_", "sg13g2_s", 1)
 
 
+def buffer_class(netlist, net):
+    """The nets of the buffer tree that net belongs to, from its source down, which all carry one function."""
+    top = net
+    while True:
+        name, pin = netlist.driver.get(top, ("", ""))
+        master = master_of(netlist, name) if name else None
+        if not is_buffer(master, pin):
+            break
+        top = netlist.pins[name][master.inputs[0]]
+    members = [top]
+    for current in members:
+        for name, _ in sorted(netlist.loads.get(current, ())):
+            master = master_of(netlist, name) if name else None
+            if master is not None and master.outputs and is_buffer(master, master.outputs[0]):
+                output = netlist.pins[name].get(master.outputs[0])
+                if output and output not in members:
+                    members.append(output)
+    return members
+
+
 FALLING_EDGE = re.compile(r"\$_[A-Z]*DFF[A-Z]*_N")
 
 TIE_LOADS = 4
-NEW_LOADS = 4
+LOAD_LIMIT = 8
 
 
-def assemble(builder, changed, added):
-    new, base, locations = builder.new, builder.base, builder.locations
-    uses = []
-    for image, pin, name in changed:
-        if not image:
-            fail(f"top output {pin} differs, which no rewire can repair")
-        net = new.pins[name][pin]
-        if pin in master_of(new, name).clock_pins:
-            uses.append((("base", image), pin, ("clock", builder.new_signature[net])))
-        else:
-            uses.append((("base", image), pin, builder.source(net)))
-    for name in added:
-        builder.register(name)
-    for node_id, node in builder.nodes.items():
-        for pin, source in node["inputs"]:
-            if pin == "SCE" and FALLING_EDGE.search(node_id):
+class Assembly:
+    """The patch, built in steps: each step's builder may read a netlist that holds the earlier steps (base:
+    names then become new: where the earlier step made the net). Loads are counted on the base's own nets across
+    every step, so that no base net ends above Liberty's fanout limit."""
+
+    def __init__(self, base, locations):
+        self.base = base
+        self.locations = locations
+        self.base_nets = set(base.driver) | set(base.loads)
+        self.patch = Patch()
+        self.patch.reused = set()
+        self.loads = defaultdict(int)
+        for net, loads in base.functional.items():
+            self.loads[net] = len(loads)
+        self.cells = 0
+        self.net_count = 0
+        self.tie_count = 0
+        self.rewired = {}
+        self.copies = defaultdict(int)
+        self.shortfalls = []
+
+    def netref(self, net):
+        return ("base:" if net in self.base_nets else "new:") + net
+
+    def room(self, net):
+        return net not in self.base_nets or self.loads[net] < LOAD_LIMIT
+
+    def add(self, builder, uses):
+        """uses: (consumer, pin, source, roots) with consumer ("base", instance) for a pin that is rewired or
+        ("node", id) for an input of a new cell, and roots the roots that the pin serves."""
+        new, base, locations = builder.new, builder.base, self.locations
+        uses = list(uses)
+        for node_id, node in builder.nodes.items():
+            for pin, source in node["inputs"]:
+                uses.append((("node", node_id), pin, source, None))
+
+        # SERVED ROOTS
+        consumers = defaultdict(list)
+        for consumer, _, source, roots in uses:
+            if source[0] == "node":
+                consumers[source[1]].append((consumer, roots))
+        served = {node_id: set() for node_id in builder.nodes}
+        reached = {node_id: set() for node_id in builder.nodes}
+        changed = True
+        while changed:
+            changed = False
+            for node_id in builder.nodes:
+                direct = set()
+                base_reached = set()
+                for (kind, name), roots in consumers[node_id]:
+                    if kind == "base":
+                        direct |= roots
+                        base_reached.add(name)
+                    elif builder.nodes[name].get("register"):
+                        direct.add(name)
+                        base_reached |= reached[name]
+                    else:
+                        direct |= served[name]
+                        base_reached |= reached[name]
+                if direct - served[node_id] or base_reached - reached[node_id]:
+                    served[node_id] |= direct
+                    reached[node_id] |= base_reached
+                    changed = True
+        everywhere = centroid([locations.get(name) for (kind, name), _, _, _ in uses if kind == "base"]) or (0.0, 0.0)
+        place = {node_id: centroid([locations.get(name) for name in reached[node_id]]) or everywhere
+                 for node_id in builder.nodes}
+
+        # NAMES
+        names = {}
+        nets = {}
+        cells = []
+        registers = sorted(node_id for node_id, node in builder.nodes.items() if node.get("register"))
+
+        def name_cell(node_id):
+            self.cells += 1
+            names[node_id] = f"eco_{self.cells}"
+            cells.append(node_id)
+
+        def name_net(node_id):
+            self.net_count += 1
+            nets[node_id] = f"eco_net_{self.net_count}"
+            return nets[node_id]
+
+        for node_id in builder.order:
+            if node_id in builder.nodes:
+                name_cell(node_id)
+        for node_id in registers:
+            names[node_id] = node_id
+        for node_id in cells:
+            name_net(node_id)
+        for node_id in registers:
+            if consumers[node_id]:
+                name_net(node_id)
+
+        # RESOLUTION
+        # A base net takes a new load only while it has room under LOAD_LIMIT. Where every equal net is full, its
+        # driver is copied as a new cell, whose inputs follow the same rule.
+        def nearest(candidates, point):
+            def key(net):
+                driver = base.driver.get(net, ("", ""))[0]
+                where = locations.get(driver)
+                return (distance(where, point) if where and point else float("inf"), net)
+            ranked = sorted(candidates, key=key)
+            return next((net for net in ranked if self.room(net)), None), ranked
+
+        def copy_driver(net, point, roots):
+            """A new cell like the driver of a full base net, or None for a driver that cannot be copied."""
+            driver, pin = base.driver.get(net, ("", ""))
+            master = master_of(base, driver) if driver else None
+            if master is None or master.kind != "combinational" or driver.startswith("spare_"):
+                return None
+            node_id = f"copy:{net}:{self.copies[net]}"
+            self.copies[net] += 1
+            builder.nodes[node_id] = {"master": master.name, "pin": pin, "inputs": []}
+            name_cell(node_id)
+            name_net(node_id)
+            served[node_id] = set(roots)
+            place[node_id] = point
+            for input_pin in master.inputs:
+                if input_pin in base.pins[driver]:
+                    source = ("base", base.pins[driver][input_pin])
+                    builder.nodes[node_id]["inputs"].append((input_pin, source))
+                    queue.append((("node", node_id), input_pin, source, None))
+            return node_id
+
+        def split(net, point, roots):
+            """Where a full net's driver cannot be copied (a register), a new buffer takes over the existing load
+            nearest to point and serves the new loads too, so the net keeps its count."""
+            loads = [(distance(locations[name], point) if name in locations and point else float("inf"), name, pin)
+                     for name, pin in base.functional.get(net, ()) if name in self.base.instances
+                     and (name, pin) not in self.rewired and pin not in master_of(base, name).clock_pins
+                     and pin not in ("SCD", "SCE")]
+            if not loads:
+                return None
+            _, name, pin = min(loads)
+            node_id = f"split:{net}:{self.copies[net]}"
+            self.copies[net] += 1
+            builder.nodes[node_id] = {"master": BUFFER, "pin": "X", "inputs": [("A", ("net", net))]}
+            name_cell(node_id)
+            name_net(node_id)
+            served[node_id] = set(roots)
+            place[node_id] = point
+            queue.append((("node", node_id), "A", ("net", net), None))
+            queue.append((("base", name), pin, ("node", node_id), {name}))
+            self.rewired[(name, pin)] = None
+            self.loads[nets[node_id]] += 1
+            return node_id
+
+        open_copies = {}
+        ties = {0: [], 1: []}
+        resolved = []
+        queue = list(uses)
+        position = 0
+        while position < len(queue):
+            consumer, pin, source, roots = queue[position]
+            position += 1
+            point = locations.get(consumer[1]) if consumer[0] == "base" else place[consumer[1]]
+            if roots is None:
+                roots = served[consumer[1]] if consumer[0] == "node" and not builder.nodes[consumer[1]].get(
+                    "register") else {consumer[1]}
+            kind = source[0]
+            net = None
+            if kind == "node":
+                resolved.append([consumer, pin, "new:" + nets[source[1]]])
                 continue
-            uses.append((("node", node_id), pin, source))
+            if kind == "net":
+                self.loads[source[1]] += 1
+                resolved.append([consumer, pin, self.netref(source[1])])
+                continue
+            if kind == "constant":
+                ties[source[1]].append((len(resolved), roots))
+                resolved.append([consumer, pin, None])
+                continue
+            if kind == "base":
+                candidates = [item for item in buffer_class(base, source[1])
+                              if item == source[1] or item not in base.excluded]
+            elif kind == "signature":
+                candidates = builder.matches[source[1]]
+            elif kind == "clock":
+                candidates = builder.clock_candidates.get(source[1])
+                if not candidates:
+                    fail(f"no clock net of the base matches the clock of {consumer[1]}/{pin}")
+            else:
+                candidates = sorted(base.scan_enable_nets)
+                if not candidates:
+                    fail("the base has no scan enable net")
+            net, ranked = nearest(candidates, point)
+            if net is None and kind not in ("clock", "scan_enable"):
+                # Only the requested net's own driver is copied (the nearest equal net for a reused signature), so
+                # that a chain of copies runs strictly towards the leaves and cannot close a loop.
+                full = source[1] if kind == "base" else ranked[0]
+                copied = open_copies.get(full)
+                if copied is None or self.loads[nets[copied]] >= LOAD_LIMIT:
+                    copied = copy_driver(full, point, roots) or split(full, point, roots)
+                    open_copies[full] = copied
+                if copied is not None:
+                    self.loads[nets[copied]] += 1
+                    resolved.append([consumer, pin, "new:" + nets[copied]])
+                    continue
+            if net is None:
+                self.shortfalls.append(f"{consumer[1]}/{pin} on {ranked[0]}")
+                net = ranked[0]
+            self.loads[net] += 1
+            if net in self.base_nets:
+                self.patch.reused.add(net)
+            resolved.append([consumer, pin, self.netref(net)])
 
-    # SERVED ROOTS
-    consumers = defaultdict(set)
-    for consumer, _, source in uses:
-        if source[0] == "node":
-            consumers[source[1]].add(consumer)
-    served = {}
-    reached = {}
-    for node_id in builder.nodes:
-        served[node_id] = set()
-        reached[node_id] = set()
-    changed_flag = True
-    while changed_flag:
-        changed_flag = False
-        for node_id in builder.nodes:
-            direct = set()
-            base_reached = set()
-            for kind, name in consumers[node_id]:
-                if kind == "base":
-                    direct.add(name)
-                    base_reached.add(name)
-                elif builder.nodes[name].get("register"):
-                    direct.add(name)
-                    base_reached |= reached[name]
-                else:
-                    direct |= served[name]
-                    base_reached |= reached[name]
-            if direct - served[node_id] or base_reached - reached[node_id]:
-                served[node_id] |= direct
-                reached[node_id] |= base_reached
-                changed_flag = True
-    everywhere = centroid([locations.get(image) for image, _, _ in changed]) or (0.0, 0.0)
-    place = {}
-    for node_id in builder.nodes:
-        place[node_id] = centroid([locations.get(name) for name in reached[node_id]]) or everywhere
+        # TIES
+        tie_cells = []
+        for value in (0, 1):
+            loads = ties[value]
+            for start in range(0, len(loads), TIE_LOADS):
+                self.tie_count += 1
+                self.net_count += 1
+                name = f"eco_tie_{self.tie_count}"
+                net = f"eco_net_{self.net_count}"
+                roots = set()
+                for position, served_roots in loads[start:start + TIE_LOADS]:
+                    resolved[position][2] = "new:" + net
+                    roots |= served_roots
+                tie_cells.append((name, "sg13g2_tiehi" if value else "sg13g2_tielo", net, roots))
 
-    # NAMES
-    patch = Patch()
-    names = {}
-    net_names = {}
-    cell_order = [node_id for node_id in builder.order if node_id in builder.nodes]
-    for index, node_id in enumerate(cell_order, 1):
-        names[node_id] = f"eco_{index}"
-    for node_id in sorted(added):
-        names[node_id] = node_id
-
-    def node_net(node_id):
-        if node_id not in net_names:
-            net_names[node_id] = f"eco_net_{len(net_names) + 1}"
-        return net_names[node_id]
-
-    for node_id in cell_order:
-        node_net(node_id)
-    for node_id in sorted(added):
-        if consumers[node_id]:
-            node_net(node_id)
-
-    # A net of the base takes at most NEW_LOADS new loads while an equal net nearby still has room, so that the
-    # new registers do not all land on one clock leaf, scan enable or reset buffer.
-    added_loads = defaultdict(int)
-
-    def nearest(nets, point):
-        def key(net):
-            driver = base.driver.get(net, ("", ""))[0]
-            where = locations.get(driver)
-            return (distance(where, point) if where and point else float("inf"), net)
-        ranked = sorted(nets, key=key)
-        chosen = next((net for net in ranked if added_loads[net] < NEW_LOADS), ranked[0])
-        added_loads[chosen] += 1
-        return chosen
-
-    ties = {0: [], 1: []}
-    reused = set()
-    resolved = []
-    for consumer, pin, source in uses:
-        point = locations.get(consumer[1]) if consumer[0] == "base" else place[consumer[1]]
-        kind = source[0]
-        if kind == "node":
-            netref = "new:" + node_net(source[1])
-        elif kind == "base":
-            netref = "base:" + source[1]
-        elif kind == "signature":
-            netref = "base:" + nearest(builder.matches[source[1]], point)
-        elif kind == "clock":
-            nets = builder.clock_candidates.get(source[1])
-            if not nets:
-                fail(f"no clock net of the base matches the clock of {consumer[1]}/{pin}")
-            netref = "base:" + nearest(nets, point)
-        elif kind == "scan_enable":
-            if not base.scan_enable_nets:
-                fail("the base has no scan enable net")
-            netref = "base:" + nearest(sorted(base.scan_enable_nets), point)
-        else:
-            ties[source[1]].append(len(resolved))
-            netref = None
-        if netref and netref.startswith("base:"):
-            reused.add(netref[5:])
-        resolved.append([consumer, pin, netref])
-
-    # TIES
-    tie_cells = []
-    for value in (0, 1):
-        loads = ties[value]
-        for start in range(0, len(loads), TIE_LOADS):
-            index = len(tie_cells) + 1
-            name = f"eco_tie_{index}"
-            net = f"eco_net_{len(net_names) + index}"
-            group = loads[start:start + TIE_LOADS]
-            roots = set()
-            for position in group:
-                kind, name_ = resolved[position][0]
-                resolved[position][2] = "new:" + net
-                if kind == "base" or builder.nodes[name_].get("register"):
-                    roots.add(name_)
-                else:
-                    roots |= served[name_]
-            tie_cells.append((name, "sg13g2_tiehi" if value else "sg13g2_tielo", net, roots))
-
-    # LINES
-    by_consumer = defaultdict(list)
-    for consumer, pin, netref in resolved:
-        by_consumer[consumer].append((pin, netref))
-    for node_id in cell_order:
-        patch.cells.append((names[node_id], builder.nodes[node_id]["master"], serves_text(served[node_id])))
-    for name, master, net, roots in tie_cells:
-        patch.cells.append((name, master, serves_text(roots)))
-    for node_id in sorted(added):
-        patch.registers.append((node_id, builder.nodes[node_id]["master"]))
-    patch.nets = [net_names[node_id] for node_id in net_names] + [net for _, _, net, _ in tie_cells]
-    patch.nets.sort(key=lambda net: int(net.rsplit("_", 1)[1]))
-    for node_id in cell_order:
-        node = builder.nodes[node_id]
-        patch.connects.append((names[node_id], node["pin"], "new:" + net_names[node_id]))
-        for pin, netref in by_consumer[("node", node_id)]:
-            patch.connects.append((names[node_id], pin, netref))
-    for name, master, net, _ in tie_cells:
-        patch.connects.append((name, "L_HI" if master.endswith("tiehi") else "L_LO", "new:" + net))
-    for node_id in sorted(added):
-        for pin, netref in by_consumer[("node", node_id)]:
-            patch.connects.append((node_id, pin, netref))
-        if node_id in net_names:
-            patch.connects.append((node_id, "Q", "new:" + net_names[node_id]))
-    for consumer, pin, netref in resolved:
-        if consumer[0] == "base":
+        # LINES
+        patch = self.patch
+        by_consumer = defaultdict(list)
+        for consumer, pin, netref in resolved:
+            by_consumer[consumer].append((pin, netref))
+        for node_id in cells:
+            patch.cells.append((names[node_id], builder.nodes[node_id]["master"], serves_text(served[node_id])))
+        for name, master, net, roots in tie_cells:
+            patch.cells.append((name, master, serves_text(roots)))
+        for node_id in registers:
+            patch.registers.append((node_id, builder.nodes[node_id]["master"]))
+        patch.nets += [nets[node_id] for node_id in nets] + [net for _, _, net, _ in tie_cells]
+        patch.nets.sort(key=lambda net: int(net.rsplit("_", 1)[1]))
+        for node_id in cells:
+            node = builder.nodes[node_id]
+            patch.connects.append((names[node_id], node["pin"], "new:" + nets[node_id]))
+            for pin, netref in by_consumer[("node", node_id)]:
+                patch.connects.append((names[node_id], pin, netref))
+        for name, master, net, _ in tie_cells:
+            patch.connects.append((name, "L_HI" if master.endswith("tiehi") else "L_LO", "new:" + net))
+        for node_id in registers:
+            for pin, netref in by_consumer[("node", node_id)]:
+                patch.connects.append((node_id, pin, netref))
+            if node_id in nets:
+                patch.connects.append((node_id, "Q", "new:" + nets[node_id]))
+        for consumer, pin, netref in resolved:
+            if consumer[0] != "base":
+                continue
+            if consumer[1] not in self.base.instances:
+                fail(f"{consumer[1]}/{pin} would be rewired, but {consumer[1]} is a new cell")
+            key = (consumer[1], pin)
+            if self.rewired.get(key):
+                earlier = self.rewired[key]
+                patch.rewires.remove((consumer[1], pin, earlier))
+                if earlier.startswith("base:"):
+                    self.loads[earlier[5:]] -= 1
+            else:
+                old = self.base.pins[consumer[1]].get(pin)
+                if old is not None:
+                    self.loads[old] -= 1
+            self.rewired[key] = netref
             patch.rewires.append((consumer[1], pin, netref))
-    patch.rewires.sort()
-    patch.reused = reused
-    return patch
+        patch.rewires.sort()
+        return names, nets
 
 
 # DEAD CELLS
@@ -1462,6 +2140,35 @@ def dead_cells(base, patch):
                 if is_antenna(master_of(base, load)):
                     diodes.append(load)
     return removed, sorted(set(diodes))
+
+
+def prune(patch, base, masters):
+    """Dead base cells, and the patch made consistent with them: a correction whose loads all went to a later
+    correction downstream leaves its own cells driving nothing, which go too, and so on until nothing changes."""
+    while True:
+        removed, diodes = dead_cells(base, patch)
+        gone = set(removed)
+        patch.rewires = [rewire for rewire in patch.rewires if rewire[0] not in gone]
+        read = defaultdict(int)
+        outputs = {}
+        cell_masters = {name: masters[master] for name, master, _ in patch.cells}
+        for name, pin, netref in patch.connects:
+            master = cell_masters.get(name)
+            if master is not None and pin in master.outputs:
+                outputs[name] = netref
+            else:
+                read[netref] += 1
+        for _, _, netref in patch.rewires:
+            read[netref] += 1
+        idle = {name for name, netref in outputs.items() if not read[netref]}
+        if not idle:
+            break
+        nets = {outputs[name][4:] for name in idle}
+        patch.cells = [cell for cell in patch.cells if cell[0] not in idle]
+        patch.connects = [connect for connect in patch.connects if connect[0] not in idle]
+        patch.nets = [net for net in patch.nets if net not in nets]
+    patch.reused = {netref[5:] for _, _, netref in patch.connects + patch.rewires if netref.startswith("base:")}
+    return removed, diodes
 
 
 # APPLY
@@ -1558,7 +2265,7 @@ def apply_patch(base, lines, masters):
 # FAULTS
 # A planted fault shows that the self-check catches a broken patch.
 
-def plant_fault(lines, fault, masters):
+def plant_fault(lines, fault, masters, base):
     cells = {words[1]: masters[words[2]] for words in (line.split() for line in lines) if words[0] == "cell"}
     connects = [(index, line.split()) for index, line in enumerate(lines) if line.startswith("connect eco_")]
     if fault == "drop-connection":
@@ -1584,6 +2291,18 @@ def plant_fault(lines, fault, masters):
                         words[2] = other
                         return lines[:index] + [" ".join(words)] + lines[index + 1:], \
                             f"{words[1]} made {other} instead of {master.name}"
+    if fault == "overload":
+        # A new register's input moves to a full net of the same buffer tree: the same function and no loop, so
+        # that only the load count is wrong.
+        registers = {line.split()[1] for line in lines if line.startswith("register ")}
+        for index, line in enumerate(lines):
+            words = line.split()
+            if words[0] != "connect" or words[1] not in registers or not words[3].startswith("base:"):
+                continue
+            for other in buffer_class(base, words[3][5:]):
+                if len(base.functional.get(other, [])) >= LOAD_LIMIT and other not in base.excluded:
+                    line = " ".join(words[:3] + ["base:" + other])
+                    return lines[:index] + [line] + lines[index + 1:], f"'{lines[index]}' made '{line}'"
     fail(f"cannot plant fault {fault}")
 
 
@@ -1601,7 +2320,7 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def summary_lines(patch, design, check):
+def summary_lines(patch, design, check, points, loads):
     lines = [f"ECO patch summary, {design}", ""]
     masters = defaultdict(int)
     for _, master, _ in patch.cells:
@@ -1615,10 +2334,20 @@ def summary_lines(patch, design, check):
     lines.append(f"new registers: {len(patch.registers)}")
     for name in sorted(registers):
         lines.append(f"  {name:<52} {registers[name]}")
+    moved = sum(point["loads"] for point in points)
+    gates = sum(1 for point in points if point.get("gate"))
+    lines.append(f"rectification points: {len(points)}, {moved} load pins moved, {gates} corrected by one gate")
+    lines.append(f"  {'base net':<12} {'old driver':<24} {'loads':>5} {'roots':>5}  new function")
+    for point in points:
+        driver = f"{point['driver']} ({point['master'].replace('sg13g2_', '')})"
+        lines.append(f"  {point['target']:<12} {driver:<24} {point['loads']:>5} {len(point['roots']):>5}  "
+                     f"{point['meaning']}")
+    roots = [(name, pin) for name, pin, _ in patch.rewires if (name, pin) in patch.root_pins]
     groups = defaultdict(list)
-    for name, pin, _ in patch.rewires:
+    for name, pin in roots:
         groups[family(name)].append((name, pin))
-    lines.append(f"rewired roots: {len(patch.rewires)} in {len(groups)} register families")
+    lines.append(f"rewired pins: {len(patch.rewires)}, of which {len(roots)} roots in {len(groups)} register "
+                 f"families")
     for name in sorted(groups):
         pins = sorted({pin for _, pin in groups[name]})
         lines.append(f"  {name:<52} {len(groups[name]):>4}  {','.join(pins)}")
@@ -1628,12 +2357,23 @@ def summary_lines(patch, design, check):
         reasons[reason] += 1
     lines.append(f"removed cells: {len(patch.removes)}"
                  + "".join(f", {count} {reason}" for reason, count in sorted(reasons.items())))
+    lines.append(f"loads: at most {loads[0]} on a base net that the patch connects to ({loads[1]}), at most "
+                 f"{loads[2]} on any base net, at most {loads[3]} on a new net; the limit is {LOAD_LIMIT}")
     lines.append(check)
     return lines
 
 
-def rewired_listing(patch):
-    lines = ["", "REWIRED ROOTS"]
+def listing(patch, points):
+    lines = ["", "RECTIFICATION POINTS"]
+    for point in points:
+        made = (f"{point['gate'][0]} on {point['target']} and {point['gate'][1]}" if point.get("gate")
+                else f"a copy of the new logic of {point['new']}")
+        lines.append(f"{point['target']}: {point['meaning']}, from {point['new']} of the new netlist"
+                     f"{' inverted' if point['polarity'] < 0 else ''}, made as {made}; with the new registers "
+                     f"at reset the prover gave {point['proof'] or '-'}")
+        lines.append("  load pins: " + ", ".join(f"{name}/{pin}" for name, pin in point["pins"]))
+        lines.extend(f"  {root}" for root in point["roots"])
+    lines += ["", "REWIRED PINS"]
     groups = defaultdict(list)
     for name, pin, netref in patch.rewires:
         groups[family(name)].append(f"  {name} {pin} {netref}")
@@ -1660,23 +2400,69 @@ def held_keys(netlists, holds):
 
 
 class Comparison:
-    def __init__(self, new, base, seed, holds, log):
+    """Signatures of both netlists on shared columns. A later comparison can take the columns of an earlier one
+    (vectors), so that its signatures and the earlier new-netlist signatures agree."""
+
+    def __init__(self, new, base, seed, holds, log, vectors=None):
         self.new, self.base = new, base
         self.held = held_keys([new, base], holds)
-        self.vectors = Vectors(seed, held=self.held)
-        self.free, self.constant = refine([new, base], self.vectors, log=log)
-        width = self.vectors.width
-        self.holding = [simulate(netlist, self.vectors.holding(), width) for netlist in (new, base)]
+        self.seed = seed
+        self.constant = None
+        if vectors is None:
+            self.vectors = Vectors(seed, held=self.held)
+            self.free, self.constant = refine([new, base], self.vectors, log=log)
+        else:
+            self.vectors = vectors
+            self.free = [simulate(netlist, vectors, vectors.width) for netlist in (new, base)]
+        self.holding = [simulate(netlist, self.vectors.holding(), self.vectors.width) for netlist in (new, base)]
         index = {}
+        self.index = index
         self.supports = (Supports(new, index), Supports(base, index))
         self.held_supports = (Supports(new, index, self.held), Supports(base, index, self.held))
-        self.seed = seed
+        self.sharpened = 0
 
-    def roots(self, held=True, only=None):
-        signatures = self.holding if held else self.free
-        supports = self.held_supports if held else self.supports
-        prover = Prover(self.new, self.base, self.seed, held=self.held if held else None)
-        return compare_roots(self.new, self.base, *signatures, *supports, prover, only)
+    def simulate(self):
+        width = self.vectors.width
+        self.free = [simulate(netlist, self.vectors, width) for netlist in (self.new, self.base)]
+        self.holding = [simulate(netlist, self.vectors.holding(), width) for netlist in (self.new, self.base)]
+
+    def probe(self, only, limit, log):
+        """The prover on every root in only whose held signatures agree, even where the supports agree too, since
+        a correction can leave a root right on every column and wrong on a condition that none reaches. Every
+        difference found becomes a column."""
+        prover = Prover(self.new, self.base, self.seed, limit, held=self.held)
+        new_signature, base_signature = self.holding
+        tally = defaultdict(int)
+        for image, pin in sorted(only):
+            name = self.base.canonical.get(image)
+            net = self.new.pins.get(name, {}).get(pin) if name else None
+            base_net = self.base.pins[image].get(pin)
+            if net is None or base_net is None or base_signature.get(base_net) != new_signature[net]:
+                continue
+            tally[prover.differ(net, base_net)] += 1
+        for assignment in prover.counterexamples:
+            self.vectors.add_column(assignment)
+        if prover.counterexamples:
+            self.simulate()
+        log(f"probe of {sum(tally.values())} roots that the corrections reach: "
+            f"{tally_text(tally, 'left undecided')}")
+        return len(prover.counterexamples)
+
+    def roots(self, held=True, only=None, sharpen=False):
+        """With sharpen, every difference that the prover finds becomes a column and the roots are compared again,
+        so that a root which only the prover told apart shows in the signatures too."""
+        for _ in range(4):
+            signatures = self.holding if held else self.free
+            supports = self.held_supports if held else self.supports
+            prover = Prover(self.new, self.base, self.seed, held=self.held if held else None)
+            result = compare_roots(self.new, self.base, *signatures, *supports, prover, only)
+            if not sharpen or not prover.counterexamples:
+                break
+            for assignment in prover.counterexamples:
+                self.vectors.add_column(assignment)
+            self.sharpened += len(prover.counterexamples)
+            self.simulate()
+        return result
 
 
 def tally_text(tally, undecided="left undecided, taken as changed"):
@@ -1686,12 +2472,65 @@ def tally_text(tally, undecided="left undecided, taken as changed"):
 
 # SELF-CHECK
 
+def reached_roots(patched, lines):
+    """Leaf input pins that the patch connects or rewires, and every one that a new cell or a rewired logic cell
+    reaches through logic."""
+    roots = set()
+    stack = []
+    for words in (line.split() for line in lines):
+        if not words or words[0] not in ("connect", "rewire"):
+            continue
+        master = master_of(patched, words[1])
+        if is_leaf(master):
+            roots.add((words[1], words[2]))
+        elif master is not None:
+            stack += [patched.pins[words[1]][pin] for pin in master.outputs if pin in patched.pins[words[1]]]
+    seen = set(stack)
+    while stack:
+        net = stack.pop()
+        for name, pin in patched.loads.get(net, ()):
+            master = master_of(patched, name) if name else None
+            if is_leaf(master):
+                roots.add((name, pin))
+            elif master is not None and master.kind == "combinational":
+                for output in master.outputs:
+                    following = patched.pins[name].get(output)
+                    if following and following not in seen:
+                        seen.add(following)
+                        stack.append(following)
+    return roots
+
+
+def load_findings(base, patched, lines):
+    """Base nets above the fanout limit that the patch made so, and scan enables outside the base's own."""
+    findings = []
+    counts = {}
+    for net in sorted(base.functional):
+        if net in CONSTANT_NETS:
+            continue
+        count = len(patched.functional_loads(net)) if net in patched.loads or net in patched.driver else 0
+        counts[net] = count
+        if count > LOAD_LIMIT and count > len(base.functional[net]):
+            findings.append(f"base net {net} has {count} loads, {len(base.functional[net])} before the patch")
+    connected = set()
+    for words in (line.split() for line in lines):
+        if words and words[0] in ("connect", "rewire") and words[3].startswith("base:"):
+            connected.add(words[3][5:])
+            if words[2] == "SCE" and words[3][5:] not in base.scan_enable_nets:
+                findings.append(f"{words[1]}/SCE joins {words[3][5:]}, which feeds no base scan enable")
+    new_nets = [len(patched.functional_loads(words[1])) for words in (line.split() for line in lines)
+                if words and words[0] == "net"]
+    busiest = max(sorted(connected), key=lambda net: (counts.get(net, 0), net), default="-")
+    loads = (counts.get(busiest, 0), busiest, max(counts.values(), default=0), max(new_nets, default=0))
+    return findings, loads
+
+
 def self_check(new, base, lines, masters, seed, holds, log):
     """Applies the patch and compares every root of the new netlist, with the held inputs as sign-off holds
-    them, then the rewired roots and the new registers' roots again with every input free."""
+    them, then every root that the patch reaches again with every input free, and counts the loads."""
     patched, problems = apply_patch(base, lines, masters)
     if problems:
-        return False, [f"patched netlist: {problem}" for problem in problems]
+        return False, [f"patched netlist: {problem}" for problem in problems], None
     match_instances(new, patched)
     prepare(patched)
     comparison = Comparison(new, patched, seed, holds, log)
@@ -1699,14 +2538,41 @@ def self_check(new, base, lines, masters, seed, holds, log):
     log(f"self-check, held inputs: roots of equal signatures and other supports {tally_text(tally)}")
     failures = [f"{name or 'port'}/{pin} differs" for name, pin, _ in changed]
     failures += [f"{name} is missing" for name in added]
-    touched = {(words[1], words[2]) for words in (line.split() for line in lines)
-               if words and words[0] in ("rewire", "connect")}
+    touched = reached_roots(patched, lines)
     changed, _, tally = comparison.roots(held=False, only=touched)
-    log(f"self-check, free inputs: roots of equal signatures and other supports {tally_text(tally)}")
+    log(f"self-check, free inputs: {len(touched)} roots that the patch reaches, of equal signatures and other "
+        f"supports {tally_text(tally)}")
     failures += [f"{name}/{pin} differs with free inputs" for name, pin, _ in changed]
+    findings, loads = load_findings(base, patched, lines)
+    failures += findings
     roots = sum(len(leaf_roots(new, name)) for name in new.instances if is_leaf(master_of(new, name)))
     log(f"self-check: {roots + len(new.outputs)} roots compared at seed {seed}, {comparison.vectors.width} columns")
-    return not failures, failures
+    return not failures, failures, loads
+
+
+# CORRECTIONS
+
+def correct(new, base, comparison, rectifier, points, corrected, added, locations, gates, seed):
+    """The first step of the patch: a gate or a copy of the new logic at every rectification point, taking the
+    point's load pins, and the new registers with their own logic."""
+    assembly = Assembly(base, locations)
+    prover = Prover(new, base, seed, 200)
+    builder = Builder(new, base, *comparison.free, comparison.supports, prover, comparison.constant[0], added,
+                      locations, comparison.vectors.width, corrected)
+    uses = []
+    for point in points:
+        point["meaning"] = describe(point, comparison, rectifier.register_keys)
+        source = builder.correction(point, comparison.free[1][point["target"]], prover, gates)
+        if source is None:
+            source = builder.drive(point["new"], point["polarity"], point["target"])
+        for name, pin in point["pins"]:
+            uses.append((("base", name), pin, source, set(point["roots"])))
+        driver = base.driver[point["target"]][0]
+        point.update(loads=len(point["pins"]), driver=driver, master=base.instances[driver][0])
+    for name in sorted(added):
+        builder.register(name)
+    assembly.add(builder, uses)
+    return assembly, defaultdict(int, builder.tally)
 
 
 # MAIN
@@ -1722,7 +2588,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--hold", action="append", metavar="PORT=0|1",
                         help="top input held while roots are compared (default test_mode=0)")
-    parser.add_argument("--plant-fault", choices=("drop-connection", "wrong-net", "swap-master"),
+    parser.add_argument("--plant-fault", choices=("drop-connection", "wrong-net", "swap-master", "overload"),
                         help="break the patch before the self-check, which must then fail")
     arguments = parser.parse_args()
     started = time.time()
@@ -1758,32 +2624,85 @@ def main():
 
     # SIGNATURES
     comparison = Comparison(new, base, arguments.seed, holds, log)
-    changed, added, tally = comparison.roots()
+    changed, added, tally = comparison.roots(sharpen=True)
     log(f"{len(changed)} changed roots on base cells, {len(added)} new registers; roots of equal signatures "
-        f"and other supports {tally_text(tally)}")
-
-    # PATCH
-    # New logic is built on the free signatures, so that it keeps the new netlist's behaviour in test mode too.
+        f"and other supports {tally_text(tally)}; {comparison.sharpened} columns from the prover")
     classify_base(base)
     locations = read_def_locations(arguments.base_def)
-    builder = Builder(new, base, *comparison.free, comparison.supports, Prover(new, base, arguments.seed, 200),
-                      comparison.constant[0], added, locations, comparison.vectors.width)
-    patch = assemble(builder, changed, added)
+
+    # RECTIFICATION
+    # New logic is built on the free signatures, so that it keeps the new netlist's behaviour in test mode too.
+    # Each round builds the corrections and the new registers, applies them to the base in memory and probes the
+    # roots that they reach; a difference found there becomes a column, and the next round searches again.
+    rectifier = Rectifier(new, base, comparison, added, log)
+    gates = two_input_gates(masters)
+    for round_number in range(1, 4):
+        points, corrected = rectifier.run()
+        assembly, tally = correct(new, base, comparison, rectifier, points, corrected, added, locations, gates,
+                                  arguments.seed)
+        lines = assembly.patch.lines()
+        corrected_base, problems = apply_patch(base, lines, masters)
+        if problems:
+            fail("the corrections do not apply: " + "; ".join(problems[:5]))
+        match_instances(new, corrected_base)
+        prepare(corrected_base)
+        second = Comparison(new, corrected_base, arguments.seed, holds, log, vectors=comparison.vectors)
+        if round_number == 3:
+            break
+        # A point that fixes few roots sits inside logic that the two netlists structure differently, where a
+        # condition that no column reaches can still tell them apart, so its roots get a deeper search.
+        few = {(root, pin) for point in points if len(point["roots"]) <= 4 for root in point["roots"]
+               for pin in leaf_roots(corrected_base, root)}
+        if (not second.probe(reached_roots(corrected_base, lines), 64, log)
+                and not second.probe(few, 1024, log)):
+            break
+        comparison.simulate()
+
+    # REMAINING ROOTS
+    # The roots that no correction fixed get the new netlist's cones, built against the base with the corrections
+    # in place, so that they read the corrected nets.
+    remaining, missing, second_tally = second.roots(sharpen=True)
+    if missing:
+        fail(f"{len(missing)} new registers are missing from the corrected base")
+    log(f"{len(remaining)} roots left after {len(points)} corrections; roots of equal signatures and other "
+        f"supports {tally_text(second_tally)}; {second.sharpened} columns from the prover")
+    classify_base(corrected_base)
+    cones = Builder(new, corrected_base, *second.free, second.supports,
+                    Prover(new, corrected_base, arguments.seed, 200), comparison.constant[0], [], locations,
+                    second.vectors.width)
+    uses = []
+    for image, pin, name in remaining:
+        if not image:
+            fail(f"top output {pin} differs, which no rewire can repair")
+        net = new.pins[name][pin]
+        if pin in master_of(new, name).clock_pins:
+            source = ("clock", second.free[0][net])
+        else:
+            source = cones.source(net)
+        uses.append((("base", image), pin, source, {image}))
+    assembly.add(cones, uses)
+    for verdict, count in cones.tally.items():
+        tally[verdict] += count
     log(f"reuse candidates of equal signature and support "
-        f"{tally_text(builder.tally, 'left undecided, reused only when the signature is balanced')}")
-    removed, diodes = dead_cells(base, patch)
+        f"{tally_text(tally, 'left undecided, reused only when the signature is balanced')}")
+    if assembly.shortfalls:
+        log(f"{len(assembly.shortfalls)} loads on full base nets: " + ", ".join(assembly.shortfalls[:5]))
+
+    patch = assembly.patch
+    removed, diodes = prune(patch, base, masters)
+    patch.root_pins = {(name, pin) for name, pin, _ in patch.rewires if is_leaf(master_of(base, name))}
     patch.removes = [(name, "drives-nothing") for name in sorted(removed)]
     patch.removes += [(name, "diode-of-removed-net") for name in diodes]
     body = patch.lines()
     planted = None
     if arguments.plant_fault:
-        body, planted = plant_fault(body, arguments.plant_fault, masters)
+        body, planted = plant_fault(body, arguments.plant_fault, masters, base)
         log(f"planted fault: {planted}")
 
     # SELF-CHECK
     # A patch that fails is kept beside the output as .rejected, for reading, and the output is not written.
     check_seed = arguments.seed + 1
-    passed, failures = self_check(new, base, body, masters, check_seed, holds, log)
+    passed, failures, loads = self_check(new, base, body, masters, check_seed, holds, log)
     vectors = comparison.vectors
     # The command line leaves out --out and --summary, so that the patch repeats byte for byte wherever it goes.
     command = [f"--new {arguments.new}", f"--base-netlist {arguments.base_netlist}",
@@ -1802,7 +2721,7 @@ def main():
         f"self-check seed {check_seed}",
         f"# {len(patch.cells)} cells, {len(patch.registers)} registers, {len(patch.nets)} nets, "
         f"{len(patch.connects)} connects, {len(patch.rewires)} rewires, {len(patch.removes)} removes, "
-        f"{len(patch.reused)} reused base nets",
+        f"{len(patch.reused)} reused base nets, {len(points)} rectification points",
     ]
     if not passed:
         with open(arguments.out + ".rejected", "w") as handle:
@@ -1814,11 +2733,11 @@ def main():
     check = f"self-check: PASS, every root of the new netlist matches the patched base at seed {check_seed}"
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(header + body) + "\n")
-    summary = summary_lines(patch, new.module, check)
+    summary = summary_lines(patch, new.module, check, points, loads)
     print("\n".join(summary))
     if arguments.summary:
         with open(arguments.summary, "w") as handle:
-            handle.write("\n".join(summary + rewired_listing(patch)) + "\n")
+            handle.write("\n".join(summary + listing(patch, points)) + "\n")
     log(f"wrote {arguments.out}")
 
 

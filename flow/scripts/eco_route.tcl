@@ -29,12 +29,10 @@ proc wire_shapes {wire} {
   while {[odb::dbWirePathItr_getNextPath $::path_itr $::path]} {
     while {[odb::dbWirePathItr_getNextShape $::path_itr $::path_shape]} {
       set shape [odb::dbWirePathShape_shape_get $::path_shape]
+      # A via that the router generates can have neither a technology nor a block via behind its shape here,
+      # so vias are only counted.
       if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend shapes "via [$via getName] [$shape getViaXY]"
+        lappend shapes via
       } else {
         lappend shapes "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
       }
@@ -102,20 +100,29 @@ puts "eco_route: $held nets held with $boxes shapes and $patches patches, [dict 
 # ROUTE
 # Every mask that a metal fix changes is made again, so the change stays below Metal5, which carries the grid's
 # straps over the SRAMs and a few long nets: the touched nets use Metal2 to Metal4 and Via1 to Via3.
-set_routing_layers -signal Metal2-Metal4
+# A functional change routes more nets and may use Metal5 too (ECO_TOP_LAYER), with more router iterations
+# (ECO_ROUTE_ITERATIONS).
+set top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : "Metal4"}]
+set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 10}]
+set_routing_layers -signal Metal2-$top_layer
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
+if {$top_layer eq "Metal5"} {
+  set_global_routing_layer_adjustment Metal5 0.15
+}
 global_route -verbose
 # A held wire's box already holds the routed wire's end extension, and the router behaves as if it extended the
 # box again by half its width. It then marks spacing to held wires that the layout does not have (two on net1366
 # beside status clock wires on release 1.2's database, 0.18 um seen where 0.28 um is drawn). Such markers keep
 # its later rounds going for an hour, so it stops after ten, and eco_markers.tcl measures every marker again in
 # the final database.
-detailed_route -output_drc $work/route_drc.rpt -verbose 1 -droute_end_iter 10
+detailed_route -output_drc $work/route_drc.rpt -verbose 1 -droute_end_iter $iterations
 
 set antennas [check_antennas -report_file $work/antenna.rpt]
 puts "eco_route: $antennas antenna nets among the routed nets"
+
+write_def $work/routed.def
 
 # ROUTED NETS
 # Length is counted along the segments, and vias apart.
@@ -141,4 +148,3 @@ foreach name [lsort [dict keys $touched]] {
   puts $out [format "%s %s %.1f %d" $name [dict get $touched $name] $length $vias]
 }
 close $out
-write_def $work/routed.def
