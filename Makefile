@@ -285,7 +285,7 @@ endif
 PATCH ?=
 LOGIC_WORK = $(BUILD)/logic_eco
 LOGIC_SCRIPTS = flow/scripts/eco_patch.py flow/scripts/eco_logic.tcl flow/scripts/eco_logic_repair.tcl flow/scripts/eco_patches.py \
-  flow/scripts/eco_route.tcl flow/scripts/eco_splice.py flow/scripts/eco_final.tcl scripts/eco_markers.tcl
+  flow/scripts/eco_route.tcl flow/scripts/eco_splice.py flow/scripts/eco_final.tcl flow/scripts/eco_reroute.tcl scripts/eco_markers.tcl
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PATCH_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(foreach ram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(ram)_typ_1p20V_25C.lib)
@@ -311,7 +311,8 @@ define logic_route
 	ECO_WORK=$(LOGIC_WORK) $(STAGE) flow/scripts/eco_final.tcl 2>&1 | tee $(BUILD)/logs/logic_eco_final_$(1).log
 	cp $(LOGIC_WORK)/route_drc.rpt $(BUILD)/reports/logic_eco_route_drc_$(1).rpt
 	ODB=$(BUILD)/final/6_final.odb MARKERS=$(LOGIC_WORK)/route_drc.rpt REPORT=$(BUILD)/reports/logic_eco_markers_$(1).txt \
-	  $(STAGE) scripts/eco_markers.tcl 2>&1 | tee $(BUILD)/logs/logic_eco_markers_$(1).log
+	  $(STAGE) scripts/eco_markers.tcl > $(BUILD)/logs/logic_eco_markers_$(1).log 2>&1 || true
+	test -s $(BUILD)/reports/logic_eco_markers_$(1).txt
 endef
 
 # After the patch's own route, up to two rounds repair the new paths on sign-off's extraction, functional mode
@@ -328,7 +329,7 @@ $(BUILD)/final/6_final.odb: $(HASHES)/logic_eco.sha
 	  ECO_BASE_CHAINS=$(ECO_BASE)/reports/scan_chains.txt \
 	  $(STAGE) flow/scripts/eco_logic.tcl 2>&1 | tee $(BUILD)/logs/logic_eco_edit.log
 	cp $(LOGIC_WORK)/touched_nets.txt $(BUILD)/reports/logic_eco_touched.txt
-	$(call logic_route,patch)
+	$(MAKE) --no-print-directory logic-route ROUTE_NAME=patch PATCH=$(PATCH)
 	cp $(LOGIC_WORK)/routed_nets.txt $(BUILD)/reports/logic_eco_nets.txt
 	for round in 1 2; do \
 	  changed=0; \
@@ -351,8 +352,27 @@ $(BUILD)/final/6_final.odb: $(HASHES)/logic_eco.sha
 	cp $(LOGIC_WORK)/edits.txt $(BUILD)/reports/logic_eco_edits.txt
 	test -s $@
 
+# Most markers of a scratch route are spacing to a held wire's end extension, which the layout does not have (run
+# 039, t3: 10 of 132 in the final layout). The nets of every marker that eco_markers.tcl finds in the final layout
+# are routed again, up to three times, and the stage stops if any is left.
 .PHONY: logic-route
 logic-route:
+	$(call logic_route,$(ROUTE_NAME))
+	last=$(ROUTE_NAME); \
+	  for cleanup in 1 2 3; do \
+	    if grep -q "^eco_markers: PASS" $(BUILD)/reports/logic_eco_markers_$$last.txt; then break; fi; \
+	    cp $(BUILD)/final/6_final.odb $(LOGIC_WORK)/round_input.odb; \
+	    ECO_INPUT=$(LOGIC_WORK)/round_input.odb ECO_MARKERS=$(BUILD)/reports/logic_eco_markers_$$last.txt \
+	      ECO_WORK=$(LOGIC_WORK) $(STAGE) flow/scripts/eco_reroute.tcl 2>&1 \
+	      | tee $(BUILD)/logs/logic_eco_reroute_$(ROUTE_NAME)_$$cleanup.log || exit 1; \
+	    $(MAKE) --no-print-directory logic-route-once ROUTE_NAME=$(ROUTE_NAME)_cleanup$$cleanup PATCH=$(PATCH) || exit 1; \
+	    last=$(ROUTE_NAME)_cleanup$$cleanup; \
+	  done; \
+	  grep "^eco_markers:" $(BUILD)/reports/logic_eco_markers_$$last.txt; \
+	  grep -q "^eco_markers: PASS" $(BUILD)/reports/logic_eco_markers_$$last.txt
+
+.PHONY: logic-route-once
+logic-route-once:
 	$(call logic_route,$(ROUTE_NAME))
 endif
 

@@ -100,6 +100,11 @@ proc is_new {inst} {
   return [expr {![dict exists $::base_insts [$inst getName]]}]
 }
 
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # NEW CELLS
 # Registers become their scan twins here, as in the scan stage, and are stitched once they are placed.
 set twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
@@ -126,11 +131,14 @@ foreach entry [concat $cells $registers] {
     lappend new_registers $inst
   }
 }
+set new_nets_created [dict create]
 foreach name $new_nets {
   if {[find_net $name] ne "NULL"} {
     error "net $name exists in the base already"
   }
-  [odb::dbNet_create $block $name] setSigType SIGNAL
+  set net [odb::dbNet_create $block $name]
+  $net setSigType SIGNAL
+  dict set new_nets_created [$net getName] 1
 }
 
 # CONNECTIONS
@@ -341,6 +349,66 @@ proc place_new {} {
 }
 place_new
 
+# ISOLATION BUFFERS
+# A base net that the patch reads gains the wire to its new loads, and on a weak driver that slows the base's own
+# paths (run t3: the ring address tree's nor2_1 took 0.045 pF more and a path from core_addr[2] lost 1.4 ns). Where
+# the new loads lie more than ISOLATION_UM from the driver, one new buffer beside the driver takes them over, so
+# the base net gains one short branch. Clock, reset and scan pins stay on their nets.
+set isolation_um 15.0
+set isolated {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $new_nets_created [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [is_new [$driver getInst]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_new [$iterm getInst]] &&
+        [[$iterm getMTerm] getName] ni {CLK RESET_B SCE SCD}} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  lassign [location [$driver getInst]] driver_x driver_y
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [location [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set distance [expr {(abs($sum_x / [llength $loads] - $driver_x) + abs($sum_y / [llength $loads] - $driver_y)) / $dbu}]
+  if {$distance <= $isolation_um} {
+    continue
+  }
+  set name "eco_isolation_[llength $isolated]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set site_x [expr {[$core xMin] + round(($driver_x - [$core xMin]) / double($site)) * $site}]
+  set site_y [expr {[$core yMin] + round(($driver_y - [$core yMin]) / double($row)) * $row}]
+  $buffer setLocation $site_x $site_y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType SIGNAL
+  [$buffer findITerm X] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  lappend new_insts $buffer
+  dict set touched [$output getName] new
+  lappend isolated [format "%s on %s, %d loads, %.1f um from the driver" $name [$net getName] [llength $loads] $distance]
+}
+puts "eco_logic: [llength $isolated] isolation buffers"
+if {[llength $isolated]} {
+  place_new
+}
+
 # SCAN STITCHING
 # Each new register goes into the chain that passes nearest among the shortest ones, between two ordinary
 # registers of that chain, so the chains stay within one register of each other. The base's chain order is read
@@ -352,11 +420,6 @@ foreach line [split [string trim [read $source]] "\n"] {
   dict lappend chains $chain $name
 }
 close $source
-
-proc location {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 set stitched {}
 foreach inst $new_registers {
@@ -721,6 +784,10 @@ foreach line $rewired {
 puts $out "# removed cells ([llength $removed])"
 foreach line $removed {
   puts $out "remove $line"
+}
+puts $out "# isolation buffers ([llength $isolated])"
+foreach line $isolated {
+  puts $out "isolate $line"
 }
 puts $out "# scan ([llength $stitched])"
 foreach line $stitched {

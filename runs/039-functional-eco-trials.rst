@@ -1,0 +1,111 @@
+Run 039: first trials of the functional ECO
+===========================================
+
+Release 1.7 puts the trigger holdoff (RTL commit f6c532f) into the two released layouts as a functional ECO. These
+trials took the stage apart before any release target: each applies a patch to a base's final database with
+flow/scripts/eco_logic.tcl, routes the touched nets in the scratch database of flow/scripts/eco_route.tcl with
+every other wire held, splices them back and writes the final views (eco_splice.py, eco_final.tcl). The bases were
+the layouts of runs 038 (the chip at ad984de, equal to release 1.5 on every GDS layer) and 037 (release 1.6), used
+in place from their build folders. No sign-off check was run on any trial. Slack below is the flow's own extraction
+in eco_final.tcl, at slow and fast, with the 10 ns constraints for the chip and 11.428 ns for the derivative, so it is
+a guide, not sign-off's figure. Every trial ran at 8 threads.
+
+Patches
+-------
+
+The first generator copied the fan-in cone of every changed root. Synthesis restructures the whole flat netlist on
+any change, so the comparison is functional, by random simulation with justified columns, and the patch reuses
+every base net of equal function and support. Because acceptance gates almost every register of the sequencer, the
+capture unit, the LMS engine and the envelope RAM wrappers, that copied 1,913 cells for the chip. The second
+generator corrects the base at internal nets instead. With the 42 new registers held at their reset value, a new
+net that equals a base net marks a rectification point, and acceptance became one sg13g2_or2_1 on the base's own
+net. The read-data bits, alarm and the status clock gate's enable are still copied from the new netlist below their
+points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - New cells
+     - New registers
+     - Rewired pins
+     - Removed cells
+     - Reused base nets
+   * - chip, cones copied
+     - 1,913
+     - 42
+     - 428
+     - 1,782
+     - 1,455
+   * - chip, rectified
+     - 903
+     - 42
+     - 59
+     - 499
+     - 711
+   * - derivative, rectified
+     - 640
+     - 42
+     - 35
+     - 307
+     - 544
+
+Each patch passed its own self-check at a second seed, and each was seen failing on planted faults (a dropped
+connection, a wrong net, a swapped master, an overloaded base net). A miter of each patched base against the new
+netlist, proved by ABC's fraig outside the flow, found no unequal root. Sign-off's equivalence check has not run.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Patch and stage
+     - Route
+     - Result
+   * - t1
+     - chip, cones copied; repair on the placement estimate, -5.667 to -2.602 ns
+     - 3,974 nets, Metal2 to Metal4, 10 iterations
+     - 2,420 markers left; setup -4.496 ns, hold +0.006 ns
+   * - t2
+     - chip, rectified; -0.713 to -0.476 ns on the estimate
+     - 1,918 nets (982 new, 723 gaining a load, 213 losing one), 10 iterations
+     - 1,117 markers, 1,093 of them on Metal2 between new and held nets
+   * - t2m5
+     - t2's edited database
+     - Metal2 to Metal5, stopped at iteration 12
+     - 1,064 markers, so Metal5 is not the cause
+   * - t3
+     - chip, rectified; held nets with Metal1 or Metal2 wires over a new cell routed again (612)
+     - 2,530 nets, 30 iterations
+     - 132 markers (125 Metal2 spacing, 7 shorts); setup -2.234 ns, hold -0.008 ns
+   * - t4
+     - derivative, rectified, as t3 (487 crossing nets)
+     - 1,893 nets, 30 iterations
+     - 102 markers; setup -2.924 ns, hold -0.275 ns
+   * - t5
+     - chip, rectified, as t3 with isolation buffers (633) on base nets whose new loads lie over 15 um away
+     - 3,546 nets, 30 iterations
+     - see below
+
+What the trials decided:
+
+- Copying whole cones cannot be routed around held wires, and it gave the worst setup. The rectified patch is the
+  base of the stage.
+- A new cell placed under a held net's Metal1 or Metal2 wire cannot reach its pins. Rerouting every held net that
+  crosses a new cell took the markers from 1,117 to 132 (t2 to t3). The rest still stop a clean route.
+- Two causes of the setup misses were read from the paths. First, base nets that the patch reads gain wire, and on
+  weak drivers the base's own paths slow down: on t3, a path from the ring's core_addr[2] to u_lms.row[0] that met
+  its 10 ns bound with +0.549 ns on the base missed it by -0.856 ns, because nor2_1 _56820_ went from 0.041 to
+  0.086 pF. Second, the copied cones are chains of unit-size gates spread over up to 200 um, such as alarm's ten new
+  gates on the derivative (-2.924 ns, one o21ai_1 driving 0.103 pF at 1.55 ns of slew). The isolation buffers of t5
+  answer the first cause. For the second, the read mux, alarm and the status gate enable need one-gate corrections,
+  as acceptance has, and the repair rounds on sign-off's extraction (eco_logic_repair.tcl, in the Makefile's stage)
+  have not yet run on any trial.
+- The eco_route.tcl report of routed nets stopped on a via shape that has neither a technology nor a block via
+  behind it (t2). It now counts vias only, and it writes the routed DEF before the report.
+
+Open before the release targets can run: a clean route, setup and hold on sign-off's extraction after the repair
+rounds, the sign-off checks of the ECO configurations (frozen, equivalence, DRC, LVS, antenna, electrical), and the
+bases rebuilt by make eco-base in the release targets themselves.
