@@ -162,3 +162,7 @@ Runs
      - ad984de
      - the chip, ``make gds NUM_CORES=8`` on a clean clone with an empty build folder, beside run 037's flow (runs/037)
      - synthesized netlist, final DEF and netlist equal to release 1.5's; GDS 0 layers changed against runs/031-gds-layers.txt
+   * - 039
+     - f6c532f to 0803a3c
+     - first trials of the functional ECO on run 038's and run 037's final databases (runs/039): patches by cone copy and by rectification, the scratch route with held wires, crossing nets, isolation buffers and marker cleanup
+     - rectified patches of 903 (chip) and 640 (derivative) new cells route to 1 real marker after one cleanup round; setup misses up to -2.9 ns on the flow's extraction; no sign-off check run
