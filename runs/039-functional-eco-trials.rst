@@ -86,8 +86,14 @@ Trials
      - 102 markers; setup -2.924 ns, hold -0.275 ns
    * - t5
      - chip, rectified, as t3 with isolation buffers (633) on base nets whose new loads lie over 15 um away
-     - 3,546 nets, 30 iterations
-     - see below
+     - 3,546 nets (996 crossing), 30 iterations
+     - 158 markers, 13 of them in the final layout and 2 undecided; setup -1.621 ns, hold -0.004 ns; every miss now
+       on a new path (holdoff_left D from the ring's write data, alarm, the status gate's enable), none on a base
+       path
+   * - t3, cleanup
+     - t3's final database, the nets of its 10 real markers routed again (eco_reroute.tcl)
+     - 10 nets, 1.5 minutes
+     - 1 marker, in the final layout
 
 What the trials decided:
 
