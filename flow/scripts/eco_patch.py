@@ -7,6 +7,7 @@ import re
 import sys
 import time
 from collections import defaultdict
+from itertools import combinations, permutations
 
 
 def fail(message):
@@ -1064,13 +1065,18 @@ class Prover:
         gates["miter"] = (self.XNOR if inverted else self.XOR, ends)
         return self.solve(gates, new_net, variant)
 
-    def differ_gate(self, new_net, table, inputs):
-        """The same search against a gate of the given truth table over nets of either side, (side, net)."""
+    def differ_network(self, new_net, sketch, inverted=False):
+        """The same search against the last cell of a sketch, whose operands are nets of either side."""
         gates = {}
         end = self.cone(0, new_net, gates)
-        gates["patch"] = (table, tuple(self.cone(side, net, gates) for side, net in inputs))
-        gates["miter"] = (self.XOR, (end, "patch"))
-        return self.solve(gates, new_net, ":gate")
+        ends = [self.cone(side, net, gates) for side, net in sketch.operands]
+        names = []
+        for number, (_, _, wires, table) in enumerate(sketch.cells):
+            names.append(f"patch{number}")
+            gates[names[-1]] = (table, tuple(ends[position] if kind == "operand" else names[position]
+                                             for _, (kind, position) in wires))
+        gates["miter"] = (self.XNOR if inverted else self.XOR, (end, names[-1]))
+        return self.solve(gates, new_net, ":sketch")
 
 
 def compare_roots(new, base, new_signature, base_signature, new_support, base_support, prover, only=None):
@@ -1553,6 +1559,12 @@ class Builder:
         self.nodes = {}
         self.order = []
         self.costs = {}
+        self.pool = None
+        self.index = None
+        self.base_signature = base_signature
+        self.shared = {}
+        self.cofactors = None
+        self.sketch_prover = Prover(new, base, prover.seed, self.SKETCH_LIMIT)
 
     def leaf_source(self, net):
         """An existing leaf's output is read from its own base net, even where that net only feeds the scan chain."""
@@ -1673,38 +1685,254 @@ class Builder:
                 stack.extend(self.new.pins[name][pin] for pin in master.inputs if pin in self.new.pins[name])
         return sorted(nets)
 
-    def correction(self, point, old, prover, gates):
-        """One gate that makes the new function of a rectification point from the corrected net's old value and
-        one net of the new logic, where that is cheaper than a copy of the new logic and the prover finds no
-        difference; the corrected net's old driver then stays."""
+    def correction(self, point, old, prover, library):
+        """A few cells on the corrected net's old value and nets of either netlist, where the new function depends
+        on those alone on every column, the result is cheaper than a copy of the new logic and the prover finds no
+        difference with every input free; the corrected net's old driver then stays."""
         net, target, polarity = point["new"], point["target"], point["polarity"]
-        wanted = self.new_signature[net] ^ (0 if polarity > 0 else self.mask)
-        budget = self.cost(net)
+        mask = self.mask
+        wanted = self.new_signature[net] ^ (0 if polarity > 0 else mask)
+        budget = self.cost(net) + (0 if polarity > 0 else 1)
         options = []
-        for other in self.cone_nets(net):
-            if other == net or self.cost(other) + 1 >= budget:
+        seen = set()
+
+        def single(operands):
+            key = tuple(sorted(operands))
+            if key in seen:
+                return
+            seen.add(key)
+            sketch = Sketch(mask, library)
+            refs = [sketch.operand(1, target, old)]
+            for other in key:
+                refs.append(sketch.operand(0, other, self.new_signature[other], self.cost(other)))
+            if sketch.fit(wanted, refs) and sketch.size() < budget:
+                options.append((sketch.size(), len(key), sketch))
+
+        # SINGLE NET
+        # The exact difference functions are looked up first, then every net of the new cone is tried on its own.
+        index = self.resubstitution_index()
+        raising, lowering = wanted & ~old & mask, old & ~wanted
+        for key in (wanted ^ old, raising, wanted | (old ^ mask), wanted & old, raising | old):
+            for signature in (key, key ^ mask):
+                for other in index.get(signature, ())[:4]:
+                    single([other])
+        pool = [other for other in self.cone_nets(net) if other != net and other in self.resubstitution_pool()]
+        for other in pool:
+            single([other])
+
+        # NEW REGISTERS ONE BY ONE
+        # With every other new register at reset, each register that the point reads changes the old value only
+        # under its own condition (an address decode, say), which is looked up as a net of either netlist or made
+        # from two of them.
+        if not any(option[1] == 1 for option in options):
+            sketch = self.shannon(point, old, wanted, library)
+            if sketch is not None and sketch.size() < budget:
+                options.append((sketch.size(), 1, sketch))
+
+        # TWO OR THREE NETS
+        if not options:
+            ranked = []
+            for other in pool:
+                value = self.new_signature[other]
+                for literal in (value, value ^ mask):
+                    if raising and not literal & ~old & ~wanted & mask:
+                        ranked.append((-bin(literal & raising).count("1"), other))
+                    if lowering and not literal & old & wanted:
+                        ranked.append((-bin(literal & lowering).count("1"), other))
+            chosen = []
+            for score, other in sorted(ranked):
+                if score < 0 and other not in chosen:
+                    chosen.append(other)
+            for size in (2, 3):
+                if options:
+                    break
+                for group in combinations(chosen[:self.COMBINED], size):
+                    single(list(group))
+
+        for _, _, sketch in sorted(options, key=lambda option: (option[0], option[1], option[2].key()))[:4]:
+            verdict = self.sketch_prover.differ_network(net, sketch, polarity < 0)
+            self.tally["gate " + verdict] += 1
+            if verdict != "unsat":
                 continue
-            value = self.new_signature[other]
-            for rank, (master, output, pins, function, table) in enumerate(gates):
-                for first, second in (("target", "other"), ("other", "target")):
-                    values = {"target": old, "other": value}
-                    if function(self.mask, values[first], values[second]) == wanted:
-                        options.append((self.cost(other), rank, other, master, output, pins, table,
-                                        (first, second)))
-        rows = 0b1111
-        for cost, _, other, master, output, pins, table, order in sorted(options)[:4]:
-            sides = {"target": (1, target), "other": (0, other)}
-            verdict = prover.differ_gate(net, table if polarity > 0 else table ^ rows,
-                                         [sides[order[0]], sides[order[1]]])
-            if verdict == "unsat":
-                sources = {"target": ("net", target), "other": self.source(other)}
-                node = f"correct:{target}"
-                self.nodes[node] = {"master": master, "pin": output,
-                                    "inputs": [(pins[0], sources[order[0]]), (pins[1], sources[order[1]])]}
-                self.order.append(node)
-                point["gate"] = (master, other)
-                return ("node", node)
+            point["gate"] = (sketch.describe(), [other for side, other in sketch.operands[1:]], sketch.size())
+            return self.emit(sketch, target)
         return None
+
+    COMBINED = 12
+
+    def emit(self, sketch, target):
+        sources = []
+        for side, other in sketch.operands:
+            if other == target and side == 1:
+                sources.append(("net", target))
+            elif side == 1:
+                sources.append(("base", other))
+            else:
+                sources.append(self.source(other))
+        made = []
+        for master, output, wires, _ in sketch.cells:
+            inputs = tuple((pin, sources[position] if kind == "operand" else made[position])
+                           for pin, (kind, position) in wires)
+            key = (master, inputs)
+            if key not in self.shared:
+                node = f"correct:{len(self.shared)}"
+                self.nodes[node] = {"master": master, "pin": output, "inputs": list(inputs)}
+                self.order.append(node)
+                self.shared[key] = ("node", node)
+            made.append(self.shared[key])
+        return made[-1]
+
+    def cofactor_state(self):
+        """Signatures of the new netlist with every new register at reset, and the reset value of each one's Q."""
+        if self.cofactors is None:
+            reset = reset_values(self.new, self.added)
+            registers = {}
+            for name in sorted(self.added):
+                net = self.new.pins[name].get("Q")
+                if net:
+                    registers[net] = reset.get(f"pin:{name}/Q", 0)
+            forward = Forward(self.new)
+            delta = forward.changes(self.new_signature, self.mask,
+                                    replaced={net: self.mask if value else 0 for net, value in registers.items()})
+            state = dict(self.new_signature)
+            state.update(delta)
+            everything = defaultdict(list)
+            for _, _, other in self.new.evaluators:
+                everything[self.new_signature[other]].append(other)
+            self.cofactors = (forward, registers, state, everything)
+        return self.cofactors
+
+    def condition(self, sketch, signature, cone):
+        """A reference to a signal of the sketch that carries signature or its complement: a base net, a net of
+        the new netlist, or one cell on two nets of the new cone."""
+        mask = self.mask
+        for value in (signature, signature ^ mask):
+            for other in self.candidates.get(value, ())[:1]:
+                return sketch.operand(1, other, value)
+        _, _, _, everything = self.cofactor_state()
+        found = []
+        for value in (signature, signature ^ mask):
+            for other in everything.get(value, ())[:4]:
+                found.append((self.cost(other), other))
+        if found:
+            cost, other = min(found)
+            return sketch.operand(0, other, self.new_signature[other], cost)
+        covering = []
+        for other in cone:
+            value = self.new_signature[other]
+            if value & signature == signature or (value ^ mask) & signature == signature:
+                covering.append((self.cost(other), other))
+        covering = [other for _, other in sorted(covering)[:self.COVERING]]
+        best = None
+        for first, second in combinations(covering, 2):
+            ones, care = dependence(signature, [self.new_signature[first], self.new_signature[second]], mask)
+            if care is None:
+                continue
+            plan = sketch.library.realize(ones, care, 2)
+            if plan is None:
+                continue
+            cost = plan[0] + self.cost(first) + self.cost(second)
+            if best is None or cost < best[0]:
+                best = (cost, first, second, plan)
+        if best is not None:
+            _, first, second, plan = best
+            refs = [sketch.operand(0, other, self.new_signature[other], self.cost(other)) for other in (first, second)]
+            return sketch.place(plan, refs)
+
+        # Failing a pair, a product of up to four nets of the cone, each taken where it narrows the most.
+        literals = []
+        for other in cone:
+            value = self.new_signature[other]
+            for literal in (value, value ^ mask):
+                if literal & signature == signature and literal != mask:
+                    literals.append((self.cost(other), other, literal))
+        chosen = []
+        current = mask
+        while current != signature and len(chosen) < 4:
+            step = min(((bin(current & literal).count("1"), cost, other, literal)
+                        for cost, other, literal in literals if current & literal != current), default=None)
+            if step is None:
+                break
+            chosen.append(step[2])
+            current &= step[3]
+        if current != signature:
+            return None
+        refs = [sketch.operand(0, other, self.new_signature[other], self.cost(other)) for other in chosen]
+        return sketch.fit(signature, refs)
+
+    COVERING = 40
+    SKETCH_LIMIT = 500
+
+    def shannon(self, point, old, wanted, library):
+        net, polarity = point["new"], point["polarity"]
+        mask = self.mask
+        forward, registers, state, _ = self.cofactor_state()
+        if (state[net] ^ (0 if polarity > 0 else mask)) != old:
+            return None
+        support = self.new_support(net)
+        readers = [other for other in sorted(registers) if self.new_support(other) & support]
+        if not 1 <= len(readers) <= 2:
+            return None
+        sketch = Sketch(mask, library)
+        base_ref = sketch.operand(1, point["target"], old)
+        cone = [other for other in self.cone_nets(net) if other != net and other not in self.resubstitution_pool()]
+        terms = []
+        combined = 0
+        for register in readers:
+            forced = forward.changes(state, mask, replaced={register: 0 if registers[register] else mask})
+            value = forced.get(net, state[net]) ^ (0 if polarity > 0 else mask)
+            literal = self.new_signature[register] ^ (mask if registers[register] else 0)
+            register_ref = sketch.operand(0, register, self.new_signature[register])
+            if len(readers) == 1:
+                # One register: the point is a mux of its old value and the value with the register set.
+                condition = self.condition(sketch, value, cone)
+                if condition is None:
+                    condition = self.condition(sketch, value ^ old, cone)
+                if condition is None or not sketch.fit(wanted, [base_ref, register_ref, condition]):
+                    return None
+                return sketch
+            condition = self.condition(sketch, value ^ old, cone)
+            if condition is None:
+                return None
+            terms += [register_ref, condition]
+            combined |= literal & (value ^ old)
+        if (old ^ combined) != wanted:
+            return None
+        trials = []
+        for polarity_of_x in (0, mask):
+            trial = sketch.copy()
+            inner = trial.fit(combined ^ polarity_of_x, terms)
+            if inner is not None and trial.fit(wanted, [base_ref, inner]):
+                trials.append((trial.size(), polarity_of_x, trial))
+        return min(trials, key=lambda trial: trial[:2])[2] if trials else None
+
+    def resubstitution_pool(self):
+        """Nets of the new netlist that read a new register or that no base net matches."""
+        if self.pool is None:
+            register_bits = 0
+            for net, key in self.new.leaves:
+                name = key[4:].rsplit("/", 1)[0] if key.startswith("pin:") else ""
+                if name in self.added:
+                    register_bits |= self.new_support(net)
+            self.pool = set()
+            for _, _, net in self.new.evaluators:
+                signature = self.new_signature.get(net)
+                if signature is None or signature in (0, self.mask):
+                    continue
+                if self.new_support(net) & register_bits or signature not in self.candidates:
+                    self.pool.add(net)
+            for name in self.added:
+                net = self.new.pins[name].get("Q")
+                if net:
+                    self.pool.add(net)
+        return self.pool
+
+    def resubstitution_index(self):
+        if self.index is None:
+            self.index = defaultdict(list)
+            for net in sorted(self.resubstitution_pool()):
+                self.index[self.new_signature[net]].append(net)
+        return self.index
 
     def reusable(self, net, signature):
         """Base nets of the same signature and leaf support that the prover cannot tell apart from the new net.
@@ -1748,20 +1976,192 @@ BUFFER = "sg13g2_buf_1"
 COMPLEMENTS = {}
 
 
-def two_input_gates(masters):
-    """Two-input logic masters of drive 1, as (master, output, inputs, function, truth table)."""
-    gates = []
-    for name in sorted(masters):
-        master = masters[name]
-        if (name.startswith("$") or master.kind != "combinational" or len(master.inputs) != 2
-                or len(master.outputs) != 1 or not name.endswith("_1")):
+def dependence(wanted, signatures, mask):
+    """The new function as a truth table over the given signatures (the first is the old value), as (ones, care)
+    over their rows, or (None, None) where two columns of one row want different values."""
+    ones = care = 0
+    for row in range(1 << len(signatures)):
+        columns = mask
+        for position, signature in enumerate(signatures):
+            columns &= signature if row >> position & 1 else signature ^ mask
+            if not columns:
+                break
+        if not columns:
             continue
-        output = master.outputs[0]
-        if output not in master.functions:
-            continue
-        gates.append((name, output, tuple(master.inputs), compile_function(master.functions[output], master.inputs),
-                      truth_table(master, output)))
-    return gates
+        if columns & wanted == columns:
+            ones |= 1 << row
+        elif columns & wanted:
+            return None, None
+        care |= 1 << row
+    return ones, care
+
+
+class Sketch:
+    """A small network of new cells on operand nets, (side, net) with side 1 for the base and 0 for the new
+    netlist, with the signature of every operand and cell. A reference is ("operand", i) or ("cell", i)."""
+
+    def __init__(self, mask, library):
+        self.mask = mask
+        self.library = library
+        self.operands = []
+        self.values = {}
+        self.costs = []
+        self.cells = []
+
+    def copy(self):
+        other = Sketch(self.mask, self.library)
+        other.operands = list(self.operands)
+        other.values = dict(self.values)
+        other.costs = list(self.costs)
+        other.cells = list(self.cells)
+        return other
+
+    def operand(self, side, net, signature, cost=0):
+        if (side, net) not in self.operands:
+            self.operands.append((side, net))
+            self.costs.append(cost)
+            self.values[("operand", len(self.operands) - 1)] = signature
+        return ("operand", self.operands.index((side, net)))
+
+    def size(self):
+        return len(self.cells) + sum(self.costs)
+
+    def key(self):
+        return (tuple(self.operands), tuple(master for master, _, _, _ in self.cells))
+
+    def describe(self):
+        return " of ".join(master.replace("sg13g2_", "") for master, _, _, _ in reversed(self.cells))
+
+    def add(self, master, output, wires):
+        function, table = self.library.functions[master]
+        value = function(self.mask, *[self.values[ref] for _, ref in wires])
+        self.cells.append((master, output, wires, table))
+        reference = ("cell", len(self.cells) - 1)
+        self.values[reference] = value
+        return reference
+
+    def place(self, plan, refs):
+        made = []
+        inverted = {}
+        for master, output, inputs in plan[2]:
+            wires = []
+            for pin, (kind, position) in inputs:
+                if kind == "variable":
+                    wires.append((pin, refs[position]))
+                elif kind == "inverse":
+                    if position not in inverted:
+                        inverted[position] = self.add(INVERTER, "Y", [("A", refs[position])])
+                    wires.append((pin, inverted[position]))
+                else:
+                    wires.append((pin, made[position]))
+            made.append(self.add(master, output, wires))
+        return made[-1]
+
+    def fit(self, wanted, refs):
+        """The cheapest cells that make wanted from refs, placed; None where wanted is no function of them."""
+        ones, care = dependence(wanted, [self.values[ref] for ref in refs], self.mask)
+        if care is None:
+            return None
+        plan = self.library.realize(ones, care, len(refs))
+        if plan is None:
+            return None
+        return self.place(plan, refs)
+
+
+class Library:
+    """Logic masters of drive 1 with two to four inputs, and the cheapest way to make a small truth table from
+    them: one cell, or one cell feeding another, with inverters on inputs where nothing else fits."""
+
+    def __init__(self, masters):
+        self.cells = []
+        for name in sorted(masters):
+            master = masters[name]
+            if (name.startswith("$") or master.kind != "combinational" or len(master.outputs) != 1
+                    or not name.endswith("_1") or not 2 <= len(master.inputs) <= 4):
+                continue
+            output = master.outputs[0]
+            if output in master.functions:
+                self.cells.append((name, output, tuple(master.inputs),
+                                   compile_function(master.functions[output], master.inputs)))
+        self.functions = {INVERTER: (lambda mask, value: value ^ mask, 0b01)}
+        for name, output, pins, function in self.cells:
+            count = len(pins)
+            projections = [sum(1 << row for row in range(1 << count) if row >> position & 1)
+                           for position in range(count)]
+            self.functions[name] = (function, function((1 << (1 << count)) - 1, *projections))
+        self.plans = {}
+
+    def realize(self, ones, care, count):
+        """(cells, full truth table, [(master, output, [(pin, (kind, position))])], description) or None. Kinds:
+        variable and inverse name an input, cell an earlier cell of the plan."""
+        key = (ones, care, count)
+        if key not in self.plans:
+            self.plans[key] = self.search(ones, care, count)
+        return self.plans[key]
+
+    def search(self, ones, care, count):
+        full = (1 << (1 << count)) - 1
+        projections = [sum(1 << row for row in range(1 << count) if row >> position & 1) for position in range(count)]
+        patterns = sorted(range(1 << count), key=lambda pattern: (bin(pattern).count("1"), pattern))
+        if count > 3:
+            patterns = [pattern for pattern in patterns if bin(pattern).count("1") <= 1]
+        best = None
+        for pattern in patterns:
+            inverters = bin(pattern).count("1")
+            if best is not None and best[0] <= inverters + 1:
+                break
+            variables = [projections[position] ^ (full if pattern >> position & 1 else 0) for position in range(count)]
+            kinds = [("inverse" if pattern >> position & 1 else "variable", position) for position in range(count)]
+
+            # ONE CELL
+            for name, output, pins, function in self.cells:
+                if len(pins) != count:
+                    continue
+                for order in permutations(range(count)):
+                    table = function(full, *[variables[position] for position in order])
+                    if (table ^ ones) & care == 0:
+                        plan = (inverters + 1, table, [(name, output, [(pin, kinds[position])
+                                                                     for pin, position in zip(pins, order)])],
+                                name.replace("sg13g2_", ""))
+                        if best is None or plan[0] < best[0]:
+                            best = plan
+                        break
+                if best is not None and best[0] == inverters + 1:
+                    break
+            if best is not None and best[0] <= inverters + 2:
+                continue
+
+            # TWO CELLS
+            found = None
+            for inner_name, inner_output, inner_pins, inner_function in self.cells:
+                if len(inner_pins) >= count:
+                    continue
+                for inner_order in permutations(range(count), len(inner_pins)):
+                    inner = inner_function(full, *[variables[position] for position in inner_order])
+                    rest = [position for position in range(count) if position not in inner_order]
+                    signals = [inner] + [variables[position] for position in rest]
+                    sources = [("cell", 0)] + [kinds[position] for position in rest]
+                    for name, output, pins, function in self.cells:
+                        if len(pins) != len(signals):
+                            continue
+                        for order in permutations(range(len(signals))):
+                            table = function(full, *[signals[position] for position in order])
+                            if (table ^ ones) & care == 0:
+                                found = (inverters + 2, table, [
+                                    (inner_name, inner_output, [(pin, kinds[position])
+                                                                for pin, position in zip(inner_pins, inner_order)]),
+                                    (name, output, [(pin, sources[position]) for pin, position in zip(pins, order)])],
+                                    f"{name.replace('sg13g2_', '')} of {inner_name.replace('sg13g2_', '')}")
+                                break
+                        if found:
+                            break
+                    if found:
+                        break
+                if found:
+                    break
+            if found and (best is None or found[0] < best[0]):
+                best = found
+        return best
 
 
 def complement(masters, master, pin):
@@ -2335,13 +2735,17 @@ def summary_lines(patch, design, check, points, loads):
     for name in sorted(registers):
         lines.append(f"  {name:<52} {registers[name]}")
     moved = sum(point["loads"] for point in points)
-    gates = sum(1 for point in points if point.get("gate"))
-    lines.append(f"rectification points: {len(points)}, {moved} load pins moved, {gates} corrected by one gate")
-    lines.append(f"  {'base net':<12} {'old driver':<24} {'loads':>5} {'roots':>5}  new function")
+    forms = defaultdict(int)
+    for point in points:
+        forms[form_of(point)] += 1
+    lines.append(f"rectification points: {len(points)}, {moved} load pins moved")
+    for form in sorted(forms, key=lambda form: (form.startswith("copy"), form)):
+        lines.append(f"  {form:<52} {forms[form]:>4}")
+    lines.append(f"  {'base net':<12} {'old driver':<24} {'loads':>5} {'roots':>5} {'cells':>5}  form, new function")
     for point in points:
         driver = f"{point['driver']} ({point['master'].replace('sg13g2_', '')})"
-        lines.append(f"  {point['target']:<12} {driver:<24} {point['loads']:>5} {len(point['roots']):>5}  "
-                     f"{point['meaning']}")
+        lines.append(f"  {point['target']:<12} {driver:<24} {point['loads']:>5} {len(point['roots']):>5} "
+                     f"{point['cells']:>5}  {form_of(point)}, {point['meaning']}")
     roots = [(name, pin) for name, pin, _ in patch.rewires if (name, pin) in patch.root_pins]
     groups = defaultdict(list)
     for name, pin in roots:
@@ -2363,10 +2767,17 @@ def summary_lines(patch, design, check, points, loads):
     return lines
 
 
+def form_of(point):
+    if not point.get("gate"):
+        return "copy of the new cone"
+    operands = len(point["gate"][1])
+    return f"{point['gate'][0]} on the old net and {operands} net{'s' if operands > 1 else ''}"
+
+
 def listing(patch, points):
     lines = ["", "RECTIFICATION POINTS"]
     for point in points:
-        made = (f"{point['gate'][0]} on {point['target']} and {point['gate'][1]}" if point.get("gate")
+        made = (f"{point['gate'][0]} on {point['target']} and {', '.join(point['gate'][1])}" if point.get("gate")
                 else f"a copy of the new logic of {point['new']}")
         lines.append(f"{point['target']}: {point['meaning']}, from {point['new']} of the new netlist"
                      f"{' inverted' if point['polarity'] < 0 else ''}, made as {made}; with the new registers "
@@ -2530,13 +2941,14 @@ def self_check(new, base, lines, masters, seed, holds, log):
     them, then every root that the patch reaches again with every input free, and counts the loads."""
     patched, problems = apply_patch(base, lines, masters)
     if problems:
-        return False, [f"patched netlist: {problem}" for problem in problems], None
+        return False, [f"patched netlist: {problem}" for problem in problems], None, []
     match_instances(new, patched)
     prepare(patched)
     comparison = Comparison(new, patched, seed, holds, log)
     changed, added, tally = comparison.roots()
     log(f"self-check, held inputs: roots of equal signatures and other supports {tally_text(tally)}")
     failures = [f"{name or 'port'}/{pin} differs" for name, pin, _ in changed]
+    columns = counterexamples(new, patched, comparison, changed)
     failures += [f"{name} is missing" for name in added]
     touched = reached_roots(patched, lines)
     changed, _, tally = comparison.roots(held=False, only=touched)
@@ -2547,28 +2959,63 @@ def self_check(new, base, lines, masters, seed, holds, log):
     failures += findings
     roots = sum(len(leaf_roots(new, name)) for name in new.instances if is_leaf(master_of(new, name)))
     log(f"self-check: {roots + len(new.outputs)} roots compared at seed {seed}, {comparison.vectors.width} columns")
-    return not failures, failures, loads
+    return not failures, failures, loads, columns
+
+
+def counterexamples(new, patched, comparison, changed, limit=8):
+    """Whole leaf assignments of a few columns on which a root differs, held inputs as held."""
+    new_signature, patched_signature = comparison.holding
+    positions = []
+    for image, pin, name in changed:
+        net = new.pins[name][pin] if name else pin
+        base_net = patched.pins[image].get(pin) if image else pin
+        difference = new_signature.get(net, 0) ^ patched_signature.get(base_net, 0)
+        for _ in range(2):
+            if difference:
+                low = difference & -difference
+                positions.append(low.bit_length() - 1)
+                difference ^= low
+    positions = sorted(set(positions))[:limit]
+    keys = sorted({key for _, key in new.leaves} | {key for _, key in patched.leaves})
+    values = comparison.vectors.holding()
+    return [{key: values(key) >> position & 1 for key in keys} for position in positions]
 
 
 # CORRECTIONS
 
-def correct(new, base, comparison, rectifier, points, corrected, added, locations, gates, seed):
+REFINEMENTS = 3
+TRIAL_SEEDS = (2, 3)
+
+
+def correct(new, base, comparison, rectifier, points, corrected, added, locations, library, seed):
     """The first step of the patch: a gate or a copy of the new logic at every rectification point, taking the
     point's load pins, and the new registers with their own logic."""
+    # A correction that the prover tells apart from the new logic leaves its difference as a column, and the
+    # corrections are searched again on the wider signatures, up to REFINEMENTS times.
+    for attempt in range(REFINEMENTS + 1):
+        prover = Prover(new, base, seed, 200)
+        builder = Builder(new, base, *comparison.free, comparison.supports, prover, comparison.constant[0], added,
+                          locations, comparison.vectors.width, corrected)
+        uses = []
+        for point in points:
+            point.pop("gate", None)
+            point["meaning"] = describe(point, comparison, rectifier.register_keys)
+            source = builder.correction(point, comparison.free[1][point["target"]], prover, library)
+            if source is None:
+                source = builder.drive(point["new"], point["polarity"], point["target"])
+            for name, pin in point["pins"]:
+                uses.append((("base", name), pin, source, set(point["roots"])))
+        found = builder.sketch_prover.counterexamples
+        if not found or attempt == REFINEMENTS:
+            break
+        for assignment in found:
+            comparison.vectors.add_column(assignment)
+        comparison.simulate()
     assembly = Assembly(base, locations)
-    prover = Prover(new, base, seed, 200)
-    builder = Builder(new, base, *comparison.free, comparison.supports, prover, comparison.constant[0], added,
-                      locations, comparison.vectors.width, corrected)
-    uses = []
     for point in points:
-        point["meaning"] = describe(point, comparison, rectifier.register_keys)
-        source = builder.correction(point, comparison.free[1][point["target"]], prover, gates)
-        if source is None:
-            source = builder.drive(point["new"], point["polarity"], point["target"])
-        for name, pin in point["pins"]:
-            uses.append((("base", name), pin, source, set(point["roots"])))
         driver = base.driver[point["target"]][0]
-        point.update(loads=len(point["pins"]), driver=driver, master=base.instances[driver][0])
+        cells = point["gate"][2] if point.get("gate") else builder.cost(point["new"]) + (point["polarity"] < 0)
+        point.update(loads=len(point["pins"]), driver=driver, master=base.instances[driver][0], cells=cells)
     for name in sorted(added):
         builder.register(name)
     assembly.add(builder, uses)
@@ -2635,65 +3082,90 @@ def main():
     # Each round builds the corrections and the new registers, applies them to the base in memory and probes the
     # roots that they reach; a difference found there becomes a column, and the next round searches again.
     rectifier = Rectifier(new, base, comparison, added, log)
-    gates = two_input_gates(masters)
-    for round_number in range(1, 4):
-        points, corrected = rectifier.run()
-        assembly, tally = correct(new, base, comparison, rectifier, points, corrected, added, locations, gates,
-                                  arguments.seed)
-        lines = assembly.patch.lines()
-        corrected_base, problems = apply_patch(base, lines, masters)
-        if problems:
-            fail("the corrections do not apply: " + "; ".join(problems[:5]))
-        match_instances(new, corrected_base)
-        prepare(corrected_base)
-        second = Comparison(new, corrected_base, arguments.seed, holds, log, vectors=comparison.vectors)
-        if round_number == 3:
+    library = Library(masters)
+    for attempt in range(2):
+        for round_number in range(1, 4):
+            points, corrected = rectifier.run()
+            assembly, tally = correct(new, base, comparison, rectifier, points, corrected, added, locations, library,
+                                      arguments.seed)
+            log(f"corrections: {sum(1 for point in points if point.get('gate'))} of {len(points)} points by a gate on the "
+                f"old net; gate proofs {tally_text({key[5:]: count for key, count in tally.items() if key.startswith('gate ')}, 'left undecided, not used')}")
+            lines = assembly.patch.lines()
+            corrected_base, problems = apply_patch(base, lines, masters)
+            if problems:
+                fail("the corrections do not apply: " + "; ".join(problems[:5]))
+            match_instances(new, corrected_base)
+            prepare(corrected_base)
+            second = Comparison(new, corrected_base, arguments.seed, holds, log, vectors=comparison.vectors)
+            if round_number == 3:
+                break
+            # A point that fixes few roots sits inside logic that the two netlists structure differently, where a
+            # condition that no column reaches can still tell them apart, so its roots get a deeper search.
+            few = {(root, pin) for point in points if len(point["roots"]) <= 4 for root in point["roots"]
+                   for pin in leaf_roots(corrected_base, root)}
+            if (not second.probe(reached_roots(corrected_base, lines), 64, log)
+                    and not second.probe(few, 1024, log)):
+                break
+            comparison.simulate()
+
+        # REMAINING ROOTS
+        # The roots that no correction fixed get the new netlist's cones, built against the base with the corrections
+        # in place, so that they read the corrected nets.
+        remaining, missing, second_tally = second.roots(sharpen=True)
+        if missing:
+            fail(f"{len(missing)} new registers are missing from the corrected base")
+        log(f"{len(remaining)} roots left after {len(points)} corrections; roots of equal signatures and other "
+            f"supports {tally_text(second_tally)}; {second.sharpened} columns from the prover")
+        classify_base(corrected_base)
+        cones = Builder(new, corrected_base, *second.free, second.supports,
+                        Prover(new, corrected_base, arguments.seed, 200), comparison.constant[0], [], locations,
+                        second.vectors.width)
+        uses = []
+        for image, pin, name in remaining:
+            if not image:
+                fail(f"top output {pin} differs, which no rewire can repair")
+            net = new.pins[name][pin]
+            if pin in master_of(new, name).clock_pins:
+                source = ("clock", second.free[0][net])
+            else:
+                source = cones.source(net)
+            uses.append((("base", image), pin, source, {image}))
+        assembly.add(cones, uses)
+        for verdict, count in cones.tally.items():
+            tally[verdict] += count
+        log(f"reuse candidates of equal signature and support "
+            f"{tally_text(tally, 'left undecided, reused only when the signature is balanced')}")
+        if assembly.shortfalls:
+            log(f"{len(assembly.shortfalls)} loads on full base nets: " + ", ".join(assembly.shortfalls[:5]))
+
+        patch = assembly.patch
+        removed, diodes = prune(patch, base, masters)
+        patch.root_pins = {(name, pin) for name, pin, _ in patch.rewires if is_leaf(master_of(base, name))}
+        patch.removes = [(name, "drives-nothing") for name in sorted(removed)]
+        patch.removes += [(name, "diode-of-removed-net") for name in diodes]
+        body = patch.lines()
+
+        # TRIAL CHECKS
+        # The patch is first checked on columns of two other seeds than the self-check's. A root that differs
+        # there comes from a point that the columns so far could not tell from a right one (proven only with the
+        # new registers at reset), so those columns go back to the rectification once and the points are searched
+        # again. The self-check's own columns stay unseen by the search.
+        if attempt == 1 or arguments.plant_fault:
             break
-        # A point that fixes few roots sits inside logic that the two netlists structure differently, where a
-        # condition that no column reaches can still tell them apart, so its roots get a deeper search.
-        few = {(root, pin) for point in points if len(point["roots"]) <= 4 for root in point["roots"]
-               for pin in leaf_roots(corrected_base, root)}
-        if (not second.probe(reached_roots(corrected_base, lines), 64, log)
-                and not second.probe(few, 1024, log)):
+        columns = []
+        for trial_seed in TRIAL_SEEDS:
+            trial_seed += arguments.seed
+            trial_passed, trial_failures, _, columns = self_check(new, base, body, masters, trial_seed, holds, log)
+            if not trial_passed and columns:
+                break
+        if not columns:
             break
+        for assignment in columns:
+            comparison.vectors.add_column(assignment)
         comparison.simulate()
+        log(f"trial check at seed {trial_seed}: {len(trial_failures)} findings; {len(columns)} of its columns added, "
+            f"rectification again")
 
-    # REMAINING ROOTS
-    # The roots that no correction fixed get the new netlist's cones, built against the base with the corrections
-    # in place, so that they read the corrected nets.
-    remaining, missing, second_tally = second.roots(sharpen=True)
-    if missing:
-        fail(f"{len(missing)} new registers are missing from the corrected base")
-    log(f"{len(remaining)} roots left after {len(points)} corrections; roots of equal signatures and other "
-        f"supports {tally_text(second_tally)}; {second.sharpened} columns from the prover")
-    classify_base(corrected_base)
-    cones = Builder(new, corrected_base, *second.free, second.supports,
-                    Prover(new, corrected_base, arguments.seed, 200), comparison.constant[0], [], locations,
-                    second.vectors.width)
-    uses = []
-    for image, pin, name in remaining:
-        if not image:
-            fail(f"top output {pin} differs, which no rewire can repair")
-        net = new.pins[name][pin]
-        if pin in master_of(new, name).clock_pins:
-            source = ("clock", second.free[0][net])
-        else:
-            source = cones.source(net)
-        uses.append((("base", image), pin, source, {image}))
-    assembly.add(cones, uses)
-    for verdict, count in cones.tally.items():
-        tally[verdict] += count
-    log(f"reuse candidates of equal signature and support "
-        f"{tally_text(tally, 'left undecided, reused only when the signature is balanced')}")
-    if assembly.shortfalls:
-        log(f"{len(assembly.shortfalls)} loads on full base nets: " + ", ".join(assembly.shortfalls[:5]))
-
-    patch = assembly.patch
-    removed, diodes = prune(patch, base, masters)
-    patch.root_pins = {(name, pin) for name, pin, _ in patch.rewires if is_leaf(master_of(base, name))}
-    patch.removes = [(name, "drives-nothing") for name in sorted(removed)]
-    patch.removes += [(name, "diode-of-removed-net") for name in diodes]
-    body = patch.lines()
     planted = None
     if arguments.plant_fault:
         body, planted = plant_fault(body, arguments.plant_fault, masters, base)
@@ -2702,7 +3174,7 @@ def main():
     # SELF-CHECK
     # A patch that fails is kept beside the output as .rejected, for reading, and the output is not written.
     check_seed = arguments.seed + 1
-    passed, failures, loads = self_check(new, base, body, masters, check_seed, holds, log)
+    passed, failures, loads, _ = self_check(new, base, body, masters, check_seed, holds, log)
     vectors = comparison.vectors
     # The command line leaves out --out and --summary, so that the patch repeats byte for byte wherever it goes.
     command = [f"--new {arguments.new}", f"--base-netlist {arguments.base_netlist}",
@@ -2718,7 +3190,8 @@ def main():
     header += [
         f"# seed {arguments.seed}, {vectors.random_width} random and {vectors.directed} justified columns, "
         f"roots compared with {', '.join(f'{port}={bit}' for port, bit in holds.items())}, "
-        f"self-check seed {check_seed}",
+        f"self-check seed {check_seed}, trial check seeds "
+        f"{', '.join(str(arguments.seed + offset) for offset in TRIAL_SEEDS)}",
         f"# {len(patch.cells)} cells, {len(patch.registers)} registers, {len(patch.nets)} nets, "
         f"{len(patch.connects)} connects, {len(patch.rewires)} rewires, {len(patch.removes)} removes, "
         f"{len(patch.reused)} reused base nets, {len(points)} rectification points",
