@@ -1219,6 +1219,37 @@ HOLDOFF and the sticky bit on the ungated core clock, as capture_short, and the 
 clock gate for alarm. The change adds 42 registers and synthesis gives 43,339 cells against 43,084 (synthesis
 buffers included, at commit f6c532f).
 
+Functional ECO
+~~~~~~~~~~~~~~
+
+The guard reaches the released layouts as a patch on each base's final database, so that closure and the record of
+what was signed off are kept. The base is rebuilt from release 1.6's commit ad984de and must equal its release's
+GDS record on every layer first. The patch is derived from the resynthesised RTL, synthesised with the base's
+settings, by flow/scripts/eco_patch.py, and committed as a generated file (flow/eco/DESIGN.patch). The stage derives
+it again in every run and stops where it differs.
+
+- Synthesis restructures the whole flat netlist on any change, so the comparison is functional. Every register
+  output, port, macro and pad output gets the same random and justified vectors in both netlists, and each register,
+  clock-gate, macro and pad input whose function differs is a changed root.
+- With the new registers held at their reset value the new design equals the base, so a new net that then equals a
+  base net marks the point where the base must be corrected. Acceptance is corrected there by one gate
+  (``accept & ~holding``). Below the other points, and for the new registers, the new netlist's cones are copied,
+  reusing every base net of equal function, and cells left driving nothing are removed.
+- New cells go into free sites near their nets with every base cell locked. New registers are scan flops, stitched
+  into the shortest chains next to an ordinary register, and join the nearest leaf of their clock that has room
+  under the fanout limit of 8. Spare cells are left as they are.
+- Only touched nets are routed again, in a scratch database where every other net is held as special wiring, on
+  Metal2 to Metal4. Nets that gain a load, nets whose wires cross a new cell on Metal1 or Metal2, and the nets of
+  any marker that the final layout really has are touched too. A base net whose new loads lie far from its driver
+  gets a new buffer beside the driver, so the base's own paths keep their timing.
+- Setup and hold are then repaired on sign-off's extraction with every base cell and net held, in func and in
+  shift.
+- The sign-off configuration of each grade adds [frozen] against the base, keeping ports, pins, pin_order, outline,
+  placement and clock_tree and the layers TopMetal1, TopVia1, TopMetal2 and TopVia2, with only the removed cells and
+  the new registers excepted by name.
+
+The first trials are in runs/039. The figures of release 1.7 will be given here once its release targets have run.
+
 Power grid, IR drop and electromigration
 ----------------------------------------
 
