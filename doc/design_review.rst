@@ -580,3 +580,32 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
        REGISTERS ON THEIR PADS). The chip's capture registers are on their pads' nets already, so its ECO does
        not change.
      - Run 035 (the ECO again on run 033's routed database) and run 036 (the chip's ECO again on run 034's).
+   * - C52
+     - The bench reached its ring and capture_short phase cases only through drift between core_clk and the 50 ns
+       ring clock, so the 100 MHz grade's bench ran at 9.98 ns, faster than the grade.
+     - degrades the record
+     - The bench places the ring clock's edges against the core edges itself, and design_100.json runs it at
+       exactly 10.000 ns (commit 38955bd).
+     - The 100 MHz grade's bench: 17 of 17 at 10.000 ns on the RTL with the guard.
+   * - C53
+     - The test of triggers ignored during a pulse ran at one ring-clock phase (seed 1).
+     - risk
+     - Its ignored triggers, and the holdoff's, rise at set phases against both clocks inside the existing runs.
+     - Bench at both depths: 17 of 17, mutants 26 of 30.
+   * - C54
+     - The derivative's check that no stored word changes on a write beyond the depth had not been seen failing on
+       its own.
+     - degrades the record
+     - A scratch copy of the RTL that aliases 0x6000 onto 0x4000 and issues the write anyway makes it fail
+       (``BENCH FAIL read 4000: expected 264ca243, seen d9b35dbc``). Aliasing alone changed no word, because the
+       ring node never issues a write that the decode answers with error.
+     - The derivative's ring run.
+   * - C55
+     - The derivative's EM in the LMS pass, 89.5% of the bar on a Metal1 VDD followpin above capture_ram1, is the
+       thinnest margin of any release.
+     - risk
+     - scripts/followpin_feed.tcl names its feeds: the followpin at y 699.30 um runs 900 um from 1205.28 to 2105.76
+       um with three Via1 stacks, at 1214.42, 1263.16 and 2094.76 um, so its 832 um over capture_ram1 is fed from
+       its two ends, and the worst segment lies 0.52 um from the stack at 1263.16 um. The functional ECO holds
+       every supply wire, so the feed stays.
+     - Run 037's database; to be reported again after the ECO.
