@@ -298,8 +298,9 @@ patch: $(BUILD)/synth/1_2_yosys.v
 	mkdir -p $(BUILD)/reports
 	$(PATCH_COMMAND) --out flow/eco/$(DESIGN_NAME).patch --summary $(BUILD)/reports/eco_patch.txt
 
-# The patch's route needs more of the router's iterations than a metal fix (run t3: 145 markers left after 10).
-LOGIC_ROUTE_ITERATIONS ?= 30
+# The patch's route needs more of the router's iterations than a metal fix, and plateaus by the fifteenth (run 039,
+# t3 and t5: 145 and 172 markers after 10, 136 and 159 after 15, 132 and 158 after 30); the cleanup rounds do the rest.
+LOGIC_ROUTE_ITERATIONS ?= 15
 # Each route takes the nets of edited.def that have lost their wires, holds every other wire, and splices the
 # result into the final database (eco_final.tcl). The markers of each route are measured again in that database.
 define logic_route

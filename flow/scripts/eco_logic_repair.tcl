@@ -83,8 +83,10 @@ foreach net [$block getNets] {
 set before_setup [worst_slack max slow]
 set before_hold [worst_slack min fast]
 puts "eco_repair: $mode before: setup $before_setup ns at slow, hold $before_hold ns at fast"
+# No global route exists in this session, and the resizer's unbuffer move then crashes estimating slews on one
+# (GlobalRouter::getPinGridPositions), so repair sizes and buffers only.
 if {$mode ne "shift"} {
-  repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_pin_swap -skip_gate_cloning
+  repair_timing -setup -setup_margin 0.05 -sequence "sizeup,buffer" -skip_last_gasp -skip_pin_swap -skip_gate_cloning
 }
 repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_gate_cloning
 
