@@ -83,8 +83,15 @@ foreach net [$block getNets] {
 set before_setup [worst_slack max slow]
 set before_hold [worst_slack min fast]
 puts "eco_repair: $mode before: setup $before_setup ns at slow, hold $before_hold ns at fast"
-# No global route exists in this session, and the resizer's unbuffer move then crashes estimating slews on one
-# (GlobalRouter::getPinGridPositions), so repair sizes and buffers only.
+# The resizer estimates a new buffer's nets on a global route, and crashes without one (signal 11 in
+# GlobalRouter::getPinGridPositions on the chip's dev run), so the database is routed globally first, with the
+# route stage's layers. The unbuffer move stays out, because the buffers it would remove are the base's.
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -allow_congestion
 if {$mode ne "shift"} {
   repair_timing -setup -setup_margin 0.05 -sequence "sizeup,buffer" -skip_last_gasp -skip_pin_swap -skip_gate_cloning
 }
