@@ -459,7 +459,20 @@ foreach inst $new_registers {
   set scan_in [$next findITerm SCD]
   set from [$scan_in getNet]
   $scan_in disconnect
-  [$inst findITerm SCD] connect $from
+  # The new register's scan input hangs on a delay cell of its own, so that hold repair, which holds every base
+  # net, can still size it or add to it (derivative's dev run: -0.259 ns of hold at fast on a new register's SCD,
+  # which hung on its predecessor's base net).
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] "eco_scan_delay_[llength $stitched]"]
+  lassign [$inst getLocation] register_x register_y
+  $delay setLocation $register_x $register_y
+  $delay setPlacementStatus PLACED
+  lappend new_insts $delay
+  set delayed [odb::dbNet_create $block "eco_scan_delay_[llength $stitched]_net"]
+  $delayed setSigType SIGNAL
+  [$delay findITerm A] connect $from
+  [$delay findITerm X] connect $delayed
+  [$inst findITerm SCD] connect $delayed
+  dict set touched [$delayed getName] new
   set output [$inst findITerm Q]
   set net [$output getNet]
   $scan_in connect $net
@@ -472,6 +485,7 @@ foreach inst $new_registers {
   lappend stitched [format "%s chain %s after %s, %.1f um" [$inst getName] $chain [lindex $members $index] \
     [expr {$distance / double($::dbu)}]]
 }
+place_new
 set out [open $work/scan_chains.txt w]
 foreach chain [lsort [dict keys $chains]] {
   foreach name [dict get $chains $chain] {
