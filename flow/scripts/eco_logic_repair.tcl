@@ -83,19 +83,17 @@ foreach net [$block getNets] {
 set before_setup [worst_slack max slow]
 set before_hold [worst_slack min fast]
 puts "eco_repair: $mode before: setup $before_setup ns at slow, hold $before_hold ns at fast"
-# The resizer estimates a new buffer's nets on a global route, and crashes without one (signal 11 in
-# GlobalRouter::getPinGridPositions on the chip's dev run), so the database is routed globally first, with the
-# route stage's layers. The unbuffer move stays out, because the buffers it would remove are the base's.
-set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -allow_congestion
-if {$mode ne "shift"} {
-  repair_timing -setup -setup_margin 0.05 -sequence "sizeup,buffer" -skip_last_gasp -skip_pin_swap -skip_gate_cloning
-}
+# The resizer's buffering builds its trees from a global route, and on this database it stopped both ways: without
+# one (signal 11 in GlobalRouter::getPinGridPositions) and with one made here (RSZ-0074 on a net whose route
+# reached 1 of its 8 pins). Repair therefore runs on the placement estimate, as in the apply stage, with a margin
+# for the gap to sign-off's extraction, and the figures before and after are sign-off's. The unbuffer move stays out,
+# because the buffers it would remove are the base's.
+# Hold is repaired first, on sign-off's extraction.
 repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_gate_cloning
+if {$mode ne "shift"} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.3 -sequence "sizeup,buffer" -skip_last_gasp -skip_pin_swap -skip_gate_cloning
+}
 
 # MASTERS AND NEW CELLS
 set changed {}
@@ -116,9 +114,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
+read_spef -corner slow $spefs/slow_1p08V_125C.spef
+read_spef -corner fast $spefs/fast_1p32V_m40C.spef
 set after_setup [worst_slack max slow]
 set after_hold [worst_slack min fast]
 puts "eco_repair: $mode after: setup $after_setup ns at slow, hold $after_hold ns at fast, [llength $changed] cells added or sized"
+
+# HOLDS BACK
+# Fill and every other cell lose the repair's dont_touch before placement, since remove_fillers refuses a
+# dont_touch filler (ODB-0362), and the base's own holds come back.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach entry $held {
+  lassign $entry kind name
+  [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}] setDoNotTouch 1
+}
 
 # PLACEMENT
 remove_fillers
@@ -147,16 +161,6 @@ foreach inst $changed {
       dict set touched [$net getName] repair
     }
   }
-}
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
-foreach entry $held {
-  lassign $entry kind name
-  [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}] setDoNotTouch 1
 }
 set list [open $work/touched_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
