@@ -112,6 +112,44 @@ What the trials decided:
 - The eco_route.tcl report of routed nets stopped on a via shape that has neither a technology nor a block via
   behind it (t2). It now counts vias only, and it writes the routed DEF before the report.
 
+Runs through the make stage
+---------------------------
+
+dev1 and dev2 ran the stage itself, `make gds PATCH=flow/eco/DESIGN.patch`, with build/base_velvetleaf and
+build/base_velvetleaf_1k linked to run 038's and run 037's build folders (so the base was not rebuilt), at 8 and 6
+threads. The stage derived each patch again and found it equal to the one `make patch` had written. Both patch
+routes ended clean in the final layout after one cleanup round, and sign-off's own extraction of the result
+(`signoff run ... --only parasitics`, PASS 3 of 3) gave the first figures on sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Patch and stage
+     - Route
+     - Timing on sign-off's extraction, func, before repair
+   * - dev1, chip
+     - 903 cells, 633 isolation buffers, 996 crossing nets
+     - 3,546 nets: 158 markers, 13 real and 2 undecided; after one cleanup round of 13 nets, none
+     - setup -1.621 ns at slow (10 ns), hold -0.005 ns at fast
+   * - dev2, derivative
+     - 638 cells, 475 isolation buffers, 790 crossing nets
+     - 2,672 nets: 113 markers, 9 real and 1 undecided; after one cleanup round, none
+     - setup -2.419 ns at slow (11.428 ns), hold -0.259 ns at fast (holdoff_left[7] SCD)
+
+The repair rounds stopped each time before routing, and each stop was mended in the scripts:
+
+- the resizer's unbuffer move, and then its buffer move, crashed without a global route (signal 11 in
+  GlobalRouter::getPinGridPositions);
+- with a global route made in the round, the derivative's round took setup from -2.419 to -0.568 ns with 9 cells,
+  but the chip's stopped on RSZ-0074 (a net whose global route reached 1 of its 8 pins);
+- on the placement estimate with a 0.3 ns margin the chip's round found nothing to repair, since the estimate reads
+  the new paths well above sign-off's extraction;
+- remove_fillers refused the fill that the round had made dont_touch (ODB-0362).
+
+The derivative's hold miss is a new register's scan input on its predecessor's base net, which hold repair may not
+touch; from commit b85b8ea on the apply stage puts a delay cell of its own in front of each new scan input.
+
 Open before the release targets can run: a clean route, setup and hold on sign-off's extraction after the repair
 rounds, the sign-off checks of the ECO configurations (frozen, equivalence, DRC, LVS, antenna, electrical), and the
 bases rebuilt by make eco-base in the release targets themselves.
