@@ -93,7 +93,72 @@ repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_gate_cloning
 if {$mode ne "shift"} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0.3 -sequence "sizeup,buffer" -skip_last_gasp -skip_pin_swap -skip_gate_cloning
+  read_spef -corner slow $spefs/slow_1p08V_125C.spef
+  read_spef -corner fast $spefs/fast_1p32V_m40C.spef
 }
+
+# SETUP ON SIGN-OFF'S EXTRACTION
+# The placement estimate reads the new paths well above sign-off's extraction (the chip's dev run: nothing to
+# repair at a 0.3 ns margin where sign-off read -1.621 ns), so the new cells on each failing path are also sized
+# up on the extraction itself, one drive step at a time, and a step stays only where its endpoint gains.
+proc next_size {master} {
+  if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base drive]} {
+    return ""
+  }
+  set sizes [lsort -integer -unique [lmap cell [get_lib_cells -quiet */${base}_*] {
+    expr {[regexp "^${base}_(\\d+)\$" [get_name $cell] -> size] ? $size : [continue]}}]]
+  foreach size $sizes {
+    if {$size > $drive} {
+      return ${base}_$size
+    }
+  }
+  return ""
+}
+set sized 0
+if {$mode ne "shift"} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set steps 0
+    # Path objects go stale once a cell changes, so endpoints and each path's cells are taken as names first.
+    set endpoints [lmap path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max 0.0 -sort_by_slack] {get_full_name [get_property $path endpoint]}]
+    foreach endpoint_name $endpoints {
+      set path [lindex [find_timing_paths -path_delay max -scenes slow -to [get_pins $endpoint_name]] 0]
+      if {$path eq ""} {
+        continue
+      }
+      set drivers {}
+      foreach pin [[$path path] pins] {
+        if {[get_property $pin direction] eq "output"} {
+          set cell_name [get_full_name [get_cells -of_objects $pin]]
+          if {[dict exists $new_cells $cell_name]} {
+            lappend drivers $cell_name
+          }
+        }
+      }
+      set endpoint [get_pins $endpoint_name]
+      foreach cell_name [lsort -unique $drivers] {
+        set cell [get_cells $cell_name]
+        set master [get_property $cell ref_name]
+        set larger [next_size $master]
+        if {$larger eq ""} {
+          continue
+        }
+        set before [get_property $endpoint slack_max]
+        replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+        if {[get_property $endpoint slack_max] > $before + 0.001} {
+          incr steps
+        } else {
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        }
+      }
+    }
+    incr sized $steps
+    if {!$steps} {
+      break
+    }
+  }
+}
+puts "eco_repair: $sized sizing steps on sign-off's extraction"
 
 # MASTERS AND NEW CELLS
 set changed {}
