@@ -147,6 +147,10 @@ The repair rounds stopped each time before routing, and each stop was mended in 
   the new paths well above sign-off's extraction;
 - remove_fillers refused the fill that the round had made dont_touch (ODB-0362).
 
+The round now also sizes up, on sign-off's extraction itself, the new cells of each failing path, one drive step
+at a time, keeping a step only where its endpoint gains. On dev1's database that took setup from -1.621 to -1.033
+ns (49 steps on 30 cells, 62 nets to route again); the round's route and a second round have not run.
+
 The derivative's hold miss is a new register's scan input on its predecessor's base net, which hold repair may not
 touch; from commit b85b8ea on the apply stage puts a delay cell of its own in front of each new scan input.
 
