@@ -284,7 +284,8 @@ endif
 # against the base and stops where it differs from the committed one.
 PATCH ?=
 LOGIC_WORK = $(BUILD)/logic_eco
-LOGIC_SCRIPTS = flow/scripts/eco_patch.py flow/scripts/eco_logic.tcl flow/scripts/eco_logic_repair.tcl flow/scripts/eco_patches.py \
+LOGIC_SCRIPTS = flow/scripts/eco_patch.py flow/scripts/eco_logic.tcl flow/scripts/eco_logic_repair.tcl flow/scripts/eco_crossing.tcl \
+  flow/scripts/eco_patches.py \
   flow/scripts/eco_route.tcl flow/scripts/eco_splice.py flow/scripts/eco_final.tcl flow/scripts/eco_reroute.tcl scripts/eco_markers.tcl
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PATCH_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \

@@ -711,62 +711,12 @@ foreach entry $held {
 }
 
 # CROSSING WIRES
-# A new cell that lands under a held net's Metal1 or Metal2 wire cannot reach its pins (run t2: 1,093 of 1,117
-# markers on Metal2, between new and held nets). Every net with a Metal1 or Metal2 shape over a new cell is
-# therefore routed again too.
-set bins [dict create]
-set bin [expr {10 * $dbu}]
-foreach inst $new_insts {
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-      dict lappend bins "$bx,$by" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
+source $::env(PROJECT_ROOT)/flow/scripts/eco_crossing.tcl
+set crossing [crossing_nets $new_insts $touched]
+foreach name $crossing {
+  dict set touched $name crossed
 }
-set path_itr [odb::new_dbWirePathItr]
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-proc crosses_new_cell {wire} {
-  odb::dbWirePathItr_begin $::path_itr $wire
-  while {[odb::dbWirePathItr_getNextPath $::path_itr $::path]} {
-    while {[odb::dbWirePathItr_getNextShape $::path_itr $::path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $::path_shape]
-      if {[$shape isVia] || [[$shape getTechLayer] getName] ni {Metal1 Metal2}} {
-        continue
-      }
-      set x1 [$shape xMin]
-      set y1 [$shape yMin]
-      set x2 [$shape xMax]
-      set y2 [$shape yMax]
-      for {set bx [expr {$x1 / $::bin}]} {$bx <= $x2 / $::bin} {incr bx} {
-        for {set by [expr {$y1 / $::bin}]} {$by <= $y2 / $::bin} {incr by} {
-          if {![dict exists $::bins "$bx,$by"]} {
-            continue
-          }
-          foreach box [dict get $::bins "$bx,$by"] {
-            lassign $box box_x1 box_y1 box_x2 box_y2
-            if {$x1 < $box_x2 && $x2 > $box_x1 && $y1 < $box_y2 && $y2 > $box_y1} {
-              return 1
-            }
-          }
-        }
-      }
-    }
-  }
-  return 0
-}
-set crossing 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  if {[crosses_new_cell [$net getWire]]} {
-    dict set touched [$net getName] crossed
-    incr crossing
-  }
-}
-puts "eco_logic: $crossing held nets cross new cells on Metal1 or Metal2 and are routed again"
+puts "eco_logic: [llength $crossing] held nets cross new cells on Metal1 or Metal2 and are routed again"
 
 # WIRES
 set list [open $work/touched_nets.txt w]

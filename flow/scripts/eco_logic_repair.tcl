@@ -227,6 +227,13 @@ foreach inst $changed {
     }
   }
 }
+# Sized and added cells can land under held wires, as the patch's cells did.
+source $::env(PROJECT_ROOT)/flow/scripts/eco_crossing.tcl
+if {[llength $changed]} {
+  foreach name [crossing_nets $changed $touched] {
+    dict set touched $name crossed
+  }
+}
 set list [open $work/touched_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
