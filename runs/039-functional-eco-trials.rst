@@ -149,7 +149,9 @@ The repair rounds stopped each time before routing, and each stop was mended in 
 
 The round now also sizes up, on sign-off's extraction itself, the new cells of each failing path, one drive step
 at a time, keeping a step only where its endpoint gains. On dev1's database that took setup from -1.621 to -1.033
-ns (49 steps on 30 cells, 62 nets to route again); the round's route and a second round have not run.
+ns (49 steps on 30 cells, 62 nets to route again). That round's route, made before the repair rounds applied the
+crossing-net rule, left 28 real markers of 40, so the rule now runs in the repair rounds as well
+(flow/scripts/eco_crossing.tcl); a second round has not run.
 
 The derivative's hold miss is a new register's scan input on its predecessor's base net, which hold repair may not
 touch; from commit b85b8ea on the apply stage puts a delay cell of its own in front of each new scan input.
