@@ -8,6 +8,7 @@ module control_registers #(
   input  logic          test_mode,
   input  logic          scan_enable,
   input  logic          bist_busy,
+  input  logic          bist_coefficients,  // a BIST run whose mask holds a coefficient RAM
   input  logic          core_req,
   input  logic          core_write,
   input  logic [15:0]   core_addr,
@@ -42,7 +43,6 @@ module control_registers #(
   input  logic          update_rejected,
   input  logic          pulse_active,
   input  logic          lms_busy,
-  input  logic          lms_running,
   input  logic [1:0]    lms_matrix,
   input  logic [7:0]    capture_count,
   input  logic [15:0]   lms_cycles,
@@ -394,17 +394,19 @@ module control_registers #(
   assign swap_pending = pending_now & ~pending_cancel;
 
   // UPDATE CANCELLATION
+  // A pass is cancelled from the acceptance that arms it (lms_busy), while it waits for its captures as well as
+  // while it runs: every setting and memory in the list below is read by the pass after the arming.
   always_comb begin
     pending_cancel = '0;
     cancel_update = 1'b0;
     if (memory_write && is_coefficient) begin
       pending_cancel[coefficient_matrix] = 1'b1;
-      cancel_update = lms_running & (coefficient_matrix == lms_matrix);
+      cancel_update = lms_busy & (coefficient_matrix == lms_matrix);
     end
-    if (lms_running && (loop_write || (memory_write && !is_coefficient))) begin
+    if (lms_busy && (loop_write || (memory_write && !is_coefficient))) begin
       cancel_update = 1'b1;
     end
-    if (lms_running && register_write && core_addr[3:0] >= 4'h3 && core_addr[3:0] <= 4'h8 && core_addr[3:0] != 4'h5) begin
+    if (lms_busy && register_write && core_addr[3:0] >= 4'h3 && core_addr[3:0] <= 4'h8 && core_addr[3:0] != 4'h5) begin
       cancel_update = 1'b1;
     end
   end
@@ -447,7 +449,7 @@ module control_registers #(
   end
 
   assign status_enable = soft_reset_own | accept | (|sticky_events) | trigger_holdoff_event | update_done
-                       | register_write | memory_write | (bist_busy & (|update_pending));
+                       | register_write | memory_write | (bist_coefficients & (|update_pending));
 
   clock_gate u_status_gate (
     .clk        (clk),
@@ -483,7 +485,8 @@ module control_registers #(
       if (accept) begin
         active_copy <= active_copy ^ swap_pending;
         update_pending <= '0;
-      end else if (bist_busy) begin
+      end else if (bist_coefficients) begin
+        // A run on a coefficient RAM leaves both copies undefined; any other run leaves the pending updates.
         update_pending <= '0;
       end else begin
         update_pending <= swap_pending;

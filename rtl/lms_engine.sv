@@ -53,7 +53,6 @@ module lms_engine #(
   output logic [LANES*32-1:0]  update_sample,
 
   output logic                 busy,
-  output logic                 running,
   output logic [1:0]           matrix,
   output logic [4:0]           status,
   output logic [15:0]          cycles,
@@ -77,6 +76,8 @@ module lms_engine #(
   } state_t;
 
   state_t       state;
+  logic         running;
+  logic [15:0]  armed_repeat;
   logic         lms_clk;
   logic         lms_enable;
   logic         stop;
@@ -178,7 +179,9 @@ module lms_engine #(
   // CONTROL
   assign running = (state == DIVIDE) | (state == STREAM) | (state == DRAIN) | (state == UPDATE) | (state == FINISH);
   assign busy = state != IDLE;
-  assign stop = running & (cancel | bist_busy);
+  // A cancel ends a pass that waits for its captures as well as a running one. A BIST run ends a waiting pass
+  // in WAIT below, without a status.
+  assign stop = (running & (cancel | bist_busy)) | ((state == WAIT) & cancel);
   assign arm = accept & capture_enable & update_enable;
   assign pass_start = (state == WAIT) & ~playing & capture_count[7] & ~bist_busy & ~accept & ~clear;
   assign slot_free = slot != 4'd15;
@@ -271,7 +274,7 @@ module lms_engine #(
         end
         DIVIDE: begin
           if (divide_count == 5'd24 && divide_phase >= 2'd2) begin
-            if ({divide_work[23:0], divide_fits} > 25'(repeat_count)) begin
+            if ({divide_work[23:0], divide_fits} > 25'(armed_repeat)) begin
               state <= IDLE;
               status <= 5'b11000;
               update_rejected <= 1'b1;
@@ -367,6 +370,7 @@ module lms_engine #(
   // only when the pass completes.
   always_ff @(posedge lms_clk or negedge rst_n) begin
     if (!rst_n) begin
+      armed_repeat <= '0;
       pass_cycles <= '0;
       divide_phase <= '0;
       divide_count <= '0;
@@ -376,6 +380,12 @@ module lms_engine #(
       stride_offset <= '0;
       position <= '0;
     end else begin
+      // The swap rule bounds the play index by the vectors that the arming pulse played, so REPEAT is taken at
+      // the acceptance that arms the pass; the host may write it for the next pulse while the pass waits or runs.
+      if (arm) begin
+        armed_repeat <= repeat_count;
+      end
+
       if (state == DIVIDE) begin
         divide_work <= {divide_work[23:0], divide_fits};
         divide_remainder <= divide_fits ? ADDRESS_WIDTH'(divide_partial - length) : divide_partial[ADDRESS_WIDTH-1:0];

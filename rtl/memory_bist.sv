@@ -6,6 +6,7 @@ module memory_bist #(parameter int ENV_DEPTH = 2048) (
   input  logic          bist_request,
   input  logic [9:0]    bist_mask,
   output logic          bist_busy,
+  output logic          bist_coefficients,  // a run whose mask holds a coefficient RAM is in progress
   output logic          bist_done,
   output logic [9:0]    bist_fail,
   output logic [9:0]    ram_bist_en,
@@ -21,6 +22,7 @@ module memory_bist #(parameter int ENV_DEPTH = 2048) (
   // RAM GROUPS
   localparam logic [9:0] ENVELOPE_RAMS = 10'b00_0000_1111;
   localparam logic [9:0] CAPTURE_RAMS = 10'b11_0000_0000;
+  localparam logic [9:0] COEFFICIENT_RAMS = 10'b00_1111_0000;
 
   localparam int ADDRESS_WIDTH = $clog2(ENV_DEPTH);   // sweep address bits, set by the envelope RAMs
   localparam logic [ADDRESS_WIDTH-1:0] ENVELOPE_LAST = ADDRESS_WIDTH'(ENV_DEPTH - 1);
@@ -92,6 +94,10 @@ module memory_bist #(parameter int ENV_DEPTH = 2048) (
   assign element_down = (element == 3'd3) | (element == 3'd4);
   assign read_value = background ^ ((element == 3'd2) | (element == 3'd4));
   assign write_value = background ^ ((element == 3'd1) | (element == 3'd3));
+
+  // The run leaves the coefficient copies undefined only if its mask holds a coefficient RAM. selected is loaded
+  // at the edge that raises bist_busy, so the two agree from the run's first cycle.
+  assign bist_coefficients = bist_busy & ((selected & COEFFICIENT_RAMS) != 10'd0);
 
   assign address_done = ~element_writes | write_phase | ~element_reads;
   assign element_done = address_done & (element_down ? (address == '0) : (address == last_address));

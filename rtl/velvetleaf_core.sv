@@ -91,7 +91,6 @@ module velvetleaf_core #(
   logic [7:0]   capture_count;
   logic         capture_short_end;
   logic         lms_busy;
-  logic         lms_running;
   logic [1:0]   lms_matrix;
   logic [4:0]   lms_status;
   logic [15:0]  lms_cycles;
@@ -99,6 +98,7 @@ module velvetleaf_core #(
   logic [15:0]  coefficient_saturations;
   logic         update_done;
   logic         update_rejected;
+  logic         bist_coefficients;
 
   ring_node u_ring_node (
     .core_clk   (core_clk),
@@ -124,6 +124,7 @@ module velvetleaf_core #(
     .test_mode              (test_mode),
     .scan_enable            (scan_enable),
     .bist_busy              (bist_busy),
+    .bist_coefficients      (bist_coefficients),
     .core_req               (core_req),
     .core_write             (core_write),
     .core_addr              (core_addr),
@@ -158,7 +159,6 @@ module velvetleaf_core #(
     .update_rejected        (update_rejected),
     .pulse_active           (pulse_active),
     .lms_busy               (lms_busy),
-    .lms_running            (lms_running),
     .lms_matrix             (lms_matrix),
     .capture_count          (capture_count),
     .lms_cycles             (lms_cycles),
@@ -199,6 +199,7 @@ module velvetleaf_core #(
     .bist_request (bist_request),
     .bist_mask    (bist_mask),
     .bist_busy    (bist_busy),
+    .bist_coefficients(bist_coefficients),
     .bist_done    (bist_done),
     .bist_fail    (bist_fail),
     .ram_bist_en  (bist_enable),
@@ -453,7 +454,6 @@ module velvetleaf_core #(
     .update_error           (update_error),
     .update_sample          (update_sample),
     .busy                   (lms_busy),
-    .running                (lms_running),
     .matrix                 (lms_matrix),
     .status                 (lms_status),
     .cycles                 (lms_cycles),

@@ -107,7 +107,7 @@ reason = "ring request and response words are held from before the request toggl
 [[crossing]]
 scheme = "qualified"
 from = ["u_jtag_tap.bist_mask", "u_core.u_memory_bist.collar[*].u_collar.fail"]
-reason = "the BIST mask is held while the request is high, and the fail bits are held once BIST is done"
+reason = "the BIST mask is bounded to one core cycle and taken two core cycles after the request reaches its synchronizer, and the fail bits are held once BIST is done"
 
 [[crossing]]
 scheme = "other"

@@ -51,9 +51,15 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk] ;# asynchronous, bounded by set_max_delay above
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk] ;# asynchronous, bounded by set_max_delay above
 
-# The BIST request and mask are held while synchronized, and the boundary-scan cells sample pins and core outputs
-# that stand still during a test, so every crossing with tck is bounded to half a tck period.
+# The BIST request passes a two-flop synchronizer, the fail bits are read only behind a synchronized done, and the
+# boundary-scan cells sample pins and core outputs that stand still during a test, so these crossings with tck are
+# bounded to half a tck period.
 set_max_delay [expr {$tck_period / 2}] -ignore_clock_latency -from [get_clocks {core_clk fe_clk ring_clk}] -to [get_clocks tck]
 set_max_delay [expr {$tck_period / 2}] -ignore_clock_latency -from [get_clocks tck] -to [get_clocks {core_clk fe_clk ring_clk}]
+
+# The BIST mask is loaded at the Update-DR edge that raises the request, and the core takes it two core cycles
+# after the first synchronizer stage samples the request, so its paths are bounded to one core cycle, as the
+# ring's are, which leaves a cycle for the synchronizer to settle.
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_jtag_tap.bist_mask*}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks {core_clk fe_clk ring_clk}] -to [get_clocks tck] ;# asynchronous, bounded by set_max_delay above
 set_false_path -hold -from [get_clocks tck] -to [get_clocks {core_clk fe_clk ring_clk}] ;# asynchronous, bounded by set_max_delay above
