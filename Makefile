@@ -389,12 +389,21 @@ routed-picture: $(BUILD)/final/6_final.gds flow/scripts/routed_picture.py
 	test -s $(BUILD)/reports/routed.png
 
 # HAND-OFF VIEWS
-# GDS, netlist, SDC and SPEF come from the final stage. Liberty is written a corner a session.
+# GDS, netlist and SPEF come from the final stage. Liberty is written a corner a session, at the func mode of the
+# grade that the layout is built for. The SDC of every mode is written for every signed-off grade, from the mode's
+# files in that grade's sign-off configuration, into final/views/sdc/DESIGN[GRADE]_MODE.sdc.
 .PHONY: views
 views: $(BUILD)/final/6_final.gds
 	mkdir -p $(BUILD)/logs
 	for corner in slow typ fast; do \
 	  CORNER=$$corner $(STAGE) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/views_$$corner.log || exit 1; \
+	done
+	for grade in $(SIGNOFF_GRADES); do \
+	  for mode in $(MODES); do \
+	    files="$$($(PYTHON) flow/scripts/mode_sdc.py signoff/$(DESIGN_NAME)$$grade.toml $$mode)" || exit 1; \
+	    SDC_FILES="$$files" SDC_OUT=$(BUILD)/final/views/sdc/$(DESIGN_NAME)$${grade}_$$mode.sdc \
+	      $(STAGE) flow/scripts/handoff_sdc.tcl 2>&1 | tee $(BUILD)/logs/views_sdc$${grade}_$$mode.log || exit 1; \
+	  done; \
 	done
 
 # SIGN-OFF
