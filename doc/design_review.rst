@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 requirements and the plan. They worked concrete cases through it and reported only faults they could show. Findings
 R1 to R12 come from that review, S1 to S5 from a second review of the fixed plan, R13 from our own loop study
 of the LMS step, and L1 to L4 from a review of the change to one lane, read from the RTL and the documents. B1 was
-found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock tree's rebuild for release 1.1, C12 to C15 from a review of its budget and plan that hunted failures at mode changes, at the fast corner and against the budget. C16 to C18 come with the spare cells of release 1.2, C19 is release 1.3's metal-only change, C20 to C25 come from a review of release 1.4's clock power plan by a reviewer who had no part in it and read the requirements and the plan before the flow ran, C26 and C27 from release 1.4's whole runs, C28 to C37 from a review of the 100 MHz grade's timing plan by a reviewer who had no part in it and read the requirements and the plan before the flow changed, and C38 from the runs at 10 ns. C39 to C49 come from a review of the Velvetleaf-PTX-1K derivative's floorplan and clock plan by a reviewer who had no part in it and read the requirements and the plan before the derivative's first layout run, and C50 and C51 from its first runs. Each fix is in the specification or the interface document. Bench runs are named by their plusarg (``+test=NAME``).
+found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock tree's rebuild for release 1.1, C12 to C15 from a review of its budget and plan that hunted failures at mode changes, at the fast corner and against the budget. C16 to C18 come with the spare cells of release 1.2, C19 is release 1.3's metal-only change, C20 to C25 come from a review of release 1.4's clock power plan by a reviewer who had no part in it and read the requirements and the plan before the flow ran, C26 and C27 from release 1.4's whole runs, C28 to C37 from a review of the 100 MHz grade's timing plan by a reviewer who had no part in it and read the requirements and the plan before the flow changed, and C38 from the runs at 10 ns. C39 to C49 come from a review of the Velvetleaf-PTX-1K derivative's floorplan and clock plan by a reviewer who had no part in it and read the requirements and the plan before the derivative's first layout run, and C50 and C51 from its first runs. C56 to C60 come from a defect report on the LMS update state, the BIST mask's crossing and the hand-off views. Each fix is in the specification or the interface document. Bench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +68,10 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
      - rst_n in mid-March dropped A_BIST_EN during an access. Test-Logic-Reset let separately synchronized controls
        reconverge on the wrong macro. A trigger during BIST could not meet 32 cycles.
      - degrades
-     - One synchronized request with every control bit held, results read behind a synchronized done. Memories are
-       undefined after a reset during BIST. A trigger during BIST is ignored with alarm.
+     - One synchronized request. The mask is loaded at the same Update-DR edge, held while the request is high and
+       taken two core cycles after the synchronizer's first stage, and its paths are bounded to one core cycle.
+       Results are read behind a synchronized done. Memories are undefined after a reset during BIST. A trigger
+       during BIST is ignored with alarm.
      - bist, with rst_n and Test-Logic-Reset in mid-March followed by a full pass, and a trigger during the run.
    * - R9
      - At the slow corner the fe_clk pad rise (4.24 to 4.37 ns) and the input pad fall (0.68 to 1.18 ns) were longer
@@ -609,3 +611,41 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
        its two ends, and the worst segment lies 0.52 um from the stack at 1263.16 um. The functional ECO holds
        every supply wire, so the feed stays.
      - Run 037's database; to be reported again after the ECO.
+   * - C56
+     - A BIST run whose mask held no coefficient RAM (envelope_ram0, 1 and 3) cleared a pending update of matrix 3
+       without update_cancelled, and the next trigger swapped nothing.
+     - degrades
+     - Only a run whose mask holds a coefficient RAM clears the pending updates. Any other run leaves them for the
+       next accepted trigger.
+     - bench run lms_state at both depths
+   * - C57
+     - A pass that was armed and waited for late captures was not cancelled by the writes that cancel a running
+       pass. ENV_START written for the next pulse gave a pending update computed from vectors that were never
+       played.
+     - blocks function
+     - The cancel is formed from lms_busy, so these writes cancel a pass from the acceptance that arms it, during
+       its pulse and while it waits. STATUS bit 1 reads armed or running.
+     - bench run lms_state at both depths
+   * - C58
+     - REPEAT written for the next pulse while a pass waited, or in its division, moved the swap rule's bound. With
+       REPEAT 0 the pass was rejected with LMS_STATUS 0x18, although play indices 0 to 127 had been played.
+     - degrades
+     - REPEAT is taken at the acceptance that arms the pass, and the bound uses that value.
+     - bench run lms_state at both depths
+   * - C59
+     - Every crossing from tck was bounded to 50 ns, on the grounds that the BIST mask is held while synchronized.
+       The mask is loaded at the edge that raises the request and taken two core cycles after the synchronizer's
+       first stage, so it has about 22.5 ns (19.6 ns at 100 MHz). A slower mask path would pass sign-off and test
+       the wrong RAMs or sweep too few rows.
+     - blocks sign-off
+     - The mask's paths are bounded to one core cycle, as the ring's are (flow/constraints/functional.tcl), and
+       each sign-off configuration gives that reason for the mask's qualified crossing. The request, the fail bits
+       and the boundary-scan crossings keep half a tck period.
+     - the release run of the repaired RTL
+   * - C60
+     - The hand-off views carried one func SDC, written with the 100 MHz grade's constraints, for a chip signed off
+       at 87.5 MHz, and no shift or bist SDC.
+     - degrades
+     - ``make views`` writes the SDC of every mode (func, shift and bist) for each signed-off grade of the chip
+       and for the derivative into final/views/sdc/, from the mode's files in the grade's sign-off configuration.
+     - the release run of the repaired RTL

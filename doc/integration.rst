@@ -180,10 +180,11 @@ Memory BIST runs at speed on core_clk and is controlled through the TAP with tes
 1. Load the BIST_CTRL instruction (1000) and shift in run 1 with the mask of the RAMs to test (all ten: 0x7FF).
 2. Load BIST_STATUS (1001) and shift it out repeatedly until done (bit 1) is 1.
 3. Read the fail bits (11:2). A 0 means the RAM passed.
-4. Load BIST_CTRL again and shift in 0 to end the run.
+4. Load BIST_CTRL again and shift in 0, which clears done.
 
-While the run is in progress the chip ignores triggers (with alarm) and answers every ring access busy. The tested
-RAMs must be reloaded afterwards.
+A run is in progress while BIST_STATUS.busy (and STATUS.bist_active) is 1. The chip then ignores triggers (with
+alarm) and answers every ring read or write busy. From done on, triggers and ring accesses are served as outside
+BIST. The tested RAMs must be reloaded afterwards.
 
 Boundary scan
 ~~~~~~~~~~~~~

@@ -94,7 +94,7 @@ Ports
      - out
      - 1
      - ring_clk
-     - Frame bits to the next node, one cycle later
+     - Frame bits to the next node, two ring_clk cycles later
    * - tck
      - in
      - 1
@@ -176,6 +176,8 @@ Trigger
 -------
 
 The trigger pin passes a two-flop synchronizer, and a rising edge of the synchronized signal is a trigger event.
+The trigger pin must stay high, and then low, for at least two core_clk periods (22.9 ns, 20 ns at the 100 MHz
+grade). It is sampled as a level, so a shorter pulse can be missed without any status bit.
 
 - An event while the chip is idle, or while the LMS engine waits for captures or runs a pass, is **accepted**. A pass
   in progress, or armed and waiting for its captures, is aborted in the same cycle without an update. LMS_STATUS records the abort, and sticky
@@ -273,11 +275,13 @@ sends this group of eight, with f the forward and r the reflected wave:
      - r[2q+1].I
      - r[2q+1].Q
 
-Words count only while capture is armed. Capture stays armed after the pulse ends, until the next accepted trigger,
-a soft reset or a BIST run. An accepted trigger that ends a capture of fewer than 128 complete samples sets sticky
-STATUS.capture_short. Samples 0 to 127 are stored. Later words are counted but not stored, and the 129th
-complete sample sets sticky STATUS.capture_overrun. CAPTURE_COUNT gives the number of complete samples since arming,
-saturating at 255.
+Words count only while capture is armed. The first word of a capture is the one that the chip takes at the first
+rising edge after the cycle of acceptance, the edge that ends that cycle. Capture stays armed after the pulse ends,
+until the next accepted trigger, a soft reset or a BIST run. An accepted trigger that ends a capture of fewer than
+128 complete samples sets sticky STATUS.capture_short. Samples 0 to 127 are stored. Later words are counted but not
+stored. The 129th and every later complete sample set sticky STATUS.capture_overrun, also after the host has cleared
+it. CAPTURE_COUNT counts the complete samples since capture was armed, saturating at 255, and reads 0 while capture
+is not armed.
 
 Register ring
 -------------
@@ -311,9 +315,9 @@ completes before the next frame.
 Node behaviour
 ~~~~~~~~~~~~~~
 
-The node repeats ring_din on ring_dout exactly one cycle later: a bit sampled at one rising edge leaves after the
-next. The node does not drive ring_frame, which reaches the next node from the master directly. Outside frames
-ring_dout is 0.
+The node repeats ring_din on ring_dout two ring_clk cycles later: a bit sampled at one rising edge leaves after the
+next, and the next node samples it at the edge after that. The node does not drive ring_frame, which reaches the
+next node from the master directly. Outside frames ring_dout is 0.
 
 The node decrements the hop field on the fly, with the borrow running from the LSB.
 
@@ -340,9 +344,12 @@ write takes effect after the frame's last data bit. Both replace the status fiel
      - not defined
      - none
    * - 0x05
-     - error, bad command or unmapped address
+     - error, bad command, or unmapped address outside BIST
      - 0
      - none
+
+A served frame with a bad command leaves with data 0. During BIST every read or write is answered busy, unmapped
+addresses included, and a bad command is answered error.
 
 A read raises its request into the core domain after the last address bit (bit 31). Its data is back before the
 first data bit (bit 48) leaves, 16 ring cycles (800 ns) later. The core needs at most about 35 core cycles (400 ns)
@@ -419,7 +426,7 @@ read 0 and ignore writes.
    * - 0x000C
      - CAPTURE_COUNT
      - RO
-     - [7:0] complete capture samples since arming
+     - [7:0] complete capture samples since capture was armed, saturating at 255. 0 while capture is not armed.
    * - 0x000D
      - LMS_CYCLES
      - RO
@@ -473,7 +480,7 @@ Complex words hold I in bits 31:16 and Q in bits 15:0.
      - Matrix played by the next accepted trigger
    * - 8
      - soft_reset
-     - Writing 1 resets the core datapath. Reads 0.
+     - Writing 1 resets the core datapath. Reads 0. The same write sets the other fields.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -485,7 +492,7 @@ Complex words hold I in bits 31:16 and Q in bits 15:0.
      - pulse_active
      - live
    * - 1
-     - lms_busy, an LMS pass is running
+     - lms_busy, an LMS pass is armed or running
      - live
    * - 2
      - bist_active
@@ -512,7 +519,7 @@ Complex words hold I in bits 31:16 and Q in bits 15:0.
      - output_saturated
      - sticky
    * - 21
-     - capture_overrun (more than 128 samples)
+     - capture_overrun, a complete sample past the 128th
      - sticky
    * - 22
      - update_aborted, a trigger aborted a pass
@@ -549,6 +556,11 @@ with the other sticky bits. Release 1.2 reads 0 in bit 23 and leaves alarm low i
      - The pass was rejected
    * - 4
      - Rejected because a play index was out of range
+
+LMS_STATUS reads 0 from the start of a pass until the pass ends. While a pass waits for its captures it keeps the
+outcome of the pass before. A pass with a play index out of range is rejected and ends when its 75 cycles of division
+end: update_rejected is set, lms_busy falls, LMS_STATUS reads 0x18, LMS_CYCLES keeps its value, and a later trigger
+aborts nothing. A pass rejected for its capture count or for saturation completes, and LMS_STATUS reads 0x09.
 
 ERR_SAT_COUNT is zero exactly when no error part saturated in the last pass. Its value otherwise depends on how often
 the engine recomputes an error, and only zero against nonzero is specified. COEF_SAT_COUNT counts each of the 128
@@ -593,15 +605,21 @@ leaves each RAM free for at least one cycle in sixteen, so a ring access always 
    * - Ring and LMS engine on any RAM
      - The engine goes first and leaves one idle cycle in sixteen for the ring. A ring read of the other copy of the
        matrix under update returns the old or the new value of each coefficient.
-   * - Ring write to either copy of matrix m while its pass runs
-     - The pass is aborted without an update. update_cancelled is set and LMS_STATUS bit 2 records it.
+   * - Ring write to either copy of matrix m while its pass is armed or runs
+     - The pass is aborted without an update and lms_busy falls. update_cancelled is set and LMS_STATUS bit 2
+       records it (0x04).
    * - Ring write to either copy of matrix m while UPDATE_PENDING[m] is set
      - The pending bit is cleared, no swap follows, and update_cancelled is set. When m is the matrix of the last
        pass, LMS_STATUS bit 2 records it beside bit 0. The write lands in the copy that it names.
    * - Ring write to envelope RAM, capture RAM, LOOP_CORR, LMS_STEP, CAPTURE_FIRST, CAPTURE_STRIDE, ENV_START or
-       ENV_LENGTH while a pass runs
-     - The pass is aborted without an update, and update_cancelled is set. The same writes after the pass has
-       completed leave a pending update alone.
+       ENV_LENGTH while a pass is armed or runs
+     - The pass is aborted without an update, lms_busy falls, update_cancelled is set and LMS_STATUS reads 0x04. A
+       pass armed at a pulse's acceptance is cancelled by such a write during that pulse as well. The same writes
+       after the pass has completed leave a pending update alone.
+   * - Ring write that cancels a pass, in the same core cycle as an acceptance that arms one
+     - The write is taken to come before the acceptance and leaves the new pass alone. If the acceptance also aborts
+       an earlier pass that the write cancels, that pass reads aborted (LMS_STATUS 0x02), and update_cancelled is
+       set beside update_aborted.
    * - Ring write to a copy of matrix m in the same core cycle as a trigger acceptance that swaps m
      - The order is free. Either the write comes first (the pending bit is cleared, update_cancelled is set, no swap,
        and the copy is named against the old bit), or the swap comes first (the bit flips, nothing is cancelled, and
@@ -620,7 +638,11 @@ leaves each RAM free for at least one cycle in sixteen, so a ring access always 
    * - Trigger during memory BIST
      - Ignored, with trigger_in_bist and alarm.
    * - Ring access during memory BIST
-     - Status busy and no effect. This includes a soft-reset write.
+     - Every read or write gets status busy and has no effect, unmapped addresses and a soft-reset write included.
+       A bad command gets status error.
+   * - BIST run and pending updates
+     - A BIST run whose mask holds a coefficient RAM clears every pending update. Any other run leaves them, and the
+       next accepted trigger swaps them in.
 
 The host must not change ENV_START, ENV_LENGTH or REPEAT while a pulse plays, and starts a BIST run only while
 STATUS bits 0 and 1 are low and no ring frame is in flight. The outcome of either for a pulse or pass in progress is
@@ -736,9 +758,10 @@ Version 2 has the trigger holdoff; version 1 (0x1565_0001, release 1.6 and earli
 
 A BIST run is requested by loading BIST_CTRL with run set and the RAMs to test in the mask. Every bit of BIST_CTRL
 must stay unchanged while run is 1. The host polls BIST_STATUS until done is 1 and then reads fail, which is valid
-only while done is 1. Loading run 0 ends the run, and done stays 1 until then. Each masked RAM gets March C- with a
-solid zero and then a solid ones background, and a RAM with any miscompare has its fail bit set. The contents of the
-tested RAMs are undefined after the run.
+only while done is 1. A run is in progress while BIST_STATUS.busy (and STATUS.bist_active) is 1. From done on,
+triggers and ring accesses are served as outside BIST, and loading run 0 clears done. Each masked RAM gets March C-
+with a solid zero and then a solid ones background, and a RAM with any miscompare has its fail bit set. The contents
+of the tested RAMs are undefined after the run.
 
 A run that rst_n stops is the exception. Each tested RAM then keeps what the march has written so far, and ring
 reads after the reset return it. The march reaches the RAM pins 11 to 13 core cycles after the rising edge of tck

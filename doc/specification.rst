@@ -245,8 +245,8 @@ of one row ``i`` and one group ``g`` of columns ``gL`` to ``gL+L-1``, with ``8 *
 streams the 128 samples into the lanes at one a cycle, except in slot 15 of every sixteen, which is left for the
 ring. It then drains the pipeline in 13 cycles and updates each of its columns in six cycles. The pass begins with
 75 cycles of division for the play offsets and ends with one cycle that records the outcome. This gives about
-``460 + 1196 * ceil(8/L)`` cycles, and the exact count depends on where slot 15 falls. LMS_CYCLES reports the length
-of the last completed pass.
+``460 + 1196 * ceil(8/L)`` cycles. Slot 15 is counted from the pass's first cycle, so the length is fixed for each
+lane count, 10,038 cycles at one lane. LMS_CYCLES reports the length of the last completed pass.
 
 .. list-table:: Pass length at 87.5 MHz
    :header-rows: 1
@@ -312,13 +312,19 @@ Swap rule
 When the pass completes, UPDATE_PENDING bit ``m`` is set if all of these hold:
 
 - CAPTURE_COUNT was exactly 128 when the pass started, and no 129th sample arrived before it ended.
-- Each play index ``p_n`` for n below 128 is below ``ENV_LENGTH * (REPEAT+1)``.
+- Each play index ``p_n`` for n below 128 is below the number of vectors that the pulse which armed the pass played,
+  ``ENV_LENGTH * (REPEAT+1)`` at its acceptance. REPEAT written later does not change it.
 - No error part and no coefficient part saturated during the pass.
 
-Otherwise the pass is rejected, the active copy stays, and sticky update_rejected raises alarm. A pending update is
-applied at the next accepted trigger, whichever matrix that trigger plays. A pass that completes in the cycle of a
-trigger's acceptance already counts as pending there, so that trigger swaps it in and its pulse plays the new copy
-when it plays matrix ``m``. Ring writes that cancel a pass or a pending update are listed in the interface document.
+Otherwise the pass is rejected, the active copy stays, and sticky update_rejected raises alarm. A pass with a play
+index out of range is rejected and ends when its 75 cycles of division end, and a pass rejected for its capture
+count or for saturation completes. What each outcome leaves in STATUS, LMS_STATUS and LMS_CYCLES is given with
+LMS_STATUS in the interface document.
+
+A pending update is applied at the next accepted trigger, whichever matrix that trigger plays. A pass that completes
+in the cycle of a trigger's acceptance already counts as pending there, so that trigger swaps it in and its pulse
+plays the new copy when it plays matrix ``m``. Ring writes that cancel a pass or a pending update are listed in the
+interface document.
 
 Convergence and calibration of g
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -409,9 +415,12 @@ flops are therefore clocked by core_clk.
 Scan enable is left free in shift mode, so the shift paths and the capture cycle of the scan test are both timed on
 core_clk at 50 ns.
 
-Crossings are few. Ring requests reach the core domain by a four-phase request and acknowledge with held data. The TAP
-sends one synchronized BIST request with every control bit held while it is high, and reads results only behind a
-synchronized done. The trigger passes a two-flop synchronizer. The other inputs are on core_clk or static.
+Crossings are few. Ring requests reach the core domain by a four-phase request and acknowledge with held data, and
+their paths are bounded to one core cycle. The TAP sends one BIST request through a two-flop synchronizer and loads
+the RAM mask at the same Update-DR edge. The mask is held while the request is high, and the core takes it two core
+cycles after the synchronizer's first stage samples the request, so its paths are bounded to one core cycle as
+well. The request, the fail bits, which are read only behind a synchronized done, and the boundary-scan crossings are
+bounded to half a tck period. The trigger passes a two-flop synchronizer. The other inputs are on core_clk or static.
 
 I/O and clock budgets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -610,7 +619,8 @@ Memory BIST
 zeros and then of ones, at speed on core_clk, through each macro's BIST port. It is started and read through the TAP
 (interface document). A BIST read issued at one edge has its data in the wrapper's read register after the next
 edge, the same register the functional path uses. While BIST runs the functional ports are idle, ring accesses get a
-busy status and triggers are ignored with alarm. A reset during BIST ends the run and leaves the memories undefined.
+busy status and triggers are ignored with alarm. A BIST run whose mask holds a coefficient RAM clears every pending
+update, and any other run leaves them. A reset during BIST ends the run and leaves the memories undefined.
 
 Boundary scan and the TAP reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
