@@ -602,6 +602,7 @@ foreach name $weak_pins {
   }
 }
 set upsized 0
+set full_leaves {}
 dict for {inst_name entry} $weak_drivers {
   lassign $entry driver name
   set inst [get_cells -of_objects $driver]
@@ -620,7 +621,8 @@ dict for {inst_name entry} $weak_drivers {
     puts "eco: $inst_name sized up from $cell to ${base}_[lindex $larger 0] for $name"
   } elseif {[[$db_inst findITerm [get_property $driver lib_pin_name]] getNet] ne "NULL" &&
       [[[$db_inst findITerm [get_property $driver lib_pin_name]] getNet] getSigType] eq "CLOCK"} {
-    puts "eco: $inst_name drives a clock net and has no larger size, left for $name"
+    lappend full_leaves [[$db_inst findITerm [get_property $driver lib_pin_name]] getNet]
+    puts "eco: $inst_name drives a clock net and has no larger size, its pins over the bar move"
   } else {
     set net [get_nets -of_objects $driver]
     set buffer eco_slew_buffer_${upsized}_$round
@@ -629,6 +631,132 @@ dict for {inst_name entry} $weak_drivers {
     puts "eco: $cell has no larger size, so $buffer drives [get_full_name $net] for $name"
   }
 }
+
+# CLOCK PINS ROUND AN SRAM
+# A leaf that is already the largest buffer and still leaves register clock pins over the bar reaches them round a
+# macro: on run 040 a buf_16 above coefficient_ram1 drove three of its eight registers below it through 1.1 mm of
+# wire round the macro's east end, 175 ps at typical. Those pins move to the nearest leaf below the same branch head
+# (clock_registers, a gate or a mux) that has room for them under the fanout limit of 8 and whose driver reaches
+# each of them without a macro in between. Their clock then comes from a sibling leaf of the same tree, and the
+# repair below and the next round judge the paths on it.
+proc clock_head {net} {
+  set below [$net getName]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] eq "clock_root"} {
+      return $below
+    }
+    if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set below [$net getName]
+    set net [[$inst findITerm A] getNet]
+  }
+  error "clock_head: no root above [$net getName]"
+}
+
+proc clock_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc macro_between {from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set left [expr {min($x1, $x2)}]
+  set right [expr {max($x1, $x2)}]
+  set bottom [expr {min($y1, $y2)}]
+  set top [expr {max($y1, $y2)}]
+  foreach box $::macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x_min < $right && $x_max > $left && $y_min < $top && $y_max > $bottom} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set moved_pins 0
+foreach leaf [lsort -unique $full_leaves] {
+  set head [clock_head $leaf]
+  set far {}
+  foreach iterm [$leaf getITerms] {
+    set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {![$iterm isOutputSignal] && [lsearch -exact $weak_pins $name] >= 0} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set best ""
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$net eq $leaf || [$net getSigType] ne "CLOCK" || $driver eq "NULL" ||
+        ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] ||
+        [clock_loads $net] + [llength $far] > 8} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {!$registers || [clock_head $net] ne $head} {
+      continue
+    }
+    set source [inst_centre [$driver getInst]]
+    set reach 0
+    foreach iterm $far {
+      set sink [inst_centre [$iterm getInst]]
+      if {[macro_between $source $sink]} {
+        set reach -1
+        break
+      }
+      set reach [expr {max($reach, abs([lindex $source 0] - [lindex $sink 0]) + abs([lindex $source 1] - [lindex $sink 1]))}]
+    }
+    if {$reach >= 0 && ($best eq "" || $reach < [lindex $best 0])} {
+      set best [list $reach $net]
+    }
+  }
+  if {$best eq ""} {
+    puts "eco: no leaf below $head has room for the far pins of [$leaf getName], left"
+    continue
+  }
+  lassign $best reach target
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $target
+    incr moved_pins
+    puts [format "eco: %s/%s moved from %s to %s, driver %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$leaf getName] [$target getName] [expr {$reach / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+puts "eco: $moved_pins clock pins moved to another leaf"
+
 forward_ports_aside
 repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp
 repair_timing -hold -hold_margin 0.03
