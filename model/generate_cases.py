@@ -799,6 +799,123 @@ def pass_end(chain_length=24):
     scenario.save()
 
 
+# LMS UPDATE STATE
+
+def lms_state():
+    """Passes that wait for late captures, and updates left pending across BIST runs.
+
+    Matrix 0 takes the cases of the armed pass and matrix 3 those of the BIST runs. Both play
+    the window at 200 for 8 vectors, 16 times, and capture samples 0 to 127, so that every
+    capture index was played.
+    """
+    generator = random.Random(1111)
+    start, length, repeat, step = 200, 8, 15, 7
+    window = range(start, start + length)
+    envelope = empty_envelope()
+    for a in window:
+        envelope[a] = random_vector(generator, limit=24000)
+    correction = [(clip(16384 * (0.85 + 0.3 * generator.random())),
+                   clip(16384 * (0.3 * generator.random() - 0.15))) for _ in range(8)]
+    forward, reflected = benign_captures(generator, envelope, correction, start, length,
+                                         0, 1, 128, gain=0.7)
+    matrices = {0: random_matrix(generator, 4000), 3: random_matrix(generator, 4000)}
+    other = random_matrix(generator, 4000)
+    # one word in each row and each column
+    checked = [(i, 3 * i % 8) for i in range(8)]
+
+    def update(matrix, env_start=start, env_repeat=repeat):
+        return model.lms_pass(envelope, matrix, correction, forward, reflected, env_start, length,
+                              env_repeat, 0, 1, step, depth=depth)
+
+    updates = {}
+    for m, matrix in matrices.items():
+        result = update(matrix)
+        assert result["accepted"], result
+        updates[m] = result["matrix"]
+        assert all(updates[m][i][j] != matrix[i][j] for i, j in checked)
+    assert all(updates[0][i][j] != other[i][j] for i, j in checked)
+    # with REPEAT 0 as the bound every index from 8 up is out of range
+    assert update(matrices[0], env_repeat=0)["index_range"]
+
+    def copy_checks(scenario, copy, m, matrix):
+        for i, j in checked:
+            scenario.check(coefficient_address(copy, m, i, j), model.pack(*matrix[i][j]))
+
+    scenario = Scenario("lms_state")
+    clear_status(scenario)
+    load_matrix(scenario, 0, 0, matrices[0])
+    load_matrix(scenario, 0, 3, matrices[3])
+    load_window(scenario, envelope, window)
+    for i in range(8):
+        scenario.write(LOOP_CORR + i, model.pack(*correction[i]))
+    scenario.write(ENV_LENGTH, length)
+    scenario.write(CAPTURE_FIRST, 0)
+    scenario.write(CAPTURE_STRIDE, 1)
+    scenario.write(LMS_STEP, step)
+    scenario.save()
+
+    # A pulse on matrix 0 whose captures come after its last word. The soft reset clears what
+    # the case before left, and the other copy gets known words where an update would land.
+    scenario = Scenario("lms_state_arm")
+    scenario.write(CONTROL, 0x100)
+    scenario.write(CONTROL, 0x03)
+    scenario.write(ENV_START, start)
+    scenario.write(REPEAT, repeat)
+    for i, j in checked:
+        scenario.write(coefficient_address(1, 0, i, j), model.pack(*other[i][j]))
+    assert play(scenario, envelope, matrices[0], start, length, repeat) == 0
+    scenario.capture = stream(forward, reflected)
+    scenario.capture_delay = len(scenario.words)
+    copy_checks(scenario, 1, 0, other)
+    scenario.save()
+
+    # writes that cancel the armed pass: a window of vectors that were not played, and three
+    # that rewrite the value they hold
+    cancel = Scenario("lms_state_cancel")
+    cancel.write(ENV_START, 512)
+    cancel.write(LOOP_CORR + 3, model.pack(*correction[3]))
+    cancel.write(envelope_address(window[3], 5), model.pack(*envelope[window[3]][5]))
+    cancel.write(coefficient_address(1, 0, *checked[5]), model.pack(*other[checked[5][0]][checked[5][1]]))
+    cancel.save()
+
+    scenario = Scenario("lms_state_update")
+    scenario.check(LMS_STATUS, 0x01)
+    scenario.check(ERR_SAT_COUNT, 0)
+    scenario.check(COEF_SAT_COUNT, 0)
+    scenario.check(CAPTURE_COUNT, 128)
+    copy_checks(scenario, 1, 0, updates[0])
+    scenario.save()
+
+    scenario = Scenario("lms_state_swap")
+    scenario.write(CONTROL, 0x00)
+    scenario.write(REPEAT, 0)
+    assert play(scenario, envelope, updates[0], start, length, 0) == 0
+    copy_checks(scenario, 0, 0, updates[0])
+    copy_checks(scenario, 1, 0, matrices[0])
+    scenario.save()
+
+    scenario = Scenario("lms_state_bist")
+    scenario.write(CONTROL, 0x100)
+    scenario.write(CONTROL, 0x33)
+    scenario.write(ENV_START, start)
+    scenario.write(REPEAT, repeat)
+    assert play(scenario, envelope, matrices[3], start, length, repeat) == 0
+    scenario.capture = stream(forward, reflected)
+    scenario.check(LMS_STATUS, 0x01)
+    scenario.check(CAPTURE_COUNT, 128)
+    copy_checks(scenario, 1, 3, updates[3])
+    scenario.save()
+
+    # BIST has left the envelopes undefined, so only the length of this pulse is known
+    scenario = Scenario("lms_state_bist_swap")
+    scenario.write(CONTROL, 0x30)
+    scenario.write(REPEAT, 0)
+    play(scenario, envelope, updates[3], start, length, 0, listed=0)
+    copy_checks(scenario, 0, 3, updates[3])
+    copy_checks(scenario, 1, 3, matrices[3])
+    scenario.save()
+
+
 def main():
     global depth, cases, header
     parser = argparse.ArgumentParser(
@@ -830,6 +947,7 @@ def main():
     abort()
     review()
     pass_end()
+    lms_state()
     total = sum(os.path.getsize(os.path.join(cases, name)) for name in os.listdir(cases))
     print("wrote %d files, %d bytes to %s" % (len(os.listdir(cases)), total, os.path.relpath(cases, ROOT)))
 

@@ -1784,11 +1784,11 @@ module velvetleaf_tb;
   endtask
 
   // The files hold one window of the chain's matrix, which the pulse repeats.
-  task automatic played_chain(input int index, output bit same);
+  task automatic played_chain(input int index, output bit same, input int total = 0);
     int listed;
     $readmemh(case_file($sformatf("pass_end%0d", index), "play"), chain_words);
     listed = int'(chain_words[1]);
-    same = listed > 0 && seen_words == int'(chain_words[0]);
+    same = listed > 0 && seen_words == (total > 0 ? total : int'(chain_words[0]));
     for (int k = 0; k < seen_words && same; k++)
       if (seen_list[k] !== chain_words[2 + k % listed][15:0]) same = 1'b0;
   endtask
@@ -1920,12 +1920,15 @@ module velvetleaf_tb;
   // Each access starts on the ring_clk edge whose core-side request falls on a chosen cycle of a
   // pulse or pass, so that every case meets the sequencer, the lanes or the LMS engine in every
   // phase of their access pattern. Pulses and passes follow the chain of run pass_end. A pass
-  // that reads the ring alone completes, and one that a capture write meets is aborted.
+  // that reads the ring alone completes, and one that a capture write meets is aborted. An
+  // envelope write cancels a pass from the acceptance that arms it, so the envelope writes go in
+  // a last, longer pulse that arms none.
   localparam int  PHASE_OFFSET = 100;         // pass cycles before the first request, inside block 0's stream
   localparam int  PHASE_SWEEP = 16;           // the ring's slot comes once in this many cycles
   localparam real RING_PERIOD = 50.0;
   localparam int  PHASE_CASES = 8;
-  localparam int  SPARE_VECTOR = 1500 % DEPTH;  // two vectors outside the pulse's window
+  localparam int  SPARE_VECTOR = 1500 % DEPTH;  // eight vectors outside the pulse's window
+  localparam int  WRITE_REPEAT = 79;          // REPEAT of the pulse that takes the envelope writes
   localparam int  ENVELOPE_READ = 0;
   localparam int  ENVELOPE_WRITE = 1;
   localparam int  PLAY_COEFFICIENT_READ = 2;
@@ -1943,6 +1946,7 @@ module velvetleaf_tb;
   int          phase_frames [PHASE_CASES];
   logic [31:0] phase_memory [int];            // expected RAM words by ring address
   longint      phase_span = 0;                // trigger to the pass's reference edge
+  longint      pulse_span = 0;                // trigger to the last word of the pulse in progress
   longint      phase_length = 0;              // LMS_CYCLES of an undisturbed pass
   longint      phase_edges = 0;
   real         phase_rise_ns = 0.0;
@@ -2050,7 +2054,7 @@ module velvetleaf_tb;
 
     // only requests inside the steady part of the pulse or pass count
     first = which < CAPTURE_READ ? 40 : 80;
-    last = which < CAPTURE_READ ? phase_span - 8 : phase_length - 8;
+    last = which < CAPTURE_READ ? pulse_span - 8 : phase_length - 8;
     modulus = phase_modulus(which);
     if (offset >= first && offset <= last) begin
       phase_seen[which][offset % modulus] = 1'b1;
@@ -2080,6 +2084,29 @@ module velvetleaf_tb;
         if (offset != predicted)
           fail($sformatf("%s: request %0d cycles in, predicted %0d", phase_names[which], offset, predicted));
         return;
+      end
+    end
+  endtask
+
+  // Each write takes the first ring edge whose request lands in a phase of the vector that no
+  // write has met yet, and goes to a word of that phase's own.
+  task automatic envelope_writes(input longint reference);
+    bit [63:0] done;
+    real fraction;
+    longint predicted;
+    longint offset;
+    int phase;
+    done = '0;
+    for (int edges = 0; edges < 100000 && done != {64{1'b1}} >> (64 - vector_cycles); edges++) begin
+      @(negedge ring_clk);
+      predicted = request_cycle($realtime + RING_PERIOD, 79, fraction) - reference;
+      if (predicted > pulse_span - 8) break;
+      phase = int'(predicted % vector_cycles);
+      if (ring_low_cycles >= 7 && fraction > 0.02 && fraction < 0.98 && predicted >= 40 && !done[phase]) begin
+        phase_frame(ENVELOPE_WRITE, envelope_word(SPARE_VECTOR + phase / 8, phase % 8), $urandom, reference, offset);
+        if (offset != predicted)
+          fail($sformatf("%s: request %0d cycles in, predicted %0d", phase_names[ENVELOPE_WRITE], offset, predicted));
+        done[phase] = 1'b1;
       end
     end
   endtask
@@ -2122,7 +2149,7 @@ module velvetleaf_tb;
       phase_frames[c] = 0;
     end
 
-    // known words in matrices 0, 2 and 3 and in two vectors outside the window
+    // known words in matrices 0, 2 and 3 and in eight vectors outside the window
     for (int copy = 0; copy < 2; copy++)
       for (int matrix = 0; matrix < 4; matrix++)
         for (int w = 0; w < 16; w++) begin
@@ -2132,7 +2159,7 @@ module velvetleaf_tb;
           ring_write(address, data);
           phase_memory[int'(address)] = data;
         end
-    for (int w = 0; w < 16; w++) begin
+    for (int w = 0; w < 64; w++) begin
       address = envelope_word(SPARE_VECTOR + w / 8, w % 8);
       data = $urandom;
       ring_write(address, data);
@@ -2146,6 +2173,7 @@ module velvetleaf_tb;
     raise_trigger();
     wait_pulse_done();
     phase_span = pulse_end_cycle - trigger_cycle;
+    pulse_span = phase_span;
     while (capture_busy) @(negedge core_clk);
     wait_lms();
     ring_read(LMS_CYCLES, length);
@@ -2194,9 +2222,6 @@ module velvetleaf_tb;
 
         address = envelope_word(600 + (q + 3 * s) % 8, (q + 5 * s) % 8);
         phase_access(ENVELOPE_READ, address, expected_word(address), reference, residue, latest_ns, phase_span);
-        address = envelope_word(SPARE_VECTOR + s, (q + 2 + 3 * s) % 8);
-        phase_access(ENVELOPE_WRITE, address, $urandom, reference, residue, latest_ns, phase_span);
-        written.push_back(address);
 
         residue = (q + 8 * s) % PHASE_SWEEP;
         if (s == 0) address = coefficient_word(0, PASS_MATRIX, q % 8, (3 * q + 1) % 8);
@@ -2276,13 +2301,22 @@ module velvetleaf_tb;
       end
     end
 
-    // the last pass was aborted, so the next pulse plays the same matrix
+    // ENVELOPE WRITES
+    // the last pass was aborted, so this pulse plays the same matrix
     ring_write(CONTROL, 32'(PASS_MATRIX) << 4);
+    ring_write(REPEAT, 32'(WRITE_REPEAT));
     arm_chain(index, 1'b1);
+    pulse_span = phase_span + longint'((play_listed * (WRITE_REPEAT + 1) - play_total) / 16 * vector_cycles);
+    play_total = play_listed * (WRITE_REPEAT + 1);
     raise_trigger();
+    envelope_writes(trigger_cycle);
     wait_pulse_done();
-    played_chain(index, same);
+    played_chain(index, same, play_total);
     if (!same) fail($sformatf("the last pulse did not play matrix %0d of the chain", index));
+    for (int w = 0; w < 64; w++) begin
+      address = envelope_word(SPARE_VECTOR + w / 8, w % 8);
+      expect_read(address, expected_word(address));
+    end
 
     // every case in every phase
     for (int c = 0; c < PHASE_CASES; c++) begin
@@ -3280,6 +3314,224 @@ module velvetleaf_tb;
     holdoff_free = 0;
   endtask
 
+  // RUN: LMS UPDATE STATE
+  // Matrix 0 takes the cases of a pass that is armed and waits for its captures, and matrix 3
+  // those of BIST runs with an update pending. Both pulses play 128 vectors, and the passes
+  // take capture samples 0 to 127.
+  localparam logic [31:0] STATUS_BITS = 32'h01FF_0FF7;
+  localparam logic [31:0] LIVE_BITS = 32'h0000_0FF7;   // sticky bits not judged
+  localparam logic [31:0] LMS_BUSY = 32'h0000_0002;
+  localparam logic [31:0] UPDATE_CANCELLED = 32'h0008_0000;
+
+  logic [3:0] state_copies = 4'h0;       // active_copy as the cases leave it
+  longint     last_sample_edge = 0;      // the core edge that takes the last capture word
+
+  function automatic logic [31:0] state_status(input logic [31:0] bits);
+    return bits | (32'(state_copies) << 8);
+  endfunction
+
+  function automatic string register_name(input logic [15:0] address);
+    case (address)
+      STATUS:        return "STATUS";
+      REPEAT:        return "REPEAT";
+      CAPTURE_COUNT: return "CAPTURE_COUNT";
+      LMS_STATUS:    return "LMS_STATUS";
+      default:       return $sformatf("%04h", address);
+    endcase
+  endfunction
+
+  task automatic state_expect(input string label, input logic [15:0] address, input logic [31:0] expected,
+                              input logic [31:0] mask = '1);
+    logic [31:0] data;
+    ring_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: %s expected %08h, seen %08h (mask %08h)", label, register_name(address),
+                     expected & mask, data & mask, mask));
+    if (address == STATUS && alarm !== |data[24:16])
+      fail($sformatf("%s: alarm %b while STATUS is %08h", label, alarm, data));
+  endtask
+
+  // One line for a whole check file, with its first wrong word.
+  task automatic state_check(input string label, input string name);
+    int count;
+    int wrong;
+    string first;
+    logic [31:0] data;
+    check_list[0] = '0;
+    $readmemh(case_file(name, "check"), check_list);
+    count = int'(check_list[0]);
+    if (count == 0) fail($sformatf("%s: no checks read from %s", label, case_file(name, "check")));
+    wrong = 0;
+    for (int k = 1; k <= count; k++) begin
+      ring_read(check_list[k][79:64], data);
+      if ((data & check_list[k][63:32]) !== check_list[k][31:0]) begin
+        if (wrong == 0)
+          first = $sformatf("%04h expected %08h, seen %08h", check_list[k][79:64], check_list[k][31:0],
+                            data & check_list[k][63:32]);
+        wrong++;
+      end
+    end
+    if (wrong > 0) fail($sformatf("%s: %0d of %0d words of %s wrong, first %s", label, wrong, count, name, first));
+  endtask
+
+  // Samples of the armed case's stream, back to back.
+  task automatic send_samples(input int first, input int count);
+    for (int k = 32 * first; k < 32 * (first + count); k++) begin
+      @(negedge core_clk);
+      capture_strobe = 1'b1;
+      capture_data = capture_list[k + 3][15:0];
+    end
+    last_sample_edge = cycle + 1;
+    @(negedge core_clk);
+    capture_strobe = 1'b0;
+    capture_data = 16'h0;
+  endtask
+
+  task automatic state_setup();
+    state_copies = 4'h0;
+    apply_load("lms_state");
+  endtask
+
+  task automatic armed_cancel_case(input string label, input logic [47:0] write, input bit in_pulse);
+    apply_load("lms_state_arm");
+    arm_pulse("lms_state_arm");
+    raise_trigger();
+
+    // the write, a quarter into the pulse or once it has ended
+    if (in_pulse) begin
+      while (seen_words < 16 * 32) @(negedge core_clk);
+      ring_write(write[47:32], write[31:0]);
+      state_expect(label, STATUS, state_status(UPDATE_CANCELLED | 32'h1), STATUS_BITS);
+      wait_pulse_done();
+    end else begin
+      wait_pulse_done();
+      state_expect(label, STATUS, state_status(LMS_BUSY), STATUS_BITS);
+      ring_write(write[47:32], write[31:0]);
+      state_expect(label, STATUS, state_status(UPDATE_CANCELLED), STATUS_BITS);
+    end
+
+    // the captures then start no pass
+    send_samples(0, 128);
+    wait_lms();
+    state_expect(label, LMS_STATUS, 32'h04);
+    state_expect(label, STATUS, state_status(UPDATE_CANCELLED), STATUS_BITS);
+    state_expect(label, CAPTURE_COUNT, 32'd128);
+    state_check(label, "lms_state_arm");
+  endtask
+
+  task automatic run_armed_cancel();
+    logic [47:0] writes [0:3];
+    read_case("lms_state_cancel");
+    for (int k = 0; k < 4; k++) writes[k] = load_list[k + 1];
+    armed_cancel_case("armed pass, ENV_START written after the pulse", writes[0], 1'b0);
+    armed_cancel_case("armed pass, LOOP_CORR written during the pulse", writes[1], 1'b1);
+    armed_cancel_case("armed pass, envelope word written during the pulse", writes[2], 1'b1);
+    armed_cancel_case("armed pass, other copy written after the pulse", writes[3], 1'b0);
+  endtask
+
+  task automatic run_repeat_bound();
+    string label;
+    int lead_bits;
+    longint offset;
+
+    // REPEAT WHILE THE PASS WAITS
+    label = "REPEAT 0 written while the pass waits";
+    apply_load("lms_state_arm");
+    arm_pulse("lms_state_arm");
+    raise_trigger();
+    wait_pulse_done();
+    state_expect(label, STATUS, state_status(LMS_BUSY), STATUS_BITS);
+    ring_write(REPEAT, 32'h0);
+    state_expect(label, STATUS, state_status(LMS_BUSY), STATUS_BITS);
+    send_samples(0, 128);
+    wait_lms();
+    state_expect(label, STATUS, state_status(32'h10), STATUS_BITS);
+    state_check(label, "lms_state_update");
+
+    // REPEAT IN THE DIVISION
+    // The last sample starts lead_bits ring bits before the write's bit 79, so that the write
+    // reaches the core about 12 cycles into the pass, inside its 75 cycles of division.
+    label = "REPEAT 0 written in the division";
+    apply_load("lms_state_arm");
+    arm_pulse("lms_state_arm");
+    raise_trigger();
+    wait_pulse_done();
+    send_samples(0, 127);
+    state_expect(label, STATUS, state_status(LMS_BUSY), STATUS_BITS);
+    lead_bits = int'((44.0 * core_period - 25.0) / 50.0);
+    fork
+      ring_write(REPEAT, 32'h0);
+      begin
+        wait (ring_bit == 79 - lead_bits);
+        send_samples(127, 1);
+      end
+    join
+    offset = write_request - last_sample_edge;
+    $display("repeat bound: write request %0d cycles after the edge that took the last capture word", offset);
+    if (offset < 2 || offset > 40)
+      fail($sformatf("%s: write request %0d cycles after the last capture word, expected 2 to 40", label, offset));
+    wait_lms();
+    state_expect(label, REPEAT, 32'h0);
+    state_expect(label, STATUS, state_status(32'h10), STATUS_BITS);
+    state_check(label, "lms_state_update");
+
+    // SWAP
+    label = "trigger after the passes with REPEAT 0";
+    apply_load("lms_state_swap");
+    play_case("lms_state_swap");
+    state_copies[0] = 1'b1;
+    state_expect(label, STATUS, state_status(32'h0), STATUS_BITS);
+    state_check(label, "lms_state_swap");
+  endtask
+
+  task automatic run_pending_bist();
+    string label;
+
+    tap_reset();
+
+    // COEFFICIENT RAM IN THE MASK
+    label = "BIST of coefficient_ram3 with an update pending";
+    apply_load("lms_state_bist");
+    play_case("lms_state_bist");
+    wait_lms();
+    state_expect(label, LMS_STATUS, 32'h01);
+    state_expect(label, STATUS, state_status(32'h80), STATUS_BITS);
+    bist_full_pass(10'h080);
+    state_expect(label, STATUS, state_status(32'h0), LIVE_BITS);
+
+    // the pulse plays the active copy, which that run left alone
+    label = "trigger after a BIST run that cleared the update";
+    play_case("lms_state_bist");
+    wait_lms();
+    state_expect(label, STATUS, state_status(32'h80), STATUS_BITS);
+    state_check(label, "lms_state_bist");
+
+    // NO COEFFICIENT RAM IN THE MASK
+    label = "BIST of envelope_ram0, 1 and 3 with an update pending";
+    bist_full_pass(10'h00B);
+    state_expect(label, STATUS, state_status(32'h80), STATUS_BITS);
+    state_expect(label, LMS_STATUS, 32'h01);
+    label = "BIST of both capture RAMs with an update pending";
+    bist_full_pass(10'h300);
+    state_expect(label, STATUS, state_status(32'h80), STATUS_BITS);
+    state_expect(label, LMS_STATUS, 32'h01);
+
+    // SWAP
+    label = "trigger after BIST runs that kept the update";
+    apply_load("lms_state_bist_swap");
+    play_case("lms_state_bist_swap");
+    state_copies[3] = 1'b1;
+    state_expect(label, STATUS, state_status(32'h0), LIVE_BITS);
+    state_check(label, "lms_state_bist_swap");
+  endtask
+
+  task automatic run_lms_state();
+    state_setup();
+    run_armed_cancel();
+    run_repeat_bound();
+    run_pending_bist();
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -3287,7 +3539,11 @@ module velvetleaf_tb;
     case (test_name)
       "workload":   run_workload();
       "playback":   run_playback();
-      "lms":        run_lms();
+      "lms":        begin run_lms(); power_up(); run_lms_state(); end
+      "lms_state":  run_lms_state();
+      "armed_cancel": begin state_setup(); run_armed_cancel(); end
+      "repeat_bound": begin state_setup(); run_repeat_bound(); end
+      "pending_bist": begin state_setup(); run_pending_bist(); end
       "saturation": run_saturation();
       "ring":       begin run_ring(); run_ring_phase(); end
       "ring_phase": run_ring_phase();
