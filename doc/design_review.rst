@@ -617,7 +617,7 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
      - degrades
      - Only a run whose mask holds a coefficient RAM clears the pending updates. Any other run leaves them for the
        next accepted trigger.
-     - bench run lms_state at both depths
+     - Bench run lms, whose lms_state part fails on the RTL before the repair, at both depths; sign-off's bench in runs 040 and 041.
    * - C57
      - A pass that was armed and waited for late captures was not cancelled by the writes that cancel a running
        pass. ENV_START written for the next pulse gave a pending update computed from vectors that were never
@@ -625,13 +625,13 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
      - blocks function
      - The cancel is formed from lms_busy, so these writes cancel a pass from the acceptance that arms it, during
        its pulse and while it waits. STATUS bit 1 reads armed or running.
-     - bench run lms_state at both depths
+     - Bench run lms, whose lms_state part fails on the RTL before the repair, at both depths; sign-off's bench in runs 040 and 041.
    * - C58
      - REPEAT written for the next pulse while a pass waited, or in its division, moved the swap rule's bound. With
        REPEAT 0 the pass was rejected with LMS_STATUS 0x18, although play indices 0 to 127 had been played.
      - degrades
      - REPEAT is taken at the acceptance that arms the pass, and the bound uses that value.
-     - bench run lms_state at both depths
+     - Bench run lms, whose lms_state part fails on the RTL before the repair, at both depths; sign-off's bench in runs 040 and 041.
    * - C59
      - Every crossing from tck was bounded to 50 ns, on the grounds that the BIST mask is held while synchronized.
        The mask is loaded at the edge that raises the request and taken two core cycles after the synchronizer's
@@ -641,11 +641,11 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
      - The mask's paths are bounded to one core cycle, as the ring's are (flow/constraints/functional.tcl), and
        each sign-off configuration gives that reason for the mask's qualified crossing. The request, the fail bits
        and the boundary-scan crossings keep half a tck period.
-     - the release run of the repaired RTL
+     - Runs 040 and 041, the release runs of the repaired RTL.
    * - C60
      - The hand-off views carried one func SDC, written with the 100 MHz grade's constraints, for a chip signed off
        at 87.5 MHz, and no shift or bist SDC.
      - degrades
      - ``make views`` writes the SDC of every mode (func, shift and bist) for each signed-off grade of the chip
        and for the derivative into final/views/sdc/, from the mode's files in the grade's sign-off configuration.
-     - the release run of the repaired RTL
+     - Runs 040 and 041, the release runs of the repaired RTL.

@@ -68,7 +68,7 @@ Power
 
 Core power in playback is 13.9% below release 1.3's, against the 10% asked, and 9.2% below it in the LMS pass. The
 clock part falls by 4.13 mW in playback, and the combinational part rises by 0.16 mW, the hold and repair buffers
-of a new base. The clock network by part is in the README and in doc/reports/run023_power_breakdown.txt; the
+of a new base. The clock network by part is in the power breakdown below and in doc/reports/run023_power_breakdown.txt; the
 ungated leaves fall from 2.83 to 1.58 mW, the gated leaves from 1.72 to 0.84 mW and the chains from 1.20 to 0.60 mW.
 
 Figures against release 1.3
@@ -138,3 +138,50 @@ The bench and its expected data are the released ones (lock 3 of 3). Bench 17 of
 After the run, ``make own-checks-selftest`` on this build saw every own check fail on its broken input, the new
 spare-clock item among them (spare_001_flop moved onto the LMS engine's gate). The release's layer checksums are in runs/023-gds-layers.txt:
 every base layer changed against release 1.3, since this is a new base, and the TopMetal grid is unchanged.
+
+Power breakdown
+---------------
+
+scripts/power_breakdown.py sums the sign-off power check's own instance table by part and walks the clock network
+back from every clock pin (runs/020 for release 1.3, runs/023-release-1.4.rst for release 1.4; reports in doc/reports).
+
+.. code-block:: text
+
+   | Part, playback (mW) | Release 1.3 (run 019) | Release 1.4 (run 023) |
+   |---|---|---|
+   | Total | 60.394 | 56.372 |
+   | Pads | 31.361 | 31.362 |
+   | Core | 29.033 | 25.010 |
+   | Clock | 10.685 | 6.551 |
+   | Sequential | 8.187 | 8.137 |
+   | Combinational | 5.613 | 5.772 |
+   | Macro | 4.549 | 4.549 |
+   | Internal, switching, leakage | 26.755, 33.621, 0.018 | 23.079, 33.276, 0.017 |
+   | Core in the LMS pass | 60.571 (total 74.676) | 54.970 (total 69.076) |
+
+.. code-block:: text
+
+   | Clock network in playback, by part | Release 1.3: cells, mW | Release 1.4: cells, mW, cell kinds |
+   |---|---|---|
+   | Tree leaves, ungated | 156, 2.825 | 151, 1.576 (123 buf_4, 24 buf_8, 4 buf_16) |
+   | Tree upper levels, ungated | 36, 1.557 | 30, 1.112 (15 buf_16, 13 buf_8, 2 buf_4) |
+   | Register group buffers | 35, 0.744 | 31, 0.424 (14 buf_8, 14 buf_4, 3 buf_16) |
+   | Long-wire repeaters, ungated | 61, 1.272 | 64, 1.015 (29 buf_8, 23 buf_16, 12 buf_4) |
+   | Chain buffers, ungated | 294, 1.204 | 355, 0.595 (341 buf_1, 14 buf_4) |
+   | Tree leaves, gated | 418, 1.718 | 418, 0.841 (394 buf_4, 23 buf_8, 1 inv_1) |
+   | Tree upper levels, gated | 51, 0.515 | 52, 0.253 (37 buf_8, 13 buf_4, 2 buf_16) |
+   | Long-wire repeaters, gated | 10, 0.035 | 9, 0.022 (7 buf_8, 2 buf_4) |
+   | Heads | 5, 0.304 | 5, 0.264 (5 buf_16) |
+   | Gate and mux drivers | 51, 0.178 | 49, 0.145 (49 buf_16) |
+   | Clock gates (slgcp) | 49, 0.095 | 47, 0.092 (47 slgcp_1) |
+   | Test clock muxes | 2, 0.002 | 2, 0.002 (2 mux2_2) |
+   | Trunk, root and fe_clk tap | 2, 0.060 | 2, 0.061 (2 buf_16) |
+   | Output leaves | 5, 0.058 | 5, 0.056 (5 buf_8) |
+   | Clock network, walked from the clock pins | 1175, 10.565 | 1220, 6.459 |
+
+The clock network's saving comes from three changes, each judged at the tree stage with release 1.3's activity
+before a whole run (runs/020): buffers sized to their load (a leaf of buf_4 draws about a quarter of a buf_16's
+internal power), the spare flops on the nearest ungated register leaf or in groups of their own (16 groups of
+ungated registers and 15 of spare flops, where release 1.3 had 35 mixed), and buf_1 chains. A fourth was set
+aside: spare flops with their clock tied off would save about 0.4 mW more, but a register with no clock fails
+sign-off's constrained check.

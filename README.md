@@ -292,21 +292,22 @@ through. Placement puts in the spare cells after global placement (flow/scripts/
 `make spare-table SPARE_RUN="run NNN"` writes the table of spare groups from the final database into the
 integration notes (scripts/spare_table.tcl).
 
-A metal-only change is made on a released layout. `make eco-base BASE_COMMIT=<release commit>
-BASE_LAYERS=runs/NNN-gds-layers.txt ECO_BASE=build/base` rebuilds that release from its own commit (`git archive`
-into build/base/source and `make gds` there, on the same thread count as the release) and fails unless its GDS
-equals the release's recorded layers, so no netlist needs to be committed. Rebuilt so from commit b9d4a6d on eight
-threads, release 1.2's GDS matched runs/017-gds-layers.txt on all its layers (0 changed). `make eco-signoff
-RELEASE_EDITS=<edit list>` then synthesises the current RTL for the equivalence check, applies the edit list to the
-base's final database and routes only the touched nets (`EDITS=...`, flow/scripts/eco_*.tcl), streams the result
-through the same GDS stage and checks that only Metal1 to Metal5 and Via1 to Via4 changed. The ECO stage measures
-each marker of its scratch route again in the final database (scripts/eco_markers.tcl), and scripts/marker_gds.py
-measures the same boxes in the final GDS. ECO_REFERENCE, an earlier run's layer list of the same change, must then
-match the final GDS on every layer. Then come every sign-off check of the change's configuration (METAL_CONFIG, with
-[frozen] keeping base_layers) with `-D frozen_start=... --record`, the new paths (`make eco-paths`) and the own checks with
-the edit list and the base's supply wiring (scripts/supply_wires.py). Release 1.3 was built so, with release 1.2's
-netlist then committed, and it is rebuilt at its own commit (see Releases). `flow/scripts/eco_picture.py` draws a
-change's close-up.
+Two kinds of late change made on a released layout have their stages in the tree, outside `make ci` and the
+release targets. Release 1.7 is a full build and uses neither.
+
+- A metal-only change on spare cells: `make eco-base BASE_COMMIT=<release commit> BASE_LAYERS=runs/NNN-gds-layers.txt
+  ECO_BASE=build/base` rebuilds a release from its own commit and fails unless its GDS equals the release's recorded
+  layers, and `make eco-signoff RELEASE_EDITS=<edit list> METAL_CONFIG=<configuration>` applies the edit list,
+  routes only the touched nets, checks that only Metal1 to Metal5 and Via1 to Via4 changed and runs the change's
+  sign-off with [frozen] (flow/scripts/eco_*.tcl, scripts/eco_markers.tcl, scripts/marker_gds.py,
+  scripts/supply_wires.py). Release 1.3 was made so, and it runs at commit b2789e2, where its configuration and its
+  base's netlist are.
+- A functional ECO from changed RTL: `make patch` derives a patch from the resynthesised RTL
+  (flow/scripts/eco_patch.py), `make gds PATCH=flow/eco/DESIGN.patch` applies it to a rebuilt base with every base
+  cell held (eco_logic.tcl, eco_route.tcl, eco_reroute.tcl, eco_logic_repair.tcl), and `make eco-config`,
+  `make eco-release` and `make eco-release-1k` write its [frozen] configurations and run its release. It runs at
+  commit ab02040, whose RTL has the trigger holdoff alone; its trials on release 1.5's and 1.6's layouts are runs/039,
+  where the new paths still missed setup by about 1 ns after repair, so no configuration or release was made from it.
 
 There are three sign-off configurations of full builds. signoff/velvetleaf_1k.toml, named velvetleaf_1k after its
 own locked limits, is the derivative's: the chip's 87.5 MHz settings with its design file (design_1k.json), its
@@ -315,14 +316,7 @@ envelope macro and its build folder. signoff/velvetleaf.toml holds every setting
 the 100 MHz grade: the same settings with its design file (design_100.json, whose core_clk period of 10.0 ns the
 bench runs at) and the constraints of flow/constraints_100, which set core_period to 10.0 ns and source the 87.5 MHz
 files; in func and bist it also reads flow/constraints_100/scan_inputs.tcl (specification, Release 1.5). The flow
-builds the layout with the 100 MHz constraints (the Makefile's FLOW_CONSTRAINTS). The functional change of release
-1.7 has one configuration for each of them, signoff/DESIGN_eco.toml, named as the configuration it includes and
-generated from the design's patch by `make eco-config` (flow/scripts/eco_config.py). Each adds [frozen] against the
-base: ports, pins, pin_order, outline, placement and clock_tree kept, TopVia1, TopMetal1, TopVia2 and TopMetal2
-unchanged, and only the patch's removed cells and new registers excepted, by name. They are written once the
-patches are final. Release 1.3's metal-only configuration lives at its own commit, b2789e2; `make eco-signoff`
-takes a metal-only change's configuration as METAL_CONFIG. The grid's own wiring on Metal1 to Metal5 is the
-supply-wire check's.
+builds the layout with the 100 MHz constraints (the Makefile's FLOW_CONSTRAINTS).
 
 `make signoff` rebuilds everything from a clean build folder to the GDS and signs the one layout off at 87.5 MHz,
 then at 100 MHz (`make signoff-grade GRADE=`, then `GRADE=_100`). Each runs every sign-off check (`signoff run signoff/velvetleaf.toml
@@ -337,8 +331,20 @@ IR and EM own checks and its breakdown), each with the grade's suffix. It is not
 metal-only change, so its configuration has no [frozen]. Run 031 built the layout in 48 minutes. Each sign-off holds about 15 GB, and its DRC, simulator and compiler jobs add to it: two side by side went past the machine's 47 GB (run 030's 100 MHz sign-off was killed for memory so, with nothing else running), so the grades run one after the other at SIGNOFF_CORES = 14 jobs each, as run 023's sign-off ran alone. `make own-checks-selftest` runs each
 own check once on a broken input, which it must fail; with CHECK_BASE_DEF set to a base's final DEF it also moves one
 Metal5 strap for the supply-wire check and lengthens the held wires at a scratch route's markers. `make views`
-writes the GDS, LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF for each corner and the
-SDC of each mode to build/velvetleaf/final, and nothing that it writes is committed.
+writes the hand-off views to build/DESIGN/final (nothing that it writes is committed):
+
+| View | Files |
+|---|---|
+| GDS, filled and unfilled | 6_final.gds, gds/DESIGN_unfilled.gds |
+| Netlist, DEF, database | 6_final.v, 6_final.def, 6_final.odb |
+| Parasitics, one file a corner | spef/slow_1p08V_125C.spef, typ_1p20V_25C.spef, fast_1p32V_m40C.spef |
+| Abstract and pinout | views/DESIGN.lef, views/pinout.csv |
+| Timing models, slow, typical and fast | views/DESIGN_slow.lib, _typ.lib, _fast.lib, func mode at the grade the layout is built for (the chip at 100 MHz, the derivative at 87.5 MHz) |
+| SDC of every mode for every signed-off grade | views/sdc/velvetleaf_func.sdc, _shift.sdc, _bist.sdc (87.5 MHz), views/sdc/velvetleaf_100_func.sdc, _shift.sdc, _bist.sdc (100 MHz), views/sdc/velvetleaf_1k_func.sdc, _shift.sdc, _bist.sdc (the derivative), each written from the mode's files in the grade's sign-off configuration |
+| The flow's own SDC | 6_final.sdc, func mode at the grade the layout is built for |
+
+The Liberty views are written once a corner, with the func mode of the grade the layout is built for, and not for
+each grade and mode as the SDC files are.
 
 `scripts/power_probe.tcl` judges a placed or tree-stage database before a whole run: power at the typical corner on
 the placement estimate with a sign-off run's activity (PROBE_DB, PROBE_SIGNOFF, PROBE_REPORT), with new clock-tree
