@@ -1188,8 +1188,10 @@ Release 1.7, the trigger holdoff
 --------------------------------
 
 Release 1.7 adds a guard that keeps a stuck or chattering trigger line from driving the RF chain beyond its duty
-cycle (interface, section Trigger holdoff). It is one RTL change, built into both released layouts as a functional
-ECO. The scanner's own duty-cycle supervision stays the primary protection, and the guard stands behind it.
+cycle (interface, section Trigger holdoff). The scanner's own duty-cycle supervision stays the primary protection,
+and the guard stands behind it. Release 1.7 is a new layout of the chip and of the derivative from the RTL with the
+guard and with the repairs of the LMS update state (design review C56 to C58), built and signed off as the earlier
+releases were (runs/040).
 
 Behaviour
 ~~~~~~~~~
@@ -1232,33 +1234,13 @@ buffers included, at commit f6c532f).
 Functional ECO
 ~~~~~~~~~~~~~~
 
-The guard reaches the released layouts as a patch on each base's final database, so that closure and the record of
-what was signed off are kept. The base is rebuilt from release 1.6's commit ad984de and must equal its release's
-GDS record on every layer first. The patch is derived from the resynthesised RTL, synthesised with the base's
-settings, by flow/scripts/eco_patch.py, and committed as a generated file (flow/eco/DESIGN.patch). The stage derives
-it again in every run and stops where it differs.
-
-- Synthesis restructures the whole flat netlist on any change, so the comparison is functional. Every register
-  output, port, macro and pad output gets the same random and justified vectors in both netlists, and each register,
-  clock-gate, macro and pad input whose function differs is a changed root.
-- With the new registers held at their reset value the new design equals the base, so a new net that then equals a
-  base net marks the point where the base must be corrected. Acceptance is corrected there by one gate
-  (``accept & ~holding``). Below the other points, and for the new registers, the new netlist's cones are copied,
-  reusing every base net of equal function, and cells left driving nothing are removed.
-- New cells go into free sites near their nets with every base cell locked. New registers are scan flops, stitched
-  into the shortest chains next to an ordinary register, and join the nearest leaf of their clock that has room
-  under the fanout limit of 8. Spare cells are left as they are.
-- Only touched nets are routed again, in a scratch database where every other net is held as special wiring, on
-  Metal2 to Metal4. Nets that gain a load, nets whose wires cross a new cell on Metal1 or Metal2, and the nets of
-  any marker that the final layout really has are touched too. A base net whose new loads lie far from its driver
-  gets a new buffer beside the driver, so the base's own paths keep their timing.
-- Setup and hold are then repaired on sign-off's extraction with every base cell and net held, in func and in
-  shift.
-- The sign-off configuration of each grade adds [frozen] against the base, keeping ports, pins, pin_order, outline,
-  placement and clock_tree and the layers TopMetal1, TopVia1, TopMetal2 and TopVia2, with only the removed cells and
-  the new registers excepted by name.
-
-The first trials are in runs/039. The figures of release 1.7 will be given here once its release targets have run.
+The guard was first to reach release 1.5's and 1.6's layouts as a functional ECO that holds every base cell: a
+patch derived from the resynthesised RTL by flow/scripts/eco_patch.py (functional comparison by random and justified
+vectors, correction at the points where a new net equals a base net, the new netlist's cones copied elsewhere),
+placed with every base cell locked, routed on the touched nets alone and repaired on sign-off's extraction, with a
+[frozen] sign-off configuration against the base. On both bases the new paths still missed setup by about 1 ns after
+the repair rounds (runs/039), and release 1.7 is a new build instead. The stages stay in the tree and run at commit
+ab02040, outside the release targets.
 
 Power grid, IR drop and electromigration
 ----------------------------------------
