@@ -166,3 +166,11 @@ Runs
      - f6c532f to 0803a3c
      - first trials of the functional ECO on run 038's and run 037's final databases (runs/039): patches by cone copy and by rectification, the scratch route with held wires, crossing nets, isolation buffers and marker cleanup
      - rectified patches of 903 (chip) and 640 (derivative) new cells route to 1 real marker after one cleanup round; setup misses up to -2.9 ns on the flow's extraction; no sign-off check run
+   * - 040
+     - 553ed1a, 22b6837 and 68b3931
+     - release 1.7, the chip: ``make gds views NUM_CORES=8`` on a clean clone with an empty build folder, the ECO to views again at 22b6837 (three clock pins off a leaf that reached them round coefficient_ram1), then ``signoff run signoff/velvetleaf.toml --record`` with the own checks and both power windows at 68b3931, and a partial sign-off at 100 MHz (runs/040)
+     - 87.5 MHz: SIGNOFF OPEN velvetleaf on the routing 'tool:' row alone (the first sign-off, killed by the OOM killer with make ci beside it, gave no verdict); 100 MHz: partial sign-offs, slack open on the capture window (-0.202 ns), everything else run passing
+   * - 041
+     - 553ed1a, 22b6837 and 68b3931
+     - release 1.7, the derivative: ``make gds views DESIGN=velvetleaf_1k NUM_CORES=6`` beside run 040's flow, its ECO to views again at 22b6837 (unchanged), then ``signoff run signoff/velvetleaf_1k.toml --record`` with the own checks and both power windows at 68b3931 (runs/040)
+     - SIGNOFF OPEN velvetleaf_1k on the routing 'tool:' row alone

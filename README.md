@@ -3,47 +3,102 @@
 Velvetleaf-PTX is an eight-channel pulse synthesizer for MRI parallel transmit. It plays complex drive envelopes
 from on-chip memory through an 8x8 complex decoupling matrix onto a 16-bit sample bus at 87.5 MHz, captures the
 forward and reflected waves that the front end returns, and re-estimates the matrix between pulses with an LMS
-pass. The chip is flat, in IHP SG13G2, with a 70-pad ring, ten SRAM macros and 34,464 standard cells at one MAC
-lane after synthesis (buffers left out), 49,416 on the final layout with the clock tree, repair, ties, antenna
-diodes and 101 groups of spare cells for metal-only changes. Release 1.5 builds the layout for a 100 MHz speed
-grade and signs it off at both grades; the 100 MHz grade misses its capture window by 0.22 ns.
+pass. A trigger holdoff guard keeps a minimum interval between pulses. The chip is flat, in IHP SG13G2, with a
+70-pad ring, ten SRAM macros and 34,853 standard cells at one MAC lane after synthesis (buffers left out),
+49,988 on the final layout with the clock tree, repair, ties, antenna diodes and 101 groups of spare cells for
+metal-only changes. The layout is built for a 100 MHz speed grade and judged by sign-off at 87.5 MHz and at 100 MHz.
 
 Velvetleaf-PTX-1K is its short-pulse derivative, built from the same sources with four 1024x64 envelope RAMs in
 place of the 2048x64 (a pulse window of up to 1024 vectors) on a smaller outline, 3,310 x 2,450 um against
-3,310 x 3,130 um. Its top cell is velvetleaf_1k. Release 1.6 adds it, signed off at 87.5 MHz with the chip's cause alone open (see below).
+3,310 x 3,130 um. Its top cell is velvetleaf_1k, and it is signed off at 87.5 MHz.
 
 <img src="doc/images/routed.png" width="380" alt="Routed chip: SRAM columns at the sides, capture RAMs at both ends of the middle column">
 
-The picture is the routed chip of release 1.5 before fill (Metal2 blue, Metal3 red, Metal4 green, Metal5 orange,
-TopMetal1 and TopMetal2 grey), made by `flow/scripts/routed_picture.py` from run 031's GDS.
+The picture is the routed chip of release 1.7 before fill (Metal2 blue, Metal3 red, Metal4 green, Metal5 orange,
+TopMetal1 and TopMetal2 grey), made by `flow/scripts/routed_picture.py` from run 040's GDS.
 
-## Status
+## Release 1.7, the hand-off
 
-Release 1.5 is one layout, built for 100 MHz from synthesis on and signed off at 87.5 MHz and at 100 MHz by one
-whole run (runs/031-release-1.5.rst): run 031, `make signoff NUM_CORES=8 SIGNOFF_CORES=14` on a clean checkout of
-commit 7b1f0c7 with an empty build folder, 3 hours 40 minutes in all (flow 48 minutes, then each grade's sign-off, own checks
-and LMS pass in turn). Its layout is run 028's, to the checksum of the final DEF and netlist and on every GDS layer.
-Its verdict lines:
+Release 1.7 is a new layout of the chip and of the derivative, built from the RTL with the trigger holdoff
+(interface, section Trigger holdoff) and with the repairs of the LMS update state: a BIST run clears pending
+updates only when its mask holds a coefficient RAM, the writes that cancel a pass cancel it from the acceptance that
+arms it, and the swap rule's bound takes REPEAT at that acceptance. The BIST mask's crossing into core_clk is bounded
+to one core cycle, and `make views` writes the SDC of every mode for every signed-off grade (design review C56 to
+C60). Both layouts come from one clean clone with an empty build folder (runs/040-release-1.7.rst): the flows ran
+at commit 553ed1a, the ECO, final, GDS and views stages were redone at 22b6837, whose ECO moves three register
+clock pins off a leaf that reached them round an SRAM, and every sign-off ran at 68b3931, which adds the bench's
+new cases alone. The figures below are those runs'. At this commit every stage's input hash equals the one of
+runs 040 and 041, so `make signoff NUM_CORES=8` builds the chip's layout again and `make signoff-1k NUM_CORES=6` the
+derivative's, on the runs' thread counts.
 
-- 87.5 MHz: `SIGNOFF OPEN velvetleaf (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`
-- 100 MHz: `SIGNOFF OPEN velvetleaf_100 (not signed off): 27 passed; open: routing, slack; not applicable: frozen, rebuilt, levels, faults, record`
+| | Chip at 87.5 MHz | Chip at 100 MHz | Velvetleaf-PTX-1K at 87.5 MHz |
+|---|---|---|---|
+| Layout | run 040, top velvetleaf | the same layout | run 041, top velvetleaf_1k |
+| Sign-off configuration | signoff/velvetleaf.toml | signoff/velvetleaf_100.toml | signoff/velvetleaf_1k.toml |
+| Verdict | `SIGNOFF OPEN velvetleaf (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record` | `SIGNOFF PARTIAL velvetleaf_100 (not signed off): 10 passed; open: slack; not applicable: lock; not run: coverage, mutants, gatesim, size, equiv, rtl, structure, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, rebuilt, levels, goals, faults, record` and, for power and IR, `SIGNOFF PARTIAL velvetleaf_100 (not signed off): 5 passed` (partial runs, see Open) | `SIGNOFF OPEN velvetleaf_1k (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record` |
+| Open | routing's top_layer item, on its 'tool:' row | top_layer ('tool:' row); the capture window's setup at slow, -0.202 ns; the full sign-off was not run for release 1.7 | routing's top_layer item, on its 'tool:' row |
+| Rebuilt by | `make signoff NUM_CORES=8 SIGNOFF_CORES=14` | the same target | `make signoff-1k NUM_CORES=6 SIGNOFF_CORES=14` |
+| Views | `make views` (Building and testing) | the same views, SDC of the grade in views/sdc/velvetleaf_100_*.sdc | `make views DESIGN=velvetleaf_1k` |
 
-Only SIGNOFF PASS is signed off, so the chip is not signed off. At 87.5 MHz what is open is routing's top_layer item
-alone, on its 'tool:' row in tb/pending, as in every release since 1.2: the item counts ports, and a padded chip's
-ports are its bond pads, whose own 70 um TopMetal2 squares it flags on all 50 signal pads. The own check
-scripts/top_layer.tcl stands in for it and passes (no signal or clock wire runs above Metal5). It was tried again
-in runs 028, 029 and 031 with the same result.
+Only SIGNOFF PASS is signed off, so neither layout is signed off. What is open at 87.5 MHz, for both layouts, is routing's top_layer item alone (below), and lock reads not applicable in the runs' clone and passes in the project's checkout. The 100 MHz grade is open on its capture window, and its full sign-off was not run for release 1.7.
 
-The 100 MHz grade is not closed. Every path of the core, the SRAMs, BIST, the sample and north outputs, the ring
-and the TAP meets 10 ns, and hold is met in every mode, but the capture window misses setup at slow by 0.223 ns
-(capture_data[13] to capture_word[13], 17 endpoints in func and bist). Its best period is 10.223 ns, 97.8 MHz. Zero
-slack asks the capture registers clocked about 3.53 ns after the core_clk pin, past the 3.5 ns insertion limit,
-and the rest of the window (the board's 6.5 ns, 4.38 ns in the fe_clk pad into 10 pF, 0.80 ns in the input pad,
-the port drive, OCV and uncertainty) is fixed. Four builds at 10 ns (runs/024) moved it from -0.421 ns on release
-1.4's layout to -0.304, -0.209 and -0.149 ns: the layout built at 10 ns with the capture leaf later, capture
-registers on sg13g2_sdfbbp_1 (0.08 ns less setup) and the scan inputs' setup given a second cycle where scan enable
-is held at 0, and the leaf pushed to a buf_8 head, which broke the insertion limit (3.564 ns). The release keeps
-the buf_16 head (latest capture pin 3.459 ns). The grade's rows in tb/pending say so.
+### Targets
+
+Each figure is on sign-off's extraction of the release's final database, at slow for setup and at fast for hold
+unless its row says otherwise, from run 040 (the chip) and run 041 (the derivative); own-check figures name their
+check. Releases 1.5 and 1.6 are the layouts that release 1.7 replaces (runs 031 and 037).
+
+| Target | Specification | Chip, 87.5 MHz | Chip, 100 MHz (partial sign-off) | Velvetleaf-PTX-1K | Releases 1.5 / 1.6 at 87.5 MHz | State |
+|---|---|---|---|---|---|---|
+| Setup, func and bist, slow, typical, fast | 0 or better | +0.255, +1.578, +2.184 ns | -0.202, +1.103, +1.700 ns (capture window at slow) | +0.183, +1.537, +2.162 ns | +0.238 / +0.133 ns at slow | met at 87.5 MHz and for the derivative, open at 100 MHz |
+| Hold, func and bist, fast | 0 or better | +0.042 ns | +0.042 ns | +0.060 ns | +0.060 / +0.033 ns | met |
+| Shift at 20 MHz, setup at slow and hold at fast | 0 or better | +4.243 ns, +0.041 ns | +2.815 ns, +0.041 ns | +4.620 ns, +0.037 ns | +4.520 / +4.572 ns, +0.060 / +0.033 ns | met |
+| Capture window, setup at slow and hold at fast (own clock report) | met | +0.255 ns, +0.665 ns (3.362 to 3.462 ns) | -0.202 ns, +0.665 ns (3.362 to 3.462 ns) | +0.183 ns, +0.692 ns (3.376 to 3.449 ns) | +0.238 / +0.144 ns, +0.663 / +0.703 ns | met at 87.5 MHz, open at 100 MHz |
+| Output window, setup at slow and hold at fast (own clock report) | met | +0.610 ns, +0.221 ns | +0.110 ns, +0.221 ns | +0.462 ns, +0.269 ns | +0.585 / +0.303 ns, +0.234 / +0.247 ns | met |
+| Clock insertion, slow (own clock report) | at most 3.5 ns | 3.462 ns | 3.462 ns | 3.449 ns | 3.459 / 3.427 ns | met |
+| fe_clk at its pad, slow (own clock report) | at most 1.1 ns | 0.721 ns | 0.721 ns | 0.697 ns | 0.720 / 0.697 ns | met |
+| Clock slew at the registers, typical (sign-off's clocks) | at most 150 ps | 127.4 ps | clocks 21 of 21 | 138.6 ps | 95.8 / 123.4 ps | met |
+| Core power in playback (power_mw less pad_power_mw, typical) | at most 26.13 mW at 87.5 MHz | 25.28 mW | 28.85 mW (release 1.5: 28.43) | 24.69 mW | 24.87 / 24.59 mW | met at 87.5 MHz |
+| Core power in the LMS pass | at most 60.57 mW at 87.5 MHz | 55.35 mW | 63.21 mW (release 1.5: 62.64) | 51.17 mW | 54.74 / 51.06 mW | met at 87.5 MHz |
+| IR drop at 1.25 times, playback and LMS pass (own check) | at most 2% | 0.325%, 0.748% | 0.371%, 0.854% | 0.291%, 0.643% | 0.328%, 0.756% / 0.326%, 0.695% | met |
+| EM at 1.25 times, playback and LMS pass, of the bar (own check) | under 0.42 of each LEF DC limit | 43.2%, 66.0% | 49.4%, 75.5% | 46.9%, 82.9% | 46.0%, 68.7% / 60.0%, 89.5% | met |
+| Scan chains through scan shift, final netlist (own check) | four balanced, pass | 1059, 1059, 1059, 1058 | same netlist | 1055, 1055, 1055, 1055 | 1045, 1044, 1044, 1044 / 1041, 1041, 1040, 1040 | met |
+| Utilization of the final core, spares in (own check) | 53% within 0.5 points | 53.00% | same layout | 52.62% | 52.85% / 52.53% | met |
+| Spare cells (own check) | 1.5 to 2%, every register within about 250 um | 909 in 101 groups, 1.82% of 49,988, within 226 um | same layout | 765 in 85 groups, 1.56% of 49,123, within 239 um | 1.84%, 224 um / 1.57%, 239 um | met |
+| Cells at synthesis (buffers left out), registers | about 30,000 planned | 34,853, 4,236 | same netlist | 34,844, 4,221 | 34,464, 4,178 / 34,169, 4,163 | reported |
+| Bench (all runs), line and branch coverage, mutants | all pass, 90%, 26 of 30 | 17 of 17, 97.6% lines and 94.5% branches, 26 of 30 (control 18 of 20) | bench 17 of 17 at 10.000 ns | 17 of 17, 97.6% lines and 94.5% branches, 26 of 30 (control 18 of 20) | 17 of 17, pass, 26 of 30 | met |
+| Trigger latency, cycles a vector | at most 32, 64 | 20, 64 | 20, 64 | 20, 64 | 20, 64 | met |
+| Gate-level bench, equiv, rtl, LVS, DRC with density, antenna, electrical | pass | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, LVS 27 of 27, DRC 3 of 3, antenna, electrical 28 of 28 | electrical 28 of 28; the rest not run at this grade | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, LVS 27 of 27, DRC 3 of 3, antenna, electrical 28 of 28 | pass | met |
+| Full sign-off | SIGNOFF PASS | OPEN on the 'tool:' row alone | PARTIAL, open on slack | OPEN on the 'tool:' row alone | OPEN on the 'tool:' row alone | open |
+
+### Open
+
+- routing's top_layer item ('tool:' rows in tb/pending for velvetleaf, velvetleaf_100 and velvetleaf_1k): the item
+  counts ports, and a padded chip's ports are its bond pads, whose own 70 um TopMetal2 squares it flags on all 50
+  signal pads. It cannot serve a chip whose routing stops at Metal5. The own check scripts/top_layer.tcl stands in
+  for it and passes (no signal or clock wire above Metal5). Tried again in runs 040 and 041 with the same result.
+- the 100 MHz grade: its capture window misses setup at slow by 0.202 ns (capture_data[13] to capture_word[13], 17
+  endpoints in func and bist; release 1.5 missed by 0.223 ns), and every other path meets 10 ns. Its best period is
+  about 10.2 ns; zero slack asks the capture registers clocked later than the 3.5 ns insertion limit allows (runs/024
+  has the attempts). For release 1.7 the grade had partial sign-offs only (design, bench at 10.000 ns, crossings,
+  parasitics, electrical, corners, slack, constrained, clocks, sdc and exceptions in one run, power and IR in
+  playback and in the LMS pass in others), the own clock report and the own IR and EM checks. Its full sign-off
+  was not run, because run 040's first sign-off of the chip was lost to the machine's memory and the time went to
+  its second one (runs/040). Its gate-level bench, coverage, mutants and the layout checks were not run at 10 ns;
+  coverage, mutants and the layout checks ran in the 87.5 MHz sign-off of the same RTL and layout, and
+  runs/signoff.csv keeps release 1.5's velvetleaf_100 rows.
+- lock reads not applicable in runs 040 and 041, whose clone had no lock folder beside it; `signoff run ... --only
+  lock` in the project's checkout passes 2 of 2, and `make ci` runs it.
+- the bench's new lms_state cases leave some cancelling writes untested (LMS_STEP, CAPTURE_FIRST, CAPTURE_STRIDE,
+  ENV_LENGTH, a capture word and the active copy while a pass is armed), the same-cycle rule with an acceptance, and
+  BIST masks other than 0x080, 0x00B and 0x300 (runs/040). The bench's runs take 42 s in all, over the 40 s that
+  sign-off advises for gatesim and mutants.
+- clock estimates (own row in tb/pending): the tree stage's placement estimate reads the branches early against
+  sign-off's extraction (runs/012, runs/031-clock-compare.txt); not measured again on release 1.7.
+- the derivative's Metal1 followpin above capture_ram1 (design review C55) was not measured again; run 041's EM
+  figure is in the table.
+
+### Releases
 
 | Release | Commit | Run | Rebuilt by | Verdict |
 |---|---|---|---|---|
@@ -54,211 +109,7 @@ the buf_16 head (latest capture pin 3.459 ns). The grade's rows in tb/pending sa
 | 1.4 | b655a07 | 023 (clean checkout of b655a07) | `make signoff` at b655a07 | SIGNOFF OPEN on the routing 'tool:' row alone |
 | 1.5 | 7b1f0c7 | 031 (clean checkout of 7b1f0c7; layout first built in run 028 at cd1a690) | `make signoff` at 7b1f0c7 | 87.5 MHz: SIGNOFF OPEN on the routing 'tool:' row alone; 100 MHz: OPEN on top_layer and on the capture window's slack row (best period 10.223 ns) |
 | 1.6 (Velvetleaf-PTX-1K) | ad984de | 037 (clean checkout of ad984de) | `make signoff-1k` at ad984de; the chip at the same commit by `make gds` (run 038, equal to release 1.5) | SIGNOFF OPEN velvetleaf_1k on the routing 'tool:' row alone |
-
-### Release 1.7, in progress
-
-Release 1.7 adds a trigger holdoff guard (HOLDOFF, HOLDOFF_LEFT and STATUS[24] trigger_holdoff; interface, section
-Trigger holdoff), to be built into both released layouts as a functional ECO that holds every base cell. The RTL,
-the interface and the specification, the model and the bench have the guard from commit f6c532f on. The released
-layouts are still release 1.5's and 1.6's, rebuilt by `make eco-base BASE_COMMIT=ad984de` (the chip against
-runs/031-gds-layers.txt, the derivative with `DESIGN=velvetleaf_1k` against runs/037-gds-layers.txt). A full `make
-signoff` at this commit builds a new layout from the new RTL, which is not a released one and has not been run.
-
-What stands at this commit:
-
-- Function, on the RTL with the guard (RTL groups of sign-off, in a scratch folder at the bench's commit 38955bd):
-  bench 17 of 17 at both envelope depths and at exactly 10.000 ns for the 100 MHz grade, coverage 97.629% lines
-  and 94.473% branches, mutants 26 of 30 with control 18 of 20 at both depths; `make ci` passed on clean clones
-  of d17b26e and 06b2a95 in 16.6 and 16.5 minutes.
-- The ECO stage (flow/scripts/eco_patch.py, eco_logic.tcl, eco_route.tcl, eco_reroute.tcl, eco_logic_repair.tcl;
-  `make gds PATCH=flow/eco/DESIGN.patch`; release targets `make eco-release` and `make eco-release-1k`) and its
-  sign-off configurations, generated by flow/scripts/eco_config.py once the patches are final. Its trials on both
-  bases are runs/039. The rectified patches (chip 903 new cells and 499 removed, derivative 638 and 302) route
-  clean in the final layout after one cleanup round, but on sign-off's extraction the new paths miss setup by
-  -1.621 ns on the chip at 10 ns and -2.419 ns on the derivative at 11.428 ns before repair, and the repair rounds
-  have not yet run through. No release target and no sign-off check of the ECO has run, so release 1.7 has no
-  verdict, and the issue's targets for it are not measured.
-
-Every figure below is run 031's unless a row says otherwise; each equals run 029's on run 028's database. Later
-commits make the sources and the stages build the derivative as well. The chip rebuilt from them is release 1.5's:
-at commit e551981 (run 034) its synthesized netlist, final DEF and final netlist have release 1.5's checksums and
-its GDS equals runs/031-gds-layers.txt on every layer, and so does its ECO with the fix of commit 63c8391 (run 036).
-From 63c8391 the own clock report reads each grade's sign-off constraints, and at 100 MHz it reads the capture
-window at -0.223 ns, as sign-off does.
-
-### Targets
-
-| Target | Specification | Release 1.4 (run 023) | Release 1.5 at 87.5 MHz | Release 1.5 at 100 MHz | State |
-|---|---|---|---|---|---|
-| Setup slack, func and bist, slow | 0 or better | +0.078 ns | +0.238 ns | -0.223 ns (capture window; best period 10.223 ns) | met at 87.5 MHz, open at 100 MHz |
-| Hold slack, func and bist, fast | 0 or better | +0.034 ns | +0.060 ns | +0.060 ns | met |
-| Hold slack, shift, fast (20 MHz) | 0 or better | +0.034 ns | +0.060 ns | +0.060 ns | met |
-| Setup slack, shift, slow | 0 or better | +7.093 ns (release 1.3) | +4.520 ns | +3.092 ns | met |
-| Capture registers, setup at slow and hold at fast (own clock report) | met | +0.078 ns, +0.776 ns | +0.238 ns, +0.663 ns (3.340 to 3.459 ns) | -0.262 ns in run 031 on an SCD pin, without sign-off's multicycle path; -0.223 ns, as sign-off, on run 031's extraction with the constraints of 63c8391; +0.663 ns | met at 87.5 MHz, open at 100 MHz |
-| Output registers, setup at slow and hold at fast (own clock report) | met | +0.358 ns, +0.297 ns | +0.585 ns, +0.234 ns (2.010 to 2.635 ns) | +0.086 ns, +0.234 ns (2.010 to 2.635 ns) | met |
-| Clock insertion, slow, on sign-off's extraction | at most 3.5 ns (aim 3.35 ns) | 3.292 ns | 3.459 ns (capture leaf) | 3.459 ns | met |
-| fe_clk at its pad, slow | at most 1.1 ns | 0.722 ns | 0.720 ns | 0.720 ns | met |
-| Clock slew at the registers, typical | at most 150 ps | 100.9 ps | 95.8 ps | 95.8 ps | met |
-| Core power in playback (power_mw less pad_power_mw, func, typical) | at most 26.13 mW at 87.5 MHz | 25.01 mW | 24.87 mW | 28.43 mW | met at 87.5 MHz |
-| Core power in the LMS pass | at most 60.57 mW at 87.5 MHz | 54.97 mW | 54.74 mW | 62.64 mW | met |
-| Power in playback, pads in |  | 56.37 mW | 56.23 mW | 64.34 mW |  |
-| Clock network in playback (the check's clock part) |  | 6.55 mW | 6.49 mW | 7.41 mW |  |
-| IR drop at 1.25 times the power, own check | at most 2% | 0.325% playback, 0.761% LMS pass | 0.328% playback, 0.756% LMS pass | 0.375% playback, 0.865% LMS pass | met |
-| EM at 1.25 times the currents, own check | under 0.42 of each LEF DC limit | 46.1% of the bar in playback, 69.2% in the LMS pass | 46.0% of the bar in playback, 68.7% in the LMS pass | 52.7% of the bar in playback, 78.7% in the LMS pass | met |
-| Cycles per drive vector | at most 64 at one lane | 64 | 64 | 64 (bench at 9.98 ns) | met |
-| Trigger latency, worst phase | at most 32 cycles | 20 | 20 | 20 | met |
-| Bench, all runs (bench held as released) | all pass | 17 of 17 | 17 of 17 items | 17 of 17 at 9.98 ns | met |
-| Line and branch coverage | 90% | 3 of 3 items | 3 of 3 items (97.6% lines, 94.3% branches) | 3 of 3 items (97.6% lines, 94.3% branches) | met |
-| Mutants caught, all modules | 26 of 30 | 26 of 30 | 26 of 30 (86.7%), control 17 of 20 (85%) | 26 of 30 (86.7%), control 18 of 20 (90%) | met |
-| Gate-level bench, synthesized and final netlist | all pass | 24 of 24 | 24 of 24 items | 24 of 24 items | met |
-| Equivalence and rtl | pass | equiv 6 of 6, rtl 6 of 6 | equiv 6 of 6 items, rtl 6 of 6 items | equiv 6 of 6, rtl 6 of 6 | met |
-| Cells at synthesis | about 30,000 planned | 34,378 | 34,464 (4,178 flops, 18 clock gates) | same netlist | see the specification |
-| Die | frozen at RTL freeze | 3310 x 3130 um | 3310 x 3130 um, core 2549.76 x 2362.5 um | same | met |
-| Utilization of the final core, spares in | 53% within 0.5 points | 52.95% | 52.85% | same | met |
-| Spare cells | about 1.5 to 2%, every register within about 250 um | 1.83% of 49,796, within 227 um | 909 in 101 groups, 1.84% of 49,416, within 224 um | same | met |
-| Scan shift through all four chains, final netlist | pass | 1040 x 4 | 1045, 1044, 1044, 1044 | same | met |
-| Slew, capacitance, fanout, antenna, DRC, LVS | none over, clean | pass | electrical 28 of 28 items, antenna, DRC 3 of 3 items, LVS 27 of 27 items | electrical 28 of 28, antenna, DRC, LVS pass | met |
-| Full sign-off | SIGNOFF PASS | OPEN on the top_layer 'tool:' row alone | SIGNOFF OPEN on the routing 'tool:' row alone | OPEN: top_layer and the capture window | open |
-
-Closed at 87.5 MHz: every limit of release 1.4 is held on the 100 MHz layout: the function (bench, coverage,
-mutants, gate-level bench on both netlists, equiv, rtl), setup and hold in every mode at both corners, clocks,
-electrical, antenna, parasitics, DRC, LVS, crossings, structure, power and IR, and every own check, with core power
-in playback and in the LMS pass inside the power job's bounds.
-
-Open:
-
-- routing top_layer ('tool:' rows in tb/pending, both grades): the item counts ports, and a padded chip's ports are
-  its bond pads, whose own 70 um TopMetal2 squares it flags on all 50 signal pads. It cannot serve a chip whose
-  routing stops at Metal5. The own check scripts/top_layer.tcl stands in for it and passes.
-- the 100 MHz grade's capture window (tb/pending velvetleaf_100:slack, and the own clock report at 100 MHz): -0.223
-  ns at slow, best period 10.223 ns, after the attempts above.
-- the released layouts' bench reached its ring and capture_short phase cases only through drift between core_clk
-  and its 50 ns ring clock, so the 100 MHz grade ran at 9.98 ns. From commit 38955bd the bench places the ring
-  clock's edges itself and runs that grade at exactly 10.000 ns, and its ignored triggers rise at several phases of
-  both clocks; both hold for the RTL with the guard, not for the released layouts' netlists, which were not run
-  again.
-- clock estimates (own row in tb/pending): the tree stage's placement estimate reads the branches early against
-  sign-off's extraction, against about 0.05 ns asked (runs/012). On run 031's final database the 45 gate and
-  read-gate branches read 0.05 to 0.21 ns early on their means and the ordinary registers 0.318 ns early at their
-  latest pin, the largest gap; the test clock muxes read 0.04 and 0.11 ns late (flow/scripts/clock_compare.tcl,
-  runs/031-clock-compare.txt). Release 1.4's tree read 0.05 to 0.23 ns early (largest gap 0.265 ns).
-
-### Velvetleaf-PTX-1K, release 1.6
-
-The derivative is the chip with the envelope depth ``ENV_DEPTH`` set to 1024 in its design file (design_1k.json),
-built by the same stages with its own settings (flow/designs/velvetleaf_1k.mk) and signed off at 87.5 MHz by
-signoff/velvetleaf_1k.toml. The host-visible differences (ENV_START and ENV_LENGTH widths, the window's wrap at
-1024, the unmapped 0x6000 to 0x7FFF, the 1024-row BIST sweep) are in the interface document, section
-Velvetleaf-PTX-1K; its plan, outline and clock plan in the specification, section Velvetleaf-PTX-1K; its pinout
-in doc/pinout_1k.rst.
-
-<img src="doc/images/routed_1k.png" width="300" alt="Routed derivative: the chip's three columns on a core 673 um shorter">
-
-The picture is the derivative's routed layout before fill, made by `flow/scripts/routed_picture.py` from run 035's
-GDS, whose layers run 037's GDS equals.
-
-Release 1.6 is one whole run of the derivative's release target (runs/037-release-1.6.rst): run 037, `make
-signoff-1k NUM_CORES=8 SIGNOFF_CORES=14` on a clean checkout of commit ad984de with an empty build folder. Its
-verdict:
-
-- `SIGNOFF OPEN velvetleaf_1k (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`
-
-Only SIGNOFF PASS is signed off, so the derivative is not signed off. What is open is routing's top_layer item
-alone, on its 'tool:' row in tb/pending, the chip's cause: the 50 signal pads' own TopMetal2 squares. The own check
-top_layer passes. Run 038, the chip's `make gds` on a clean checkout of the same commit, gave release 1.5's
-synthesized netlist (c06ea240), final DEF and netlist, and its GDS equals runs/031-gds-layers.txt on every layer,
-so the chip stays as released. The first whole run of the target (run 033) had failed on one capture path behind a
-buffer that the ECO put in front of capture_data[0]'s pad; commit 63c8391 mends it (runs/033).
-
-| Target | Specification | Release 1.5 at 87.5 MHz (run 031) | Release 1.6, Velvetleaf-PTX-1K (run 037) | State |
-|---|---|---|---|---|
-| Die area | at most 8,500,000 um2 (goal) | 10,360,300 um2 | 8,109,500 um2 (3,310 x 2,450 um) | met |
-| Utilization, spares in | 53% within 0.5 points | 52.85% | 52.53% | met |
-| Setup, func and bist, slow, typical, fast | 0 or better | +0.238 ns at slow | +0.133, +1.518, +2.153 ns | met |
-| Hold, func and bist, slow, typical, fast | 0 or better | +0.060 ns at fast | +0.185, +0.111, +0.033 ns | met |
-| Shift at 20 MHz, setup at slow and hold at fast | 0 or better | +4.520 ns, +0.060 ns | +4.572 ns, +0.033 ns | met |
-| Capture window, setup at slow and hold at fast (own clock report) | met | +0.238 ns, +0.663 ns | +0.144 ns, +0.703 ns (3.374 to 3.427 ns) | met |
-| Output window | met | +0.585 ns, +0.234 ns | +0.303 ns, +0.247 ns | met |
-| Clock insertion, slow | at most 3.5 ns | 3.459 ns | 3.427 ns | met |
-| fe_clk at its pad, slow | at most 1.1 ns | 0.720 ns | 0.697 ns | met |
-| Clock slew, typical | at most 150 ps | 95.8 ps | 123.4 ps | met |
-| Core power in playback | beside release 1.5 | 24.87 mW | 24.59 mW | measured |
-| Core power in the LMS pass | beside release 1.5 | 54.74 mW | 51.06 mW | measured |
-| IR drop at 1.25 times, playback and LMS pass | at most 2% | 0.328%, 0.756% | 0.326%, 0.695% | met |
-| EM at 1.25 times, playback and LMS pass | under 0.42 of the LEF limit | 46.0%, 68.7% of the bar | 60.0%, 89.5% of the bar | met |
-| Scan chains, final netlist | four balanced, pass | 1045, 1044, 1044, 1044 | 1041, 1041, 1040, 1040 | met |
-| Spare cells | 1.5 to 2%, within about 250 um | 1.84%, 224 um | 1.57%, 239 um | met |
-| Cells at synthesis | against the chip's | 34,464 | 34,169 (4,163 registers) | reported |
-| Bench, coverage, mutants | all pass, 90%, 26 of 30 | 17 of 17, pass, 26 of 30 | 17 of 17, 97.6% lines and 94.3% branches, 26 of 30, control 17 of 20 | met |
-| Trigger latency, cycles a vector | at most 32, 64 | 20, 64 | 20, 64 | met |
-| Electrical, antenna, DRC, LVS, gatesim, equiv | clean | pass | pass (LVS 27 of 27, gatesim 24 of 24, DRC 3 of 3) | met |
-| Full sign-off | SIGNOFF PASS | OPEN on the 'tool:' row | OPEN on the 'tool:' row alone | open |
-
-Open for the derivative: the top_layer 'tool:' row (tb/pending velvetleaf_1k:routing:top_layer). Its EM figure in
-the LMS pass, 89.5% of the bar on a Metal1 followpin above capture_ram1, is the highest of any release, and its
-utilization stands 0.03 points above the window's floor.
-
-### Release 1.4's power breakdown
-
-scripts/power_breakdown.py sums the sign-off power check's own instance table by part and walks the clock network
-back from every clock pin (runs/020 for release 1.3, runs/023-release-1.4.rst for release 1.4; reports in doc/reports).
-
-| Part, playback (mW) | Release 1.3 (run 019) | Release 1.4 (run 023) |
-|---|---|---|
-| Total | 60.394 | 56.372 |
-| Pads | 31.361 | 31.362 |
-| Core | 29.033 | 25.010 |
-| Clock | 10.685 | 6.551 |
-| Sequential | 8.187 | 8.137 |
-| Combinational | 5.613 | 5.772 |
-| Macro | 4.549 | 4.549 |
-| Internal, switching, leakage | 26.755, 33.621, 0.018 | 23.079, 33.276, 0.017 |
-| Core in the LMS pass | 60.571 (total 74.676) | 54.970 (total 69.076) |
-
-| Clock network in playback, by part | Release 1.3: cells, mW | Release 1.4: cells, mW, cell kinds |
-|---|---|---|
-| Tree leaves, ungated | 156, 2.825 | 151, 1.576 (123 buf_4, 24 buf_8, 4 buf_16) |
-| Tree upper levels, ungated | 36, 1.557 | 30, 1.112 (15 buf_16, 13 buf_8, 2 buf_4) |
-| Register group buffers | 35, 0.744 | 31, 0.424 (14 buf_8, 14 buf_4, 3 buf_16) |
-| Long-wire repeaters, ungated | 61, 1.272 | 64, 1.015 (29 buf_8, 23 buf_16, 12 buf_4) |
-| Chain buffers, ungated | 294, 1.204 | 355, 0.595 (341 buf_1, 14 buf_4) |
-| Tree leaves, gated | 418, 1.718 | 418, 0.841 (394 buf_4, 23 buf_8, 1 inv_1) |
-| Tree upper levels, gated | 51, 0.515 | 52, 0.253 (37 buf_8, 13 buf_4, 2 buf_16) |
-| Long-wire repeaters, gated | 10, 0.035 | 9, 0.022 (7 buf_8, 2 buf_4) |
-| Heads | 5, 0.304 | 5, 0.264 (5 buf_16) |
-| Gate and mux drivers | 51, 0.178 | 49, 0.145 (49 buf_16) |
-| Clock gates (slgcp) | 49, 0.095 | 47, 0.092 (47 slgcp_1) |
-| Test clock muxes | 2, 0.002 | 2, 0.002 (2 mux2_2) |
-| Trunk, root and fe_clk tap | 2, 0.060 | 2, 0.061 (2 buf_16) |
-| Output leaves | 5, 0.058 | 5, 0.056 (5 buf_8) |
-| Clock network, walked from the clock pins | 1175, 10.565 | 1220, 6.459 |
-
-The clock network's saving comes from three changes, each judged at the tree stage with release 1.3's activity
-before a whole run (runs/020): buffers sized to their load (a leaf of buf_4 draws about a quarter of a buf_16's
-internal power), the spare flops on the nearest ungated register leaf or in groups of their own (16 groups of
-ungated registers and 15 of spare flops, where release 1.3 had 35 mixed), and buf_1 chains. A fourth was set
-aside: spare flops with their clock tied off would save about 0.4 mW more, but a register with no clock fails
-sign-off's constrained check.
-
-Closed: power recovery (core power in playback 13.9% below release 1.3, the LMS pass below it too), the
-function (bench, coverage, mutants, gate-level bench on both netlists, equiv, rtl), setup and hold in every mode at
-both corners, clocks, electrical, antenna, parasitics, DRC, LVS, crossings, structure, power and IR, and every own
-check.
-
-Open:
-
-- routing top_layer ('tool:' row in tb/pending): the item counts ports, and a padded chip's ports are its bond pads,
-  whose own 70 um TopMetal2 squares it flags on all 50 signal pads. It cannot serve a chip whose routing stops at
-  Metal5. The own check scripts/top_layer.tcl stands in for it and passes: no signal or clock wire runs above Metal5.
-  Tried again in runs 021 to 023 with the same result.
-- clock estimates (own row in tb/pending): the tree stage's placement estimate reads the branches early against
-  sign-off's extraction, against about 0.05 ns asked (runs/012). The new tree does not close it: on run 023's final database the core_clk branches read 0.05 to 0.23 ns early on their means (largest gap 0.265 ns, at a branch's latest pin) and the test clock muxes 0.02 to 0.07 ns late (flow/scripts/clock_compare.tcl), where release 1.1's tree read 0.10 to 0.27 ns early.
-- the bench's test of triggers ignored during a pulse runs at one ring-clock phase only (seed 1). The bench is held
-  as released, so this stays listed.
-
-The clock reports, the IR and EM excerpts and the power breakdowns of both grades are in doc/reports (run031_*),
-from run 031's build with the committed generators. The path classes at 10 ns, before and after, are in
-runs/024-path-classes.txt.
+| 1.7 (both layouts) | 68b3931 | 040 (the chip) and 041 (the derivative), one clean clone: flows at 553ed1a, ECO to views at 22b6837, sign-offs at 68b3931 | `make signoff NUM_CORES=8` and `make signoff-1k NUM_CORES=6` at 68b3931 | 87.5 MHz: SIGNOFF OPEN velvetleaf on the routing 'tool:' row alone; 100 MHz: partial sign-offs only, open on the capture window (-0.202 ns) and not run in full; Velvetleaf-PTX-1K: SIGNOFF OPEN velvetleaf_1k on the routing 'tool:' row alone |
 
 ## Building and testing
 
@@ -328,7 +179,7 @@ scan_enable_held, the proof behind the 100 MHz grade's scan-input exception), th
 window (`make power-breakdown`) and the LMS pass (`make power-lms`: `signoff run ... --only power,ir -D
 power_test=lms -D power_from=lms_pass_start_ns -D power_to=lms_pass_end_ns` into build/velvetleaf/signoff_lms, its
 IR and EM own checks and its breakdown), each with the grade's suffix. It is not part of CI. It is a full rebuild, a new base rather than a
-metal-only change, so its configuration has no [frozen]. Run 031 built the layout in 48 minutes. Each sign-off holds about 15 GB, and its DRC, simulator and compiler jobs add to it: two side by side went past the machine's 47 GB (run 030's 100 MHz sign-off was killed for memory so, with nothing else running), so the grades run one after the other at SIGNOFF_CORES = 14 jobs each, as run 023's sign-off ran alone. `make own-checks-selftest` runs each
+metal-only change, so its configuration has no [frozen]. Run 031 built the layout in 48 minutes. Each sign-off holds about 15 GB, and its DRC, simulator and compiler jobs add to it: two side by side went past the machine's 47 GB (run 030's 100 MHz sign-off was killed for memory so, with nothing else running), and so did one sign-off with `make ci` beside it (run 040), so the grades run one after the other at SIGNOFF_CORES = 14 jobs each, as run 023's sign-off ran alone. `make own-checks-selftest` runs each
 own check once on a broken input, which it must fail; with CHECK_BASE_DEF set to a base's final DEF it also moves one
 Metal5 strap for the supply-wire check and lengthens the held wires at a scratch route's markers. `make views`
 writes the hand-off views to build/DESIGN/final (nothing that it writes is committed):
