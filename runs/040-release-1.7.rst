@@ -273,4 +273,5 @@ estimates against sign-off's extraction (flow/scripts/clock_compare.tcl); the de
 placement and placed timing had passed their floors (func and bist -0.234 ns against -0.50 ns, shift +2.325 ns);
 ``make early`` and ``make check-floorplan`` then passed on run 040's placed database (early sign-off 3 passed, floorplan
 check passed), and the lock, design, bench, coverage and mutants groups of its RTL sign-off passed in the runs above
-and in the project's checkout.
+and in the project's checkout. ``.ci/run`` on a clean clone of d31194a, run alone but for the chip's last LMS-pass
+power run, then passed in 20.7 minutes (``ci: rtl-signoff exit 0, flow-ci exit 0``).

@@ -122,9 +122,10 @@ then `signoff run signoff/velvetleaf_100.toml --only lock,design,bench` for the 
 `signoff run signoff/velvetleaf_1k.toml --only lock,design,bench` for the derivative) and, beside them,
 from an empty build folder, synthesis, floorplan, macro placement, scan flop replacement, the power grid and
 placement at 10 ns, the placed timing of each mode (which fails below its floor, 5% of the period, or on an
-unconstrained endpoint), the early sign-off of the placed database, and the floorplan and scan check. It took 11.0 minutes on a clean clone of commit 63c8391, with HOME empty, beside the first minutes of runs 037 and 038 (placed setup
--0.234 ns against the -0.50 ns floor, the capture window in the placement estimate; 8.4 minutes at 9e390ab with
-nothing beside it).
+unconstrained endpoint), the early sign-off of the placed database, and the floorplan and scan check. `.ci/run` passed in 20.7 minutes on a clean clone of commit d31194a, with HOME empty, beside run 040's last
+LMS-pass power run (placed setup -0.234 ns against the -0.50 ns floor, the capture window in the placement
+estimate; bench 17 of 17 at each of the three configurations, coverage and mutants passing). The commits after it
+change documents and records only.
 
 Every target builds the chip unless `DESIGN=velvetleaf_1k` selects the derivative, whose settings (top module,
 design file, macros, outline, constraints and grades) are in flow/designs/velvetleaf_1k.mk, as the chip's are in
