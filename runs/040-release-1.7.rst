@@ -264,7 +264,8 @@ On sign-off's extraction of each final database, at slow, typical and fast unles
 The GDS layer lists are runs/040-gds-layers.txt and runs/041-gds-layers.txt: against releases 1.5 and 1.6 every
 base layer changed, since these are new layouts, and TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged. The
 hand-off SDC files were written for every mode: velvetleaf_func, _shift and _bist, velvetleaf_100_func, _shift and
-_bist, and velvetleaf_1k_func, _shift and _bist, each carrying the mask's one-core-cycle bound. The report
+_bist, and velvetleaf_1k_func, _shift and _bist. The func and bist files carry the mask's one-core-cycle bound
+on its ten registers; the shift files have none, since shift mode times core_clk alone. The report
 excerpts are doc/reports/run040_* and run041_1k_*.
 
 Not run or not measured: the 100 MHz grade's full sign-off (above); ``make own-checks-selftest``; the clock
