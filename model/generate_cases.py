@@ -878,6 +878,52 @@ def lms_state():
     cancel.write(coefficient_address(1, 0, *checked[5]), model.pack(*other[checked[5][0]][checked[5][1]]))
     cancel.save()
 
+    # The other writes that cancel the armed pass, each with a value that the pass does not hold
+    # when armed, and the word read back after each. The capture word is written once samples 0
+    # to 63 are in, so no later sample replaces it.
+    def differs(result):
+        return not result["accepted"] or result["matrix"] != updates[0]
+
+    changed_step, changed_first, changed_stride, changed_length = 9, 4, 2, 4
+    assert differs(model.lms_pass(envelope, matrices[0], correction, forward, reflected, start, length,
+                                  repeat, 0, 1, changed_step, depth=depth))
+    assert not differs(update(matrices[0]))
+    for first, stride, env_length in ((changed_first, 1, length), (0, changed_stride, length),
+                                      (0, 1, changed_length)):
+        assert differs(model.lms_pass(envelope, matrices[0], correction, forward, reflected, start,
+                                      env_length, repeat, first, stride, step, depth=depth))
+    captured = [row[:] for row in reflected]
+    captured[17][2] = (-1234, 2345)
+    assert captured[17][2] != reflected[17][2]
+    assert differs(model.lms_pass(envelope, matrices[0], correction, forward, captured, start, length,
+                                  repeat, 0, 1, step, depth=depth))
+    active = [row[:] for row in matrices[0]]
+    active[2][6] = (3210, -3210)
+    assert (2, 6) in checked and active[2][6] != matrices[0][2][6]
+    assert differs(update(active))
+
+    cancel = Scenario("lms_state_cancel2")
+    for address, data in ((LMS_STEP, changed_step), (CAPTURE_FIRST, changed_first),
+                          (CAPTURE_STRIDE, changed_stride), (ENV_LENGTH, changed_length),
+                          (capture_address(17, 1, 2), model.pack(*captured[17][2])),
+                          (coefficient_address(0, 0, 2, 6), model.pack(*active[2][6]))):
+        cancel.write(address, data)
+        cancel.check(address, data)
+    cancel.save()
+
+    scenario = Scenario("lms_state_settings")
+    scenario.write(LMS_STEP, step)
+    scenario.write(CAPTURE_FIRST, 0)
+    scenario.write(CAPTURE_STRIDE, 1)
+    scenario.write(ENV_LENGTH, length)
+    scenario.save()
+
+    # the active copy holds the written word and the other copy no update
+    scenario = Scenario("lms_state_active")
+    copy_checks(scenario, 0, 0, active)
+    copy_checks(scenario, 1, 0, other)
+    scenario.save()
+
     scenario = Scenario("lms_state_update")
     scenario.check(LMS_STATUS, 0x01)
     scenario.check(ERR_SAT_COUNT, 0)
@@ -903,6 +949,15 @@ def lms_state():
     scenario.capture = stream(forward, reflected)
     scenario.check(LMS_STATUS, 0x01)
     scenario.check(CAPTURE_COUNT, 128)
+    copy_checks(scenario, 1, 3, updates[3])
+    scenario.save()
+
+    # A run on coefficient_ram0 clears matrix 3's update although its copy lies in RAMs 2 and 3.
+    # The active copy is undefined after the run, so only the length of this pulse is known.
+    scenario = Scenario("lms_state_bist_cleared")
+    scenario.write(CONTROL, 0x30)
+    scenario.write(REPEAT, 0)
+    play(scenario, envelope, matrices[3], start, length, 0, listed=0)
     copy_checks(scenario, 1, 3, updates[3])
     scenario.save()
 

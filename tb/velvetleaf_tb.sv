@@ -3392,12 +3392,13 @@ module velvetleaf_tb;
     apply_load("lms_state");
   endtask
 
-  task automatic armed_cancel_case(input string label, input logic [47:0] write, input bit in_pulse);
+  task automatic armed_cancel_case(input string label, input logic [47:0] write, input bit in_pulse,
+                                   input int samples_before = 0);
     apply_load("lms_state_arm");
     arm_pulse("lms_state_arm");
     raise_trigger();
 
-    // the write, a quarter into the pulse or once it has ended
+    // the write, a quarter into the pulse or once it has ended and samples_before samples are in
     if (in_pulse) begin
       while (seen_words < 16 * 32) @(negedge core_clk);
       ring_write(write[47:32], write[31:0]);
@@ -3405,13 +3406,14 @@ module velvetleaf_tb;
       wait_pulse_done();
     end else begin
       wait_pulse_done();
+      if (samples_before > 0) send_samples(0, samples_before);
       state_expect(label, STATUS, state_status(LMS_BUSY), STATUS_BITS);
       ring_write(write[47:32], write[31:0]);
       state_expect(label, STATUS, state_status(UPDATE_CANCELLED), STATUS_BITS);
     end
 
     // the captures then start no pass
-    send_samples(0, 128);
+    send_samples(samples_before, 128 - samples_before);
     wait_lms();
     state_expect(label, LMS_STATUS, 32'h04);
     state_expect(label, STATUS, state_status(UPDATE_CANCELLED), STATUS_BITS);
@@ -3427,6 +3429,33 @@ module velvetleaf_tb;
     armed_cancel_case("armed pass, LOOP_CORR written during the pulse", writes[1], 1'b1);
     armed_cancel_case("armed pass, envelope word written during the pulse", writes[2], 1'b1);
     armed_cancel_case("armed pass, other copy written after the pulse", writes[3], 1'b0);
+  endtask
+
+  // Each setting is put back before the next case, so that every pulse plays as armed. The
+  // capture word goes into sample 17 once 64 samples are in. The write to the active copy comes
+  // last and stays.
+  task automatic run_armed_cancel_more();
+    string labels [0:5] = '{"LMS_STEP", "CAPTURE_FIRST", "CAPTURE_STRIDE", "ENV_LENGTH", "capture word",
+                            "active copy"};
+    logic [47:0] writes [0:5];
+    logic [79:0] words [0:5];
+    string label;
+    int only;
+    if (!$value$plusargs("cancel=%d", only)) only = -1;
+    read_case("lms_state_cancel2");
+    for (int k = 0; k < 6; k++) begin
+      writes[k] = load_list[k + 1];
+      words[k] = check_list[k + 1];
+    end
+
+    for (int k = 0; k < 6; k++) begin
+      if (only >= 0 && k != only) continue;
+      label = {"armed pass, ", labels[k], " written after the pulse"};
+      apply_load("lms_state_settings");
+      armed_cancel_case(label, writes[k], 1'b0, k == 4 ? 64 : 0);
+      state_expect(label, words[k][79:64], words[k][31:0], words[k][63:32]);
+    end
+    if (only < 0 || only == 5) state_check(label, "lms_state_active");
   endtask
 
   task automatic run_repeat_bound();
@@ -3525,6 +3554,27 @@ module velvetleaf_tb;
     state_check(label, "lms_state_bist_swap");
   endtask
 
+  // A run on coefficient_ram0 alone, while matrix 3's update waits in the other copy.
+  task automatic run_pending_bist_other_ram();
+    string label;
+    tap_reset();
+
+    label = "BIST of coefficient_ram0 with matrix 3's update pending";
+    apply_load("lms_state_bist");
+    play_case("lms_state_bist");
+    wait_lms();
+    state_check(label, "lms_state_bist");
+    state_expect(label, STATUS, state_status(32'h80), STATUS_BITS);
+    bist_full_pass(10'h010);
+    state_expect(label, STATUS, state_status(32'h0), LIVE_BITS);
+
+    label = "trigger after a BIST run of coefficient_ram0";
+    apply_load("lms_state_bist_cleared");
+    play_case("lms_state_bist_cleared");
+    state_expect(label, STATUS, state_status(32'h0), LIVE_BITS);
+    state_check(label, "lms_state_bist_cleared");
+  endtask
+
   task automatic run_lms_state();
     state_setup();
     run_armed_cancel();
@@ -3552,7 +3602,9 @@ module velvetleaf_tb;
       "bist_abort": run_bist_abort();
       "tap":        run_tap();
       "triggers":   begin run_triggers(); run_holdoff(); power_up(); holdoff_after_reset(); run_capture_short(); end
-      "review":     run_review();
+      "review":     begin run_review(); power_up(); state_setup(); run_armed_cancel_more(); run_pending_bist_other_ram(); end
+      "armed_cancel_more": begin state_setup(); run_armed_cancel_more(); end
+      "pending_bist_other_ram": begin state_setup(); run_pending_bist_other_ram(); end
       "pass_end":   run_pass_end();
       "capture_short": run_capture_short();
       "holdoff":    run_holdoff();
