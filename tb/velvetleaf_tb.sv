@@ -619,10 +619,24 @@ module velvetleaf_tb;
     if (status[1] !== 1'b0) fail("re-estimation pass still busy");
   endtask
 
+  // pass length for each lane count
+  task automatic check_lms_cycles(logic [31:0] length);
+    int expected;
+    case (lanes)
+      1: expected = 10038;
+      2: expected = 5249;
+      3: expected = 4051;
+      default: expected = 0;
+    endcase
+    if (expected == 0) fail($sformatf("no pass length given for LANES %0d", lanes));
+    else if (length !== 32'(expected))
+      fail($sformatf("LMS_CYCLES %0d, expected %0d for LANES %0d", length, expected, lanes));
+  endtask
+
   task automatic report_lms_cycles(output logic [31:0] length);
     ring_read(LMS_CYCLES, length);
     $display("FIGURE lms_cycles %0d", length);
-    if (length < 8192 / lanes || length > 2 * 8192 / lanes) fail($sformatf("LMS_CYCLES %0d", length));
+    check_lms_cycles(length);
   endtask
 
   // RESET
@@ -2177,6 +2191,7 @@ module velvetleaf_tb;
     while (capture_busy) @(negedge core_clk);
     wait_lms();
     ring_read(LMS_CYCLES, length);
+    check_lms_cycles(length);
     phase_length = length;
     apply_check("pass_end");
     $display("ring phase: last word %0d cycles after the trigger, LMS_CYCLES %0d", phase_span, length);
