@@ -617,7 +617,7 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
      - degrades
      - Only a run whose mask holds a coefficient RAM clears the pending updates. Any other run leaves them for the
        next accepted trigger.
-     - Bench run lms, whose lms_state part fails on the RTL before the repair, at both depths; sign-off's bench in runs 040 and 041.
+     - Bench run lms, whose lms_state part fails on the RTL before the repair, at both depths; sign-off's bench in runs 040 and 041. Bench run review clears matrix 3's update with coefficient_ram0 alone in the mask (runs/042).
    * - C57
      - A pass that was armed and waited for late captures was not cancelled by the writes that cancel a running
        pass. ENV_START written for the next pulse gave a pending update computed from vectors that were never
@@ -625,7 +625,7 @@ found at gate level, C1 to C9 in the closure runs, and C10 to C15 in the clock t
      - blocks function
      - The cancel is formed from lms_busy, so these writes cancel a pass from the acceptance that arms it, during
        its pulse and while it waits. STATUS bit 1 reads armed or running.
-     - Bench run lms, whose lms_state part fails on the RTL before the repair, at both depths; sign-off's bench in runs 040 and 041.
+     - Bench run lms, whose lms_state part fails on the RTL before the repair, at both depths; sign-off's bench in runs 040 and 041. Bench run review takes the other cancelling writes while a pass waits, each failing on the RTL before the repair (runs/042).
    * - C58
      - REPEAT written for the next pulse while a pass waited, or in its division, moved the swap rule's bound. With
        REPEAT 0 the pass was rejected with LMS_STATUS 0x18, although play indices 0 to 127 had been played.

@@ -1191,7 +1191,8 @@ Release 1.7 adds a guard that keeps a stuck or chattering trigger line from driv
 cycle (interface, section Trigger holdoff). The scanner's own duty-cycle supervision stays the primary protection,
 and the guard stands behind it. Release 1.7 is a new layout of the chip and of the derivative from the RTL with the
 guard and with the repairs of the LMS update state (design review C56 to C58), built and signed off as the earlier
-releases were (runs/040).
+releases were (runs/040, and runs/042 for the 100 MHz grade). The 100 MHz grade's capture window still misses setup
+at slow, by 0.202 ns on this layout.
 
 Behaviour
 ~~~~~~~~~

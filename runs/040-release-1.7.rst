@@ -158,7 +158,8 @@ first sign-off of the chip was lost, the chip at 87.5 MHz went first, and the gr
 layout (``--only lock,design,bench,parasitics,slack,clocks,crossings,constrained,exceptions,sdc,corners,electrical``
 and ``--only design,bench,parasitics,power,ir``), its LMS-pass power (``make power-lms GRADE=_100``), the own clock
 report and the own IR and EM checks. Its gate-level bench, coverage, mutants and the layout checks were not run at
-10 ns; coverage, mutants and the layout checks are the same at both grades and ran in the 87.5 MHz sign-off.
+10 ns; coverage, mutants and the layout checks were taken to be the same at both grades and ran in the 87.5 MHz
+sign-off. For mutants that was wrong (runs/042, which signs off the grade in full).
 runs/signoff.csv holds run 040's and run 041's rows; its velvetleaf_100 rows are still release 1.5's, since no
 recording run was made at 100 MHz.
 

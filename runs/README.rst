@@ -174,3 +174,7 @@ Runs
      - 553ed1a, 22b6837 and 68b3931
      - release 1.7, the derivative: ``make gds views DESIGN=velvetleaf_1k NUM_CORES=6`` beside run 040's flow, its ECO to views again at 22b6837 (unchanged), then ``signoff run signoff/velvetleaf_1k.toml --record`` with the own checks and both power windows at 68b3931 (runs/040)
      - SIGNOFF OPEN velvetleaf_1k on the routing 'tool:' row alone
+   * - 042
+     - cbb1a47, 6fc0da2 and 8d6bca4
+     - the 100 MHz grade's full sign-off of release 1.7's chip layout (``signoff run signoff/velvetleaf_100.toml --record``, run 040's clone at cbb1a47) and its own checks; the own checks' self-tests; the bench's further LMS state cases (6fc0da2) and exact pass length (8d6bca4), with bench, coverage, mutants and gate-level bench again in all three configurations at 8d6bca4 (runs/042)
+     - SIGNOFF OPEN velvetleaf_100 on the routing 'tool:' row and the capture window's slack (-0.202 ns), 26 passed; at 8d6bca4 bench 17 of 17, mutants 26 of 30 and control 18 of 20 in every configuration (17 of 20 at 10 ns with 68b3931's bench)

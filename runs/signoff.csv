@@ -21,27 +21,27 @@ velvetleaf,synth_cells,43479
 velvetleaf,timed_endpoints,40137
 velvetleaf,wire_length_um,4.14749e+06
 velvetleaf_100,bench_lms_cycles,10038
-velvetleaf_100,bench_lms_pass_end_ns,3.03892e+06
-velvetleaf_100,bench_lms_pass_start_ns,2.93874e+06
+velvetleaf_100,bench_lms_pass_end_ns,3.03929e+06
+velvetleaf_100,bench_lms_pass_start_ns,2.93891e+06
 velvetleaf_100,bench_max_trigger_latency_cycles,20
-velvetleaf_100,bench_playback_end_ns,1.35502e+06
+velvetleaf_100,bench_playback_end_ns,1.35521e+06
 velvetleaf_100,bench_playback_start_ns,1.26312e+06
 velvetleaf_100,bench_trigger_latency_cycles,20
 velvetleaf_100,bench_vector_cycles,64
-velvetleaf_100,cell_area_um2,714736
+velvetleaf_100,cell_area_um2,723663
 velvetleaf_100,core_area_um2,6.02381e+06
 velvetleaf_100,die_area_um2,1.03603e+07
-velvetleaf_100,excepted_endpoints,6062
-velvetleaf_100,exceptions,17
-velvetleaf_100,hold_slack_ns,0.05954
+velvetleaf_100,excepted_endpoints,6418
+velvetleaf_100,exceptions,18
+velvetleaf_100,hold_slack_ns,0.041297
 velvetleaf_100,max_delays_ns,60
 velvetleaf_100,multicycles,3
 velvetleaf_100,period_ns,10
-velvetleaf_100,power_mw,64.3446
-velvetleaf_100,setup_slack_ns,-0.222515
-velvetleaf_100,synth_cells,43054
-velvetleaf_100,timed_endpoints,39563
-velvetleaf_100,wire_length_um,4.07094e+06
+velvetleaf_100,power_mw,64.6917
+velvetleaf_100,setup_slack_ns,-0.201808
+velvetleaf_100,synth_cells,43479
+velvetleaf_100,timed_endpoints,40137
+velvetleaf_100,wire_length_um,4.14749e+06
 velvetleaf_1k,bench_lms_cycles,10038
 velvetleaf_1k,bench_lms_pass_end_ns,3.06608e+06
 velvetleaf_1k,bench_lms_pass_start_ns,2.95136e+06

@@ -26,29 +26,33 @@ arms it, and the swap rule's bound takes REPEAT at that acceptance. The BIST mas
 to one core cycle, and `make views` writes the SDC of every mode for every signed-off grade (design review C56 to
 C60). Both layouts come from one clean clone with an empty build folder (runs/040-release-1.7.rst): the flows ran
 at commit 553ed1a, the ECO, final, GDS and views stages were redone at 22b6837, whose ECO moves three register
-clock pins off a leaf that reached them round an SRAM, and every sign-off ran at 68b3931, which adds the bench's
-new cases alone. The figures below are those runs'. At this commit every stage's input hash equals the one of
-runs 040 and 041, so `make signoff NUM_CORES=8` builds the chip's layout again and `make signoff-1k NUM_CORES=6` the
+clock pins off a leaf that reached them round an SRAM, and the sign-offs at 87.5 MHz ran at 68b3931, which adds
+the bench's new cases alone. The 100 MHz grade's full sign-off ran on the same layout at cbb1a47, whose changes
+since 68b3931 are documents and records (run 042). The bench gained more cases and an exact check of the pass
+length at 6fc0da2 and 8d6bca4, and the function checks (bench, coverage, mutants, gate-level bench) ran again at
+8d6bca4 in all three configurations on the same layouts (runs/042-release-1.7-100mhz.rst). The figures below are
+those runs'. At this commit every stage's input hash equals the one of runs 040 and 041, so `make signoff NUM_CORES=8` builds the chip's layout again and `make signoff-1k NUM_CORES=6` the
 derivative's, on the runs' thread counts.
 
 | | Chip at 87.5 MHz | Chip at 100 MHz | Velvetleaf-PTX-1K at 87.5 MHz |
 |---|---|---|---|
 | Layout | run 040, top velvetleaf | the same layout | run 041, top velvetleaf_1k |
 | Sign-off configuration | signoff/velvetleaf.toml | signoff/velvetleaf_100.toml | signoff/velvetleaf_1k.toml |
-| Verdict | `SIGNOFF OPEN velvetleaf (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record` | `SIGNOFF PARTIAL velvetleaf_100 (not signed off): 10 passed; open: slack; not applicable: lock; not run: coverage, mutants, gatesim, size, equiv, rtl, structure, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, rebuilt, levels, goals, faults, record` and, for power and IR, `SIGNOFF PARTIAL velvetleaf_100 (not signed off): 5 passed` (partial runs, see Open) | `SIGNOFF OPEN velvetleaf_1k (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record` |
-| Open | routing's top_layer item, on its 'tool:' row | top_layer ('tool:' row); the capture window's setup at slow, -0.202 ns; the full sign-off was not run for release 1.7 | routing's top_layer item, on its 'tool:' row |
+| Verdict | `SIGNOFF OPEN velvetleaf (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record` | `SIGNOFF OPEN velvetleaf_100 (not signed off): 26 passed; open: routing, slack; not applicable: lock, frozen, rebuilt, levels, faults, record` (run 042) | `SIGNOFF OPEN velvetleaf_1k (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record` |
+| Open | routing's top_layer item, on its 'tool:' row | top_layer ('tool:' row); the capture window's setup at slow, -0.202 ns | routing's top_layer item, on its 'tool:' row |
 | Rebuilt by | `make signoff NUM_CORES=8 SIGNOFF_CORES=14` | the same target | `make signoff-1k NUM_CORES=6 SIGNOFF_CORES=14` |
 | Views | `make views` (Building and testing) | the same views, SDC of the grade in views/sdc/velvetleaf_100_*.sdc | `make views DESIGN=velvetleaf_1k` |
 
-Only SIGNOFF PASS is signed off, so neither layout is signed off. What is open at 87.5 MHz, for both layouts, is routing's top_layer item alone (below), and lock reads not applicable in the runs' clone and passes in the project's checkout. The 100 MHz grade is open on its capture window, and its full sign-off was not run for release 1.7.
+Only SIGNOFF PASS is signed off, so neither layout is signed off. What is open at 87.5 MHz, for both layouts, is routing's top_layer item alone (below), and lock reads not applicable in the runs' clone and passes in the project's checkout. The 100 MHz grade's full sign-off (run 042) is open on its capture window as well as on that row.
 
 ### Targets
 
 Each figure is on sign-off's extraction of the release's final database, at slow for setup and at fast for hold
-unless its row says otherwise, from run 040 (the chip) and run 041 (the derivative); own-check figures name their
-check. Releases 1.5 and 1.6 are the layouts that release 1.7 replaces (runs 031 and 037).
+unless its row says otherwise, from run 040 (the chip at 87.5 MHz), run 042 (the same layout's full sign-off at
+100 MHz, whose LMS-pass power is run 040's) and run 041 (the derivative); own-check figures name their check. The
+bench row gives the function checks again at 8d6bca4, whose bench has more cases (runs/042). Releases 1.5 and 1.6 are the layouts that release 1.7 replaces (runs 031 and 037).
 
-| Target | Specification | Chip, 87.5 MHz | Chip, 100 MHz (partial sign-off) | Velvetleaf-PTX-1K | Releases 1.5 / 1.6 at 87.5 MHz | State |
+| Target | Specification | Chip, 87.5 MHz | Chip, 100 MHz (run 042) | Velvetleaf-PTX-1K | Releases 1.5 / 1.6 at 87.5 MHz | State |
 |---|---|---|---|---|---|---|
 | Setup, func and bist, slow, typical, fast | 0 or better | +0.255, +1.578, +2.184 ns | -0.202, +1.103, +1.700 ns (capture window at slow) | +0.183, +1.537, +2.162 ns | +0.238 / +0.133 ns at slow | met at 87.5 MHz and for the derivative, open at 100 MHz |
 | Hold, func and bist, fast | 0 or better | +0.042 ns | +0.042 ns | +0.060 ns | +0.060 / +0.033 ns | met |
@@ -66,10 +70,10 @@ check. Releases 1.5 and 1.6 are the layouts that release 1.7 replaces (runs 031 
 | Utilization of the final core, spares in (own check) | 53% within 0.5 points | 53.00% | same layout | 52.62% | 52.85% / 52.53% | met |
 | Spare cells (own check) | 1.5 to 2%, every register within about 250 um | 909 in 101 groups, 1.82% of 49,988, within 226 um | same layout | 765 in 85 groups, 1.56% of 49,123, within 239 um | 1.84%, 224 um / 1.57%, 239 um | met |
 | Cells at synthesis (buffers left out), registers | about 30,000 planned | 34,853, 4,236 | same netlist | 34,844, 4,221 | 34,464, 4,178 / 34,169, 4,163 | reported |
-| Bench (all runs), line and branch coverage, mutants | all pass, 90%, 26 of 30 | 17 of 17, 97.6% lines and 94.5% branches, 26 of 30 (control 18 of 20) | bench 17 of 17 at 10.000 ns | 17 of 17, 97.6% lines and 94.5% branches, 26 of 30 (control 18 of 20) | 17 of 17, pass, 26 of 30 | met |
+| Bench (all runs), line and branch coverage, mutants, at 8d6bca4 | all pass, 90%, 26 of 30 | 17 of 17, 97.6% lines and 94.5% branches, 26 of 30 (control 18 of 20) | 17 of 17 at 10.000 ns, 97.6% and 94.5%, 26 of 30 (control 18 of 20; 17 of 20 with 68b3931's bench) | 17 of 17, 97.6% lines and 94.5% branches, 26 of 30 (control 18 of 20) | 17 of 17, pass, 26 of 30 | met |
 | Trigger latency, cycles a vector | at most 32, 64 | 20, 64 | 20, 64 | 20, 64 | 20, 64 | met |
-| Gate-level bench, equiv, rtl, LVS, DRC with density, antenna, electrical | pass | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, LVS 27 of 27, DRC 3 of 3, antenna, electrical 28 of 28 | electrical 28 of 28; the rest not run at this grade | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, LVS 27 of 27, DRC 3 of 3, antenna, electrical 28 of 28 | pass | met |
-| Full sign-off | SIGNOFF PASS | OPEN on the 'tool:' row alone | PARTIAL, open on slack | OPEN on the 'tool:' row alone | OPEN on the 'tool:' row alone | open |
+| Gate-level bench, equiv, rtl, LVS, DRC with density, antenna, electrical | pass | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, LVS 27 of 27, DRC 3 of 3, antenna, electrical 28 of 28 | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, LVS 27 of 27, DRC 3 of 3, antenna, electrical 28 of 28 | gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, LVS 27 of 27, DRC 3 of 3, antenna, electrical 28 of 28 | pass | met |
+| Full sign-off | SIGNOFF PASS | OPEN on the 'tool:' row alone | OPEN on the 'tool:' row and the capture window's slack | OPEN on the 'tool:' row alone | OPEN on the 'tool:' row alone | open |
 
 ### Open
 
@@ -80,19 +84,17 @@ check. Releases 1.5 and 1.6 are the layouts that release 1.7 replaces (runs 031 
 - the 100 MHz grade: its capture window misses setup at slow by 0.202 ns (capture_data[13] to capture_word[13], 17
   endpoints in func and bist; release 1.5 missed by 0.223 ns), and every other path meets 10 ns. Its best period is
   about 10.2 ns; zero slack asks the capture registers clocked later than the 3.5 ns insertion limit allows (runs/024
-  has the attempts). For release 1.7 the grade had partial sign-offs only (design, bench at 10.000 ns, crossings,
-  parasitics, electrical, corners, slack, constrained, clocks, sdc and exceptions in one run, power and IR in
-  playback and in the LMS pass in others), the own clock report and the own IR and EM checks. Its full sign-off
-  was not run, because run 040's first sign-off of the chip was lost to the machine's memory and the time went to
-  its second one (runs/040). Its gate-level bench, coverage, mutants and the layout checks were not run at 10 ns;
-  coverage, mutants and the layout checks ran in the 87.5 MHz sign-off of the same RTL and layout, and
-  runs/signoff.csv keeps release 1.5's velvetleaf_100 rows.
-- lock reads not applicable in runs 040 and 041, whose clone had no lock folder beside it; `signoff run ... --only
+  has the attempts). Its full sign-off of release 1.7's layout (run 042) is open on that row and on the 'tool:' row,
+  and every other check passes. At 10 ns one control mutant (99, an LMS update step that waits for slot 15)
+  survived the bench of 68b3931, which the 87.5 MHz bench had caught; from 8d6bca4 the bench checks the pass length
+  that the specification fixes, and the pass_end run catches it at every configuration (runs/042).
+- lock reads not applicable in runs 040, 041 and 042, whose clone had no lock folder beside it; `signoff run ... --only
   lock` in the project's checkout passes 2 of 2, and `make ci` runs it.
-- the bench's new lms_state cases leave some cancelling writes untested (LMS_STEP, CAPTURE_FIRST, CAPTURE_STRIDE,
-  ENV_LENGTH, a capture word and the active copy while a pass is armed), the same-cycle rule with an acceptance, and
-  BIST masks other than 0x080, 0x00B and 0x300 (runs/040). The bench's runs take 42 s in all, over the 40 s that
-  sign-off advises for gatesim and mutants.
+- the bench has no case for a cancelling write in the same core cycle as an acceptance that arms a pass, nor for
+  BIST masks other than 0x080, 0x010, 0x00B and 0x300. The writes that cancel an armed pass are each tested once
+  (runs/040 and runs/042). The pass lengths at two and three lanes are checked by the bench but never run.
+- the bench's runs took 43.3 s in all in run 040's sign-off, beside other jobs, over the 40 s that sign-off advises
+  for gatesim and mutants, and 24.9 s at 8d6bca4 with nothing else running (run 042).
 - clock estimates (own row in tb/pending): the tree stage's placement estimate reads the branches early against
   sign-off's extraction (runs/012, runs/031-clock-compare.txt); not measured again on release 1.7.
 - the derivative's Metal1 followpin above capture_ram1 (design review C55) was not measured again; run 041's EM
@@ -109,7 +111,7 @@ check. Releases 1.5 and 1.6 are the layouts that release 1.7 replaces (runs 031 
 | 1.4 | b655a07 | 023 (clean checkout of b655a07) | `make signoff` at b655a07 | SIGNOFF OPEN on the routing 'tool:' row alone |
 | 1.5 | 7b1f0c7 | 031 (clean checkout of 7b1f0c7; layout first built in run 028 at cd1a690) | `make signoff` at 7b1f0c7 | 87.5 MHz: SIGNOFF OPEN on the routing 'tool:' row alone; 100 MHz: OPEN on top_layer and on the capture window's slack row (best period 10.223 ns) |
 | 1.6 (Velvetleaf-PTX-1K) | ad984de | 037 (clean checkout of ad984de) | `make signoff-1k` at ad984de; the chip at the same commit by `make gds` (run 038, equal to release 1.5) | SIGNOFF OPEN velvetleaf_1k on the routing 'tool:' row alone |
-| 1.7 (both layouts) | 68b3931 | 040 (the chip) and 041 (the derivative), one clean clone: flows at 553ed1a, ECO to views at 22b6837, sign-offs at 68b3931 | `make signoff NUM_CORES=8` and `make signoff-1k NUM_CORES=6` at 68b3931 | 87.5 MHz: SIGNOFF OPEN velvetleaf on the routing 'tool:' row alone; 100 MHz: partial sign-offs only, open on the capture window (-0.202 ns) and not run in full; Velvetleaf-PTX-1K: SIGNOFF OPEN velvetleaf_1k on the routing 'tool:' row alone |
+| 1.7 (both layouts) | 68b3931 | 040 (the chip) and 041 (the derivative), one clean clone: flows at 553ed1a, ECO to views at 22b6837, sign-offs at 68b3931; 042, the 100 MHz grade's full sign-off at cbb1a47 on the same layout | `make signoff NUM_CORES=8` and `make signoff-1k NUM_CORES=6` at 68b3931 | 87.5 MHz: SIGNOFF OPEN velvetleaf on the routing 'tool:' row alone; 100 MHz: SIGNOFF OPEN velvetleaf_100 on the 'tool:' row and the capture window (-0.202 ns); Velvetleaf-PTX-1K: SIGNOFF OPEN velvetleaf_1k on the routing 'tool:' row alone |
 
 ## Building and testing
 
