@@ -869,6 +869,13 @@ def lms_state():
     copy_checks(scenario, 1, 0, other)
     scenario.save()
 
+    # One window on matrix 0 that arms a pass whose captures never come, loaded after
+    # lms_state_arm for the sweep of a cancel against the next acceptance.
+    scenario = Scenario("lms_state_meet")
+    scenario.write(REPEAT, 0)
+    assert play(scenario, envelope, matrices[0], start, length, 0) == 0
+    scenario.save()
+
     # writes that cancel the armed pass: a window of vectors that were not played, and three
     # that rewrite the value they hold
     cancel = Scenario("lms_state_cancel")

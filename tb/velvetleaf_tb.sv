@@ -3590,6 +3590,195 @@ module velvetleaf_tb;
     state_check(label, "lms_state_bist_cleared");
   endtask
 
+  // CANCEL AGAINST AN ARMING TRIGGER
+  // Pass A is armed by a one-window pulse and waits with no capture sample, while a ring write
+  // meets the trigger of pulse B, which arms pass B. The write puts back the value that LOOP_CORR
+  // g[3] holds, so pulse B plays as armed and pass B gives the update of lms_state_update. The
+  // trigger is swept against the write one core cycle a step. Alarm rises at the first of the
+  // two, from update_cancelled for the write and from capture_short for the trigger, so its delay
+  // from the write's bit 79 edge gives the delay of each, as in same_cycle_sweep.
+  localparam int MEET_FIRST = 4;                // trigger edges from the write's bit 79 edge
+  localparam int MEET_STEPS = 12;
+  localparam int WRITE_FIRST = 0;
+  localparam int SAME_CYCLE = 1;
+  localparam int TRIGGER_FIRST = 2;
+  localparam int NO_ORDER = 3;
+
+  function automatic string meet_name(input int outcome);
+    case (outcome)
+      WRITE_FIRST:   return "A cancelled, B completed";
+      SAME_CYCLE:    return "A aborted and cancelled, B completed";
+      TRIGGER_FIRST: return "A aborted, B cancelled";
+      default:       return "neither";
+    endcase
+  endfunction
+
+  // Every word of a check file, without a failure.
+  task automatic words_match(input string name, output bit same);
+    logic [31:0] data;
+    check_list[0] = '0;
+    $readmemh(case_file(name, "check"), check_list);
+    same = check_list[0] != '0;
+    for (int k = 1; k <= int'(check_list[0]); k++) begin
+      ring_read(check_list[k][79:64], data);
+      if ((data & check_list[k][63:32]) !== check_list[k][31:0]) same = 1'b0;
+    end
+  endtask
+
+  task automatic meet_case(input logic [47:0] write, input int offset, output int outcome, output longint rise,
+                           output string registers);
+    string label;
+    real fraction;
+    longint predicted;
+    longint first_cycle;
+    logic [31:0] repeat_count;
+    logic [31:0] status_armed;
+    logic [31:0] outcome_armed;
+    logic [31:0] status_end;
+    logic [31:0] outcome_end;
+    logic [31:0] samples;
+    logic [31:0] sticky_expected;
+    bit history [ALARM_WINDOW];
+    bit alarm_armed;
+    bit update_words;
+    bit other_words;
+    string copy_words;
+    int edges;
+    int rises;
+
+    // pass A, armed by a short pulse
+    label = $sformatf("cancel meets trigger, offset %0d", offset);
+    apply_load("lms_state_arm");
+    ring_read(REPEAT, repeat_count);
+    apply_load("lms_state_meet");
+    arm_pulse("lms_state_meet");
+    raise_trigger();
+    wait_pulse_done();
+
+    // Pass B bounds its play indices by the REPEAT taken at its acceptance, so pulse B gets the
+    // value of lms_state_arm back.
+    ring_write(REPEAT, repeat_count);
+    state_expect(label, STATUS, state_status(LMS_BUSY), STATUS_BITS);
+
+    // the write against pulse B's trigger
+    align_ring_clock(0.56);
+    clear_write_edge(label, 10, edges, predicted, fraction);
+    arm_pulse("lms_state_arm");
+    fork
+      begin
+        repeat (edges - 1) @(negedge ring_clk);
+        ring_write(write[47:32], write[31:0]);
+      end
+      trigger_at(predicted + longint'(offset));
+      begin
+        repeat (edges - 1) @(negedge ring_clk);
+        for (int c = 0; c < ALARM_WINDOW; c++) begin
+          @(negedge core_clk);
+          if (c == 0) first_cycle = cycle;
+          history[c] = alarm;
+        end
+      end
+    join
+    if (write_request != predicted)
+      fail($sformatf("%s: write's bit 79 sampled in cycle %0d, predicted %0d", label, write_request, predicted));
+    rises = 0;
+    rise = -1;
+    for (int c = 1; c < ALARM_WINDOW; c++)
+      if (history[c - 1] !== 1'b1 && history[c] === 1'b1) begin
+        rises++;
+        rise = first_cycle + c - predicted;
+      end
+    if (history[0] !== 1'b0 || history[ALARM_WINDOW - 1] !== 1'b1 || rises != 1) rise = -1;
+
+    // while pulse B plays, then once its captures are in
+    ring_read(STATUS, status_armed);
+    alarm_armed = alarm;
+    ring_read(LMS_STATUS, outcome_armed);
+    wait_pulse_done();
+    send_samples(0, 128);
+    wait_lms();
+    ring_read(STATUS, status_end);
+    ring_read(LMS_STATUS, outcome_end);
+    ring_read(CAPTURE_COUNT, samples);
+    update_words = 1'b0;
+    other_words = 1'b0;
+    if (outcome_end == 32'h01) words_match("lms_state_update", update_words);
+    else words_match("lms_state_arm", other_words);
+
+    // outcome from the registers alone
+    status_armed &= STATUS_BITS;
+    status_end &= STATUS_BITS;
+    sticky_expected = UPDATE_CANCELLED | CAPTURE_SHORT;
+    if (alarm_armed !== |status_armed[24:16] || alarm !== |status_end[24:16] || samples !== 32'd128)
+      outcome = NO_ORDER;
+    else if (outcome_armed == 32'h04 && status_armed == state_status(32'h1 | LMS_BUSY | sticky_expected) &&
+             outcome_end == 32'h01 && status_end == state_status(32'h10 | sticky_expected) && update_words)
+      outcome = WRITE_FIRST;
+    else if (outcome_armed == 32'h02 &&
+             status_armed == state_status(32'h1 | LMS_BUSY | UPDATE_ABORTED | sticky_expected) &&
+             outcome_end == 32'h01 && status_end == state_status(32'h10 | UPDATE_ABORTED | sticky_expected) &&
+             update_words)
+      outcome = SAME_CYCLE;
+    else if (outcome_armed == 32'h04 && status_armed == state_status(32'h1 | UPDATE_ABORTED | sticky_expected) &&
+             outcome_end == 32'h04 && status_end == state_status(UPDATE_ABORTED | sticky_expected) && other_words)
+      outcome = TRIGGER_FIRST;
+    else
+      outcome = NO_ORDER;
+    copy_words = update_words ? "updated" : other_words ? "kept" : "neither";
+    registers = $sformatf("LMS_STATUS %02h then %02h, STATUS %08h then %08h, CAPTURE_COUNT %0d, copy 1 %s",
+                          outcome_armed, outcome_end, status_armed, status_end, samples, copy_words);
+    $display("cancel meets trigger: trigger at offset %0d: %s, alarm %0d cycles after the write's bit 79 edge (%s)",
+             offset, meet_name(outcome), rise, registers);
+  endtask
+
+  task automatic run_cancel_meets_trigger();
+    int outcome [MEET_STEPS];
+    longint rise [MEET_STEPS];
+    string registers [MEET_STEPS];
+    logic [47:0] write;
+    longint write_delay;
+    longint trigger_delay;
+    longint expected_rise;
+    int last;
+    int same_offset;
+
+    read_case("lms_state_cancel");
+    write = load_list[2];
+    for (int k = 0; k < MEET_STEPS; k++)
+      meet_case(write, MEET_FIRST + k, outcome[k], rise[k], registers[k]);
+
+    // The trigger's delay comes from the first offset and the write's from the last, and every
+    // offset between must show the earlier of the two.
+    last = MEET_FIRST + MEET_STEPS - 1;
+    trigger_delay = rise[0] - MEET_FIRST;
+    write_delay = rise[MEET_STEPS - 1];
+    same_offset = int'(write_delay - trigger_delay);
+    for (int k = 0; k < MEET_STEPS; k++) begin
+      expected_rise = MEET_FIRST + k + trigger_delay;
+      if (write_delay < expected_rise) expected_rise = write_delay;
+      if (rise[k] != expected_rise)
+        fail($sformatf("cancel meets trigger: alarm rose %0d cycles after the write's bit 79 edge at offset %0d, expected %0d",
+                       rise[k], MEET_FIRST + k, expected_rise));
+    end
+    if (rise[0] < 0 || rise[MEET_STEPS - 1] < 0 || same_offset <= MEET_FIRST || same_offset >= last) begin
+      fail($sformatf("cancel meets trigger: sweep from offset %0d to %0d misses the write (alarm %0d after the write, %0d after the trigger)",
+                     MEET_FIRST, last, write_delay, trigger_delay));
+      return;
+    end
+    $display("cancel meets trigger: the trigger at offset %0d is accepted in the cycle of the LOOP_CORR write",
+             same_offset);
+
+    for (int k = 0; k < MEET_STEPS; k++) begin
+      int after;
+      int expected;
+      after = MEET_FIRST + k - same_offset;
+      expected = after > 0 ? WRITE_FIRST : after == 0 ? SAME_CYCLE : TRIGGER_FIRST;
+      if (outcome[k] != expected)
+        fail($sformatf("cancel meets trigger: trigger %0d cycles after the write (offset %0d): %s, expected %s (%s)",
+                       after, MEET_FIRST + k, meet_name(outcome[k]), meet_name(expected), registers[k]));
+    end
+  endtask
+
   task automatic run_lms_state();
     state_setup();
     run_armed_cancel();
@@ -3617,9 +3806,18 @@ module velvetleaf_tb;
       "bist_abort": run_bist_abort();
       "tap":        run_tap();
       "triggers":   begin run_triggers(); run_holdoff(); power_up(); holdoff_after_reset(); run_capture_short(); end
-      "review":     begin run_review(); power_up(); state_setup(); run_armed_cancel_more(); run_pending_bist_other_ram(); end
+      "review":     begin
+                      run_review();
+                      power_up();
+                      state_setup();
+                      run_armed_cancel_more();
+                      run_pending_bist_other_ram();
+                      state_setup();
+                      run_cancel_meets_trigger();
+                    end
       "armed_cancel_more": begin state_setup(); run_armed_cancel_more(); end
       "pending_bist_other_ram": begin state_setup(); run_pending_bist_other_ram(); end
+      "cancel_meets_trigger": begin state_setup(); run_cancel_meets_trigger(); end
       "pass_end":   run_pass_end();
       "capture_short": run_capture_short();
       "holdoff":    run_holdoff();
