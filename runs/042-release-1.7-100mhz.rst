@@ -122,6 +122,44 @@ mask. It was seen to fail on a scratch copy of the current RTL whose bist_coeffi
 
    BENCH FAIL BIST of coefficient_ram0 with matrix 3's update pending: STATUS expected 00000000, seen 00000080 (mask 00000ff7)
 
+A cancel against an arming trigger
+----------------------------------
+
+The review run ends with a sweep (870900c, ``+test=cancel_meets_trigger`` alone) of the interface's same-cycle rule.
+Pass A is armed by a one-window pulse and waits with no capture sample; a ring write of LOOP_CORR g[3] with the value
+it holds meets the trigger of pulse B, which arms pass B, at trigger offsets 4 to 15 core cycles from the write's
+bit 79 edge. The alarm pin rises at the first of update_cancelled (the write) and capture_short (the acceptance),
+which locates both in time without an internal signal. Each offset is then judged from the registers while pulse B
+plays and once its 128 samples are in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - LMS_STATUS during B, at the end
+     - Outcome
+   * - write 1 to 6 cycles first
+     - 0x04, 0x01
+     - A cancelled, B completes with its update pending
+   * - same cycle (offset 9 at 11.428 ns, 10 at 10 ns)
+     - 0x02, 0x01
+     - A aborted with update_cancelled beside update_aborted, B completes
+   * - trigger 1 to 6 cycles first
+     - 0x04, 0x04
+     - A aborted, B cancelled, lms_busy low, the other copy kept
+
+The bench passes 17 of 17 with it at all three configurations (``--only bench`` in a scratch clone). On a planted
+fault that lets a write in the acceptance cycle end the new pass (lms_engine.sv, ``if (arm && !cancel)``) the review
+run fails at the same cycle:
+
+.. code-block:: text
+
+   BENCH FAIL cancel meets trigger: trigger 0 cycles after the write (offset 9): neither, expected A aborted and cancelled, B completed (LMS_STATUS 02 then 02, STATUS 00c80001 then 00c80000, CAPTURE_COUNT 128, copy 1 kept)
+
+On the RTL before 1dc293f it fails too, since no write cancels the waiting pass and the sweep cannot place the
+write (``sweep from offset 4 to 15 misses the write``); the offsets are then printed but not judged. The review run
+now takes about 5.8 s and ends at 14.4 ms of simulated time, against the bench's watchdog of 20 ms.
+
 Function checks at the bench's new commit
 -----------------------------------------
 
@@ -171,10 +209,10 @@ change's base and did not run.
 Not done
 --------
 
-- The same-cycle rule (a cancelling write in the core cycle of an acceptance that arms a pass) has no case, nor do
-  BIST masks other than 0x080, 0x010, 0x00B and 0x300.
+- BIST masks other than 0x080, 0x010, 0x00B and 0x300 have no case. The same-cycle rule is swept with one
+  cancelling write (LOOP_CORR) and a waiting pass A, not with a running one.
 - The swap rule's bound takes REPEAT at the arming acceptance and reads ENV_LENGTH live. Since an ENV_LENGTH write
   cancels an armed or running pass, the live value equals the one at acceptance whenever the bound is used, unless
-  the write lands in the very cycle of the arming acceptance (the untested same-cycle rule). This is reasoning from
-  the RTL and the interface, with no case of its own.
+  the write lands in the very cycle of the arming acceptance, which the sweep tests with LOOP_CORR alone. This is
+  reasoning from the RTL and the interface, with no case of its own.
 - The LMS pass's power at 100 MHz, the clock estimates and the derivative's followpin feeds were not run again.

@@ -80,7 +80,7 @@ bench row gives the function checks again at 8d6bca4, whose bench has more cases
 - routing's top_layer item ('tool:' rows in tb/pending for velvetleaf, velvetleaf_100 and velvetleaf_1k): the item
   counts ports, and a padded chip's ports are its bond pads, whose own 70 um TopMetal2 squares it flags on all 50
   signal pads. It cannot serve a chip whose routing stops at Metal5. The own check scripts/top_layer.tcl stands in
-  for it and passes (no signal or clock wire above Metal5). Tried again in runs 040 and 041 with the same result.
+  for it and passes (no signal or clock wire above Metal5). Tried again in runs 040, 041 and 042 with the same result.
 - the 100 MHz grade: its capture window misses setup at slow by 0.202 ns (capture_data[13] to capture_word[13], 17
   endpoints in func and bist; release 1.5 missed by 0.223 ns), and every other path meets 10 ns. Its best period is
   about 10.2 ns; zero slack asks the capture registers clocked later than the 3.5 ns insertion limit allows (runs/024
@@ -90,11 +90,13 @@ bench row gives the function checks again at 8d6bca4, whose bench has more cases
   that the specification fixes, and the pass_end run catches it at every configuration (runs/042).
 - lock reads not applicable in runs 040, 041 and 042, whose clone had no lock folder beside it; `signoff run ... --only
   lock` in the project's checkout passes 2 of 2, and `make ci` runs it.
-- the bench has no case for a cancelling write in the same core cycle as an acceptance that arms a pass, nor for
-  BIST masks other than 0x080, 0x010, 0x00B and 0x300. The writes that cancel an armed pass are each tested once
-  (runs/040 and runs/042). The pass lengths at two and three lanes are checked by the bench but never run.
+- the bench has no case for BIST masks other than 0x080, 0x010, 0x00B and 0x300, and it sweeps the same-cycle rule
+  with one cancelling write (LOOP_CORR) against a waiting pass only. The writes that cancel an armed pass are each
+  tested once (runs/040 and runs/042). The pass lengths at two and three lanes are checked but never run. The
+  review run ends at 14.4 ms of simulated time, against the bench's 20 ms watchdog.
 - the bench's runs took 43.3 s in all in run 040's sign-off, beside other jobs, over the 40 s that sign-off advises
-  for gatesim and mutants, and 24.9 s at 8d6bca4 with nothing else running (run 042).
+  for gatesim and mutants; 24.9 s at 8d6bca4 with nothing else running (run 042), and 28.0 to 30.5 s at 870900c in
+  `.ci/run`, beside its flow.
 - clock estimates (own row in tb/pending): the tree stage's placement estimate reads the branches early against
   sign-off's extraction (runs/012, runs/031-clock-compare.txt); not measured again on release 1.7.
 - the derivative's Metal1 followpin above capture_ram1 (design review C55) was not measured again; run 041's EM
@@ -124,10 +126,10 @@ then `signoff run signoff/velvetleaf_100.toml --only lock,design,bench` for the 
 `signoff run signoff/velvetleaf_1k.toml --only lock,design,bench` for the derivative) and, beside them,
 from an empty build folder, synthesis, floorplan, macro placement, scan flop replacement, the power grid and
 placement at 10 ns, the placed timing of each mode (which fails below its floor, 5% of the period, or on an
-unconstrained endpoint), the early sign-off of the placed database, and the floorplan and scan check. `.ci/run` passed in 20.7 minutes on a clean clone of commit d31194a, with HOME empty, beside run 040's last
-LMS-pass power run (placed setup -0.234 ns against the -0.50 ns floor, the capture window in the placement
-estimate; bench 17 of 17 at each of the three configurations, coverage and mutants passing). The commits after it
-change documents and records only.
+unconstrained endpoint), the early sign-off of the placed database, and the floorplan and scan check. `.ci/run` passed in 20.2 minutes on a clean clone of commit 870900c, with HOME empty and alone on the machine
+(placed setup -0.234 ns against the -0.50 ns floor, the capture window in the placement
+estimate; bench 17 of 17 at each of the three configurations, coverage 97.6% and 94.5%, mutants 26 of 30 and
+control 18 of 20). The commits after it change documents and records only.
 
 Every target builds the chip unless `DESIGN=velvetleaf_1k` selects the derivative, whose settings (top module,
 design file, macros, outline, constraints and grades) are in flow/designs/velvetleaf_1k.mk, as the chip's are in
