@@ -199,6 +199,15 @@ clone. Mutant 99 is now caught at every configuration, by the pass_end run. The 
 3, 18, 26 and 29 of the whole draw, 100 and 109 of the control draw. The bench's runs took 24.9 s in all here with
 nothing else running, against 43.3 s in run 040's sign-off beside other jobs.
 
+At 870900c, with the same-cycle sweep, ``.ci/run`` on a clean clone passed in 20.2 minutes (bench 17 of 17 at all
+three configurations, coverage 97.635% and 94.492%, mutants 26 of 30 and control 18 of 20 on the chip), and
+``signoff run ... --only lock,design,bench,gatesim`` on the same layouts gave bench 17 of 17 and gatesim 24 of 24
+for velvetleaf and velvetleaf_100 (side by side at 5 jobs each). The derivative's run beside them lost its bench
+compile to the machine's memory (``c++: fatal error: Killed signal terminated program cc1plus``, an ERROR of the
+bench, while its gatesim passed 24 of 24) and ran again alone: bench 17 of 17, gatesim 24 of 24, ``SIGNOFF PARTIAL velvetleaf_1k (not signed
+off): 3 passed; not applicable: lock``. Coverage and mutants of the derivative and
+of the 100 MHz grade were not run again at 870900c, whose bench differs from 8d6bca4's by the sweep alone.
+
 Own checks' self-tests
 ----------------------
 

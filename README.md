@@ -30,9 +30,11 @@ clock pins off a leaf that reached them round an SRAM, and the sign-offs at 87.5
 the bench's new cases alone. The 100 MHz grade's full sign-off ran on the same layout at cbb1a47, whose changes
 since 68b3931 are documents and records (run 042). The bench gained more cases and an exact check of the pass
 length at 6fc0da2 and 8d6bca4, and the function checks (bench, coverage, mutants, gate-level bench) ran again at
-8d6bca4 in all three configurations on the same layouts (runs/042-release-1.7-100mhz.rst). The figures below are
-those runs'. At this commit every stage's input hash equals the one of runs 040 and 041, so `make signoff NUM_CORES=8` builds the chip's layout again and `make signoff-1k NUM_CORES=6` the
-derivative's, on the runs' thread counts.
+8d6bca4 in all three configurations on the same layouts (runs/042-release-1.7-100mhz.rst). The same-cycle sweep
+came at 870900c, where `.ci/run` and the bench and gate-level bench of each configuration ran again. The figures
+below are those runs'. At this commit every stage's input hash equals the one of runs 040 and 041 (no flow input
+has changed since 68b3931), so `make signoff NUM_CORES=8` builds the chip's layout again and `make signoff-1k
+NUM_CORES=6` the derivative's, on the runs' thread counts.
 
 | | Chip at 87.5 MHz | Chip at 100 MHz | Velvetleaf-PTX-1K at 87.5 MHz |
 |---|---|---|---|
